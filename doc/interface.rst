@@ -1,0 +1,453 @@
+.. ============================================================================
+.. interface.rst : ports, registers and behaviour of Mackinac-CCL
+.. ============================================================================
+
+=====================================
+Mackinac-CCL interface specification
+=====================================
+
+1 Overview
+==========
+
+Mackinac-CCL labels the clusters of one lidar range image of 64 rows by 256
+columns. Pixels arrive in row order on the range stream, one 16-bit range in
+units of 4 mm each. Every pixel is linked to its left and upper neighbour by an
+angle test and a depth-jump test, each at a strong and a weak threshold. Pass
+one gives every pixel a provisional label by union-find, the resolve step turns
+the classes that hold a strong link into final labels numbered from 1, and pass
+two sends one 16-bit final label per pixel on the label stream. Label 0 is
+background. Configuration and status are reached over AHB-Lite.
+
+This document states everything that is seen at the ports and registers. The
+reference model (model/) follows it bit for bit, and the testbench checks the
+design against the model.
+
+2 Ports
+=======
+
+2.1 Port list
+-------------
+
+The block has the following ports. Every output is driven by a flop.
+
+======================  =====  =====  ======  ===========================================
+Port                    Dir    Width  Clock   Function
+======================  =====  =====  ======  ===========================================
+``clk``                 in     1      --      core clock, 100 MHz
+``rst_n``               in     1      --      core reset, active low, asynchronous
+``hclk``                in     1      --      bus clock, 50 MHz, asynchronous to ``clk``
+``hresetn``             in     1      hclk    bus reset, active low
+``rng_valid``           in     1      clk     range word offered
+``rng_ready``           out    1      clk     range word accepted
+``rng_data``            in     32     clk     range word, section 3.1
+``lbl_valid``           out    1      clk     label offered
+``lbl_ready``           in     1      clk     label accepted
+``lbl_data``            out    16     clk     final label, 0 for background
+``lbl_frame_start``     out    1      clk     first label of a frame
+``lbl_row_end``         out    1      clk     last label of a row
+``hsel``                in     1      hclk    AHB-Lite slave select
+``haddr``               in     12     hclk    AHB-Lite address
+``htrans``              in     2      hclk    AHB-Lite transfer type
+``hwrite``              in     1      hclk    AHB-Lite write
+``hsize``               in     3      hclk    AHB-Lite transfer size
+``hwdata``              in     32     hclk    AHB-Lite write data
+``hready``              in     1      hclk    AHB-Lite bus ready
+``hreadyout``           out    1      hclk    AHB-Lite slave ready, always 1
+``hrdata``              out    32     hclk    AHB-Lite read data
+``hresp``               out    1      hclk    AHB-Lite response, always 0 (OKAY)
+``scan_en``             in     1      --      scan shift enable, 0 in functional use
+``test_mode``           in     1      --      test mode, 0 in functional use
+``scan_in``             in     8      --      scan chain inputs
+``scan_out``            out    8      --      scan chain outputs
+======================  =====  =====  ======  ===========================================
+
+2.2 Timing at the ports
+-----------------------
+
+Input and output delays are counted from the mean arrival of the port's clock
+at the block's registers. The chip top balances its clock to that mean, which
+the block's Liberty view reports.
+
+==================  ========================  ==========================
+Interface           Budget each way           Revision B
+==================  ========================  ==========================
+Range stream        4.0 ns of ``clk``         5.0 ns
+Label stream        4.0 ns of ``clk``         5.5 ns
+AHB-Lite            9.0 ns of ``hclk``        9.0 ns
+Scan (shift mode)   10.0 ns of 40 ns          10.0 ns
+==================  ========================  ==========================
+
+Every input is driven by an ``sg13g2_buf_4`` and every output sees 20 fF.
+
+3 Streams
+=========
+
+3.1 Range stream
+----------------
+
+A range word is transferred in each ``clk`` cycle in which ``rng_valid`` and
+``rng_ready`` are both high. The source must hold ``rng_data`` while
+``rng_valid`` is high and ``rng_ready`` low, and may not withdraw a word once
+offered. The block never waits for ``rng_valid`` to assert ``rng_ready``.
+
+The range word has the following fields.
+
+=======  ============  ======================================================
+Bits     Name          Meaning
+=======  ============  ======================================================
+15:0     range         distance in units of 4 mm, 0 for no return
+16       return_valid  1 when the detector found a return
+17       frame_start   1 on the first pixel of a frame
+18       row_end       1 on the last pixel of a row
+31:19    --            reserved, ignored
+=======  ============  ======================================================
+
+A pixel whose ``return_valid`` is 0, or whose range is 0, is stored as range 0.
+It takes part in no link and gets label 0 without allocating one.
+
+3.2 Frame position and malformed frames
+---------------------------------------
+
+The block counts the position of every accepted pixel itself. The first pixel
+accepted after a frame has ended (or after reset) is pixel 0 of a new frame,
+row 0 and column 0. A frame has exactly 16,384 pixels, and pixel ``i`` lies in
+row ``i / 256`` and column ``i mod 256``. The flags ``frame_start`` and
+``row_end`` never move this count. A flag in the wrong place is counted and
+otherwise ignored, as the following table gives.
+
+=========================================================  =====================
+Case                                                       Counted in
+=========================================================  =====================
+pixel 0 of a frame has ``frame_start`` = 0                 ``start_errors``
+any other pixel has ``frame_start`` = 1                    ``start_errors``
+a pixel in column 255 has ``row_end`` = 0                  ``row_end_errors``
+a pixel in another column has ``row_end`` = 1              ``row_end_errors``
+=========================================================  =====================
+
+Each pixel adds at most one to each count. Both counts belong to the frame and
+saturate at 255.
+
+3.3 Label stream
+----------------
+
+A label is transferred in each ``clk`` cycle in which ``lbl_valid`` and
+``lbl_ready`` are both high. While ``lbl_valid`` is high and ``lbl_ready`` low,
+the block holds ``lbl_data``, ``lbl_frame_start`` and ``lbl_row_end`` and keeps
+``lbl_valid`` high. ``lbl_ready`` may be low in any cycle, for any length.
+
+Every frame gives exactly 16,384 labels in pixel order. ``lbl_frame_start`` is
+1 with the label of pixel 0 and ``lbl_row_end`` is 1 with each label of column
+255. ``lbl_data`` bits 15:10 are always 0.
+
+3.4 Frame sequence
+------------------
+
+A frame passes through pass one (range stream accepted), the resolve step and
+pass two (labels sent). ``rng_ready`` is low in the following cases:
+
+- while ``rst_n`` is asserted, and until the core holds a configuration
+  snapshot (section 6);
+- in any cycle in which the core copies a configuration snapshot;
+- during the stall cycles of pass one (section 4.4);
+- from the acceptance of pixel 16,383 of a frame until its last label has been
+  transferred on the label stream.
+
+The labels of a frame are sent only after its last pixel has been accepted, so
+a frame's label stream never overlaps its own range stream, and the next frame
+is accepted only after the last label has left.
+
+The bench figures of a frame are defined as follows. ``frame_cycles`` counts
+the ``clk`` cycles from the acceptance of pixel 0 to the transfer of the last
+label, with ``lbl_ready`` always high and a pixel offered in every cycle.
+``drain_cycles`` counts from the acceptance of pixel 16,383 to the transfer of
+the last label, with ``lbl_ready`` always high. The design must keep
+``frame_cycles`` at or below 52,000 for the workload and ``drain_cycles`` at or
+below 100,000 for every frame.
+
+4 Labelling
+===========
+
+4.1 Neighbours
+--------------
+
+Pixel ``p`` in row ``y`` and column ``x`` has a left neighbour (row ``y``,
+column ``x-1``) when ``x > 0`` and an upper neighbour (row ``y-1``, column
+``x``) when ``y > 0``. The left neighbour uses the horizontal beam spacing and
+the upper neighbour the vertical one. Pixels of different frames are never
+neighbours.
+
+4.2 Edge tests
+--------------
+
+The link between ``p`` and a neighbour ``n`` is computed in integer arithmetic
+as follows. All values are unsigned. ``r_p`` and ``r_n`` are the stored 16-bit
+ranges, and ``sin``, ``cos`` are the neighbour's beam spacing fields (Q0.16).
+``tan_s``, ``k_s``, ``tan_w`` and ``k_w`` are the threshold fields (Q4.12).
+
+======================================  ===========  ====================================
+Quantity                                Width        Definition
+======================================  ===========  ====================================
+``near``                                16           ``min(r_p, r_n)``
+``far``                                 16           ``max(r_p, r_n)``
+``near_sin``                            32           ``near * sin``
+``near_cos``                            32           ``near * cos``
+``d``                                   16           ``far - near_cos[31:16]``
+``lhs``                                 28           ``near_sin[31:4]``
+``rhs_t``, for t in s, w                32           ``tan_t * d``
+``jump``                                16           ``far - near``
+``depth_t``, for t in s, w              32           ``k_t * near``
+``angle_ok_t``                          1            ``lhs > rhs_t``
+``depth_ok_t``                          1            ``{jump, 12'b0} <= depth_t``
+``strong``                              1            ``angle_ok_s and depth_ok_s``
+``weak``                                1            ``angle_ok_w and depth_ok_w``
+======================================  ===========  ====================================
+
+The comparisons are between the values zero-extended to 32 bits. Because
+``cos`` is below 1.0, ``near_cos[31:16]`` never exceeds ``near`` and ``d``
+never goes below 0. When either range is 0 both ``strong`` and ``weak`` are 0.
+
+The angle test is the integer form of ``near * sin(a) > tan(t) * (far - near *
+cos(a))`` and the depth-jump test the form of ``far - near <= k * near``. The
+pair is *linked* when ``strong`` or ``weak`` is 1, and the link is *strong*
+when ``strong`` is 1. Strong and weak thresholds are independent, so a link can
+be strong without being weak.
+
+4.3 Pass one
+------------
+
+Pass one visits the pixels of a frame in raster order and keeps a table of
+provisional labels 1 to 1023. Each label has a parent label and a seeded bit.
+A label whose parent is itself is a root. The root of a class is always its
+smallest label. Label 0 means no label: it is never allocated, merged or given
+a table entry.
+
+For pixel ``p`` with range ``r_p``:
+
+1. If ``r_p`` is 0, ``p`` gets label 0 and nothing else happens.
+2. The left candidate ``L`` is the root of the left neighbour's label when the
+   left pair is linked and that label is not 0, and none otherwise. The upper
+   candidate ``U`` is formed the same way from the upper neighbour. A link to
+   a pixel of label 0 is dropped, strong or not.
+3. With no candidate, ``p`` gets the next free label ``N`` (1, 2, 3, ... in
+   order of need) as a new root with seeded bit 0. When 1023 labels have been
+   allocated in the frame, ``p`` gets label 0 instead, the frame's
+   ``overflow`` status is set, and nothing else happens for ``p``.
+4. With one candidate, ``p`` gets it.
+5. With two different candidates, the larger root gets the smaller as its
+   parent, the smaller one's seeded bit becomes the OR of both, and ``p`` gets
+   the smaller. With two equal candidates ``p`` gets that label.
+6. If a link that was kept in step 2 is strong, the seeded bit of the root of
+   ``p``'s class is set.
+
+A label's root is found by following parents until a label is its own parent.
+The order of merges, and any shortening of parent chains, does not change the
+classes, so the result is defined by the rules above alone.
+
+4.4 Resolve and pass two
+------------------------
+
+After pass one, the final label of every class is decided. The roots that are
+seeded are numbered 1, 2, 3, ... in ascending order of root label, which is the
+raster order of the class's first pixel. Every other class is background. The
+final label of a pixel is the number of its class's root, or 0 for a
+background class and for a pixel of label 0. The number of seeded classes is
+the frame's ``classes`` status and the number of labels allocated its
+``labels_used`` status.
+
+Pass two sends the final label of every pixel in raster order. Pass one may
+stall the range stream while it follows parent chains. Pass two, the resolve
+step and the drain are not affected by a stall, and a frame's
+``drain_cycles`` depend only on its labels and on ``lbl_ready``.
+
+5 Registers
+===========
+
+5.1 Bus transfers
+-----------------
+
+The block is an AHB-Lite slave with zero wait states. A transfer is taken in
+an address phase in which ``hsel``, ``hready`` and ``htrans[1]`` are 1 (NONSEQ
+or SEQ); IDLE and BUSY transfers and cycles with ``hsel`` low do nothing.
+``hreadyout`` is always 1 and ``hresp`` always 0, for every address, access
+and size.
+
+A write takes effect at the end of its data phase, so a read in the next
+transfer returns the new value. The write data lanes follow the address and
+size as in the following table; ``hsize`` above 2 is taken as a word.
+
+=========  ================  ==================================
+``hsize``  ``haddr[1:0]``    Bytes written
+=========  ================  ==================================
+0 (byte)   ``b``             lane ``b``
+1 (half)   ``0x`` / ``1x``   lanes 0 and 1 / lanes 2 and 3
+2 (word)   any               all four lanes
+=========  ================  ==================================
+
+Reads return the whole word whatever the size. ``haddr[11:6]`` must be 0 for a
+register to be selected; every other address is unmapped. An unmapped read
+returns 0, an unmapped write and a write to a read-only field are ignored, and
+both complete with OKAY.
+
+5.2 Register map
+----------------
+
+The registers lie at the following word offsets. Reset values are those after
+``hresetn``.
+
+=======  =============  ======  ===============  ================================
+Offset   Name           Access  Reset            Content
+=======  =============  ======  ===============  ================================
+0x00     CONTROL        W       --               bit 0 APPLY, reads as 0
+0x04     STATUS         R/W1C   0                section 5.3
+0x08     BEAM_H         RW      0xFFFF_0190      15:0 SIN_H, 31:16 COS_H
+0x0C     BEAM_V         RW      0xFFFE_01C9      15:0 SIN_V, 31:16 COS_V
+0x10     STRONG         RW      0x00CD_02D2      15:0 TAN_STRONG, 31:16 K_STRONG
+0x14     WEAK           RW      0x0266_0166      15:0 TAN_WEAK, 31:16 K_WEAK
+0x18     FRAME_COUNT    R       0                15:0 frames completed
+0x1C     LABELS         R       0                10:0 labels used, 25:16 classes,
+                                                 31 overflow of the last frame
+0x20     ERRORS         R       0                7:0 start errors, 15:8 row end
+                                                 errors of the last frame
+=======  =============  ======  ===============  ================================
+
+SIN and COS fields are Q0.16 fractions of the beam spacing's sine and cosine,
+TAN fields Q4.12 tangents of the threshold angles, and K fields Q4.12 ratios of
+the depth-jump test. The reset values stand for a horizontal spacing of
+0.35 degrees, a vertical spacing of 0.40 degrees, angle thresholds of 10 and 5
+degrees and depth ratios of 0.05 and 0.15.
+
+FRAME_COUNT, LABELS and ERRORS hold the last status snapshot from the core
+(section 6.3). FRAME_COUNT counts the frames completed since ``rst_n`` was last
+released and wraps at 16 bits.
+
+5.3 STATUS
+----------
+
+The STATUS register has the following fields.
+
+=====  ===============  ======  ==================================================
+Bit    Name             Access  Meaning
+=====  ===============  ======  ==================================================
+0      BUSY             R       the core is inside a frame (synchronized level)
+1      CONFIGURED       R       the core holds a configuration snapshot
+                                (synchronized level)
+2      APPLY_PENDING    R       an applied set has not yet been taken by the core
+8      OVERFLOW         R/W1C   a status snapshot with overflow has arrived
+=====  ===============  ======  ==================================================
+
+OVERFLOW is set by every status snapshot whose overflow bit is 1 and cleared by
+writing 1 to bit 8. When both happen in one cycle it stays set. All other bits
+read as 0.
+
+6 Configuration and status crossings
+====================================
+
+6.1 Configuration snapshot
+--------------------------
+
+Writes change only the registers BEAM_H to WEAK. Writing 1 to CONTROL.APPLY
+copies all four registers, whole, into the bus side's applied set. The applied
+set is what the core is sent; the registers themselves never reach it.
+
+The bus side sends the applied set to the core through a four-phase request
+and acknowledge handshake with two-flop synchronizers. It loads a holding
+register (which has no reset) from the applied set, then raises the request,
+and holds the register until the acknowledge has risen and fallen again. A
+transfer starts when the handshake is idle and either an apply has changed the
+applied set since the last transfer started, or the core reports through
+STATUS.CONFIGURED that it holds no snapshot. The applied set is loaded with the
+reset values by ``hresetn``, and a transfer of it is due after every
+``hresetn``.
+
+An apply during a transfer changes the applied set but not the holding
+register, and the new set is sent after the transfer ends. Of several applies
+the last one therefore reaches the core, whole.
+
+The core copies the holding register only between frames, from when the last
+label of a frame has been transferred (or from reset) until the first pixel of
+the next frame is accepted. The copy takes one cycle in which ``rng_ready`` is
+low, and the snapshot that the core holds when a frame's pixel 0 is accepted is
+used for the whole frame.
+
+6.2 Resets
+----------
+
+The two resets are independent. Each clears only its own domain.
+
+``rst_n`` is asserted asynchronously and released through a two-flop
+synchronizer. It clears the core: the frame in progress is dropped, the label
+stream stops at once (``lbl_valid`` low), the core's snapshot is discarded and
+its status counters are cleared. After the release ``rng_ready`` stays low
+until the core has copied a snapshot, which the bus side sends because
+CONFIGURED has fallen. That snapshot is the applied set, so a reset of the core
+alone never brings in registers that were written but not applied. The next
+pixel accepted is pixel 0 of a new frame.
+
+``hresetn`` is asserted asynchronously and released synchronously to ``hclk``
+by the bus. It clears the registers, the applied set, the status registers and
+the bus side of both handshakes. A transfer in the first ``hclk`` cycle after
+the release is accepted. A frame in progress in the core goes on with the
+snapshot that the core holds, and the reset values reach the core between
+frames as a new snapshot.
+
+The minimum lengths of the resets are the following.
+
+===========  ==================================================================
+Reset        Minimum length
+===========  ==================================================================
+``rst_n``    4 ``clk`` cycles, with ``clk`` running
+``hresetn``  4 ``hclk`` cycles, with ``clk`` running at least as fast as
+             ``hclk``
+===========  ==================================================================
+
+Four ``hclk`` cycles cover the core's request synchronizer and the fall of
+its acknowledge, so no copy of the holding register can still be under way
+when the bus side loads it again.
+
+6.3 Status snapshot
+-------------------
+
+When the last label of a frame has been transferred, the core forms the
+frame's status (frame count, labels used, classes, overflow, start errors and
+row end errors) and sends it to the bus side by a handshake of the same form.
+If an earlier status transfer is still in progress, the newest status waits and
+replaces any older one not yet sent. The bus side copies the snapshot into
+FRAME_COUNT, LABELS and ERRORS, and sets STATUS.OVERFLOW when its overflow bit
+is 1.
+
+6.4 A reset during a transfer
+-----------------------------
+
+The outcome of a reset in each phase of a transfer is given in the following
+table. The phases are those of the four-phase handshake: (a) idle, (b) request
+raised and not yet seen by the receiver, (c) receiver has copied and raised
+its acknowledge, (d) request lowered, acknowledge not yet lowered.
+
+==========  =======  ==================================================================
+Transfer    Reset    Outcome
+==========  =======  ==================================================================
+config      rst_n    (a) to (d): the core loses its snapshot; the bus side finishes or
+                     abandons the transfer as the acknowledge falls, then sends the
+                     applied set again because CONFIGURED is low. The core ends with
+                     the applied set.
+config      hresetn  (a), (b): nothing reaches the core from the old transfer, or the
+                     old applied set does, whole. (c), (d): the core holds the old
+                     applied set. In every phase the reset values follow as the next
+                     snapshot and are used from the first frame that starts after the
+                     core has copied them.
+status      rst_n    (a) to (d): a snapshot not yet copied by the bus side is lost;
+                     one already copied stays. The core's frame count restarts at 0.
+status      hresetn  (a), (d): the status registers read their reset values until the
+                     next frame's snapshot. (b), (c): the snapshot in flight is copied
+                     again after the release, so the registers show the last frame.
+==========  =======  ==================================================================
+
+7 Test
+======
+
+``test_mode`` and ``scan_en`` are 0 in functional use. With ``test_mode`` at 1
+the synchronized core reset is held inactive and every clock gate is open
+while ``scan_en`` is 1. All flops are scan flops in eight chains, seven on
+``clk`` and one on ``hclk``, from ``scan_in[i]`` to ``scan_out[i]``; the
+integration notes give their lengths. The RTL ties ``scan_out`` to 0 and the
+chains are stitched in the layout.
