@@ -1,0 +1,250 @@
+.. ============================================================================
+.. design_review.rst : findings of the plan reviews and their fixes
+.. ============================================================================
+
+==========================
+Mackinac-CCL design review
+==========================
+
+1 Plan review
+=============
+
+Before design work the implementation plan was reviewed by reviewers who had
+no part in it and were given only the requirements, the plan and the locked
+limits. They worked concrete cases through the plan and reported only faults
+that they could show with a failing case. Each finding is listed below with
+its severity, the fix taken into the plan or the reason for none, and the test
+or run that covers it. Bench runs that are not written yet are described by
+their kind, and their names are left open in the last column. The tables name
+no people or meetings.
+
+The findings of the plan review are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 20 9
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+     - Run name
+   * - R1
+     - high
+     - A run that holds a strong link ends and is written back seeded. A later
+       run in the same row reuses a translation of that label which was read
+       before the write-back (a skipped look-up or a read in the same cycle),
+       and writes the label back unseeded. The class then resolves to
+       background.
+     - Every port B write (merge, run write-back, path compression) is
+       forwarded with its seeded bit into every translation in flight, the
+       kept translation and a read of the same cycle. A root equal to the run's
+       label takes its seeded state from the run register.
+     - Directed bench run with a strong link followed by gaps of 1 to 5 pixels,
+       with and without a skipped look-up. An assertion that no port A read
+       issued beside a port B write to the same address is used.
+     - not yet named
+   * - R2
+     - high
+     - Label 0 and row 0 read table and line buffer words that were never
+       written. From random power-up contents a parent chain such as 679 to 19
+       to 679 never ends and ``rng_ready`` stays low. In later frames row 0
+       merges into the previous frame's labels.
+     - A pixel without a return gets label 0 and allocates nothing. Row 0 has
+       no upper links and issues no look-up. Label 0 issues no table read, and
+       pass two sends 0 for it.
+     - Gate-level runs from random and all-ones memory contents, with rows
+       that have no returns. An assertion that no unwritten word reaches a
+       used output.
+     - not yet named
+   * - R3
+     - high
+     - In an N-shaped scene the table holds 3 to 2 to 1. Resolve reads the
+       final number of label 2 for label 3 at the edge that writes it, and
+       label 3 takes a stale number.
+     - Final numbers still in the write pipeline are forwarded to a later
+       label's parent read.
+     - Directed resolve chains in which the parent of label L+1 is L and L is
+       not a root, with the final fields preloaded with a distinct pattern.
+     - not yet named
+   * - R4
+     - high
+     - After 1,023 labels a new run gets 0 and then links up into the seeded
+       class 101. The merge rule points 101 at 0, resolve never visits 0, and
+       the class takes a final number that was never written.
+     - Label 0 means no label. A link to a pixel of label 0 is dropped, 0 is
+       never merged, and no table port addresses 0.
+     - Exhaustion run in which a run started after exhaustion touches a
+       seeded class started before it. An assertion that no table port
+       addresses 0.
+     - not yet named
+   * - R5
+     - high
+     - After ``rst_n`` alone the core's copy of the configuration holds reset
+       values, while the bus side sends only on a change. The next frame is
+       labelled with thresholds that software never set.
+     - The core's copy is cleared by ``rst_n``. While the core holds no
+       snapshot the bus side sends one, and it sends one after ``hresetn``.
+       ``rng_ready`` stays low until the core holds a snapshot.
+     - Bench run that programs, runs frame F, pulses ``rst_n`` alone and runs
+       F again with equal labels, then pulses ``hresetn`` alone and runs F
+       with the labels of the reset values.
+     - not yet named
+   * - R6
+     - high
+     - With ``hresetn`` released through a synchronizer, a NONSEQ write in the
+       first ``hclk`` cycle after the release meets flops still in reset and
+       completes with OKAY, so it is lost.
+     - The bus domain is reset by ``hresetn`` directly, released synchronously
+       by the bus, and its release is timed as recovery and removal against
+       the 9.0 ns bus budget.
+     - Bench run with a write in the first ``hclk`` cycle after ``hresetn``
+       of minimum length, then a read back. Recovery and removal in sign-off
+       timing.
+     - not yet named
+   * - R7
+     - medium
+     - Software changes the tangent and the ratio of the strong threshold
+       with two writes during a frame. The first write starts a snapshot that
+       waits for the frame's end, so the next frame runs on a pair that was
+       never written together. Byte writes tear a halfword in the same way.
+     - Writes change only the registers. A write to the apply bit takes the
+       snapshot, which the core uses from the next frame start.
+     - Bench run with two-register and byte-wise updates during a frame. The
+       next frame matches the model with the old or the new set, never a mix.
+     - not yet named
+   * - R8
+     - high
+     - Hold was signed off at the fast corner only. The SRAMs' hold is larger
+       at the slow corner (about 1.0 ns on ``A_DIN`` and 0.9 ns on
+       ``A_ADDR``), so a flop on the same clock leaf fails by 0.69 ns at
+       slow, and a path repaired to zero at fast still fails at slow by about
+       0.13 ns.
+     - Setup and hold are signed off at every corner in both modes. Hold
+       repair runs with slow and fast loaded. About one delay cell for each
+       SRAM input, about 600 in all, is budgeted at the pin edges.
+     - Sign-off timing on the first routed layout, hold at
+       ``slow_1p08V_125C``.
+     - sign-off slack check
+   * - R9
+     - medium
+     - A label store output at the far end of a 784 um pin edge needs up to
+       780 um of wire to a capture flop outside the shared channel, 120 to
+       160 fF against the pin's 64 fF limit. The plan allowed no logic in the
+       channels.
+     - The shared channels hold the label store's capture flops, tie cells
+       and hold delay cells, and are widened for them.
+     - Macro and global placement, and the maximum capacitance on the label
+       store outputs.
+     - sign-off electrical check
+   * - R10
+     - medium
+     - A tree with 0.6 ns of skew can put the range stream's flops, next to
+       the root, 0.54 ns ahead of the mean. The sign-off check of port
+       registers then fails while the plan's own skew measure passes.
+     - Every register on a port path is held within 0.3 ns of its clock's
+       mean at every corner, and the project's skew script measures it.
+     - Port skew after clock tree synthesis, in sign-off and in the
+       project's skew script.
+     - sign-off clocks check
+   * - R11
+     - medium
+     - The label store's two columns take about 1,650 to 1,740 um of a
+       2,307 um core, so the 685 um table placed beside them at mid-height
+       does not fit. Revision B's north pins over the label store's east
+       column could not be reached.
+     - The table goes to the south-east with its pin edge facing north toward
+       the labeler. Revision B's north pins stay on the macro-free north-east
+       span.
+     - The floorplan script and the floorplan check in CI (macro overlap, pin
+       sides).
+     - CI floorplan check
+   * - N1
+     - medium
+     - Revision B's 5.0 and 5.5 ns budgets and its 400-cell limit are in no
+       locked limits file. A revision B configuration that included the
+       revision A limits could not tighten its port entries, since the first
+       matching entry binds.
+     - None now. The targets of a late change are set with that change.
+       Revision B gets its own limits file when the ECO is planned, which
+       includes no other limits file, carries every other limit unchanged and
+       bounds the cells added, resized and moved to 400.
+     - A run of ``ccl_revb`` on constraints left at 4.0 ns, which must fail.
+     - not yet named
+   * - N2
+     - low
+     - The cell ceiling of 60,000 lets synthesis hold up to 90,000 logic
+       cells.
+     - None. The cell counts of the requirements are estimates and synthesis
+       settings alone move a count by about half, so the key is a ceiling at
+       twice the estimate. The target of about 30,000 placed cells is met by
+       choosing ``EDGE_MULTIPLIERS`` after the first synthesis.
+     - Placed cell count in the table of runs.
+     - not yet named
+   * - N3
+     - low
+     - ``scan_en`` held at a constant in every mode would fail the sign-off
+       rule on inserted enables.
+     - None. Each mode holds a different value, which the rule allows.
+       ``scan_en`` is left free in the shift mode all the same, so that its
+       own transitions are timed.
+     - Sign-off constraint checks in both modes.
+     - sign-off constrained check
+
+The review also took these smaller points into the plan:
+
+- all pending table writes reach the macro before resolve starts
+- ``lbl_ready`` loads the output register and pops the output FIFO in the
+  same cycle
+- at 6 multipliers the chain steps use each pixel's idle cycle
+- a pixel's range is written back after its own read of that column
+- the bench runs a staircase frame with chains of several hundred steps
+- the snapshot's holding register has no reset
+- the table's capture flops sit on the macro's own clock leaf, since its read
+  leaves about 1.5 ns at the slow corner
+- ``scan_en`` is left free in the shift mode so that its transitions are
+  timed
+
+2 Specification review
+======================
+
+A second review worked the configuration crossing of the interface
+specification through the same way. Its cases are given in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 20 9
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Run name
+   * - S1
+     - high
+     - Software applies a new set while an earlier snapshot is still being
+       sent. The new apply is either dropped, because the handshake is busy,
+       or it changes the data that the core is copying, which then gets a mix
+       of the two sets.
+     - Each apply writes the whole applied set. The holding register is
+       loaded from the applied set only when the handshake is idle and is held
+       until the acknowledge falls. An apply during a transfer changes only
+       the applied set, which is sent again after the acknowledgement, so the
+       last apply reaches the core whole (interface specification, section
+       6.1).
+     - Bench run with an apply in each phase of a transfer. The core ends
+       with the last applied set and never uses a mix.
+     - not yet named
+   * - S2
+     - high
+     - The snapshot sent automatically after a core reset copies the live
+       registers. If software has written one register of a pair and not yet
+       applied, the core gets a half-written configuration.
+     - The snapshot after a core reset resends the last applied set, never
+       the live registers (interface specification, section 6.2).
+     - Bench run that writes one register without an apply, pulses ``rst_n``
+       alone and runs a frame, which must use the last applied set.
+     - not yet named

@@ -1,0 +1,189 @@
+.. ============================================================================
+.. integration.rst : integration notes for the chip top
+.. ============================================================================
+
+==============================
+Mackinac-CCL integration notes
+==============================
+
+1 Block
+=======
+
+Mackinac-CCL is a hardened block, planned at about 2.37 mm by 1.60 mm, with one supply
+(``VDD``, ``VSS``) and two clocks. The cell and module are named ``ccl`` in
+both revisions. Revision A keeps the label stream on the east edge and
+revision B moves it to the north edge for a tracker placed above the block.
+The chip top instantiates one of them. Ports and behaviour are given in the
+interface specification, and the implementation in the implementation plan.
+
+2 Clocks and resets
+===================
+
+The clocks and resets are given in the following table, with what the chip top
+must provide at each.
+
+===========  ======================================================================
+Port         Requirement at the boundary
+===========  ======================================================================
+``clk``      100 MHz, pin at the south-west corner beside the top's clock
+             source. 40 ns in scan shift.
+``hclk``     50 MHz, asynchronous to ``clk``, pin on the south edge. 40 ns in
+             scan shift.
+``rst_n``    active low, asserted and released at any time, at least 4 ``clk``
+             cycles long with ``clk`` running. The top needs no timing on it.
+``hresetn``  active low, released on an ``hclk`` edge within the 9.0 ns bus
+             budget, at least 4 ``hclk`` cycles long with ``clk`` at least as
+             fast as ``hclk``.
+===========  ======================================================================
+
+Port budgets count from the mean arrival of the port's clock at the block's
+registers. The chip top balances each clock to the block's mean insertion
+delay, which the block's Liberty view reports for each corner. Inside the
+block every register on a port path arrives within 0.3 ns of that mean at
+every corner. During scan shift ``test_mode`` is 1 and both resets are held
+inactive.
+
+3 Port budgets, drive and load
+==============================
+
+The budgets outside the block are given in the following table. Each applies
+as input and as output delay, with a minimum of 0 ns, so the block meets hold
+for a signal that changes right at the clock edge.
+
+====================================  =======  ============  ============  =========
+Ports                                 Clock    Revision A    Revision B    Shift
+====================================  =======  ============  ============  =========
+``rng_valid``, ``rng_ready``,         clk      4.0 ns        5.0 ns        10.0 ns
+``rng_data``
+``lbl_valid``, ``lbl_ready``,         clk      4.0 ns        5.5 ns        10.0 ns
+``lbl_data``, ``lbl_frame_start``,
+``lbl_row_end``
+AHB-Lite (``h*`` but ``hclk``)        hclk     9.0 ns        9.0 ns        10.0 ns
+``scan_en``, ``scan_in``,             both     --            --            10.0 ns
+``scan_out``
+====================================  =======  ============  ============  =========
+
+The block's timing assumes that every input is driven by an ``sg13g2_buf_4``
+or a stronger cell and that every output sees at most 20 fF. Every port has
+its own buffer inside the block. A stronger load or a weaker driver must be
+timed with the Liberty view. ``hreadyout`` and ``hresp`` are constant (1 and
+0).
+
+4 Pins
+======
+
+The pin sides are given in the following table, with places in die
+coordinates from the south-west corner. The exact places are in the LEF of
+each revision, and the pin order is handed over with it.
+
+==================================================  =====================================
+Pins                                                Edge
+==================================================  =====================================
+``clk``                                             south-west corner
+``rng_*``                                           west, middle
+``lbl_*``, revision A                               east, next to the north-east corner
+``lbl_*``, revision B                               north, east of about x = 1,660 um
+``hclk``, ``hresetn``, AHB-Lite, ``rst_n``,         south, west of about x = 690 um
+``scan_en``, ``test_mode``, ``scan_in``,
+``scan_out``
+==================================================  =====================================
+
+Signals use Metal1 to Metal5. The top may route over the block on TopMetal2
+only.
+
+5 Power connection
+==================
+
+The block's supply pins are its vertical TopMetal1 straps and the TopMetal1
+side of its ring. The chip top's horizontal TopMetal2 straps cross them and
+feed the block at the crossings. The block's drop analysis assumes a
+TopMetal2 strap of each net every 100 um, so that every TopMetal1 strap of that
+net is fed at a point each 100 um along its length. A top that uses a wider
+pitch must tell the block team, whose analysis is then repeated.
+
+The static drop of the chip is limited to 3% of the supply on each rail. The
+drops of the two levels add, so the limit is shared. The block takes 1.5% on
+each rail (18 mV at 1.20 V), from the crossings to its cell rails, and leaves
+1.5% to the top, from its pads to the crossings. The block has no shape on
+TopMetal2, so the kit's spacing rule for wide TopMetal2 lines (TM2.bR, 5 um
+between lines wider than 5 um that run side by side for over 50 um) concerns
+only the top's straps and rings.
+
+6 Hand-off views
+================
+
+``make handoff`` builds the views of both revisions from a clean checkout into
+build/handoff/ccl/ and build/handoff/ccl_revb/. The files of each are given in
+the following table, named after the level.
+
+===========================  ================================================
+File                         Content
+===========================  ================================================
+LEVEL.gds                    layout, standard cells and macros merged
+LEVEL.lef                    abstract, pins on their edges, obstructions up
+                             to TopMetal1
+LEVEL_slow_1p08V_125C.lib    timing view at the slow corner
+LEVEL_typ_1p20V_25C.lib      timing view at the typical corner
+LEVEL_fast_1p32V_m40C.lib    timing view at the fast corner
+LEVEL.v                      final netlist with scan chains
+LEVEL_CORNER.spef            parasitics for each of the three corners
+LEVEL_func.sdc               functional constraints
+LEVEL_shift.sdc              scan shift constraints
+LEVEL_pins.txt               pin order, edge by edge
+===========================  ================================================
+
+Each Liberty view is written in a session with only its own corner loaded,
+so the fast view carries fast clock-to-output delays and shows hold at the
+top.
+
+7 Scan chains
+=============
+
+The block has eight scan chains, stitched in the layout. Chain ``i`` runs
+from ``scan_in[i]`` to ``scan_out[i]``. ``scan_en`` enables shifting and opens
+every clock gate, and ``test_mode`` at 1 holds the core's synchronized reset
+inactive. The chains are given in the following table.
+
+=======  ========  =================  ================
+Chain    Clock     Ports              Length (flops)
+=======  ========  =================  ================
+0 to 6   ``clk``   ``scan_in[6:0]``,  not yet measured
+                   ``scan_out[6:0]``
+7        ``hclk``  ``scan_in[7]``,    not yet measured
+                   ``scan_out[7]``
+=======  ========  =================  ================
+
+8 Revisions
+===========
+
+The two revisions differ only in the items of the following table. Revision B
+is an ECO on the routed revision A layout, with the same outline, the same
+clock tree and the same RTL.
+
+====================  =================================  ===================================
+Item                  Revision A                         Revision B
+====================  =================================  ===================================
+label stream pins     east edge                          north edge
+range stream budget   4.0 ns                             5.0 ns
+label stream budget   4.0 ns                             5.5 ns
+cells touched         --                                 at most 400 added, resized or moved
+====================  =================================  ===================================
+
+9 Measured figures
+==================
+
+The figures of the following table come from the first routed layout of each
+revision. Until then they are not measured, and the planning figures above
+stand.
+
+==========================================  ==================  ==================
+Figure                                      Revision A          Revision B
+==========================================  ==================  ==================
+die size                                    not yet measured    not yet measured
+mean ``clk`` insertion delay, each corner   not yet measured    not yet measured
+mean ``hclk`` insertion delay, each corner  not yet measured    not yet measured
+scan chain lengths                          not yet measured    not yet measured
+power at the workload                       not yet measured    not yet measured
+static drop, ``VDD`` and ``VSS``            not yet measured    not yet measured
+cells touched by the ECO                    --                  not yet measured
+==========================================  ==================  ==================

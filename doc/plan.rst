@@ -1,0 +1,513 @@
+.. ============================================================================
+.. plan.rst : implementation, floorplan and clocking of Mackinac-CCL
+.. ============================================================================
+
+=================================
+Mackinac-CCL implementation plan
+=================================
+
+1 Design
+========
+
+Mackinac-CCL labels the clusters of one lidar range image of 64 rows by 256
+columns at one pixel per ``clk`` cycle. It is built in IHP SG13G2 at 100 MHz as
+one flat sign-off level, ``ccl``, with about 30,000 placed cells and nine SRAM
+macros. Revision B changes only pins and port budgets. It is an
+ECO on the routed revision A database and is signed off as the level
+``ccl_revb`` (section 12). What is seen at the ports and registers is given in
+the interface specification. This document specifies how the design is built.
+
+The RTL is SystemVerilog, one module per file under rtl/. Memories, clock gates
+and synchronizers are instantiated only through their wrappers
+(``ccl_sram_*``, ``ccl_clock_gate``, ``ccl_sync`` and ``ccl_reset_sync``).
+
+2 Units and pipeline
+====================
+
+2.1 Units
+---------
+
+The design is divided into the units of the following table. The clock column
+names the gated units, whose clock passes through a ``ccl_clock_gate``.
+
+=============================  ============================================================  ===========
+Unit                           Function                                                      Clock
+=============================  ============================================================  ===========
+Range input                    skid buffer with a registered ``rng_ready``, pixel counters,  ``clk``
+                               frame and row flag checks
+Edge unit                      ``EDGE_MULTIPLIERS`` 16x16 multipliers, angle and depth       ``clk``,
+                               tests, a strong and a weak link for each neighbour            gated
+Line buffers                   previous row's ranges and labels, one 256x16 macro each       ``clk``
+Labeler                        pass one: merge loop, table look-ahead, forwarding, run       ``clk``,
+                               register, label allocation                                    gated
+Label store                    six 10-bit labels to a 64-bit word in six 512x64 macros,      ``clk``,
+                               unpacking for pass two                                        gated
+Equivalence table              one 1024x32 two-port macro and its port arbitration           ``clk``
+Resolve                        flattening to roots and numbering of seeded classes           ``clk``,
+                                                                                             gated
+Pass two and label output      table mapping, output FIFO, registered ``lbl_*`` outputs      ``clk``,
+                                                                                             gated
+Frame control                  sequence of pass one, resolve and pass two, frame status      ``clk``
+Bus interface                  AHB-Lite slave, register file and applied set                 ``hclk``
+Crossings                      configuration snapshot into ``clk``, status snapshot into     both
+                               ``hclk``, synchronized levels
+=============================  ============================================================  ===========
+
+``EDGE_MULTIPLIERS`` is 12 or 6. Each neighbour needs six products (range with
+sine and cosine, then two with the tangents and two with the depth ratios), so
+12 multipliers test both neighbours of a pixel in one cycle. At 6, each
+multiplier serves both neighbours over two cycles and a pixel is accepted every
+second cycle. The multipliers are about half of the logic. The value is chosen
+after the first synthesis as the one that brings the placed design nearest to
+30,000 cells.
+
+2.2 Pixel pipeline
+------------------
+
+A pixel moves through six stages in pass one, as the following table gives.
+
+=======  ======================================================================
+Stage    Work
+=======  ======================================================================
+0        pixel accepted, range and label line buffers read at its column
+1        range written back to the range line buffer after its own read, table
+         read of the upper label issued on port A
+2        table read in the macro, later merges forwarded into it
+3        table entry captured at the pin edge, chain steps while it is not a
+         root
+4        links ready, the merge loop decides the label in one cycle from the
+         left label and the upper root, merges issued on port B
+5        label written to the label line buffer and the label store
+=======  ======================================================================
+
+The merge loop compares and selects the left label against the translated
+upper label, and forwards its own result into the next pixel, all within one
+cycle. Every table port B write of stage 4 or later is forwarded with its
+seeded bit into every translation in flight and into the translation kept for
+a skipped look-up. It also replaces the registered result of a read issued to
+the same address in the same cycle, since the macro has no collision
+handling. A chain step holds the pixel pipeline for two cycles. At 6
+multipliers the idle second cycle of each pixel serves the chain steps. All
+pending table writes reach the macro before the resolve step starts.
+
+The resolve step reads two table entries and writes one for each label, two
+cycles a label. Pass two reads a label store word every sixth pixel and a
+table entry for every pixel whose label is not 0, and feeds an output FIFO
+deep enough for its read pipeline, so ``lbl_ready`` may stall it in any
+cycle. ``lbl_ready`` loads the output register and pops the FIFO in the same
+cycle.
+
+3 Memories
+==========
+
+3.1 Macros
+----------
+
+The nine macros are the kit's, listed in the following table. Each wrapper
+ties ``A_DLY`` and ``B_DLY`` to 1, the BIST inputs off and the bit masks on.
+
+==================================  =====  ==================  ============  ==========================
+Macro                               Count  Size (um)           Read, slow    Use
+==================================  =====  ==================  ============  ==========================
+RM_IHPSG13_2P_256x16_c2_bm_bist     2      419.95 x 136.97     5.07 ns       range and label line
+                                                                             buffers
+RM_IHPSG13_1P_512x64_c2_bm_bist     6      784.48 x 191.34     6.42 ns       label store, 2,731 words
+RM_IHPSG13_2P_1024x32_c2_bm_bist    1      685.49 x 385.37     7.41 ns       equivalence table
+==================================  =====  ==================  ============  ==========================
+
+The read time is the Liberty clock-to-data delay at the slow corner with the
+sharpest clock and the lightest load. Every signal pin of these macros lies on
+one edge (the pin edge). Every macro output is captured by a flop before any
+logic, and only the label store macro that is being accessed is enabled.
+
+3.2 Read budget
+---------------
+
+The equivalence table's read sets the placement of its capture flops. At the
+slow corner, with a clock slew of about 0.2 ns and a few femtofarads on the
+output, the Liberty delay is about 7.49 ns, and the 5% late derate makes it
+about 7.86 ns.
+The following table gives what is left of the 10 ns period.
+
+=====================================  ==========
+Item                                   Time (ns)
+=====================================  ==========
+period                                 10.00
+table read with derate and slew        -7.86
+setup uncertainty                      -0.30
+setup of the scan capture flop         -0.30
+left for wire and clock skew           about 1.5
+=====================================  ==========
+
+The capture flops are therefore placed at the table's pin edge, on the clock
+leaf that drives the macro's own clock pins. The label store (about 6.8 ns
+with derate) leaves about 2.6 ns and the line buffers (about 5.4 ns) about
+4.0 ns. Their capture flops sit at their pin edges too.
+
+3.3 Hold budget
+---------------
+
+The macros' hold requirements are largest at the slow corner, about 1.0 ns on
+``A_DIN`` and 0.9 ns on ``A_ADDR``. A flop on the same clock leaf delivers a
+new value about 0.3 ns after the edge, so such a path misses hold by about
+0.7 ns at slow, while the same path repaired only at the fast corner still
+misses at slow. One ``sg13g2_dlygate4sd3_1`` adds 0.55 to 0.85 ns at slow,
+so every toggling macro input is budgeted one delay cell, placed at the pin
+edge. The following table counts these inputs, with the bit masks tied and
+data inputs counted only on write ports.
+
+=================  =============================================  ===========
+Macro              Timed inputs                                   Delay cells
+=================  =============================================  ===========
+Label store        6 x (9 address + 64 data + 3 control)          456
+Line buffers       2 x (8 + 3 read port, 8 + 16 + 3 write port)   76
+Equivalence table  10 + 3 port A, 10 + 32 + 3 port B              58
+Total                                                             about 600
+=================  =============================================  ===========
+
+Hold repair runs with the slow and fast corners loaded together, so that a
+repair made for one corner is checked against the other.
+
+4 Frame time
+============
+
+A frame is timed from the first pixel accepted to the last label sent, with a
+pixel offered in every cycle and ``lbl_ready`` high. The following table
+derives it for both values of ``EDGE_MULTIPLIERS``.
+
+===========================================  ==============  ==============
+Phase                                        12 multipliers  6 multipliers
+===========================================  ==============  ==============
+pass one, 16,384 pixels                      16,384          32,768
+resolve, 2 cycles for each of 1,023 labels   about 2,100     about 2,100
+pass two, 16,384 labels                      16,384          16,384
+frame                                        about 35,000    about 51,200
+time at 100 MHz                              0.35 ms         0.51 ms
+===========================================  ==============  ==============
+
+Chain steps in pass one add to these figures. The goal is 52,000 cycles for
+the workload, so at 6 multipliers the chain steps must use the idle second
+cycle of each pixel. The drain after the last pixel is about 18,500 cycles,
+against the 100,000 cycles (1 ms) that the chip allows.
+
+5 Outline
+=========
+
+The outline is derived from the planned size. It is a planning estimate and
+is replaced at RTL freeze by the outline computed from the measured cell area
+(section 13).
+
+==========================================  =====================
+Item                                        Value
+==========================================  =====================
+standard cells, 30,000 at about 20 um2      about 0.60 mm2
+macros (0.115 + 0.901 + 0.264 mm2)          1.28 mm2
+utilization, cells and macros over core     53%
+core area, (0.60 + 1.28) / 0.53             about 3.55 mm2
+core, 3:2                                   about 2,307 x 1,538 um
+margin from die to core, for the ring       about 30 um each side
+die                                         about 2,365 x 1,600 um
+==========================================  =====================
+
+The standard cells fill about a quarter of the area that the macros leave
+free. The rest holds the macro halos, the label store channels and the room
+kept for the revision B ECO.
+
+6 Floorplan
+===========
+
+6.1 Regions
+-----------
+
+The floorplan follows the data flow from west to east, with the memories
+along the north and south edges. The regions are given in the following
+table, in core coordinates with the origin at the south-west corner of the
+core.
+
+=====================================  =========================  ============================================
+Region                                 Place (um)                 Contents
+=====================================  =========================  ============================================
+West edge, middle                      x 0 to 150, y 500 to 860   range pins, skid buffer, pixel counters
+West and centre, south half            x 150 to 1,600, y 170 to   edge unit multiplier array
+                                       860
+South, centre                          x 660 to 1,540, y 0 to     line buffers side by side, pin edges north
+                                       140
+Centre                                 between the table's and    labeler and the table's capture flops
+                                       the label store's pins
+South-east                             x 1,620 to 2,307, y 0 to   equivalence table, pin edge north
+                                       390
+North-west and north-centre            x 0 to 1,630, y 870 to     label store, two columns of three
+                                       1,538
+East, above the table                  x 1,650 to 2,307, y 400    resolve, pass two, output FIFO
+                                       to 1,300
+North-east corner                      x 1,650 to 2,307, y        label output stage and its port flops, free
+                                       1,300 to 1,538             of macros
+South edge, west of the line buffers   x 0 to 660                 AHB-Lite, reset and scan pins, register file,
+                                                                  crossings
+South-west corner                      x 0, y 0                   ``clk`` pin and the root of the clock tree
+=====================================  =========================  ============================================
+
+The places are planning figures for the floorplan script, which finds the
+macros by query and places them from these rules.
+
+6.2 Macro placement
+-------------------
+
+The label store's two columns are each 784.48 um wide and are separated by a
+channel of 40 to 60 um, so together they take about 1,650 um of the core's
+width. The 685 um table can't sit beside them and goes to the south-east. In
+each column the top and bottom macros face their pins south and the middle
+one faces north (mirrored about x). The top and middle macros then share one
+channel, and the bottom macro's pins face the labeler below. A label store
+output at the far end of a 784 um pin edge would need up to 780 um of wire to a
+flop outside the channel, against the pin's 64 fF limit. The shared channels
+therefore hold the label store's capture flops, tie cells and hold delay cells
+and are widened to about 60 um for them. The line buffers and the table are
+mirrored about x so that their pin edges face north toward the edge unit and
+the labeler. Every macro keeps a halo of about 20 um for its power straps.
+
+6.3 Pins
+--------
+
+The pin sides are given in the following table. The order along each edge is
+set by the pin script and handed over with the LEF.
+
+=====================================  ======================================================
+Pins                                   Edge
+=====================================  ======================================================
+``clk``                                south-west corner
+``rng_*``                              west, middle
+``lbl_*`` (revision A)                 east, next to the north-east corner
+``lbl_*`` (revision B)                 north, over the macro-free span east of the label store
+``h*``, ``rst_n``, ``scan_*``,         south, west of the line buffers
+``test_mode``
+=====================================  ======================================================
+
+The label stream's port flops sit in the north-east corner, where they serve
+both the east pins of revision A and the north pins of revision B. Room is kept
+there, and along the west edge, for the buffers and moves of the revision B
+ECO.
+
+7 Clocks and resets
+===================
+
+7.1 Clocks
+----------
+
+The block has two clocks, asynchronous to each other, whose SDC names equal
+their port names. Their figures are given in the following table.
+
+========  ===========  ==========  =================  ==================
+Clock     Functional   Shift       Uncertainty setup  Uncertainty hold
+========  ===========  ==========  =================  ==================
+``clk``   10 ns        40 ns       0.30 ns            0.05 ns
+``hclk``  20 ns        40 ns       0.60 ns            0.05 ns
+========  ===========  ==========  =================  ==================
+
+7.2 Clock tree
+--------------
+
+The ``clk`` tree has one root at the south-west corner and balances flops,
+clock gate inputs and macro clock pins. Its targets are given in the
+following table. Insertion delay and skew are taken at the slow corner.
+
+============================================  ==============================
+Target                                        Limit
+============================================  ==============================
+insertion delay                               at most 2.7 ns
+skew                                          at most 0.6 ns
+registers on port paths, every corner         within 0.3 ns of the mean
+macro capture flops                           on the macro's own clock leaf
+clock pin slew                                at most 150 ps at typical
+fanout of a clock buffer                      at most 8
+============================================  ==============================
+
+The farthest sinks, the label port flops in the north-east corner, lie about
+3.8 mm of wire from the root, and set the insertion delay. The range stream's
+flops on the west edge lie near the root and would arrive early. A tree with
+0.6 ns of skew could put them 0.54 ns ahead of the mean, so both groups are
+checked against the 0.3 ns rule, and a leaf that falls outside it gets a delay
+buffer after the tree is built. The ``hclk`` tree starts at its pin on the
+south edge and serves the bus interface beside it.
+
+Port budgets count from the mean clock arrival at the registers. The chip top
+balances its clock to that mean, which the block's Liberty view reports.
+
+7.3 Clock gates
+---------------
+
+Every clock gate is an ``sg13g2_slgcp_1`` behind ``ccl_clock_gate``, with
+``scan_en`` on its test enable (``SCE``). The gates are placed beside the
+units they serve, and their outputs get their own subtrees.
+
+7.4 Resets
+----------
+
+``rst_n`` is asserted asynchronously and released through ``ccl_reset_sync``.
+It reaches only the clear pins of that synchronizer, whose output resets the
+core. ``hresetn`` is released synchronously to ``hclk`` by the bus and resets
+the bus interface directly, so its release is timed as recovery and removal
+against the 9.0 ns bus budget. With ``test_mode`` at 1 the synchronized core
+reset is held inactive. The reset lengths and outcomes are in the interface
+specification, section 6.2.
+
+8 Modes and corners
+===================
+
+Two modes are timed. In ``func``, ``scan_en`` and ``test_mode`` are held at 0
+by case analysis. In ``shift``, ``test_mode`` is held at 1 and ``scan_en`` is
+left free, so that its own transitions are timed, and both clocks run at
+40 ns. Every mode is timed at the corners of the following table, with 5%
+on-chip variation, early and late, on cells and nets.
+
+=====================  ======================  ========================  ===========
+Corner                 Cells                   Parasitics                Checks
+=====================  ======================  ========================  ===========
+``slow_1p08V_125C``    slow, 1.08 V, 125 C     maximum RC                setup, hold
+``typ_1p20V_25C``      typical, 1.20 V, 25 C   nominal RC                setup, hold
+``fast_1p32V_m40C``    fast, 1.32 V, -40 C     minimum RC                setup, hold
+=====================  ======================  ========================  ===========
+
+The kit's SRAM views for the fast corner are characterized at -55 C and serve
+the -40 C corner.
+
+9 Port budgets
+==============
+
+Every output is driven by a flop and every stream input reaches its flops
+through at most one level of enable logic. ``rng_ready`` comes from the skid
+buffer's own flop, and ``lbl_ready`` loads the output register and pops the
+output FIFO. The bus inputs are the exception, because a zero-wait read
+decodes ``haddr`` and selects the register into the ``hrdata`` flops in the
+address phase's cycle. The constant outputs ``hreadyout`` and ``hresp`` are
+tied and buffered. Each port has its own buffer. Inputs are driven by an
+``sg13g2_buf_4`` and outputs load 20 fF.
+
+The following table gives the budget outside the block and the time left
+inside it at the slow corner (period, less the budget and the setup
+uncertainty, taking the larger ``hclk`` uncertainty in shift). Minimum delays
+are 0 ns.
+
+==================  =======  ====================  ==============  ==================
+Interface           Clock    Budget each way       Inside, rev A   Inside, rev B
+==================  =======  ====================  ==============  ==================
+Range stream        clk      4.0 ns (B: 5.0 ns)    5.7 ns          4.7 ns
+Label stream        clk      4.0 ns (B: 5.5 ns)    5.7 ns          4.2 ns
+AHB-Lite            hclk     9.0 ns                10.4 ns         10.4 ns
+``hresetn``         hclk     9.0 ns, recovery      10.4 ns         10.4 ns
+Every port, shift   both     10.0 ns of 40 ns      29.4 ns         29.4 ns
+==================  =======  ====================  ==============  ==================
+
+``rst_n`` and the crossings between the clocks are bounded to one ``clk``
+period with no hold check, each with its reason in the SDC.
+
+10 Scan
+=======
+
+All flops are scan flops, about 3,000 to 5,000 of them, in eight chains. Chain
+``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 hold ``clk``
+flops and chain 7 holds ``hclk`` flops, so no chain mixes clocks and no lockup
+latch is needed. The flops are swapped for scan flops after the floorplan and
+the chains are stitched by location after global placement, with the ``clk``
+chains balanced to within a few flops of each other. No chain ends on the
+first stage of a synchronizer. ``scan_en`` is buffered as a tree. The RTL
+declares the scan ports and ties ``scan_out`` to 0, and the chain lengths are
+handed over in the integration notes. A scan shift simulation passes a pattern
+through every chain.
+
+11 Power grid
+=============
+
+The block has one supply, ``VDD`` and ``VSS``, and the macros' ``VDDARRAY!``
+is joined to ``VDD``. The grid's layers are given in the following table.
+
+==============  ==============  ==================================================
+Layer           Direction       Use
+==============  ==============  ==================================================
+Metal1          horizontal      standard cell rails
+Metal4          vertical        macro supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``)
+Metal5          horizontal      straps over the rows and across every macro's
+                                Metal4 supply pins, ring
+TopMetal1       vertical        straps, ring, the block's supply pins
+TopMetal2       none            belongs to the chip top, nothing of the block
+==============  ==============  ==================================================
+
+Signals are routed on Metal1 to Metal5 only. The chip top's TopMetal2 straps
+cross the block's TopMetal1 straps and feed them at the crossings. The drop
+analysis places its feed points at those crossings, on the top's strap pitch
+stated in the integration notes (100 um for each net).
+
+The static drop of the chip is limited to 3% of the supply on each rail. The
+drops of the top's grid and of the block's grid add, so the limit is shared
+between the levels. The block's share is 1.5% on each rail (18 mV at the
+typical corner's 1.20 V), from the feed points to the cell rails, and the top
+keeps 1.5% from its pads to the crossings. The block's sign-off configuration
+tightens the drop limit to 1.5%. Strap widths and pitches are set in the
+power grid script and sized by that analysis at the workload's power.
+
+12 Revision B
+=============
+
+12.1 Changes
+------------
+
+The chip top's next floorplan places the object tracker above the block.
+Revision B serves that floorplan and revision A keeps the current one. Both
+are delivered. Revision B changes the items of the following table.
+
+=====================  ===========================  =========================================
+Item                   Revision A                   Revision B
+=====================  ===========================  =========================================
+``lbl_*`` pins         east edge, near the          north edge, over the macro-free span east
+                       north-east corner            of the label store
+range stream budget    4.0 ns each way              5.0 ns each way
+label stream budget    4.0 ns each way              5.5 ns each way
+sign-off level         ``ccl``                      ``ccl_revb``
+limits                 signoff/ccl.limits.toml      signoff/ccl_revb.limits.toml
+=====================  ===========================  =========================================
+
+12.2 ECO limits
+---------------
+
+The ECO is a script that runs on the routed revision A database, which make
+rebuilds from the frozen RTL and scripts. It is held to the following limits.
+
+- The clock tree is frozen. No clock buffer is added, moved or resized, and no
+  clock net gains or loses a pin.
+- At most 400 cells are added, resized or moved, counted together.
+- A moved port flop stays on its clock leaf.
+- The RTL is unchanged, and the result is proved equivalent to the frozen RTL.
+
+The label pins move to the north edge, the label port flops in the north-east
+corner move toward them where needed, and the range and label paths are
+resized or buffered to meet the tighter budgets in the room kept along the
+west edge and in the north-east corner. The count of cells touched is handed
+over with the revision.
+
+12.3 Sign-off of revision B
+---------------------------
+
+Revision B has its own limits file, signoff/ccl_revb.limits.toml. It does not
+include the revision A file, because the first matching port entry binds and
+the tighter budgets could not replace the 4.0 ns ones. It carries every other
+limit unchanged, the range and label budgets of section 12.1, and a goal that
+bounds the sum of cells added, resized and moved to 400. Its configuration
+freezes the clock tree and the logic against the routed revision A database.
+A run of ``ccl_revb`` on constraints left at 4.0 ns must fail.
+
+13 RTL freeze
+=============
+
+The RTL freeze is not declared yet. At the freeze the outline of section 5 is
+replaced by one computed from the measured cell area at 53% utilization in a
+3:2 rectangle, and the outline joins the locked limits. The measured figures
+are recorded in the following table.
+
+================================  ====================
+Figure                            Value
+================================  ====================
+``EDGE_MULTIPLIERS``              not yet chosen
+placed cells                      not yet measured
+standard cell area                not yet measured
+core outline                      not yet measured
+================================  ====================
