@@ -379,8 +379,9 @@ through at most one level of enable logic. ``rng_ready`` comes from the skid
 buffer's own flop, and ``lbl_ready`` loads the output register and pops the
 output FIFO. The bus inputs are the exception, because a zero-wait read
 decodes ``haddr`` and selects the register into the ``hrdata`` flops in the
-address phase's cycle. The constant outputs ``hreadyout`` and ``hresp`` are
-tied and buffered. Each port has its own buffer. Inputs are driven by an
+address phase's cycle. ``hreadyout`` and ``hresp`` never change, but they are
+registered like the other outputs, and synthesis must keep those two
+registers or the ports become tied constants. Each port has its own buffer. Inputs are driven by an
 ``sg13g2_buf_4`` and outputs load 20 fF.
 
 The following table gives the budget outside the block and the time left
