@@ -149,6 +149,8 @@ pass two (labels sent). ``rng_ready`` is low in the following cases:
   snapshot (section 6);
 - in any cycle in which the core copies a configuration snapshot;
 - during the stall cycles of pass one (section 4.4);
+- with ``EDGE_MULTIPLIERS`` at 6, in every second cycle, since a pixel then
+  takes two cycles;
 - from the acceptance of pixel 16,383 of a frame until its last label has been
   transferred on the label stream.
 
@@ -255,9 +257,11 @@ the frame's ``classes`` status and the number of labels allocated its
 ``labels_used`` status.
 
 Pass two sends the final label of every pixel in raster order. Pass one may
-stall the range stream while it follows parent chains. Pass two, the resolve
-step and the drain are not affected by a stall, and a frame's
-``drain_cycles`` depend only on its labels and on ``lbl_ready``.
+stall the range stream while it follows parent chains. Stalls before the last
+pixel delay only the acceptance of pixels. The chain steps of the last few
+pixels, which are still in the pipeline when pixel 16,383 is accepted, do fall
+inside ``drain_cycles``, at two cycles a step. The resolve step and pass two
+are never stalled by the range stream.
 
 5 Registers
 ===========
@@ -300,7 +304,7 @@ Offset   Name           Access  Reset            Content
 0x00     CONTROL        W       --               bit 0 APPLY, reads as 0
 0x04     STATUS         R/W1C   0                section 5.3
 0x08     BEAM_H         RW      0xFFFF_0190      15:0 SIN_H, 31:16 COS_H
-0x0C     BEAM_V         RW      0xFFFE_01C9      15:0 SIN_V, 31:16 COS_V
+0x0C     BEAM_V         RW      0xFFFE_01CA      15:0 SIN_V, 31:16 COS_V
 0x10     STRONG         RW      0x00CD_02D2      15:0 TAN_STRONG, 31:16 K_STRONG
 0x14     WEAK           RW      0x0266_0166      15:0 TAN_WEAK, 31:16 K_WEAK
 0x18     FRAME_COUNT    R       0                15:0 frames completed
@@ -447,7 +451,8 @@ status      hresetn  (a), (d): the status registers read their reset values unti
 
 ``test_mode`` and ``scan_en`` are 0 in functional use. With ``test_mode`` at 1
 the synchronized core reset is held inactive and every clock gate is open
-while ``scan_en`` is 1. All flops are scan flops in eight chains, seven on
+while ``scan_en`` is 1. ``hresetn`` resets the bus flops directly, so the
+tester holds it high through scan shift and capture. All flops are scan flops in eight chains, seven on
 ``clk`` and one on ``hclk``, from ``scan_in[i]`` to ``scan_out[i]``; the
 integration notes give their lengths. The RTL ties ``scan_out`` to 0 and the
 chains are stitched in the layout.

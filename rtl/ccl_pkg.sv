@@ -34,7 +34,7 @@ package ccl_pkg;
   // Reset values of the configuration registers
   localparam logic [15:0] RESET_SIN_H      = 16'd400;
   localparam logic [15:0] RESET_COS_H      = 16'd65535;
-  localparam logic [15:0] RESET_SIN_V      = 16'd457;
+  localparam logic [15:0] RESET_SIN_V      = 16'd458;
   localparam logic [15:0] RESET_COS_V      = 16'd65534;
   localparam logic [15:0] RESET_TAN_STRONG = 16'd722;
   localparam logic [15:0] RESET_K_STRONG   = 16'd205;
