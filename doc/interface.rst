@@ -357,8 +357,9 @@ The bus side sends the applied set to the core through a four-phase request
 and acknowledge handshake with two-flop synchronizers. It loads a holding
 register (which has no reset) from the applied set, then raises the request,
 and holds the register until the acknowledge has risen and fallen again. A
-transfer starts when the handshake is idle and either an apply has changed the
-applied set since the last transfer started, or the core reports through
+transfer starts when the handshake is idle and either an apply has been made
+since the last transfer started (even one that leaves the values unchanged),
+or the core reports through
 STATUS.CONFIGURED that it holds no snapshot. The applied set is loaded with the
 reset values by ``hresetn``, and a transfer of it is due after every
 ``hresetn``.
