@@ -1,0 +1,122 @@
+# ============================================================================
+# ccl_func.sdc : functional mode constraints of ccl
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+create_clock -name clk  -period 10.0 [get_ports clk]
+create_clock -name hclk -period 20.0 [get_ports hclk]
+
+set_clock_uncertainty -setup 0.30 [get_clocks clk]
+set_clock_uncertainty -hold  0.05 [get_clocks clk]
+set_clock_uncertainty -setup 0.60 [get_clocks hclk]
+set_clock_uncertainty -hold  0.05 [get_clocks hclk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# ----------------------------------------------------------------------------
+# Operating conditions
+# ----------------------------------------------------------------------------
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late  1.05 -cell_delay -net_delay
+
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Test controls
+# ----------------------------------------------------------------------------
+# Scan is off in this mode. The layout flow sets ccl_scan_en_free so that the
+# shift paths through the scan enable get setup and hold repair too.
+set_case_analysis 0 [get_ports test_mode]
+if {[info exists ::ccl_scan_en_free] && $::ccl_scan_en_free} {
+    set scan_en_free 1
+} else {
+    set scan_en_free 0
+    # scan enable held low, the functional path of every scan flop is timed
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set bus_clock  [at_mean_arrival hclk]
+
+# ----------------------------------------------------------------------------
+# Range input interface (clk)
+# ----------------------------------------------------------------------------
+set range_inputs [get_ports {rng_valid rng_data[*]}]
+set_input_delay  {*}$core_clock -max 4.0 $range_inputs
+set_input_delay  {*}$core_clock -min 0.0 $range_inputs
+set_output_delay {*}$core_clock -max 4.0 [get_ports rng_ready]
+set_output_delay {*}$core_clock -min 0.0 [get_ports rng_ready]
+
+# ----------------------------------------------------------------------------
+# Label output interface (clk)
+# ----------------------------------------------------------------------------
+set label_outputs [get_ports {lbl_valid lbl_data[*] lbl_frame_start lbl_row_end}]
+set_input_delay  {*}$core_clock -max 4.0 [get_ports lbl_ready]
+set_input_delay  {*}$core_clock -min 0.0 [get_ports lbl_ready]
+set_output_delay {*}$core_clock -max 4.0 $label_outputs
+set_output_delay {*}$core_clock -min 0.0 $label_outputs
+
+# ----------------------------------------------------------------------------
+# AHB-Lite interface (hclk)
+# ----------------------------------------------------------------------------
+set bus_inputs  [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
+set bus_outputs [get_ports {hreadyout hrdata[*] hresp}]
+set_input_delay  {*}$bus_clock -max 9.0 $bus_inputs
+set_input_delay  {*}$bus_clock -min 0.0 $bus_inputs
+set_output_delay {*}$bus_clock -max 9.0 $bus_outputs
+set_output_delay {*}$bus_clock -min 0.0 $bus_outputs
+
+# The bus releases hresetn on an hclk edge, so it is timed as recovery and
+# removal against the bus budget.
+set_input_delay  {*}$bus_clock -max 9.0 [get_ports hresetn]
+set_input_delay  {*}$bus_clock -min 0.0 [get_ports hresetn]
+
+# ----------------------------------------------------------------------------
+# Scan ports (chains 0 to 6 on clk, chain 7 on hclk)
+# ----------------------------------------------------------------------------
+set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay  {*}$core_clock -max 4.0 $core_scan_in
+set_input_delay  {*}$core_clock -min 0.0 $core_scan_in
+set_output_delay {*}$core_clock -max 4.0 $core_scan_out
+set_output_delay {*}$core_clock -min 0.0 $core_scan_out
+set_input_delay  {*}$bus_clock  -max 9.0 [get_ports {scan_in[7]}]
+set_input_delay  {*}$bus_clock  -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$bus_clock  -max 9.0 [get_ports {scan_out[7]}]
+set_output_delay {*}$bus_clock  -min 0.0 [get_ports {scan_out[7]}]
+
+# The free scan enable is timed on clk, which clocks seven of the eight
+# chains. Its paths to the hclk chain are then crossings, bounded below.
+# The -add_delay lets the file be read again after the clock tree.
+if {$scan_en_free} {
+    set_input_delay {*}$core_clock -max 4.0 -add_delay [get_ports scan_en]
+    set_input_delay {*}$core_clock -min 0.0 -add_delay [get_ports scan_en]
+}
+
+# ----------------------------------------------------------------------------
+# Core reset
+# ----------------------------------------------------------------------------
+# rst_n is asynchronous and reaches only the clear pins of its synchronizer,
+# whose second stage takes care of metastability. The zero input delay only
+# names its clock. The wire is bounded to one core period and has no hold
+# requirement.
+set_input_delay {*}$core_clock 0.0 [get_ports rst_n]
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# ----------------------------------------------------------------------------
+# Crossings between clk and hclk
+# ----------------------------------------------------------------------------
+# The two clocks are asynchronous. Every crossing is a synchronizer or data
+# held stable under a synchronized qualifier, so its wire is bounded to one
+# core period and the hold check is dropped.
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks hclk]
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk]  -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
