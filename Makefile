@@ -1,0 +1,106 @@
+# ============================================================================
+# Makefile : synthesis and layout of ccl
+# ============================================================================
+
+THREADS ?= 4
+DESIGN  ?= design.json
+BUILD   := build/flow
+TOP     := $(shell python3 scripts/design_files.py $(DESIGN) top)
+RTL_FILES    := $(shell python3 scripts/design_files.py $(DESIGN) files)
+RTL_INCLUDES := $(shell python3 scripts/design_files.py $(DESIGN) inc)
+NETLIST := $(BUILD)/synth/ccl.v
+STAMPS  := $(BUILD)/stamps
+LOGS    := $(BUILD)/logs
+EARLY   := $(BUILD)/early
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan place cts route final ci-flow ci check-floorplan \
+        equivalence early signoff picture FORCE
+all: final
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stage runs again only when the content of one of its inputs changes.
+$(STAMPS)/%.sum: FORCE
+	@mkdir -p $(STAMPS) $(LOGS)
+	@python3 scripts/stamp.py $@ $(filter-out FORCE,$^) value="threads=$(THREADS)"
+
+FLOW_COMMON := flow/setup.tcl constraints/ccl_func.sdc
+
+$(STAMPS)/synth.sum:     $(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/ccl_func.sdc
+$(STAMPS)/floorplan.sum: $(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/scan.tcl
+$(STAMPS)/macros.sum:    $(BUILD)/1_floorplan.odb $(FLOW_COMMON) flow/macros.tcl flow/channel.tcl
+$(STAMPS)/pins.sum:      $(BUILD)/2_macros.odb $(FLOW_COMMON) flow/pins.tcl
+$(STAMPS)/pdn.sum:       $(BUILD)/3_pins.odb $(FLOW_COMMON) flow/pdn.tcl
+$(STAMPS)/place.sum:     $(BUILD)/4_pdn.odb $(FLOW_COMMON) flow/place.tcl flow/scan.tcl flow/channel.tcl flow/checks.tcl
+$(STAMPS)/cts.sum:       $(BUILD)/5_place.odb $(FLOW_COMMON) flow/cts.tcl
+$(STAMPS)/route.sum:     $(BUILD)/6_cts.odb $(FLOW_COMMON) flow/route.tcl
+$(STAMPS)/final.sum:     $(BUILD)/7_route.odb $(FLOW_COMMON) flow/finish.tcl
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+synth: $(NETLIST)
+
+$(NETLIST): $(STAMPS)/synth.sum
+	@mkdir -p $(BUILD)/synth
+	$(call synthesize,$@,$(BUILD)/synth/reports,$(BUILD)/synth/stages,constraints/ccl_func.sdc,$(LOGS)/synth.log)
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+floorplan: $(BUILD)/4_pdn.odb
+place:     $(BUILD)/5_place.odb
+cts:       $(BUILD)/6_cts.odb
+route:     $(BUILD)/7_route.odb
+final:     $(BUILD)/final/ccl.gds
+
+$(BUILD)/1_floorplan.odb: $(STAMPS)/floorplan.sum
+	$(call layout,flow/floorplan.tcl,$(LOGS)/1_floorplan.log)
+$(BUILD)/2_macros.odb: $(STAMPS)/macros.sum
+	$(call layout,flow/macros.tcl,$(LOGS)/2_macros.log)
+$(BUILD)/3_pins.odb: $(STAMPS)/pins.sum
+	$(call layout,flow/pins.tcl,$(LOGS)/3_pins.log)
+$(BUILD)/4_pdn.odb: $(STAMPS)/pdn.sum
+	$(call layout,flow/pdn.tcl,$(LOGS)/4_pdn.log)
+$(BUILD)/5_place.odb: $(STAMPS)/place.sum
+	$(call layout,flow/place.tcl,$(LOGS)/5_place.log)
+$(BUILD)/6_cts.odb: $(STAMPS)/cts.sum
+	$(call layout,flow/cts.tcl,$(LOGS)/6_cts.log)
+$(BUILD)/7_route.odb: $(STAMPS)/route.sum
+	$(call layout,flow/route.tcl,$(LOGS)/7_route.log)
+$(BUILD)/final/ccl.gds: $(STAMPS)/final.sum
+	@mkdir -p $(BUILD)/final
+	$(call layout,flow/finish.tcl,$(LOGS)/8_final.log)
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+check-floorplan: $(BUILD)/5_place.odb
+	python3 scripts/check_floorplan.py --def $(BUILD)/5_place.def --stage place
+
+equivalence: $(BUILD)/5_place.odb
+	$(call equivalence,$(BUILD)/5_place.v,$(BUILD)/equivalence,$(LOGS)/equivalence.log)
+
+early: $(BUILD)/5_place.odb
+	signoff run signoff/ccl.toml --early $(BUILD)/5_place.def --out $(EARLY) > $(LOGS)/early.log 2>&1 \
+	    || { tail -40 $(LOGS)/early.log; exit 1; }
+	@tail -3 $(LOGS)/early.log
+
+picture:
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/5_place.def PNG=$(BUILD)/5_place.png \
+	    openroad -no_init -exit scripts/picture.tcl > $(LOGS)/picture.log 2>&1
+
+# Synthesis through global placement, held to the constraints, the RTL,
+# the sign-off limits and the floorplan.
+ci-flow: place check-floorplan equivalence early
+
+signoff: final
+	signoff run signoff/ccl.toml
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+ci: ci-flow

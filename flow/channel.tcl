@@ -1,0 +1,89 @@
+# ============================================================================
+# channel.tcl : members of the label store's shared channel
+# ============================================================================
+# The channel between the upper and middle macros of each label store
+# column holds their ties, the flops that capture their outputs with the
+# gates before them, and the buffers and delay cells that repair puts on
+# their pins. All else stays out, so the channel fence is kept up to date
+# before each legalization.
+
+proc is_flop {inst} { string match sg13g2_*df* [[$inst getMaster] getName] }
+proc is_tie  {inst} { string match sg13g2_tie* [[$inst getMaster] getName] }
+
+# The cells from an output net to the flop that it alone feeds, through at
+# most three single-fanout gates; empty where no such flop is reached.
+proc capture_cone {net} {
+    set cone {}
+    for {set depth 0} {$depth < 4} {incr depth} {
+        if {[$net getBTermCount] > 0} { return {} }
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} { lappend sinks $iterm }
+        }
+        if {[llength $sinks] != 1} { return {} }
+        set sink [lindex $sinks 0]
+        set inst [$sink getInst]
+        if {[[$inst getMaster] isBlock]} { return {} }
+        lappend cone $inst
+        if {[is_flop $inst]} {
+            return [expr {[[$sink getMTerm] getName] eq "D" ? $cone : {}}]
+        }
+        set output [$inst getFirstOutput]
+        if {$output eq "NULL" || [set net [$output getNet]] eq "NULL"} { return {} }
+    }
+    return {}
+}
+
+proc channel_cells {macros} {
+    set cells {}
+    foreach macro $macros {
+        foreach iterm [$macro getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+                foreach inst [capture_cone $net] { dict set cells [$inst getName] $inst }
+                continue
+            }
+            # inputs: ties, and repair's buffers or delay cells that drive
+            # this pin alone
+            foreach other [$net getITerms] {
+                if {![$other isOutputSignal]} continue
+                set inst [$other getInst]
+                if {[is_tie $inst] || ([$net getITermCount] == 2 && ![is_flop $inst])} {
+                    dict set cells [$inst getName] $inst
+                }
+            }
+        }
+    }
+    dict values $cells
+}
+
+# The upper and middle macros of each column, by their place.
+proc channel_macros {} {
+    set group [[ord::get_db_block] findGroup store_channel]
+    set region [$group getRegion]
+    set box [lindex [$region getBoundaries] 0]
+    set macros {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set macro_box [$inst getBBox]
+        if {[$macro_box xMin] < [$box xMax] && [$macro_box xMax] > [$box xMin]
+            && ([$macro_box yMax] <= [$box yMin] + [um 20.0] && [$macro_box yMax] >= [$box yMin] - [um 20.0]
+                || [$macro_box yMin] >= [$box yMax] - [um 20.0] && [$macro_box yMin] <= [$box yMax] + [um 20.0])} {
+            lappend macros $inst
+        }
+    }
+    return $macros
+}
+
+proc update_channel_group {} {
+    set group [[ord::get_db_block] findGroup store_channel]
+    set added 0
+    foreach inst [channel_cells [channel_macros]] {
+        if {[$inst getGroup] eq "NULL"} {
+            $group addInst $inst
+            incr added
+        }
+    }
+    puts "channel: $added cells joined the channel group"
+}

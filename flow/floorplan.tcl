@@ -1,0 +1,61 @@
+# ============================================================================
+# floorplan.tcl : outline, rows and tracks of ccl
+# ============================================================================
+
+set stage_input netlist
+source flow/setup.tcl
+
+read_constraints
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+# The core is 3:2 wide and sized for 53 % utilization at the first
+# synthesis with scan flops (the run record of the first layout derives it).
+# The margin holds the Metal5 and TopMetal1 ring between die and core and
+# is a whole number of sites and rows.
+set core_width  2199.84
+set core_height 1466.64
+set core_margin 30.24
+
+set site_width 0.48
+set row_height 3.78
+set core_width  [expr {round($core_width / $site_width) * $site_width}]
+set core_height [expr {round($core_height / $row_height) * $row_height}]
+set die_width   [expr {$core_width + 2 * $core_margin}]
+set die_height  [expr {$core_height + 2 * $core_margin}]
+
+initialize_floorplan -site CoreSite \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin \
+                     [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+
+# ----------------------------------------------------------------------------
+# Tracks
+# ----------------------------------------------------------------------------
+# Tracks on Metal1 to Metal5 follow the cells' grid (0.48 um sites, rows of
+# nine 0.42 um tracks), which the platform's tracks miss.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+set_layers
+
+# ----------------------------------------------------------------------------
+# Scan flops
+# ----------------------------------------------------------------------------
+source flow/scan.tcl
+swap_scan_flops
+
+# ----------------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------------
+# The macros' array supply joins VDD.
+add_global_connection -net VDD -pin_pattern {^VDD$}        -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}       -power
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}  -power
+add_global_connection -net VSS -pin_pattern {^VSS$}        -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}       -ground
+global_connect
+
+save_stage 1_floorplan

@@ -1,0 +1,214 @@
+# ============================================================================
+# macros.tcl : SRAM placement, halos and channels of ccl
+# ============================================================================
+
+set stage_input 1_floorplan
+source flow/setup.tcl
+
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set core_left   [$core xMin]
+set core_bottom [$core yMin]
+set core_right  [$core xMax]
+set core_top    [$core yMax]
+
+
+# ----------------------------------------------------------------------------
+# Macro queries
+# ----------------------------------------------------------------------------
+proc macros_of {master_name} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} { lappend found $inst }
+    }
+    lsort -dictionary -command {apply {{a b} {string compare -nocase [$a getName] [$b getName]}}} $found
+}
+
+# The edge that holds a master's signal pins, from the pins themselves.
+proc pin_edge {master} {
+    set edges {}
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+        set box [$mterm getBBox]
+        if {[$box yMin] == 0} {
+            dict incr edges bottom
+        } elseif {[$box yMax] == [$master getHeight]} {
+            dict incr edges top
+        } elseif {[$box xMin] == 0} {
+            dict incr edges left
+        } else {
+            dict incr edges right
+        }
+    }
+    if {[dict size $edges] != 1} {
+        error "[$master getName] has signal pins on several edges: $edges"
+    }
+    lindex [dict keys $edges] 0
+}
+
+# The orientation that turns a master's pin edge to face north or south.
+proc orientation_facing {master direction} {
+    set edge [pin_edge $master]
+    switch -- $edge,$direction {
+        bottom,south - top,north { return R0 }
+        bottom,north - top,south { return MX }
+        default { error "[$master getName]: pins on the $edge edge can't face $direction" }
+    }
+}
+
+proc place_at {inst x y direction} {
+    set orient [orientation_facing [$inst getMaster] $direction]
+    $inst setOrient $orient
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus FIRM
+    puts "macro [$inst getName] at ([expr {$x / double($::dbu)}], [expr {$y / double($::dbu)}]) $orient, pins face $direction"
+}
+
+set store_macros [macros_of RM_IHPSG13_1P_512x64_c2_bm_bist]
+set table_macros [macros_of RM_IHPSG13_2P_1024x32_c2_bm_bist]
+set line_macros  [macros_of RM_IHPSG13_2P_256x16_c2_bm_bist]
+if {[llength $store_macros] != 6 || [llength $table_macros] != 1 || [llength $line_macros] != 2} {
+    error "expected six label store, one table and two line buffer macros"
+}
+
+# ----------------------------------------------------------------------------
+# Spacing
+# ----------------------------------------------------------------------------
+# The halo keeps cells off the macro edge, where the macro grid and the ends
+# of the Metal1 rails lie. Label store columns stand 60 um apart. The gap
+# between a middle and a bottom macro faces no pins and holds only halos.
+set macro_halo  [um 12.0]
+set column_gap  [um 60.0]
+set stack_gap   [expr {2 * $macro_halo}]
+set line_gap    [um 40.0]
+set table_gap   [um 80.0]
+
+set store_width  [[[lindex $store_macros 0] getMaster] getWidth]
+set store_height [[[lindex $store_macros 0] getMaster] getHeight]
+
+# ----------------------------------------------------------------------------
+# Ties
+# ----------------------------------------------------------------------------
+# Each constant macro pin gets its own tie cell beside it, so that the
+# channels hold them and no tie net spans the die.
+repair_tie_fanout -separation 1 sg13g2_tielo/L_LO
+repair_tie_fanout -separation 1 sg13g2_tiehi/L_HI
+
+# ----------------------------------------------------------------------------
+# Shared channel width
+# ----------------------------------------------------------------------------
+# The upper and middle macros of each column face one channel. It holds the
+# capture flops of their outputs, their ties and about one hold delay cell
+# for each input, at half density and never under 40 um.
+proc input_pins {macros} {
+    set count 0
+    foreach macro $macros {
+        foreach iterm [$macro getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+            set tied 0
+            foreach other [$net getITerms] {
+                if {[string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} { set tied 1 }
+            }
+            if {!$tied} { incr count }
+        }
+    }
+    return $count
+}
+
+source flow/channel.tcl
+
+set channel_macros {}
+foreach column {0 1} {
+    lappend channel_macros [lindex $store_macros [expr {3 * $column}]] [lindex $store_macros [expr {3 * $column + 1}]]
+}
+set channel_members [channel_cells $channel_macros]
+set channel_area 0.0
+foreach inst $channel_members {
+    set master [$inst getMaster]
+    set channel_area [expr {$channel_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+# A delay cell takes 14.5 um2.
+set delay_cells [input_pins $channel_macros]
+set channel_area [expr {$channel_area + 14.5 * $delay_cells}]
+set channel_length [expr {(2 * $store_width) / double($dbu)}]
+set channel_um [expr {max(40.0, $channel_area / 0.5 / $channel_length)}]
+set row_height [um 3.78]
+set channel_height [expr {int(ceil([um $channel_um] / double($row_height))) * $row_height + 2 * $macro_halo}]
+puts "channel: [llength $channel_members] cells and $delay_cells delay cells, [format %.0f $channel_area] um2, [format %.1f $channel_um] um of cells, [expr {$channel_height / double($dbu)}] um with halos"
+
+# ----------------------------------------------------------------------------
+# Label store: two columns of three along the north edge
+# ----------------------------------------------------------------------------
+# Upper macros face down and middle ones up, into the shared channel. Bottom
+# macros face down, toward the labeler.
+set upper_y  [expr {$core_top - $store_height}]
+set middle_y [expr {$upper_y - $channel_height - $store_height}]
+set bottom_y [expr {$middle_y - $stack_gap - $store_height}]
+foreach column {0 1} {
+    set x [expr {$core_left + $column * ($store_width + $column_gap)}]
+    lassign [lrange $store_macros [expr {3 * $column}] [expr {3 * $column + 2}]] upper middle bottom
+    place_at $upper  $x $upper_y  south
+    place_at $middle $x $middle_y north
+    place_at $bottom $x $bottom_y south
+}
+set store_right [expr {$core_left + 2 * $store_width + $column_gap}]
+
+# ----------------------------------------------------------------------------
+# Equivalence table: south-east corner, pins up
+# ----------------------------------------------------------------------------
+set table [lindex $table_macros 0]
+set table_master [$table getMaster]
+set table_x [expr {$core_right - [$table_master getWidth]}]
+place_at $table $table_x $core_bottom north
+
+# ----------------------------------------------------------------------------
+# Line buffers: south centre, west of the table, pins up
+# ----------------------------------------------------------------------------
+# The range line sits west, toward the edge unit, and the label line east,
+# toward the labeler.
+set range_lines [lsearch -all -inline -glob -nocase [lmap inst $line_macros {$inst getName}] *range*]
+if {[llength $range_lines] != 1} {
+    error "expected one line buffer on the range path, found [llength $range_lines]"
+}
+set line_macros [lsort -command {apply {{a b} {
+    expr {[string match -nocase *range* [$b getName]] - [string match -nocase *range* [$a getName]]}
+}}} $line_macros]
+set line_width [[[lindex $line_macros 0] getMaster] getWidth]
+set x [expr {$table_x - $table_gap - 2 * $line_width - $line_gap}]
+foreach line $line_macros {
+    place_at $line $x $core_bottom north
+    set x [expr {$x + $line_width + $line_gap}]
+}
+
+# ----------------------------------------------------------------------------
+# Halos and channels
+# ----------------------------------------------------------------------------
+# Rows end a halo short of each macro, and so do the rails of the grid.
+cut_rows -halo_width_x [expr {$macro_halo / double($dbu)}] -halo_width_y [expr {$macro_halo / double($dbu)}]
+
+foreach inst [concat $store_macros $table_macros $line_macros] {
+    set box [$inst getBBox]
+    odb::dbBlockage_create $block \
+        [expr {max($core_left,   [$box xMin] - $macro_halo)}] [expr {max($core_bottom, [$box yMin] - $macro_halo)}] \
+        [expr {min($core_right,  [$box xMax] + $macro_halo)}] [expr {min($core_top,    [$box yMax] + $macro_halo)}]
+}
+
+# The gap between the upper macros is closed on three sides.
+odb::dbBlockage_create $block [expr {$core_left + $store_width}] $upper_y \
+    [expr {$core_left + $store_width + $column_gap}] $core_top
+
+# The shared channel is a fence that only its own cells enter. Hold repair
+# adds its delay cells to the group later.
+set region [odb::dbRegion_create $block store_channel]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region $core_left [expr {$middle_y + $store_height + $macro_halo}] \
+    $store_right [expr {$upper_y - $macro_halo}]
+set group [odb::dbGroup_create $region store_channel]
+foreach inst $channel_members {
+    $group addInst $inst
+}
+
+save_stage 2_macros

@@ -1,0 +1,76 @@
+# ============================================================================
+# pins.tcl : pin order and sides of ccl
+# ============================================================================
+
+set stage_input 2_macros
+source flow/setup.tcl
+
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set die_width  [expr {[$die xMax] / double($dbu)}]
+set die_height [expr {[$die yMax] / double($dbu)}]
+
+proc bus {name width} {
+    set bits {}
+    for {set i 0} {$i < $width} {incr i} { lappend bits "$name\[$i\]" }
+    return $bits
+}
+
+# ----------------------------------------------------------------------------
+# Order by side
+# ----------------------------------------------------------------------------
+# South and north run west to east, west and east run south to north.
+set south_pins [concat clk rst_n hclk hresetn hsel [bus htrans 2] hwrite [bus hsize 3] hready \
+                    [bus haddr 12] [bus hwdata 32] hreadyout hresp [bus hrdata 32] \
+                    scan_en test_mode [bus scan_in 8] [bus scan_out 8]]
+set west_pins  [concat rng_valid rng_ready [bus rng_data 32]]
+set east_pins  [concat lbl_ready [bus lbl_data 16] lbl_row_end lbl_frame_start lbl_valid]
+
+# ----------------------------------------------------------------------------
+# Places
+# ----------------------------------------------------------------------------
+# Edge pins sit on Metal4 (south) or Metal3 (west, east), centred on a track
+# of their layer. The clock pin is the westmost of the south edge, with the
+# bus and scan pins after it, west of the line buffers. The range pins are
+# centred on the west edge, and the label pins run down the east edge from
+# its north end.
+set south_start 40.0
+set south_first 60.0
+set south_pitch 3.84
+set side_pitch  3.78
+set corner_gap  40.0
+
+proc on_track {value pitch} { expr {round($value / $pitch) * $pitch} }
+
+proc place_side {pins layer side start pitch} {
+    set position $start
+    foreach pin $pins {
+        switch -- $side {
+            south { set location [list [on_track $position 0.48] 0]; set size {0.30 1.00} }
+            west  { set location [list 0 [on_track $position 0.42]];  set size {1.00 0.30} }
+            east  { set location [list $::die_width [on_track $position 0.42]]; set size {1.00 0.30} }
+        }
+        place_pin -pin_name $pin -layer $layer -location $location -pin_size $size -force_to_die_boundary -placed_status
+        set position [expr {$position + $pitch}]
+    }
+}
+
+place_side [lrange $south_pins 0 0] Metal4 south $south_start $south_pitch
+place_side [lrange $south_pins 1 end] Metal4 south $south_first $south_pitch
+
+set west_start [expr {$die_height / 2 - [llength $west_pins] * $side_pitch / 2}]
+place_side $west_pins Metal3 west $west_start $side_pitch
+
+set east_start [expr {$die_height - $corner_gap - ([llength $east_pins] - 1) * $side_pitch}]
+place_side $east_pins Metal3 east $east_start $side_pitch
+
+# Every port must have its place.
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+        error "port [$bterm getName] has no place"
+    }
+}
+
+save_stage 3_pins

@@ -1,0 +1,66 @@
+# ============================================================================
+# place.tcl : placement, scan stitching and repair of ccl
+# ============================================================================
+
+set stage_input 4_pdn
+source flow/setup.tcl
+source flow/checks.tcl
+source flow/channel.tcl
+read_constraints
+file mkdir $build/reports
+check_macros
+check_supplies
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+set place_density 0.62
+global_placement -timing_driven -routability_driven -density $place_density -skip_io
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+source flow/scan.tcl
+stitch_scan_chains
+read_constraints
+check_constraints $build/reports/place_check_setup.txt
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
+repair_tie_fanout -separation 1 sg13g2_tielo/L_LO
+repair_tie_fanout -separation 1 sg13g2_tiehi/L_HI
+update_channel_group
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.0
+update_channel_group
+detailed_placement
+improve_placement
+check_placement
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+report_design_area > $build/reports/place_area.txt
+foreach corner {slow fast typ} {
+    report_checks -corner $corner -path_delay max -group_path_count 20 -format full_clock_expanded \
+        > $build/reports/place_setup_$corner.txt
+    report_checks -corner $corner -path_delay min -group_path_count 20 > $build/reports/place_hold_$corner.txt
+}
+report_wns -digits 3 > $build/reports/place_slack.txt
+report_tns -digits 3 >> $build/reports/place_slack.txt
+report_worst_slack -min -digits 3 >> $build/reports/place_slack.txt
+check_constraints $build/reports/place_check_setup.txt
+check_supplies
+
+save_stage 5_place
+
+# ----------------------------------------------------------------------------
+# Congestion estimate
+# ----------------------------------------------------------------------------
+global_route -allow_congestion -congestion_report_file $build/reports/place_congestion.rpt

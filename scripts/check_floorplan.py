@@ -1,0 +1,418 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_floorplan.py : placed design held to the floorplan and scan plan
+# ============================================================================
+import argparse
+import os
+import re
+import sys
+
+KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
+CELL_LEF = os.path.join(KIT, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")
+STORE = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+TABLE = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+LINE = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+MACRO_LEFS = [os.path.join(KIT, "sg13g2_sram", "lef", name + ".lef") for name in (STORE, TABLE, LINE)]
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+ASPECT = 1.5
+ASPECT_TOLERANCE = 0.02
+UTILIZATION = (0.50, 0.60)
+MACRO_HALO = 12.0
+STORE_CHANNEL = (40.0, 120.0)
+CHAINS = 8
+CORE_CHAINS = 7
+SIGNAL_LAYERS = {"Metal2", "Metal3", "Metal4", "Metal5"}
+PHYSICAL = re.compile(r"sg13g2_(fill|decap)")
+
+
+class Lef:
+    def __init__(self, paths):
+        self.size = {}
+        self.pins = {}
+        for path in paths:
+            self.read(path)
+
+    def read(self, path):
+        macro = pin = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = words[1]
+                    self.pins[macro] = {}
+                elif words[0] == "SIZE" and macro:
+                    self.size[macro] = (float(words[1]), float(words[3]))
+                elif words[0] == "PIN" and macro:
+                    pin = words[1]
+                elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                    pin = None
+                elif words[0] == "RECT" and pin and macro:
+                    self.pins[macro].setdefault(pin, []).append(tuple(float(w) for w in words[1:5]))
+                elif words[0] == "END" and len(words) > 1 and words[1] == macro:
+                    macro = None
+
+
+class Def:
+    def __init__(self, path):
+        self.components = {}
+        self.pins = {}
+        self.nets = {}
+        self.special_layers = set()
+        self.die = None
+        self.dbu = 1000
+        self.read(path)
+
+    def read(self, path):
+        section = None
+        statement = ""
+        with open(path) as handle:
+            for line in handle:
+                stripped = line.strip()
+                if section is None:
+                    if stripped.startswith("UNITS DISTANCE MICRONS"):
+                        self.dbu = int(stripped.split()[3])
+                    elif stripped.startswith("DIEAREA"):
+                        numbers = [int(n) for n in re.findall(r"-?\d+", stripped)]
+                        self.die = [n / self.dbu for n in numbers]
+                    elif stripped.split(" ")[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
+                        section = stripped.split(" ")[0]
+                    continue
+                if stripped.startswith("END " + section):
+                    section = None
+                    continue
+                statement += " " + stripped
+                if not stripped.endswith(";"):
+                    continue
+                self.parse(section, statement.strip())
+                statement = ""
+
+    def parse(self, section, text):
+        if section == "COMPONENTS":
+            match = re.match(r"- (\S+) (\S+)", text)
+            place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", text)
+            if match:
+                location = None
+                if place:
+                    location = (int(place[2]) / self.dbu, int(place[3]) / self.dbu, place[4])
+                self.components[unescape(match[1])] = (match[2], location)
+        elif section == "PINS":
+            name = re.match(r"- (\S+)", text)[1]
+            layer = re.search(r"\+ LAYER (\S+)", text)
+            place = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)", text)
+            special = "+ SPECIAL" in text or "USE POWER" in text or "USE GROUND" in text
+            self.pins[unescape(name)] = (layer[1] if layer else None,
+                                         (int(place[2]) / self.dbu, int(place[3]) / self.dbu) if place else None,
+                                         special)
+        elif section == "NETS":
+            name = re.match(r"- (\S+)", text)[1]
+            self.nets[unescape(name)] = [(unescape(a), unescape(b)) for a, b in re.findall(r"\( (\S+) (\S+) \)", text)]
+        elif section == "SPECIALNETS":
+            self.special_layers.update(re.findall(r"(?:ROUTED|NEW|FIXED)\s+(\S+)", text))
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--setup", default="flow/setup.tcl")
+    arguments = parser.parse_args()
+
+    lef = Lef([CELL_LEF] + MACRO_LEFS)
+    design = Def(arguments.def_file)
+    faults = []
+    report = []
+
+    # ------------------------------------------------------------------------
+    # Outline and utilization
+    # ------------------------------------------------------------------------
+    xs, ys = design.die[0::2], design.die[1::2]
+    if len(design.die) != 4:
+        faults.append("outline: the die is not a rectangle")
+    die_width, die_height = max(xs) - min(xs), max(ys) - min(ys)
+    rows = core_box(arguments.def_file, design.dbu)
+    core_width, core_height = rows[2] - rows[0], rows[3] - rows[1]
+    aspect = core_width / core_height
+    report.append(f"core {core_width:.2f} x {core_height:.2f} um, aspect {aspect:.3f}")
+    if abs(aspect - ASPECT) > ASPECT_TOLERANCE:
+        faults.append(f"outline: core aspect {aspect:.3f}, wanted {ASPECT} +- {ASPECT_TOLERANCE}")
+
+    cell_area = macro_area = 0.0
+    macros = {}
+    for name, (master, location) in design.components.items():
+        if master not in lef.size:
+            faults.append(f"cells: no LEF for {master}")
+            continue
+        width, height = lef.size[master]
+        if PHYSICAL.match(master):
+            continue
+        if master in (STORE, TABLE, LINE):
+            macro_area += width * height
+            macros[name] = (master, location)
+        else:
+            cell_area += width * height
+    utilization = (cell_area + macro_area) / (core_width * core_height)
+    report.append(f"utilization {100 * utilization:.1f} % ({cell_area:.0f} um2 cells, {macro_area:.0f} um2 macros)")
+    if not UTILIZATION[0] <= utilization <= UTILIZATION[1]:
+        faults.append(f"outline: utilization {100 * utilization:.1f} %, wanted {100 * UTILIZATION[0]:.0f} to {100 * UTILIZATION[1]:.0f} %")
+
+    # ------------------------------------------------------------------------
+    # Macros: count, place, orientation
+    # ------------------------------------------------------------------------
+    boxes = {}
+    for name, (master, location) in macros.items():
+        if location is None:
+            faults.append(f"macros: {name} is not placed")
+            continue
+        x, y, orient = location
+        width, height = lef.size[master]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        boxes[name] = (x, y, x + width, y + height)
+    counts = {master: sum(1 for m, _ in macros.values() if m == master) for master in (STORE, TABLE, LINE)}
+    if counts != {STORE: 6, TABLE: 1, LINE: 2}:
+        faults.append(f"macros: expected 6, 1 and 2 of the three masters, found {counts}")
+
+    def facing(name):
+        master, (_, _, orient) = macros[name]
+        edge = pin_edge(lef, master)
+        flipped = orient in ("FS", "S")
+        if edge == "bottom":
+            return "north" if flipped else "south"
+        if edge == "top":
+            return "south" if flipped else "north"
+        return "sideways"
+
+    for name, (master, _) in macros.items():
+        if master in (TABLE, LINE) and name in boxes and facing(name) != "north":
+            faults.append(f"macros: {name} faces {facing(name)}, its pins must face north")
+    stores = sorted((n for n, (m, _) in macros.items() if m == STORE and n in boxes), key=lambda n: (boxes[n][0], -boxes[n][1]))
+    columns = {}
+    for name in stores:
+        columns.setdefault(round(boxes[name][0], 1), []).append(name)
+    if len(columns) != 2:
+        faults.append(f"macros: the label store stands in {len(columns)} columns, not two")
+    for left, column in columns.items():
+        column.sort(key=lambda n: -boxes[n][1])
+        wanted = ["south", "north", "south"]
+        for name, direction in zip(column, wanted):
+            if facing(name) != direction:
+                faults.append(f"macros: {name} faces {facing(name)}, wanted {direction}")
+        if len(column) >= 2:
+            channel = boxes[column[0]][1] - boxes[column[1]][3]
+            report.append(f"label store channel at x {left}: {channel:.2f} um")
+            if not STORE_CHANNEL[0] <= channel <= STORE_CHANNEL[1]:
+                faults.append(f"macros: shared channel of {channel:.1f} um at x {left}")
+        if abs(boxes[column[0]][3] - rows[3]) > 0.01:
+            faults.append(f"macros: label store column at x {left} does not reach the north edge")
+    table = [n for n, (m, _) in macros.items() if m == TABLE and n in boxes]
+    if table and (abs(boxes[table[0]][2] - rows[2]) > 0.01 or abs(boxes[table[0]][1] - rows[1]) > 0.01):
+        faults.append("macros: the table is not in the south-east corner")
+    if table and any(boxes[n][2] > boxes[table[0]][0] for n, (m, _) in macros.items() if m == LINE and n in boxes):
+        faults.append("macros: a line buffer lies east of the table's west edge")
+    north_east = (rows[2] - 300.0, rows[3] - 300.0)
+    for name, box in boxes.items():
+        if box[2] > north_east[0] and box[3] > north_east[1]:
+            faults.append(f"macros: {name} lies in the north-east corner")
+
+    # ------------------------------------------------------------------------
+    # Halos
+    # ------------------------------------------------------------------------
+    inside = 0
+    for name, (master, location) in design.components.items():
+        if name in macros or location is None or master not in lef.size or PHYSICAL.match(master):
+            continue
+        width, height = lef.size[master]
+        x, y, _ = location
+        for box in boxes.values():
+            if x < box[2] + MACRO_HALO - 0.01 and box[0] - MACRO_HALO + 0.01 < x + width \
+                    and y < box[3] + MACRO_HALO - 0.01 and box[1] - MACRO_HALO + 0.01 < y + height:
+                inside += 1
+                if inside <= 5:
+                    faults.append(f"halos: {name} lies within {MACRO_HALO} um of a macro")
+                break
+    if inside > 5:
+        faults.append(f"halos: {inside} cells in all lie within a halo")
+
+    # ------------------------------------------------------------------------
+    # Pin sides
+    # ------------------------------------------------------------------------
+    sides = {}
+    for name, (layer, place, special) in design.pins.items():
+        if special:
+            continue
+        if place is None:
+            faults.append(f"pins: {name} is not placed")
+            continue
+        x, y = place
+        side = "west" if x <= min(xs) + 1 else "east" if x >= max(xs) - 1 else "south" if y <= min(ys) + 1 else "north"
+        sides[name] = (side, x, y, layer)
+        base = name.split("[")[0]
+        if base in ("rng_valid", "rng_ready", "rng_data"):
+            wanted = "west"
+        elif base.startswith("lbl_"):
+            wanted = "east"
+        else:
+            wanted = "south"
+        if side != wanted:
+            faults.append(f"pins: {name} is on the {side} side, wanted {wanted}")
+        if layer not in SIGNAL_LAYERS:
+            faults.append(f"pins: {name} is on {layer}")
+    south = sorted((x, n) for n, (s, x, _, _) in sides.items() if s == "south")
+    if south and south[0][1] != "clk":
+        faults.append(f"pins: the westmost south pin is {south[0][1]}, not clk")
+    east = sorted((y, n) for n, (s, _, y, _) in sides.items() if s == "east")
+    if east and east[-1][1] != "lbl_valid":
+        faults.append(f"pins: the northmost east pin is {east[-1][1]}, not lbl_valid")
+    if "rng_valid" in sides and not (0.3 * die_height <= sides["rng_valid"][2] <= 0.7 * die_height):
+        faults.append("pins: the range pins are not in the middle of the west edge")
+
+    # ------------------------------------------------------------------------
+    # Layers
+    # ------------------------------------------------------------------------
+    if "TopMetal2" in design.special_layers:
+        faults.append("layers: the grid has shapes on TopMetal2")
+    supply_layers = {layer for layer, _, special in design.pins.values() if special}
+    if supply_layers - {"TopMetal1"}:
+        faults.append(f"layers: supply pins on {sorted(supply_layers - {'TopMetal1'})}")
+    setting = re.search(r"set_routing_layers\s+-signal\s+(\S+)-(\S+)\s+-clock\s+(\S+)-(\S+)", open(arguments.setup).read())
+    if not setting:
+        faults.append(f"layers: no set_routing_layers in {arguments.setup}")
+    elif setting[2] != "Metal5" or setting[4] != "Metal5":
+        faults.append(f"layers: routing reaches {setting[2]} and {setting[4]}, wanted Metal5")
+
+    # ------------------------------------------------------------------------
+    # Scan chains
+    # ------------------------------------------------------------------------
+    faults += check_chains(design, report)
+
+    for line in report:
+        print(line)
+    for fault in faults:
+        print("FAIL", fault)
+    print(f"check_floorplan: {len(faults)} faults")
+    return 1 if faults else 0
+
+
+def core_box(path, dbu):
+    xs, ys = [], []
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("ROW "):
+                words = line.split()
+                x, y = int(words[3]), int(words[4])
+                count_x, step_x = int(words[7]), int(words[11])
+                xs += [x, x + count_x * step_x]
+                ys += [y]
+    height = 3780
+    return (min(xs) / dbu, min(ys) / dbu, max(xs) / dbu, (max(ys) + height) / dbu)
+
+
+def pin_edge(lef, master):
+    height = lef.size[master][1]
+    edges = set()
+    for pin, rects in lef.pins[master].items():
+        if pin.endswith("!"):
+            continue
+        for x0, y0, x1, y1 in rects:
+            edges.add("bottom" if y0 == 0 else "top" if abs(y1 - height) < 1e-6 else "side")
+    return edges.pop() if len(edges) == 1 else "mixed"
+
+
+def check_chains(design, report):
+    faults = []
+    drivers = {}
+    readers = {}
+    for net, pins in design.nets.items():
+        for instance, pin in pins:
+            readers.setdefault(net, []).append((instance, pin))
+            if pin in ("Q", "X", "Y", "GCLK", "L_HI", "L_LO"):
+                drivers[net] = (instance, pin)
+    pin_net = {}
+    for net, pins in design.nets.items():
+        for instance, pin in pins:
+            pin_net[(instance, pin)] = net
+    flops = {n for n, (m, _) in design.components.items() if m.startswith("sg13g2_sdf")}
+    plain = [n for n, (m, _) in design.components.items() if re.match(r"sg13g2_df", m)]
+    if plain:
+        faults.append(f"chains: {len(plain)} flops are no scan flops, first {plain[0]}")
+
+    components = design.components
+
+    # Repair puts buffers and inverter pairs into the chain's nets.
+    def repeater_output(instance):
+        master = components.get(instance, ("", None))[0]
+        return "X" if master.startswith("sg13g2_buf_") else "Y" if master.startswith("sg13g2_inv_") else None
+
+    def readers_through_buffers(net):
+        found, nets = [], [net]
+        while nets:
+            for instance, pin in readers.get(nets.pop(), []):
+                if repeater_output(instance) and pin == "A":
+                    nets.append(pin_net.get((instance, repeater_output(instance))))
+                elif instance != "PIN" or pin.startswith("scan_out"):
+                    found.append((instance, pin))
+        return found
+
+    seen = set()
+    lengths = []
+    for chain in range(CHAINS):
+        net = pin_net.get(("PIN", f"scan_in[{chain}]"))
+        order = []
+        ends = []
+        while net is not None:
+            ends = readers_through_buffers(net)
+            next_flops = [i for i, p in ends if p == "SCD"]
+            if len(next_flops) != 1:
+                break
+            flop = next_flops[0]
+            if flop in seen:
+                faults.append(f"chains: {flop} is in two chains")
+                break
+            seen.add(flop)
+            order.append(flop)
+            net = pin_net.get((flop, "Q"))
+        if not order:
+            faults.append(f"chains: scan_in[{chain}] starts no chain")
+            continue
+        if ("PIN", f"scan_out[{chain}]") not in ends:
+            faults.append(f"chains: scan_out[{chain}] is not driven by the end of chain {chain}")
+        if re.search(r"sync.*\.stage1", order[-1]):
+            faults.append(f"chains: chain {chain} ends on a synchronizer's first stage, {order[-1]}")
+        clocks = {clock_of(flop, pin_net, drivers) for flop in order}
+        wanted = {"clk"} if chain < CORE_CHAINS else {"hclk"}
+        if clocks != wanted:
+            faults.append(f"chains: chain {chain} is clocked by {sorted(map(str, clocks))}, wanted {sorted(wanted)}")
+        lengths.append(len(order))
+    report.append(f"chains: {lengths}, {len(seen)} of {len(flops)} scan flops")
+    if seen != flops:
+        faults.append(f"chains: {len(flops - seen)} scan flops are in no chain")
+    core = lengths[:CORE_CHAINS]
+    if core and max(core) - min(core) > 1:
+        faults.append(f"chains: clk chains differ in length, {core}")
+    return faults
+
+
+def clock_of(instance, pin_net, drivers):
+    net = pin_net.get((instance, "CLK"))
+    for _ in range(64):
+        if net is None:
+            return None
+        if net in ("clk", "hclk") and net not in drivers:
+            return net
+        source = drivers.get(net)
+        if source is None:
+            return None
+        net = pin_net.get((source[0], "CLK")) or pin_net.get((source[0], "A"))
+    return None
+
+
+if __name__ == "__main__":
+    sys.exit(main())
