@@ -48,12 +48,16 @@ PYTHON
 
 # Job
 {
-    echo "input_paths: [['in/ref.v', 'in/ref.v.boxes'], ['in/net.v', 'in/ref.v.boxes']]"
+    echo "input_paths:"
+    echo "  - ['in/ref.v', 'in/ref.v.boxes']"
+    echo "  - ['in/net.v', 'in/ref.v.boxes']"
     echo "verilog_design1_top: '$top'"
     echo "verilog_design2_top: '$top'"
     echo "liberty_files: [$(echo $libs | sed "s/\([^ ]*\)/'\1'/g; s/ /, /g")]"
     echo "mode: replace"
-    echo "golden_x: free"
+    # The RTL reads past the end of an array (the findings name x), where
+    # simulation gives x and the netlist any value.
+    echo "golden_x: dont_care"
     echo "coarse_cells: true"
     echo "clock: [clk, hclk]"
     echo "control_rule: off"
