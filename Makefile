@@ -95,7 +95,8 @@ picture:
 
 # Synthesis through global placement, held to the constraints, the RTL,
 # the sign-off limits and the floorplan.
-ci-flow: place check-floorplan equivalence early
+FLOW_STEPS := place check-floorplan equivalence early
+ci-flow: $(FLOW_STEPS)
 
 signoff: final
 	signoff run signoff/ccl.toml
@@ -103,4 +104,14 @@ signoff: final
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: ci-flow
+# Each step runs on its own, so that one failure leaves the rest to report.
+# The testbench's targets join CI_STEPS.
+CI_STEPS := $(FLOW_STEPS)
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -5,14 +5,32 @@
 # ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
-# Every endpoint is timed and every clock reaches its registers.
+# Every endpoint is timed and every clock reaches its registers. Input
+# ports that the RTL leaves unread (rng_data[31:19] are reserved) drive
+# nothing; once port delays take a reference pin after the tree, the timer
+# lists them as unconstrained endpoints, and they are only noted.
 proc check_constraints {report} {
     check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay \
         -multiple_clock -loops -generated_clocks > $report
-    set lines [split [string trim [read_file $report]] "\n"]
-    if {[llength $lines] > 0 && [lindex $lines 0] ne ""} {
-        puts [join [lrange $lines 0 20] "\n"]
-        error "constraints: check_setup reports [llength $lines] lines, see $report"
+    set block [ord::get_db_block]
+    set faults {}
+    set unread {}
+    foreach line [split [read_file $report] "\n"] {
+        set name [string trim $line]
+        if {$name eq ""} continue
+        set bterm [$block findBTerm $name]
+        if {$bterm ne "NULL" && [[$bterm getNet] getITermCount] == 0} {
+            lappend unread $name
+        } elseif {![regexp {^Warning: There (is|are) \d+ unconstrained endpoints?\.$} $name]} {
+            lappend faults $name
+        }
+    }
+    if {[llength $unread]} {
+        puts "constraints: unread input ports [join $unread]"
+    }
+    if {[llength $faults]} {
+        puts [join [lrange $faults 0 20] "\n"]
+        error "constraints: check_setup reports [llength $faults] lines, see $report"
     }
 }
 

@@ -14,11 +14,17 @@ set_thread_count $::env(THREADS)
 # Physical views
 # ----------------------------------------------------------------------------
 # The first stage reads the views, every later one the database before it.
+# The platform's LEF is the one that sign-off reads, and its via rules
+# differ from the kit's. Macros the platform lacks come from the kit.
 if {$::stage_input eq "netlist"} {
-    read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-    read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+    read_lef $platform/lef/sg13g2_tech.lef
+    read_lef $platform/lef/sg13g2_stdcell.lef
     foreach macro $macros {
-        read_lef $kit/sg13g2_sram/lef/$macro.lef
+        if {[file exists $platform/lef/$macro.lef]} {
+            read_lef $platform/lef/$macro.lef
+        } else {
+            read_lef $kit/sg13g2_sram/lef/$macro.lef
+        }
     }
 } else {
     read_db $build/$::stage_input.odb
