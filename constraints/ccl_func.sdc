@@ -30,7 +30,7 @@ set_load 0.020 [all_outputs]
 # Test controls
 # ----------------------------------------------------------------------------
 # Scan is off in this mode. The layout flow sets ccl_scan_en_free so that the
-# shift paths through the scan enable get setup and hold repair too.
+# scan enable's paths get setup and hold repair too.
 set_case_analysis 0 [get_ports test_mode]
 if {[info exists ::ccl_scan_en_free] && $::ccl_scan_en_free} {
     set scan_en_free 1
@@ -80,20 +80,21 @@ set_input_delay  {*}$bus_clock -min 0.0 [get_ports hresetn]
 # ----------------------------------------------------------------------------
 # Scan ports (chains 0 to 6 on clk, chain 7 on hclk)
 # ----------------------------------------------------------------------------
+# Scan ports carry no data in this mode and have no budget. Each keeps its
+# chain's clock, for hold, and a bound of one core period in place of a
+# budget.
 set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay  {*}$core_clock -max 4.0 $core_scan_in
-set_input_delay  {*}$core_clock -min 0.0 $core_scan_in
-set_output_delay {*}$core_clock -max 4.0 $core_scan_out
-set_output_delay {*}$core_clock -min 0.0 $core_scan_out
-set_input_delay  {*}$bus_clock  -max 9.0 [get_ports {scan_in[7]}]
-set_input_delay  {*}$bus_clock  -min 0.0 [get_ports {scan_in[7]}]
-set_output_delay {*}$bus_clock  -max 9.0 [get_ports {scan_out[7]}]
-set_output_delay {*}$bus_clock  -min 0.0 [get_ports {scan_out[7]}]
+set_input_delay  {*}$core_clock 0.0 $core_scan_in
+set_output_delay {*}$core_clock 0.0 $core_scan_out
+set_input_delay  {*}$bus_clock  0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$bus_clock  0.0 [get_ports {scan_out[7]}]
+set_max_delay 10.0 -from [get_ports {scan_in[*]}]
+set_max_delay 10.0 -to   [get_ports {scan_out[*]}]
 
-# The free scan enable is timed on clk, which clocks seven of the eight
-# chains. Its paths to the hclk chain are then crossings, bounded below.
-# The -add_delay lets the file be read again after the clock tree.
+# The layout flow frees the scan enable on clk, so that its paths get setup
+# and hold repair. Its paths to the hclk chain are then crossings, bounded
+# below. The -add_delay lets the file be read again after the clock tree.
 if {$scan_en_free} {
     set_input_delay {*}$core_clock -max 4.0 -add_delay [get_ports scan_en]
     set_input_delay {*}$core_clock -min 0.0 -add_delay [get_ports scan_en]
