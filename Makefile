@@ -37,7 +37,7 @@ $(STAMPS)/pdn.sum:       $(BUILD)/3_pins.odb $(FLOW_COMMON) flow/pdn.tcl
 $(STAMPS)/place.sum:     $(BUILD)/4_pdn.odb $(FLOW_COMMON) flow/place.tcl flow/scan.tcl flow/channel.tcl flow/checks.tcl
 $(STAMPS)/cts.sum:       $(BUILD)/5_place.odb $(FLOW_COMMON) flow/cts.tcl
 $(STAMPS)/route.sum:     $(BUILD)/6_cts.odb $(FLOW_COMMON) flow/route.tcl
-$(STAMPS)/final.sum:     $(BUILD)/7_route.odb $(FLOW_COMMON) flow/finish.tcl
+$(STAMPS)/final.sum:     $(BUILD)/7_route.odb $(FLOW_COMMON) flow/finish.tcl scripts/merge_gds.py
 
 # ----------------------------------------------------------------------------
 # Synthesis

@@ -76,10 +76,14 @@ if {[llength $store_macros] != 6 || [llength $table_macros] != 1 || [llength $li
 # Spacing
 # ----------------------------------------------------------------------------
 # The halo keeps cells off the macro edge, where the macro grid and the ends
-# of the Metal1 rails lie. Label store columns stand 60 um apart. The gap
-# between a middle and a bottom macro faces no pins and holds only halos.
+# of the Metal1 rails lie. The wires that leave the label store's channel
+# run down between the columns and along the west edge, so the columns
+# stand 80 um apart and 40 um off the west edge (at 60 and 0 um these
+# overflowed at global routing). The gap between a middle and a bottom
+# macro faces no pins and holds only halos.
 set macro_halo  [um 12.0]
-set column_gap  [um 60.0]
+set column_gap  [um 80.0]
+set west_gap    [um 40.0]
 set stack_gap   [expr {2 * $macro_halo}]
 set line_gap    [um 40.0]
 set table_gap   [um 80.0]
@@ -148,13 +152,14 @@ set upper_y  [expr {$core_top - $store_height}]
 set middle_y [expr {$upper_y - $channel_height - $store_height}]
 set bottom_y [expr {$middle_y - $stack_gap - $store_height}]
 foreach column {0 1} {
-    set x [expr {$core_left + $column * ($store_width + $column_gap)}]
+    set x [expr {$core_left + $west_gap + $column * ($store_width + $column_gap)}]
     lassign [lrange $store_macros [expr {3 * $column}] [expr {3 * $column + 2}]] upper middle bottom
     place_at $upper  $x $upper_y  south
     place_at $middle $x $middle_y north
     place_at $bottom $x $bottom_y south
 }
-set store_right [expr {$core_left + 2 * $store_width + $column_gap}]
+set store_left  [expr {$core_left + $west_gap}]
+set store_right [expr {$store_left + 2 * $store_width + $column_gap}]
 
 # ----------------------------------------------------------------------------
 # Equivalence table: south-east corner, pins up
@@ -196,15 +201,17 @@ foreach inst [concat $store_macros $table_macros $line_macros] {
         [expr {min($core_right,  [$box xMax] + $macro_halo)}] [expr {min($core_top,    [$box yMax] + $macro_halo)}]
 }
 
-# The gap between the upper macros is closed on three sides.
-odb::dbBlockage_create $block [expr {$core_left + $store_width}] $upper_y \
-    [expr {$core_left + $store_width + $column_gap}] $core_top
+# The gaps beside the columns carry the wires that leave the channel, and
+# take no cells.
+odb::dbBlockage_create $block [expr {$store_left + $store_width}] [expr {$bottom_y - $macro_halo}] \
+    [expr {$store_left + $store_width + $column_gap}] $core_top
+odb::dbBlockage_create $block $core_left [expr {$bottom_y - $macro_halo}] $store_left $core_top
 
 # The shared channel is a fence that only its own cells enter. Hold repair
 # adds its delay cells to the group later.
 set region [odb::dbRegion_create $block store_channel]
 $region setRegionType EXCLUSIVE
-odb::dbBox_create $region $core_left [expr {$middle_y + $store_height + $macro_halo}] \
+odb::dbBox_create $region $store_left [expr {$middle_y + $store_height + $macro_halo}] \
     $store_right [expr {$upper_y - $macro_halo}]
 set group [odb::dbGroup_create $region store_channel]
 foreach inst $channel_members {

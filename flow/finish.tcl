@@ -1,0 +1,52 @@
+# ============================================================================
+# finish.tcl : final database, DEF and GDS of ccl
+# ============================================================================
+
+set stage_input 7_route
+source flow/setup.tcl
+source flow/checks.tcl
+set ::clock_tree_built 1
+read_constraints
+set final $build/final
+file mkdir $final
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+check_placement
+check_supplies
+check_antennas -report_file $build/reports/final_antennas.txt
+
+# ----------------------------------------------------------------------------
+# Timing on extracted wires
+# ----------------------------------------------------------------------------
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+foreach corner {slow fast typ} {
+    report_checks -corner $corner -path_delay max -group_path_count 10 > $build/reports/final_setup_$corner.txt
+    report_checks -corner $corner -path_delay min -group_path_count 10 > $build/reports/final_hold_$corner.txt
+}
+report_wns -digits 3 > $build/reports/final_slack.txt
+report_tns -digits 3 >> $build/reports/final_slack.txt
+report_worst_slack -min -digits 3 >> $build/reports/final_slack.txt
+report_design_area >> $build/reports/final_slack.txt
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+write_db      $final/ccl.odb
+write_def     $final/ccl.def
+write_verilog $final/ccl.v
+
+# The GDS is merged by KLayout from the DEF and the kit's cell layouts.
+set lefs [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef]
+set layouts [list $platform/gds/sg13g2_stdcell.gds]
+foreach macro $macros {
+    set lef $platform/lef/$macro.lef
+    if {![file exists $lef]} { set lef $kit/sg13g2_sram/lef/$macro.lef }
+    lappend lefs $lef
+    lappend layouts $kit/sg13g2_sram/gds/$macro.gds
+}
+exec klayout -zz -r scripts/merge_gds.py \
+    -rd def=$final/ccl.def -rd gds=$final/ccl.gds -rd top=ccl \
+    -rd lefs=[join $lefs] -rd layouts=[join $layouts] \
+    -rd lyt=$platform/sg13g2.lyt -rd map=$platform/sg13g2.map >@ stdout 2>@ stderr

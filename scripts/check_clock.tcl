@@ -1,0 +1,130 @@
+# ============================================================================
+# check_clock.tcl : clock tree insertion, skew and port register offsets
+# ============================================================================
+# Run in the layout tool on a stage after the tree, as the flow's stages
+# are: STAGE names the database (6_cts, 7_route) and FLOW_BUILD its folder.
+
+set stage_input $::env(STAGE)
+source flow/setup.tcl
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+set max_insertion   2.7
+set max_skew        0.6
+set max_port_offset 0.3
+set port_patterns   {rng_* lbl_* h*}
+
+# ----------------------------------------------------------------------------
+# Registers on port paths
+# ----------------------------------------------------------------------------
+set port_pins {}
+foreach pattern $port_patterns {
+    foreach port [get_ports $pattern] {
+        if {[get_name $port] in {hclk}} continue
+        if {[get_property $port direction] eq "input"} {
+            foreach pin [get_fanout -from $port -endpoints_only -flat] { lappend port_pins $pin }
+        } else {
+            foreach pin [get_fanin -to $port -startpoints_only -flat] { lappend port_pins $pin }
+        }
+    }
+}
+set port_registers {}
+foreach pin $port_pins {
+    set inst [get_name [get_cells -of_objects $pin]]
+    dict set port_registers $inst 1
+}
+
+# ----------------------------------------------------------------------------
+# Macro clock pins
+# ----------------------------------------------------------------------------
+# The latency of a rising clock at a pin, midway between early and late, as
+# the helper of the constraints measures registers.
+proc pin_latency {pin corner clock} {
+    with_output_to_variable text { report_arrival -scene $corner -digits 6 $pin }
+    set head "($clock ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        return ""
+    }
+    expr {($early + $late) / 2}
+}
+
+set macro_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] in {A_CLK B_CLK} && [$iterm getNet] ne "NULL"} {
+            lappend macro_pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        }
+    }
+}
+if {![llength $macro_pins]} {
+    puts "FAIL no macro clock pin found"
+    exit 1
+}
+
+# ----------------------------------------------------------------------------
+# Latencies by clock and corner
+# ----------------------------------------------------------------------------
+set faults {}
+foreach clock {clk hclk} {
+    set found [::clock_arrival::sinks $clock]
+    if {![dict size $found]} {
+        lappend faults "$clock: no propagated latencies"
+        continue
+    }
+    dict for {corner pins} $found {
+        set times [dict values $pins]
+        set mean  [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        set low   [tcl::mathfunc::min {*}$times]
+        set high  [tcl::mathfunc::max {*}$times]
+        set worst_offset 0.0
+        set worst_pin ""
+        set checked 0
+        dict for {pin time} $pins {
+            set inst [get_name [get_cells -of_objects $pin]]
+            if {![dict exists $port_registers $inst]} continue
+            incr checked
+            set offset [expr {abs($time - $mean)}]
+            if {$offset > $worst_offset} { set worst_offset $offset; set worst_pin [get_full_name $pin] }
+        }
+        puts [format "%-5s %-5s registers %5d  insertion %.3f to %.3f ns  mean %.3f  skew %.3f  port registers %4d, furthest %.3f ns (%s)" \
+                  $clock $corner [llength $times] $low $high $mean [expr {$high - $low}] $checked $worst_offset $worst_pin]
+        if {$corner eq "slow" && $high > $max_insertion} {
+            lappend faults "$clock $corner: insertion $high ns over $max_insertion"
+        }
+        if {$corner eq "slow" && $high - $low > $max_skew} {
+            lappend faults "$clock $corner: skew [expr {$high - $low}] ns over $max_skew"
+        }
+        if {$worst_offset > $max_port_offset} {
+            lappend faults "$clock $corner: port register $worst_pin is $worst_offset ns from the mean"
+        }
+        if {$checked == 0} {
+            lappend faults "$clock $corner: no port register found"
+        }
+        if {$clock eq "clk"} {
+            set macro_offset 0.0
+            foreach pin $macro_pins {
+                set time [pin_latency $pin $corner $clock]
+                if {$time eq ""} {
+                    lappend faults "$clock $corner: no latency at [get_full_name $pin]"
+                    continue
+                }
+                set macro_offset [expr {max($macro_offset, abs($time - $mean))}]
+            }
+            puts [format "%-5s %-5s macro clock pins %d, furthest %.3f ns from the register mean" \
+                      $clock $corner [llength $macro_pins] $macro_offset]
+            if {$macro_offset > $max_skew} {
+                lappend faults "$clock $corner: a macro clock pin is $macro_offset ns from the mean"
+            }
+        }
+    }
+}
+
+foreach fault $faults { puts "FAIL $fault" }
+puts "check_clock: [llength $faults] faults"
+if {[llength $faults]} { exit 1 }
