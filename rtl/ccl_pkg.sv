@@ -65,8 +65,8 @@ package ccl_pkg;
 
   // Link code of one neighbour
   typedef struct packed {
-    logic strong;
-    logic weak;
+    logic is_strong;
+    logic is_weak;
   } link_t;
 
 endpackage
