@@ -257,11 +257,12 @@ the frame's ``classes`` status and the number of labels allocated its
 ``labels_used`` status.
 
 Pass two sends the final label of every pixel in raster order. Pass one may
-stall the range stream while it follows parent chains. Stalls before the last
-pixel delay only the acceptance of pixels. The chain steps of the last few
-pixels, which are still in the pipeline when pixel 16,383 is accepted, do fall
-inside ``drain_cycles``, at two cycles a step. The resolve step and pass two
-are never stalled by the range stream.
+stall the range stream while it follows parent chains. A pixel's upper label
+is followed to its root before the pixel is accepted, so stalls delay only the
+acceptance of pixels. From the acceptance of pixel 16,383 the frame takes a
+fixed pipeline delay, the resolve step (two cycles per label used, plus a few)
+and pass two, so ``drain_cycles`` depend only on ``labels_used`` and on
+``lbl_ready``.
 
 5 Registers
 ===========
