@@ -79,7 +79,7 @@ $(BUILD)/final/ccl.gds: $(STAMPS)/final.sum
 # Checks
 # ----------------------------------------------------------------------------
 check-floorplan: $(BUILD)/5_place.odb
-	python3 scripts/check_floorplan.py --def $(BUILD)/5_place.def --stage place
+	python3 scripts/check_floorplan.py --def $(BUILD)/5_place.def
 
 equivalence: $(BUILD)/5_place.odb
 	$(call equivalence,$(BUILD)/5_place.v,$(BUILD)/equivalence,$(LOGS)/equivalence.log)

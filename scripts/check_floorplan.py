@@ -63,6 +63,7 @@ class Def:
         self.pins = {}
         self.nets = {}
         self.special_layers = set()
+        self.signal_layers = set()
         self.die = None
         self.dbu = 1000
         self.read(path)
@@ -111,6 +112,7 @@ class Def:
         elif section == "NETS":
             name = re.match(r"- (\S+)", text)[1]
             self.nets[unescape(name)] = [(unescape(a), unescape(b)) for a, b in re.findall(r"\( (\S+) (\S+) \)", text)]
+            self.signal_layers.update(re.findall(r"(?:ROUTED|NEW)\s+(\S+)", text))
         elif section == "SPECIALNETS":
             self.special_layers.update(re.findall(r"(?:ROUTED|NEW|FIXED)\s+(\S+)", text))
 
@@ -279,6 +281,8 @@ def main():
     # ------------------------------------------------------------------------
     if "TopMetal2" in design.special_layers:
         faults.append("layers: the grid has shapes on TopMetal2")
+    if design.signal_layers - SIGNAL_LAYERS - {"Metal1"}:
+        faults.append(f"layers: signal wires on {sorted(design.signal_layers - SIGNAL_LAYERS - {'Metal1'})}")
     supply_layers = {layer for layer, _, special in design.pins.values() if special}
     if supply_layers - {"TopMetal1"}:
         faults.append(f"layers: supply pins on {sorted(supply_layers - {'TopMetal1'})}")
