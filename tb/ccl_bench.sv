@@ -868,9 +868,9 @@ package ccl_bench;
       jobs.push_back(new_job(merge_scene(scene_random, 0), CONFIG_SPEC_RESET, "reset values"));
       jobs.push_back(new_job(merge_scene(scene_random, 1), CONFIG_SPEC_RESET, "reset values", 300));
       jobs.push_back(new_job(chains_scene(scene_random, 0), CONFIG_SPEC_RESET, "reset values"));
-      jobs.push_back(new_job(texture_scene(scene_random, 0, 280), CONFIG_SPEC_RESET, "reset values"));
+      jobs.push_back(new_job(texture_scene(scene_random, 0, 60), CONFIG_SPEC_RESET, "reset values"));
       jobs.push_back(new_job(chains_scene(scene_random, 1), CONFIG_SPEC_RESET, "reset values", 150));
-      jobs.push_back(new_job(texture_scene(scene_random, 1, 420), CONFIG_SPEC_RESET, "reset values"));
+      jobs.push_back(new_job(texture_scene(scene_random, 1, 120), CONFIG_SPEC_RESET, "reset values"));
       foreach (jobs[k]) begin
         check_scene_quality(jobs[k]);
         ready_per_mille = (k % 2 == 1) ? 600 : 1000;

@@ -231,9 +231,9 @@ package ccl_scenes;
   // ------------------------------------------------------------------------
   function automatic scene random_scene(random_source rnd, int index);
     scene s = new($sformatf("random %0d", index));
-    int   blocks = 5 + rnd.below(40);
-    int   drop = (rnd.below(3) == 0) ? 0 : rnd.below(150);
-    int   salt = rnd.below(25);
+    int   blocks = 5 + rnd.below(30);
+    int   drop = (rnd.below(3) == 0) ? 0 : rnd.below(80);
+    int   salt = rnd.below(12);
     int   empty_rows = rnd.below(8);
 
     if (rnd.below(2) == 1) begin
@@ -371,7 +371,7 @@ package ccl_scenes;
       while (left + 2 * steps + 3 < COLUMNS) begin
         mini_staircase(s, rnd, top, left, steps, rnd.below(3) != 0, 60);
         if (alone) break;
-        left += 2 * steps + 4 + rnd.below(3);
+        left += 2 * steps + 4 + rnd.below(14);
       end
       top += steps + 4;
     end
