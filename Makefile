@@ -15,7 +15,7 @@ EARLY   := $(BUILD)/early
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts route final ci-flow ci check-floorplan \
+.PHONY: all synth floorplan place cts route eco final ci-flow ci check-floorplan \
         equivalence early signoff picture FORCE
 all: final
 
@@ -37,7 +37,8 @@ $(STAMPS)/pdn.sum:       $(BUILD)/3_pins.odb $(FLOW_COMMON) flow/pdn.tcl
 $(STAMPS)/place.sum:     $(BUILD)/4_pdn.odb $(FLOW_COMMON) flow/place.tcl flow/scan.tcl flow/channel.tcl flow/checks.tcl
 $(STAMPS)/cts.sum:       $(BUILD)/5_place.odb $(FLOW_COMMON) flow/cts.tcl
 $(STAMPS)/route.sum:     $(BUILD)/6_cts.odb $(FLOW_COMMON) flow/route.tcl
-$(STAMPS)/final.sum:     $(BUILD)/7_route.odb $(FLOW_COMMON) flow/finish.tcl scripts/merge_gds.py
+$(STAMPS)/eco.sum:       $(BUILD)/7_route.odb $(FLOW_COMMON) flow/eco.tcl flow/channel.tcl
+$(STAMPS)/final.sum:     $(BUILD)/8_eco.odb $(FLOW_COMMON) flow/finish.tcl scripts/merge_gds.py
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -55,6 +56,7 @@ floorplan: $(BUILD)/4_pdn.odb
 place:     $(BUILD)/5_place.odb
 cts:       $(BUILD)/6_cts.odb
 route:     $(BUILD)/7_route.odb
+eco:       $(BUILD)/8_eco.odb
 final:     $(BUILD)/final/ccl.gds
 
 $(BUILD)/1_floorplan.odb: $(STAMPS)/floorplan.sum
@@ -71,9 +73,11 @@ $(BUILD)/6_cts.odb: $(STAMPS)/cts.sum
 	$(call layout,flow/cts.tcl,$(LOGS)/6_cts.log)
 $(BUILD)/7_route.odb: $(STAMPS)/route.sum
 	$(call layout,flow/route.tcl,$(LOGS)/7_route.log)
+$(BUILD)/8_eco.odb: $(STAMPS)/eco.sum
+	$(call layout,flow/eco.tcl,$(LOGS)/8_eco.log)
 $(BUILD)/final/ccl.gds: $(STAMPS)/final.sum
 	@mkdir -p $(BUILD)/final
-	$(call layout,flow/finish.tcl,$(LOGS)/8_final.log)
+	$(call layout,flow/finish.tcl,$(LOGS)/9_final.log)
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -2,7 +2,7 @@
 # finish.tcl : final database, DEF and GDS of ccl
 # ============================================================================
 
-set stage_input 7_route
+set stage_input 8_eco
 source flow/setup.tcl
 source flow/checks.tcl
 set ::clock_tree_built 1
