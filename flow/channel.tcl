@@ -76,13 +76,41 @@ proc channel_macros {} {
     return $macros
 }
 
+# A cell outside the channel whose output feeds only channel cells (a clock
+# buffer of the capture flops, a repair buffer of a tie) joins them, so that
+# its net does not cross the macros.
+proc feeds_only_group {inst group} {
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [set net [$output getNet]] eq "NULL" || [$net getBTermCount] > 0} { return 0 }
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        if {$iterm eq $output} continue
+        if {[[$iterm getInst] getGroup] ne $group} { return 0 }
+        incr sinks
+    }
+    expr {$sinks > 0}
+}
+
 proc update_channel_group {} {
-    set group [[ord::get_db_block] findGroup store_channel]
+    set block [ord::get_db_block]
+    set group [$block findGroup store_channel]
     set added 0
     foreach inst [channel_cells [channel_macros]] {
         if {[$inst getGroup] eq "NULL"} {
             $group addInst $inst
             incr added
+        }
+    }
+    set grown 1
+    while {$grown} {
+        set grown 0
+        foreach inst [$block getInsts] {
+            if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [is_flop $inst]} continue
+            if {[feeds_only_group $inst $group]} {
+                $group addInst $inst
+                incr added
+                set grown 1
+            }
         }
     }
     puts "channel: $added cells joined the channel group"

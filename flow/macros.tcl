@@ -78,12 +78,12 @@ if {[llength $store_macros] != 6 || [llength $table_macros] != 1 || [llength $li
 # The halo keeps cells off the macro edge, where the macro grid and the ends
 # of the Metal1 rails lie. The wires that leave the label store's channel
 # run down between the columns and along the west edge, so the columns
-# stand 80 um apart and 40 um off the west edge (at 60 and 0 um these
-# overflowed at global routing). The gap between a middle and a bottom
-# macro faces no pins and holds only halos.
+# stand 120 um apart and 80 um off the west edge (at 80 and 40 um global
+# routing overflowed on 30 gcell edges, at 60 and 0 um on 1970). The gap
+# between a middle and a bottom macro faces no pins and holds only halos.
 set macro_halo  [um 12.0]
-set column_gap  [um 80.0]
-set west_gap    [um 40.0]
+set column_gap  [um 120.0]
+set west_gap    [um 80.0]
 set stack_gap   [expr {2 * $macro_halo}]
 set line_gap    [um 40.0]
 set table_gap   [um 80.0]
