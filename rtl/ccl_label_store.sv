@@ -1,0 +1,258 @@
+// ============================================================================
+// ccl_label_store.sv : provisional label image between the passes
+// ============================================================================
+module ccl_label_store (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       scan_en,
+
+  // Pass one, labels in raster order
+  input  logic       store_valid,
+  input  logic [9:0] store_label,
+  output logic       store_complete,
+
+  // Pass two, the same labels back in raster order
+  input  logic       read_start,
+  output logic       label_valid,
+  output logic [9:0] label_data,
+  input  logic       label_take
+);
+
+  localparam int          LABEL_BITS  = ccl_pkg::LABEL_BITS;
+  localparam int          WORD_LABELS = ccl_pkg::LABELS_PER_WORD;
+  localparam int          WORD_BITS   = LABEL_BITS * WORD_LABELS;
+  localparam int          BANKS       = ccl_pkg::STORE_BANKS;
+  localparam int          ADDR_BITS   = ccl_pkg::STORE_ADDR_BITS;
+
+  // A frame fills 2,730 words and four labels of the last one
+  localparam logic [11:0] LAST_WORD   = 12'd2730;
+  localparam logic [2:0]  LAST_SLOT   = 3'd3;
+
+  logic gated_clk;
+  logic reading;
+  logic memory_write;
+
+  // --------------------------------------------------------------------------
+  // Clock gate
+  // --------------------------------------------------------------------------
+  ccl_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (store_valid | memory_write | read_start | reading),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  // --------------------------------------------------------------------------
+  // Packing
+  // --------------------------------------------------------------------------
+  logic [LABEL_BITS-1:0] packed_labels [WORD_LABELS-1];
+  logic [2:0]            write_slot;
+  logic [11:0]           write_word;
+  logic                  word_full;
+  logic                  frame_last;
+  logic [WORD_BITS-1:0]  write_data;
+
+  assign frame_last = (write_word == LAST_WORD) & (write_slot == LAST_SLOT);
+  assign word_full  = (write_slot == 3'(WORD_LABELS - 1)) | frame_last;
+
+  // Label k of a word sits in bits 10k+9:10k; the unused slots of the last word are 0
+  always_comb begin
+    for (int k = 0; k < WORD_LABELS; k++) begin
+      if (k == int'(write_slot)) begin
+        write_data[k*LABEL_BITS +: LABEL_BITS] = store_label;
+      end else if (k < int'(write_slot)) begin
+        write_data[k*LABEL_BITS +: LABEL_BITS] = packed_labels[k];
+      end else begin
+        write_data[k*LABEL_BITS +: LABEL_BITS] = '0;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_slot <= '0;
+      write_word <= '0;
+    end else if (store_valid) begin
+      if (word_full) begin
+        write_slot <= '0;
+        write_word <= frame_last ? 12'd0 : write_word + 12'd1;
+      end else begin
+        write_slot <= write_slot + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    for (int k = 0; k < WORD_LABELS - 1; k++) begin
+      if (store_valid && !word_full && int'(write_slot) == k) begin
+        packed_labels[k] <= store_label;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Read sequencing
+  // --------------------------------------------------------------------------
+  logic [11:0]          fetch_word;
+  logic                 fetch_done;
+  logic                 fetch;
+  logic                 memory_read;
+  logic [2:0]           memory_bank;
+  logic [ADDR_BITS-1:0] memory_address;
+  logic [WORD_BITS-1:0] memory_data;
+  logic                 memory_last;
+  logic                 capture_pending;
+  logic [2:0]           capture_bank;
+  logic                 capture_last;
+  logic                 next_full;
+  logic                 next_last;
+  logic [2:0]           next_bank;
+  logic [WORD_BITS-1:0] current;
+  logic [2:0]           current_count;
+  logic                 current_last;
+  logic                 load;
+
+  assign fetch = reading & !fetch_done & !memory_read & !capture_pending & !next_full;
+
+  assign label_valid = current_count != 3'd0;
+  assign label_data  = current[LABEL_BITS-1:0];
+  assign load        = next_full & (!label_valid | ((current_count == 3'd1) & label_take));
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reading         <= 1'b0;
+      fetch_word      <= '0;
+      fetch_done      <= 1'b0;
+      capture_pending <= 1'b0;
+      capture_bank    <= '0;
+      capture_last    <= 1'b0;
+      next_full       <= 1'b0;
+      next_last       <= 1'b0;
+      next_bank       <= '0;
+      current_count   <= '0;
+      current_last    <= 1'b0;
+    end else begin
+      if (read_start) begin
+        reading    <= 1'b1;
+        fetch_word <= '0;
+        fetch_done <= 1'b0;
+      end else begin
+        if (fetch) begin
+          fetch_word <= fetch_word + 12'd1;
+          fetch_done <= fetch_word == LAST_WORD;
+        end
+        if (label_take && current_last && current_count == 3'd1) begin
+          reading <= 1'b0;
+        end
+      end
+
+      capture_pending <= memory_read;
+      if (memory_read) begin
+        capture_bank <= memory_bank;
+        capture_last <= memory_last;
+      end
+
+      if (capture_pending) begin
+        next_full <= 1'b1;
+        next_last <= capture_last;
+        next_bank <= capture_bank;
+      end else if (load) begin
+        next_full <= 1'b0;
+      end
+
+      if (load) begin
+        current_count <= next_last ? 3'd4 : 3'd6;
+        current_last  <= next_last;
+      end else if (label_take && label_valid) begin
+        current_count <= current_count - 3'd1;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Memory control registers
+  // --------------------------------------------------------------------------
+  // Pass one writes and pass two reads never overlap, so one set of
+  // registers drives the address and data of every bank.
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      memory_write <= 1'b0;
+      memory_read  <= 1'b0;
+    end else begin
+      memory_write <= store_valid & word_full;
+      memory_read  <= fetch;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (store_valid && word_full) begin
+      memory_bank    <= write_word[11:ADDR_BITS];
+      memory_address <= write_word[ADDR_BITS-1:0];
+      memory_data    <= write_data;
+      memory_last    <= frame_last;
+    end else if (fetch) begin
+      memory_bank    <= fetch_word[11:ADDR_BITS];
+      memory_address <= fetch_word[ADDR_BITS-1:0];
+      memory_last    <= fetch_word == LAST_WORD;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      store_complete <= 1'b0;
+    end else begin
+      store_complete <= memory_write & memory_last;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Banks
+  // --------------------------------------------------------------------------
+  logic [63:0]          bank_dout    [BANKS];
+  logic [WORD_BITS-1:0] bank_capture [BANKS];
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    logic selected;
+
+    assign selected = memory_bank == 3'(b);
+
+    ccl_sram_1p_512x64 u_memory (
+      .clk  (gated_clk),
+      .ren  (memory_read & selected),
+      .wen  (memory_write & selected),
+      .addr (memory_address),
+      .din  ({{(64 - WORD_BITS){1'b0}}, memory_data}),
+      .dout (bank_dout[b])
+    );
+
+    // Capture
+    always_ff @(posedge gated_clk) begin
+      if (capture_pending && capture_bank == 3'(b)) begin
+        bank_capture[b] <= bank_dout[b][WORD_BITS-1:0];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Unpacking
+  // --------------------------------------------------------------------------
+  logic [WORD_BITS-1:0] next_word;
+
+  always_comb begin
+    next_word = bank_capture[0];
+    for (int b = 1; b < BANKS; b++) begin
+      if (next_bank == 3'(b)) begin
+        next_word = bank_capture[b];
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (load) begin
+      current <= next_word;
+    end else if (label_take && label_valid) begin
+      current <= {{LABEL_BITS{1'b0}}, current[WORD_BITS-1:LABEL_BITS]};
+    end
+  end
+
+endmodule
