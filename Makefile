@@ -15,7 +15,7 @@ EARLY   := $(BUILD)/early
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts route eco final ci-flow ci check-floorplan \
+.PHONY: all synth floorplan place cts route eco final ci-flow ci check-floorplan check-layout \
         equivalence early signoff picture FORCE
 all: final
 
@@ -84,6 +84,11 @@ $(BUILD)/final/ccl.gds: $(STAMPS)/final.sum
 # ----------------------------------------------------------------------------
 check-floorplan: $(BUILD)/5_place.odb
 	python3 scripts/check_floorplan.py --def $(BUILD)/5_place.def
+
+check-layout: $(BUILD)/final/ccl.gds
+	python3 scripts/check_floorplan.py --def $(BUILD)/final/ccl.def
+	STAGE=8_eco $(call layout,scripts/check_clock.tcl,$(LOGS)/check_clock.log)
+	@grep -E "^(clk|hclk|FAIL|check_clock)" $(LOGS)/check_clock.log
 
 equivalence: $(BUILD)/5_place.odb
 	$(call equivalence,$(BUILD)/5_place.v,$(BUILD)/equivalence,$(LOGS)/equivalence.log)

@@ -15,14 +15,14 @@ read_constraints
 # Wires that the detailed router lengthened move slack by some tenths of a
 # nanosecond. Repair works on extracted parasitics, then the changed nets are
 # routed again around the rest.
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+read_extracted 7_route
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin 0.02
-repair_timing -hold -hold_margin 0.05 -allow_setup_violations
+repair_timing -hold -hold_margin 0.1 -allow_setup_violations
 update_channel_group
 detailed_placement
 check_placement
@@ -38,13 +38,14 @@ check_antennas -report_file $build/reports/eco_antennas.txt
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+read_extracted 8_eco
 foreach corner {slow fast typ} {
     report_checks -corner $corner -path_delay max -group_path_count 10 > $build/reports/eco_setup_$corner.txt
     report_checks -corner $corner -path_delay min -group_path_count 10 > $build/reports/eco_hold_$corner.txt
 }
 report_wns -digits 3 > $build/reports/eco_slack.txt
 report_tns -digits 3 >> $build/reports/eco_slack.txt
+report_worst_slack -max -digits 3 >> $build/reports/eco_slack.txt
 report_worst_slack -min -digits 3 >> $build/reports/eco_slack.txt
 report_design_area >> $build/reports/eco_slack.txt
 

@@ -20,13 +20,14 @@ check_antennas -report_file $build/reports/final_antennas.txt
 # ----------------------------------------------------------------------------
 # Timing on extracted wires
 # ----------------------------------------------------------------------------
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+read_extracted 9_final
 foreach corner {slow fast typ} {
     report_checks -corner $corner -path_delay max -group_path_count 10 > $build/reports/final_setup_$corner.txt
     report_checks -corner $corner -path_delay min -group_path_count 10 > $build/reports/final_hold_$corner.txt
 }
 report_wns -digits 3 > $build/reports/final_slack.txt
 report_tns -digits 3 >> $build/reports/final_slack.txt
+report_worst_slack -max -digits 3 >> $build/reports/final_slack.txt
 report_worst_slack -min -digits 3 >> $build/reports/final_slack.txt
 report_design_area >> $build/reports/final_slack.txt
 

@@ -113,6 +113,17 @@ proc save_stage {name} {
     write_verilog $::build/$name.v
 }
 
+# Extracted parasitics reach the timer only through a SPEF, read for every
+# corner. Sign-off scales them by 12 % either way at slow and fast.
+proc read_extracted {name} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::platform/IHP_rcx_patterns.rules
+    write_spef $::build/$name.spef
+    foreach corner {slow fast typ} {
+        read_spef -corner $corner $::build/$name.spef
+    }
+}
+
 # The flow times the functional mode with the scan enable free. A constraint
 # that names nothing stops the stage.
 proc read_constraints {} {

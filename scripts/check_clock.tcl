@@ -2,13 +2,18 @@
 # check_clock.tcl : clock tree insertion, skew and port register offsets
 # ============================================================================
 # Run in the layout tool on a stage after the tree, as the flow's stages
-# are: STAGE names the database (6_cts, 7_route) and FLOW_BUILD its folder.
+# are: STAGE names the database (6_cts, 8_eco) and FLOW_BUILD its folder.
+# A routed stage is timed on its extracted SPEF.
 
 set stage_input $::env(STAGE)
 source flow/setup.tcl
 set ::clock_tree_built 1
 read_constraints
-estimate_parasitics -placement
+if {[file exists $build/$stage_input.spef]} {
+    foreach corner {slow fast typ} { read_spef -corner $corner $build/$stage_input.spef }
+} else {
+    estimate_parasitics -placement
+}
 
 # ----------------------------------------------------------------------------
 # Targets

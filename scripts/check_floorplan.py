@@ -350,10 +350,12 @@ def check_chains(design, report):
 
     components = design.components
 
-    # Repair puts buffers and inverter pairs into the chain's nets.
+    # Repair puts buffers, delay cells and inverter pairs into the chain's nets.
     def repeater_output(instance):
         master = components.get(instance, ("", None))[0]
-        return "X" if master.startswith("sg13g2_buf_") else "Y" if master.startswith("sg13g2_inv_") else None
+        if master.startswith(("sg13g2_buf_", "sg13g2_dlygate")):
+            return "X"
+        return "Y" if master.startswith("sg13g2_inv_") else None
 
     def readers_through_buffers(net):
         found, nets = [], [net]
