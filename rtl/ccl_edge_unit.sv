@@ -48,7 +48,7 @@ module ccl_edge_unit #(
   // --------------------------------------------------------------------------
   // Stage occupancy and neighbour presence
   // --------------------------------------------------------------------------
-  logic [4:1] valid;
+  logic [3:1] valid;
   logic [4:1] has_left;
   logic [4:1] has_up;
 
@@ -58,7 +58,7 @@ module ccl_edge_unit #(
       has_left <= '0;
       has_up   <= '0;
     end else if (advance) begin
-      valid    <= {valid[3:1], s0_valid};
+      valid    <= {valid[2:1], s0_valid};
       has_left <= {has_left[3:1], s0_valid & (s0_col != 8'd0)};
       has_up   <= {has_up[3:1], s0_valid & (s0_row != 6'd0)};
     end
@@ -195,8 +195,8 @@ module ccl_edge_unit #(
       logic [31:0] product_rhs_weak;
 
       assign near       = slot ? up_near : left_near;
-      assign sine      = slot ? cfg.sin_v : cfg.sin_h;
-      assign cosine    = slot ? cfg.cos_v : cfg.cos_h;
+      assign sine       = slot ? cfg.sin_v : cfg.sin_h;
+      assign cosine     = slot ? cfg.cos_v : cfg.cos_h;
       assign difference = slot ? up_difference : left_difference;
 
       assign product_sin        = near * sine;
