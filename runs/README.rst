@@ -1,0 +1,30 @@
+.. ============================================================================
+.. README.rst : index of the layout runs of ccl
+.. ============================================================================
+
+===========
+Layout runs
+===========
+
+1 Records
+=========
+
+Each layout run that changed a decision of the flow has a record of its own
+in this folder, with its cause, its fix and the figures before and after.
+The records are listed in the following table.
+
+====  ==============================  =============================================================
+No.   Record                          Result
+====  ==============================  =============================================================
+001   ``001_first_layout.rst``        outline derived from the first synthesis, 2199.84 x 1466.64
+                                      um core; full design placed, routed and merged to GDS
+====  ==============================  =============================================================
+
+2 Reproducing a run
+===================
+
+``make final`` builds every stage from the RTL that design.json names, and
+``make ci`` runs the flow through placement with its checks. The stages and
+their databases lie in build/flow/, and each stage runs again only when the
+content of one of its inputs changes. The tools behind each step are listed
+in tools/README.rst.
