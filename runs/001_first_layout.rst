@@ -180,18 +180,19 @@ following table. The place stage's checks were run from a scratch folder
 whose ``flow`` links to the committed scripts and whose constraints were
 edited copies, so that the committed code was exercised unchanged.
 
-==========================  ===========================================  ============================================
-Check                       Bad input                                    Result
-==========================  ===========================================  ============================================
-constraint matching nothing  ``set_input_delay`` on ``no_such_port``      "constraints: 1 warnings while reading"
-unconstrained endpoint      label output delays removed                  "check_setup reports 39 lines"
-illegal macro               a line buffer moved onto the table           "u_table overlaps u_label_line"
-unconnected supply          one cell's ``VDD`` pin disconnected          "1 supply pins unconnected"
-macro orientation           ``g_bank[1]`` flipped to face south in DEF   "faces south, wanted north"
-pin side and TopMetal2      ``lbl_valid`` moved south, a TopMetal2       "lbl_valid is on the south side",
-                            strap added to the DEF                       "the grid has shapes on TopMetal2"
-clock targets               ``check_clock.tcl`` on the placed stage      13 faults (insertion, skew, port registers)
-==========================  ===========================================  ============================================
+============================  ==========================================  =============================================
+Check                         Bad input                                   Result
+============================  ==========================================  =============================================
+constraint matching nothing   ``set_input_delay`` on ``no_such_port``     "constraints: 1 warnings while reading"
+unconstrained endpoint        label output delays removed                 "check_setup reports 39 lines"
+illegal macro                 a line buffer moved onto the table          "u_table overlaps u_label_line"
+unconnected supply            one cell's ``VDD`` pin disconnected         "1 supply pins unconnected"
+outline and utilization       upper 60 rows dropped from the final DEF    "core aspect 1.774", "utilization 65.3 %"
+macro orientation             ``g_bank[1]`` flipped to face south         "faces south, wanted north"
+pin side and TopMetal2        ``lbl_valid`` moved south, a TopMetal2      "lbl_valid is on the south side",
+                              strap added to the DEF                      "the grid has shapes on TopMetal2"
+clock targets                 ``check_clock.tcl`` on the placed stage     13 faults (insertion, skew, port registers)
+============================  ==========================================  =============================================
 
 The equivalence check proved the placed netlist, scan stitched and held off,
 against the RTL in 11 s. An early sign-off run on the placed DEF passed sdc,
