@@ -46,6 +46,7 @@ $(STAMPS)/final.sum:     $(BUILD)/8_eco.odb $(FLOW_COMMON) flow/finish.tcl scrip
 synth: $(NETLIST)
 
 $(NETLIST): $(STAMPS)/synth.sum
+	@test -n "$(RTL_FILES)" || { echo "no RTL files in $(DESIGN)"; exit 1; }
 	@mkdir -p $(BUILD)/synth
 	$(call synthesize,$@,$(BUILD)/synth/reports,$(BUILD)/synth/stages,constraints/ccl_func.sdc,$(LOGS)/synth.log)
 

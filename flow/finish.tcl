@@ -32,6 +32,20 @@ report_worst_slack -min -digits 3 >> $build/reports/final_slack.txt
 report_design_area >> $build/reports/final_slack.txt
 
 # ----------------------------------------------------------------------------
+# Static drop
+# ----------------------------------------------------------------------------
+# An estimate until the testbench's activity is read: every net toggles in
+# one clock of ten. The grid is fed at its TopMetal1 straps, where the chip
+# top's TopMetal2 straps cross them.
+set_power_activity -input -activity 0.1
+set_power_activity -global -activity 0.1
+report_power -corner typ > $build/reports/final_power.txt
+foreach net {VDD VSS} {
+    analyze_power_grid -net $net -corner typ -source_type STRAPS \
+        -voltage_file $build/reports/final_drop_$net.csv
+}
+
+# ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
 write_db      $final/ccl.odb
