@@ -13,7 +13,6 @@ set core_bottom [$core yMin]
 set core_right  [$core xMax]
 set core_top    [$core yMax]
 
-
 # ----------------------------------------------------------------------------
 # Macro queries
 # ----------------------------------------------------------------------------
@@ -22,7 +21,7 @@ proc macros_of {master_name} {
     foreach inst [$::block getInsts] {
         if {[[$inst getMaster] getName] eq $master_name} { lappend found $inst }
     }
-    lsort -dictionary -command {apply {{a b} {string compare -nocase [$a getName] [$b getName]}}} $found
+    lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found
 }
 
 # The edge that holds a master's signal pins, from the pins themselves.
@@ -207,8 +206,8 @@ odb::dbBlockage_create $block [expr {$store_left + $store_width}] [expr {$bottom
     [expr {$store_left + $store_width + $column_gap}] $core_top
 odb::dbBlockage_create $block $core_left [expr {$bottom_y - $macro_halo}] $store_left $core_top
 
-# The shared channel is a fence that only its own cells enter. Hold repair
-# adds its delay cells to the group later.
+# The shared channel is a fence that only its own cells enter. Repair, hold
+# and clock buffers join its group before each later legalization.
 set region [odb::dbRegion_create $block store_channel]
 $region setRegionType EXCLUSIVE
 odb::dbBox_create $region $store_left [expr {$middle_y + $store_height + $macro_halo}] \
