@@ -288,8 +288,9 @@ size as in the following table; ``hsize`` above 2 is taken as a word.
 2 (word)   any               all four lanes
 =========  ================  ==================================
 
-Reads return the whole word whatever the size. ``haddr[11:6]`` must be 0 for a
-register to be selected; every other address is unmapped. An unmapped read
+Reads return the whole word whatever the size. Only the word offsets of the
+register map in section 5.2 are mapped, with ``haddr[11:6]`` at 0; every other
+address, offsets 0x24 to 0x3C included, is unmapped. An unmapped read
 returns 0, an unmapped write and a write to a read-only field are ignored, and
 both complete with OKAY.
 
@@ -302,7 +303,7 @@ The registers lie at the following word offsets. Reset values are those after
 =======  =============  ======  ===============  ================================
 Offset   Name           Access  Reset            Content
 =======  =============  ======  ===============  ================================
-0x00     CONTROL        W       --               bit 0 APPLY, reads as 0
+0x00     CONTROL        W       --               bit 0 APPLY (byte lane 0), reads 0
 0x04     STATUS         R/W1C   0                section 5.3
 0x08     BEAM_H         RW      0xFFFF_0190      15:0 SIN_H, 31:16 COS_H
 0x0C     BEAM_V         RW      0xFFFE_01CA      15:0 SIN_V, 31:16 COS_V
@@ -341,8 +342,16 @@ Bit    Name             Access  Meaning
 =====  ===============  ======  ==================================================
 
 OVERFLOW is set by every status snapshot whose overflow bit is 1 and cleared by
-writing 1 to bit 8. When both happen in one cycle it stays set. All other bits
-read as 0.
+writing 1 to bit 8. When both happen in one cycle it stays set. OVERFLOW rises
+one ``hclk`` cycle after LABELS shows the snapshot. All other bits read as 0.
+
+APPLY_PENDING is set by every apply and cleared when the core acknowledges a
+transfer that started after the last apply. A transfer that only resends the
+applied set, because CONFIGURED fell, does not set it. BUSY and CONFIGURED read
+0 for the first two ``hclk`` cycles after ``hresetn``, while their
+synchronizers fill. After ``hresetn`` the bus side reloads the holding register
+only when the acknowledge is low and at least four ``hclk`` cycles have passed
+since the request fell or the reset was released.
 
 6 Configuration and status crossings
 ====================================
@@ -427,7 +436,10 @@ is 1.
 The outcome of a reset in each phase of a transfer is given in the following
 table. The phases are those of the four-phase handshake: (a) idle, (b) request
 raised and not yet seen by the receiver, (c) receiver has copied and raised
-its acknowledge, (d) request lowered, acknowledge not yet lowered.
+its acknowledge, (d) request lowered, acknowledge not yet lowered. A phase
+is judged at the receiver's synchronizer input, so a reset within two
+receiving clock cycles of a phase boundary can give the outcome of either
+adjacent phase. Every outcome delivers a snapshot whole or not at all.
 
 ==========  =======  ==================================================================
 Transfer    Reset    Outcome
