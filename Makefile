@@ -88,6 +88,7 @@ check-floorplan: $(BUILD)/5_place.odb
 
 check-layout: $(BUILD)/final/ccl.gds
 	python3 scripts/check_floorplan.py --def $(BUILD)/final/ccl.def
+	klayout -zz -r scripts/check_gds.py -rd gds=$(BUILD)/final/ccl.gds -rd top=ccl
 	STAGE=8_eco $(call layout,scripts/check_clock.tcl,$(LOGS)/check_clock.log)
 	@grep -E "^(clk|hclk|FAIL|check_clock)" $(LOGS)/check_clock.log
 

@@ -79,7 +79,11 @@ channel, 65.58 um high with its halos. The channel is a fence that holds the
 ties of those four macros, the flops that capture their outputs with the
 gate before each, the repair and hold cells on their pins, and the clock
 buffers that drive only these cells. Every macro keeps a 12 um halo for the
-ends of the cell rails and its Metal5 straps.
+ends of the cell rails and its Metal5 straps. The channel is sized for its
+cells at half density. Its 1,550 ties and capture cells (25,394 um2) and 292
+delay cells of 14.5 um2, spread over the 1,569 um of two macro widths, need
+37.8 um, so the floor of 40 um holds. With rounding to rows and both halos
+the channel is 65.58 um high.
 
 4 Congestion at the label store
 ===============================
@@ -191,6 +195,7 @@ outline and utilization       upper 60 rows dropped from the final DEF    "core 
 macro orientation             ``g_bank[1]`` flipped to face south         "faces south, wanted north"
 pin side and TopMetal2        ``lbl_valid`` moved south, a TopMetal2      "lbl_valid is on the south side",
                               strap added to the DEF                      "the grid has shapes on TopMetal2"
+TopMetal2 in the GDS          a TopMetal2 box added to the final GDS      "TopMetal2: 1 shapes on [(134, 0)]"
 clock targets                 ``check_clock.tcl`` on the placed stage     13 faults (insertion, skew, port registers)
 ============================  ==========================================  =============================================
 
