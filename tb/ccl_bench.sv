@@ -133,17 +133,23 @@ package ccl_bench;
     endtask
 
     // ------------------------------------------------------------------------
-    // Clocks and watchdog
+    // Waits and watchdog
     // ------------------------------------------------------------------------
-    task run_clocks();
+    // Every delay is built from constant steps, because a delay computed at
+    // run time anywhere in the bench makes Verilator 5.046 mis-schedule the
+    // design (its bus reads return 0).
+    task wait_ns(real ns);
+      int steps = int'(ns * 100.0);
+      while (steps >= 1000) begin #10; steps -= 1000; end
+      while (steps >= 100) begin #1; steps -= 100; end
+      while (steps >= 10) begin #0.1; steps -= 10; end
+      while (steps > 0) begin #0.01; steps--; end
+    endtask
+
+    task run_watchdog();
       fork
-        forever #(clk_period / 2.0) vif.clk = ~vif.clk;
         begin
-          #(hclk_phase);
-          forever #(hclk_period / 2.0) vif.hclk = ~vif.hclk;
-        end
-        begin
-          #(time_limit_ns);
+          while ($realtime < time_limit_ns) #1000;
           fail($sformatf("watchdog: run still going at %0.0f ns", time_limit_ns));
           finish_run();
         end
@@ -374,7 +380,7 @@ package ccl_bench;
           core_sample();
           @(posedge vif.clk);
           cycle++;
-          #(clk_drive);
+          wait_ns(clk_drive);
           core_commit();
           core_drive();
         end
@@ -467,7 +473,7 @@ package ccl_bench;
 
     task pulse_rst_n(int cycles = RST_N_MIN_CYCLES);
       assert_rst_n();
-      #(cycles * clk_period);
+      wait_ns(cycles * clk_period);
       release_rst_n();
     endtask
 
@@ -494,16 +500,16 @@ package ccl_bench;
     // Released just after a rising edge of hclk, as the bus does
     task release_hresetn();
       @(posedge vif.hclk);
-      #(hclk_drive);
+      wait_ns(hclk_drive);
       vif.hresetn = 1'b1;
     endtask
 
     // Released at the first rising edge that leaves the reset at least its length
     task end_hresetn(int cycles = HRESETN_MIN_CYCLES);
       realtime earliest = hresetn_asserted_at + cycles * hclk_period - hclk_drive - 0.01;
-      if ($realtime < earliest) #(earliest - $realtime);
+      if ($realtime < earliest) wait_ns(earliest - $realtime);
       @(posedge vif.hclk);
-      #(hclk_drive);
+      wait_ns(hclk_drive);
       vif.hresetn = 1'b1;
     endtask
 
@@ -625,7 +631,7 @@ package ccl_bench;
           check_read(ops[i - 1]);
         end
         @(posedge vif.hclk);
-        #(hclk_drive);
+        wait_ns(hclk_drive);
         if (i > 0 && ops[i - 1].taken() && ops[i - 1].write) shadow_write(ops[i - 1]);
       end
     endtask
@@ -646,7 +652,7 @@ package ccl_bench;
 
     task hclk_wait(int cycles);
       repeat (cycles) @(posedge vif.hclk);
-      #(hclk_drive);
+      wait_ns(hclk_drive);
     endtask
 
     task read_status(output bit [31:0] data, input int busy = -1, input int configured = -1,
@@ -776,7 +782,7 @@ package ccl_bench;
       vif.test_mode = 1'b0;
       vif.scan_in = 8'd0;
       assert_hresetn();
-      #(10 * hclk_period);
+      wait_ns(10 * hclk_period);
       armed = 1;
       vif.rst_n = 1'b1;
       release_hresetn();
@@ -947,6 +953,7 @@ package ccl_bench;
       set_flags(s, 2'd3);
       run_job(new_job(s, CONFIG_SPEC_RESET, "reset values"));
 
+      ready_per_mille = 1000;
       run_job(new_job(random_scene(scene_random, 4), CONFIG_SPEC_RESET, "reset values"));
     endtask
 
@@ -1235,7 +1242,7 @@ package ccl_bench;
       // first hclk cycle after its release is taken (R6)
       assert_hresetn();
       repeat (HRESETN_MIN_CYCLES) @(posedge vif.hclk);
-      #(hclk_drive);
+      wait_ns(hclk_drive);
       ops.delete();
       ops.push_back(make_op(WEAK, 1'b1, weak_word(CONFIG_B)));
       ops.push_back(make_op(WEAK, 1'b0));
@@ -1260,7 +1267,7 @@ package ccl_bench;
       program_set(CONFIG_C);
       assert_hresetn();
       assert_rst_n();
-      #(3.3 * clk_period);
+      wait_ns(3.3 * clk_period);
       release_rst_n();
       release_hresetn();
       settle_config();
@@ -1272,7 +1279,7 @@ package ccl_bench;
       j = new_job(lidar_scene(scene_random, 1), CONFIG_B, "set B", 100);
       queue_job(j);
       wait_pixels(j, 5000);
-      #(0.37 * clk_period);
+      wait_ns(0.37 * clk_period);
       pulse_rst_n();
       if (j.state != JOB_ABORTED) fail("bench did not drop the frame at rst_n");
       run_job(new_job(lidar_scene(scene_random, 2), CONFIG_B, "set B"));
@@ -1282,7 +1289,7 @@ package ccl_bench;
       queue_job(j);
       while (j.state != JOB_DRAIN) @(posedge vif.clk);
       repeat (7) @(posedge vif.clk);
-      #(0.61 * clk_period);
+      wait_ns(0.61 * clk_period);
       pulse_rst_n();
       run_job(new_job(lidar_scene(scene_random, 4), CONFIG_B, "set B"));
 
@@ -1291,7 +1298,7 @@ package ccl_bench;
       j = new_job(lidar_scene(scene_random, 5), CONFIG_B, "set B");
       queue_job(j);
       wait_labels(j, 3000);
-      #(0.23 * clk_period);
+      wait_ns(0.23 * clk_period);
       pulse_rst_n();
       ready_per_mille = 1000;
       run_job(new_job(lidar_scene(scene_random, 6), CONFIG_B, "set B"));
@@ -1303,7 +1310,7 @@ package ccl_bench;
       queue_job(j);
       queue_job(next);
       wait_pixels(j, 8000);
-      #(0.29 * hclk_period);
+      wait_ns(0.29 * hclk_period);
       pulse_hresetn();
       hclk_wait(10);
       bus_read(FRAME_COUNT, data);
@@ -1318,12 +1325,12 @@ package ccl_bench;
       j = new_job(lidar_scene(scene_random, 9), CONFIG_A, "set A");
       queue_job(j);
       wait_labels(j, 6000);
-      #(0.71 * hclk_period);
+      wait_ns(0.71 * hclk_period);
       assert_hresetn();
-      #(1.3 * clk_period);
+      wait_ns(1.3 * clk_period);
       assert_rst_n();
       end_hresetn();
-      #(2.1 * clk_period);
+      wait_ns(2.1 * clk_period);
       release_rst_n();
       ready_per_mille = 1000;
       settle_config();
@@ -1353,7 +1360,7 @@ package ccl_bench;
         // configuration transfer hit by one reset
         write_set(target);
         apply_set();
-        #(offset);
+        wait_ns(offset);
         if (core_first) begin
           pulse_rst_n();
           j = new_job((i % 3 == 0) ? g : f, target, names[pick]);
@@ -1369,7 +1376,7 @@ package ccl_bench;
         wait_job(j);
 
         // status transfer hit by the other reset
-        #(offset * 0.77);
+        wait_ns(offset * 0.77);
         if (core_first) pulse_hresetn();
         else pulse_rst_n();
         hclk_wait(60);
@@ -1383,10 +1390,6 @@ package ccl_bench;
     // Run selection
     // ------------------------------------------------------------------------
     task main();
-      real hclk_ns;
-
-      vif.clk = 1'b0;
-      vif.hclk = 1'b0;
       vif.rst_n = 1'b0;
       vif.hresetn = 1'b0;
       errors = 0;
@@ -1423,20 +1426,15 @@ package ccl_bench;
 
       $timeformat(-9, 1, " ns", 12);
       if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-      if (!$value$plusargs("seed=%d", seed)) seed = 1;
-      if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 10.0;
-      if (!$value$plusargs("hclk_ns=%f", hclk_ns)) hclk_ns = 20.0;
-      hclk_period = hclk_ns;
-      hclk_phase = 3.3 + 0.17 * (seed % 7);
-      clk_drive = 0.2 * clk_period;
-      hclk_drive = 0.15 * hclk_period;
+      clk_drive = (clk_period >= 10.0) ? $floor(0.2 * clk_period) : 1.0;
+      hclk_drive = $floor(0.15 * hclk_period);
       time_limit_ns = 60.0e6;
       scene_random = new(seed);
       bench_random = new(seed + 1000);
       note($sformatf("seed %0d, clk %0.2f ns, hclk %0.2f ns, hclk phase %0.2f ns",
                      seed, clk_period, hclk_period, hclk_phase));
 
-      run_clocks();
+      run_watchdog();
       run_core_side();
       power_up();
 

@@ -38,8 +38,59 @@ module ccl_tb;
     .scan_out        (port.scan_out)
   );
 
+  // Clocks from constant delay steps, as in the bench class
+  real         clk_period;
+  real         hclk_period;
+  real         hclk_phase;
+  int unsigned seed;
+  bench        run;
+
+  task automatic wait_steps(int steps);
+    repeat (steps / 1000) #10;
+    steps = steps % 1000;
+    repeat (steps / 500) #5;
+    steps = steps % 500;
+    repeat (steps / 100) #1;
+    steps = steps % 100;
+    repeat (steps / 50) #0.5;
+    steps = steps % 50;
+    repeat (steps / 10) #0.1;
+    steps = steps % 10;
+    repeat (steps / 5) #0.05;
+    repeat (steps % 5) #0.01;
+  endtask
+
   initial begin
-    bench run = new(port);
+    int clk_half;
+    int hclk_half;
+
+    if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 10.0;
+    if (!$value$plusargs("hclk_ns=%f", hclk_period)) hclk_period = 20.0;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    hclk_phase = 3.3 + 0.17 * (seed % 7);
+    clk_half = int'(clk_period * 50.0);
+    hclk_half = int'(hclk_period * 50.0);
+    port.clk = 1'b0;
+    port.hclk = 1'b0;
+    fork
+      forever begin
+        wait_steps(clk_half);
+        port.clk = ~port.clk;
+      end
+      begin
+        wait_steps(int'(hclk_phase * 100.0));
+        forever begin
+          wait_steps(hclk_half);
+          port.hclk = ~port.hclk;
+        end
+      end
+    join_none
+
+    run = new(port);
+    run.seed = seed;
+    run.clk_period = clk_period;
+    run.hclk_period = hclk_period;
+    run.hclk_phase = hclk_phase;
     run.main();
   end
 

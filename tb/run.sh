@@ -5,7 +5,7 @@
 set -u
 
 usage() {
-  echo "usage: tb/run.sh [--sim verilator|NAME] [--period NS] [RUN...]"
+  echo "usage: tb/run.sh [--sim verilator|NAME] [--period NS] [--start zeros|ones|random] [RUN...]"
   echo "runs: model ${BENCH_RUNS[*]} (default: all)"
 }
 
@@ -25,11 +25,14 @@ BENCH_RUNS=(workload random1 random2 merges stress malformed config resets sweep
 
 SIM=verilator
 PERIOD=10
+START=2
 RUNS=()
 while [ $# -gt 0 ]; do
   case "$1" in
     --sim)    SIM="$2"; shift 2 ;;
     --period) PERIOD="$2"; shift 2 ;;
+    --start)  case "$2" in zeros) START=0 ;; ones) START=1 ;; random) START=2 ;;
+                *) usage; exit 2 ;; esac; shift 2 ;;
     -h|--help) usage; exit 0 ;;
     *)        RUNS+=("$1"); shift ;;
   esac
@@ -124,7 +127,7 @@ case "$SIM" in
       elif [ -n "${PLUSARGS[$run]:-}" ]; then
         # shellcheck disable=SC2086
         run_one "$run" "$OUT/$run.log" "$OUT/bench/Vccl_tb" ${PLUSARGS[$run]} \
-          +verilator+rand+reset+2 +verilator+seed+"${START_SEED:-7}" +period_ns="$PERIOD"
+          +verilator+rand+reset+"$START" +verilator+seed+7 +period_ns="$PERIOD"
       else
         echo "unknown run $run"; usage; exit 2
       fi
