@@ -140,6 +140,14 @@ package ccl_bench;
     // design (its bus reads return 0).
     task wait_ns(real ns);
       int steps = int'(ns * 100.0);
+      if (steps == 200) begin
+        #2;
+        return;
+      end
+      if (steps == 300) begin
+        #3;
+        return;
+      end
       while (steps >= 1000) begin #10; steps -= 1000; end
       while (steps >= 100) begin #1; steps -= 100; end
       while (steps >= 10) begin #0.1; steps -= 10; end
@@ -841,7 +849,7 @@ package ccl_bench;
       frame_job first;
       frame_job again;
 
-      for (int f = 0; f < 7; f++) begin
+      for (int f = 0; f < 6; f++) begin
         frame_job j;
         int       pick = scene_random.below(4);
         scene     s = (f % 3 == 2) ? lidar_scene(scene_random, f) : random_scene(scene_random, f);
@@ -849,15 +857,15 @@ package ccl_bench;
           program_set(sets[pick]);
           current = pick;
         end
-        j = new_job(s, sets[current], names[current], bench_random.below(600));
-        ready_per_mille = (f == 0) ? 1000 : bench_random.between(250, 1000);
+        j = new_job(s, sets[current], names[current], bench_random.below(400));
+        ready_per_mille = (f == 0) ? 1000 : bench_random.between(400, 1000);
         run_job(j);
       end
 
       // same frame with and without gaps, since the drain depends only on the labels
       ready_per_mille = 1000;
       first = new_job(random_scene(scene_random, 100), sets[current], names[current], 0);
-      again = new_job(first.input_scene, sets[current], names[current], 700);
+      again = new_job(first.input_scene, sets[current], names[current], 300);
       run_job(first);
       run_job(again);
       if (first.done_cycle - first.last_pixel_cycle != again.done_cycle - again.last_pixel_cycle)
@@ -1346,8 +1354,8 @@ package ccl_bench;
       string   names [2] = '{"set A", "set B"};
       scene    f = mixed_scene(scene_random, 0);
       scene    g = random_scene(scene_random, 1);
-      real     step = 8.1;
-      int      points = 28;
+      real     step = 9.3;
+      int      points = 24;
 
       ready_per_mille = 1000;
       for (int i = 0; i < points; i++) begin

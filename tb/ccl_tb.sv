@@ -45,7 +45,15 @@ module ccl_tb;
   int unsigned seed;
   bench        run;
 
+  // Steps of 10 ps, with the usual half periods in one step each
   task automatic wait_steps(int steps);
+    case (steps)
+      500:  begin #5;     return; end
+      985:  begin #9.85;  return; end
+      1000: begin #10;    return; end
+      1065: begin #10.65; return; end
+      default: ;
+    endcase
     repeat (steps / 1000) #10;
     steps = steps % 1000;
     repeat (steps / 500) #5;
