@@ -754,6 +754,8 @@ package ccl_bench;
             ops[1].rdata == status_options[k].labels && ops[2].rdata == status_options[k].errors) begin
           status_view_t v = status_options[k];
           found = 1;
+          note($sformatf("%s: status registers show snapshot %0d of %0d", where, k + 1,
+                         status_options.size()));
           status_options.delete();
           status_options.push_back(v);
           if (v.overflow) overflow_flag = 1;
