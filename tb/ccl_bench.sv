@@ -742,7 +742,7 @@ package ccl_bench;
     // Reads the three status registers and checks them against the allowed snapshots
     task check_status_options(string where);
       bus_op ops [$];
-      bit    found = 0;
+      int    match = -1;
       ops.push_back(make_op(FRAME_COUNT, 1'b0));
       ops.push_back(make_op(LABELS, 1'b0));
       ops.push_back(make_op(ERRORS, 1'b0));
@@ -750,18 +750,19 @@ package ccl_bench;
       bus_run(ops);
       status_unchecked = 0;
       foreach (status_options[k])
-        if (!found && ops[0].rdata == status_options[k].frame_count &&
-            ops[1].rdata == status_options[k].labels && ops[2].rdata == status_options[k].errors) begin
-          status_view_t v = status_options[k];
-          found = 1;
-          note($sformatf("%s: status registers show snapshot %0d of %0d", where, k + 1,
-                         status_options.size()));
-          status_options.delete();
-          status_options.push_back(v);
-          if (v.overflow) overflow_flag = 1;
-          overflow_known = 1;
-        end
-      if (!found) begin
+        if (match < 0 && ops[0].rdata == status_options[k].frame_count &&
+            ops[1].rdata == status_options[k].labels && ops[2].rdata == status_options[k].errors)
+          match = k;
+      if (match >= 0) begin
+        status_view_t v = status_options[match];
+        note($sformatf("%s: status registers show snapshot %0d of %0d", where, match + 1,
+                       status_options.size()));
+        status_options.delete();
+        status_options.push_back(v);
+        if (v.overflow) overflow_flag = 1;
+        overflow_known = 1;
+      end
+      if (match < 0) begin
         string text = "";
         foreach (status_options[k])
           text = {text, $sformatf(" {%h %h %h}", status_options[k].frame_count,
