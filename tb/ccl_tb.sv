@@ -38,7 +38,8 @@ module ccl_tb;
     .scan_out        (port.scan_out)
   );
 
-  // Clocks from constant delay steps, as in the bench class
+  // Clocks from constant delay steps, since a delay computed at run time
+  // makes Verilator 5.046 mis-schedule the design
   real         clk_period;
   real         hclk_period;
   real         hclk_phase;
