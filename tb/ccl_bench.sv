@@ -512,12 +512,16 @@ package ccl_bench;
       vif.hresetn = 1'b1;
     endtask
 
-    // Released at the first rising edge that leaves the reset at least its length
-    task end_hresetn(int cycles = HRESETN_MIN_CYCLES);
+    // The first rising edge that leaves the reset at least its length
+    task wait_hresetn_length(int cycles = HRESETN_MIN_CYCLES);
       realtime earliest = hresetn_asserted_at + cycles * hclk_period - hclk_drive - 0.01;
       if ($realtime < earliest) wait_ns(earliest - $realtime);
       @(posedge vif.hclk);
       wait_ns(hclk_drive);
+    endtask
+
+    task end_hresetn(int cycles = HRESETN_MIN_CYCLES);
+      wait_hresetn_length(cycles);
       vif.hresetn = 1'b1;
     endtask
 
@@ -1241,10 +1245,11 @@ package ccl_bench;
         fail($sformatf("F drained in %0d cycles before rst_n and %0d after",
                        first.done_cycle - first.last_pixel_cycle, again.done_cycle - again.last_pixel_cycle));
 
-      // rst_n held long, CONFIGURED falls and both streams stay quiet
+      // rst_n held long, CONFIGURED falls and both streams stay quiet, and the
+      // resend of the applied set leaves APPLY_PENDING clear
       assert_rst_n();
       hclk_wait(20);
-      read_status(status, 0, 0, -1);
+      read_status(status, 0, 0, 0);
       release_rst_n();
       settle_config();
       read_status(status, 0, 1, 0);
@@ -1264,6 +1269,7 @@ package ccl_bench;
       ops.push_back(make_op(LABELS, 1'b0));
       ops.push_back(make_op(ERRORS, 1'b0));
       bus_run(ops, 1);
+      read_status(status, 0, -1, 0);
       settle_config();
       j = new_job(f, CONFIG_SPEC_RESET, "reset values");
       j.add(CONFIG_A, "set A before hresetn", 1);
@@ -1278,9 +1284,9 @@ package ccl_bench;
       program_set(CONFIG_C);
       assert_hresetn();
       assert_rst_n();
-      wait_ns(3.3 * clk_period);
+      wait_ns(RST_N_MIN_CYCLES * clk_period + 0.3);
       release_rst_n();
-      release_hresetn();
+      end_hresetn();
       settle_config();
       check_all_registers();
       run_job(new_job(f, CONFIG_SPEC_RESET, "reset values"));
@@ -1322,9 +1328,20 @@ package ccl_bench;
       queue_job(next);
       wait_pixels(j, 8000);
       wait_ns(0.29 * hclk_period);
-      pulse_hresetn();
+      assert_hresetn();
+      wait_hresetn_length();
+      ops.delete();
+      ops.push_back(make_op(STATUS, 1'b0));
+      ops.push_back(make_op(FRAME_COUNT, 1'b0));
+      expect_busy = 0;
+      expect_configured = 0;
+      expect_pending = 0;
+      bus_run(ops, 1);
+      expect_busy = -1;
+      expect_configured = -1;
+      expect_pending = -1;
       hclk_wait(10);
-      bus_read(FRAME_COUNT, data);
+      read_status(status, 1, 1, 0);
       wait_job(j);
       check_frame_status(j);
       wait_job(next);
