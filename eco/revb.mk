@@ -1,0 +1,22 @@
+# ============================================================================
+# revb.mk : revision B ECO and its sign-off
+# ============================================================================
+
+REVB       := build/revb
+REVB_START := $(BUILD)/final
+
+.PHONY: revb revb-signoff
+
+revb: $(REVB)/ccl.gds
+
+# The ECO starts from a copy of the routed revision A database, and the
+# layout stage writes into the revision B folder.
+$(REVB)/ccl.gds: private BUILD := $(REVB)
+$(REVB)/ccl.gds: $(REVB_START)/ccl.gds eco/revb.tcl constraints/ccl_revb_func.sdc constraints/ccl_func.sdc \
+                 flow/setup.tcl flow/checks.tcl scripts/merge_gds.py
+	@mkdir -p $(REVB)/logs
+	cp $(REVB_START)/ccl.odb $(REVB)/start.odb
+	$(call layout,eco/revb.tcl,$(REVB)/logs/revb.log)
+
+revb-signoff: revb
+	signoff run signoff/ccl_revb.toml
