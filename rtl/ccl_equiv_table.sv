@@ -113,16 +113,16 @@ module ccl_equiv_table (
   // --------------------------------------------------------------------------
   // Assertions
   // --------------------------------------------------------------------------
-  a_port_a_label_zero: assert property (@(posedge clk) !(a_read && a_label == 10'd0));
-  a_port_b_label_zero: assert property (@(posedge clk) !(b_write && b_label == 10'd0));
+  a_port_a_label_zero: assert property (@(posedge clk) disable iff (!rst_n) !(a_read && a_label == 10'd0));
+  a_port_b_label_zero: assert property (@(posedge clk) disable iff (!rst_n) !(b_write && b_label == 10'd0));
 
-  a_port_a_shared: assert property (@(posedge clk)
+  a_port_a_shared: assert property (@(posedge clk) disable iff (!rst_n)
     !(labeler_read && resolve_read) && !(labeler_read && p2_read) && !(resolve_read && p2_read));
-  a_port_b_shared: assert property (@(posedge clk) !(labeler_write && resolve_write));
+  a_port_b_shared: assert property (@(posedge clk) disable iff (!rst_n) !(labeler_write && resolve_write));
 
   // Resolve and pass two use every read result
-  a_resolve_collision: assert property (@(posedge clk)
+  a_resolve_collision: assert property (@(posedge clk) disable iff (!rst_n)
     !(resolve_read && b_write && resolve_read_label == b_label));
-  a_p2_collision: assert property (@(posedge clk) !(p2_read && b_write));
+  a_p2_collision: assert property (@(posedge clk) disable iff (!rst_n) !(p2_read && b_write));
 
 endmodule

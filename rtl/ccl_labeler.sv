@@ -773,29 +773,29 @@ module ccl_labeler #(
   // Assertions
   // --------------------------------------------------------------------------
   // A read result is used only if the read met no write to its address
-  a_collision_unused: assert property (@(posedge clk) !(arrival && $past(read_collision, 2)));
+  a_collision_unused: assert property (@(posedge clk) disable iff (!rst_n) !(arrival && $past(read_collision, 2)));
 
   // A used entry was written in this frame, which leaves only allocated labels
   // other than the run's, and its parent is never larger
-  a_used_written: assert property (@(posedge clk)
+  a_used_written: assert property (@(posedge clk) disable iff (!rst_n)
     !(arrival && !arrival_is_run && (read_label2 == 10'd0 || {1'b0, read_label2} > allocated)));
-  a_used_parent: assert property (@(posedge clk)
+  a_used_parent: assert property (@(posedge clk) disable iff (!rst_n)
     !(arrival && !arrival_is_run && (entry_parent == 10'd0 || entry_parent > read_label2)));
 
   // Every pixel enters with its upper root, and the front end counts the
   // same positions as the look-ahead
-  a_entering_resolved: assert property (@(posedge clk)
+  a_entering_resolved: assert property (@(posedge clk) disable iff (!rst_n)
     !(s0_new && lookup[0].state != LOOKUP_NONE && lookup[0].state != LOOKUP_ROOT));
-  a_position: assert property (@(posedge clk)
+  a_position: assert property (@(posedge clk) disable iff (!rst_n)
     !(s0_new && {s0_row, s0_col} != 14'({push_row, push_col} - 14'(lookup_count))));
 
   // Nothing of the next frame reaches the table before pass1_done
-  a_frame_end: assert property (@(posedge clk)
+  a_frame_end: assert property (@(posedge clk) disable iff (!rst_n)
     !((flush || draining) && (decide || read_issue || compress_request.valid)));
-  a_frame_written: assert property (@(posedge clk) !(pass1_done && pending_write.valid));
+  a_frame_written: assert property (@(posedge clk) disable iff (!rst_n) !(pass1_done && pending_write.valid));
 
   // The line buffer is never read and written at one column in one cycle
-  a_line_collision: assert property (@(posedge clk)
+  a_line_collision: assert property (@(posedge clk) disable iff (!rst_n)
     !(line_read && store_valid && line_read_col == store_col));
 
 endmodule

@@ -168,8 +168,8 @@ module ccl_resolve (
   // --------------------------------------------------------------------------
   // Assertions
   // --------------------------------------------------------------------------
-  a_parent_order: assert property (@(posedge clk)
+  a_parent_order: assert property (@(posedge clk) disable iff (!rst_n)
     !(read_valid2 && entry_parent > read_label2));
-  a_start_idle: assert property (@(posedge clk) !(start && busy));
+  a_start_idle: assert property (@(posedge clk) disable iff (!rst_n) !(start && busy));
 
 endmodule
