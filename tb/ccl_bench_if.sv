@@ -5,9 +5,11 @@
 
 interface ccl_bench_if;
   logic        clk;
-  logic        rst_n;
+  // Both resets start high and fall at time 0, so that a two-state start
+  // sees the falling edge that clears the flops before the first clock edge
+  logic        rst_n = 1'b1;
   logic        hclk;
-  logic        hresetn;
+  logic        hresetn = 1'b1;
   logic        rng_valid;
   logic        rng_ready;
   logic [31:0] rng_data;
