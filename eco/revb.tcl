@@ -59,6 +59,26 @@ proc timing_met {} {
           && [sta::max_fanout_violation_count] == 0}
 }
 
+# Worst setup and hold slack of each stream interface.
+proc report_streams {file} {
+    set streams [list \
+        "range inputs"  [list -from [get_ports {rng_valid rng_data[*]}]] \
+        "range output"  [list -to [get_ports rng_ready]] \
+        "label input"   [list -from [get_ports lbl_ready]] \
+        "label outputs" [list -to [get_ports {lbl_valid lbl_data[*] lbl_frame_start lbl_row_end}]]]
+    set handle [open $file w]
+    puts $handle [format "%-14s %8s %8s" interface setup hold]
+    foreach {name points} $streams {
+        set slacks {}
+        foreach delay {max min} {
+            set path [lindex [find_timing_paths {*}$points -path_delay $delay -group_path_count 1] 0]
+            lappend slacks [format %.3f [get_property $path slack]]
+        }
+        puts $handle [format "%-14s %8s %8s" $name {*}$slacks]
+    }
+    close $handle
+}
+
 proc begin_edits {} {
     remove_fillers
     global_route -start_incremental
@@ -106,9 +126,7 @@ proc finish_edits {cells nets round} {
 # Revision A as routed
 # ----------------------------------------------------------------------------
 read_extracted start
-set stream_ports [get_ports {lbl_* rng_*}]
-report_checks -path_delay min_max -through $stream_ports -group_path_count 60 -format end \
-    > $reports/revb_start_ports.txt
+report_streams $reports/revb_start_streams.txt
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 set start_places [cell_places]
@@ -272,8 +290,7 @@ if {![timing_met]} {
     read_extracted ccl
 }
 
-report_checks -path_delay min_max -through $stream_ports -group_path_count 60 -format end \
-    > $reports/revb_ports.txt
+report_streams $reports/revb_streams.txt
 foreach corner {slow fast typ} {
     report_checks -corner $corner -path_delay max -group_path_count 10 > $reports/revb_setup_$corner.txt
     report_checks -corner $corner -path_delay min -group_path_count 10 > $reports/revb_hold_$corner.txt
