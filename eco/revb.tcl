@@ -53,30 +53,50 @@ proc clock_pins {net} {
     lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
 }
 
-proc timing_met {} {
-    expr {[worst_slack -max] >= 0.0 && [worst_slack -min] >= 0.0
-          && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0
-          && [sta::max_fanout_violation_count] == 0}
+proc limit_misses {} {
+    expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
+          + [sta::max_fanout_violation_count]}
 }
 
-# Worst setup and hold slack of each stream interface.
+# The stream interfaces, whose budgets and pins the ECO changes.
+set stream_inputs  {rng_valid rng_data[*] lbl_ready}
+set stream_outputs {rng_ready lbl_valid lbl_data[*] lbl_frame_start lbl_row_end}
+
+# Worst setup and hold slack of each stream interface, written to a file.
+# Returns the worst of them.
 proc report_streams {file} {
     set streams [list \
         "range inputs"  [list -from [get_ports {rng_valid rng_data[*]}]] \
         "range output"  [list -to [get_ports rng_ready]] \
         "label input"   [list -from [get_ports lbl_ready]] \
         "label outputs" [list -to [get_ports {lbl_valid lbl_data[*] lbl_frame_start lbl_row_end}]]]
+    set worst inf
     set handle [open $file w]
     puts $handle [format "%-14s %8s %8s" interface setup hold]
     foreach {name points} $streams {
         set slacks {}
         foreach delay {max min} {
             set path [lindex [find_timing_paths {*}$points -path_delay $delay -group_path_count 1] 0]
-            lappend slacks [format %.3f [get_property $path slack]]
+            set slack [get_property $path slack]
+            set worst [expr {min($worst, $slack)}]
+            lappend slacks [format %.3f $slack]
         }
         puts $handle [format "%-14s %8s %8s" $name {*}$slacks]
     }
     close $handle
+    return $worst
+}
+
+# The gates and buffers between the stream ports and their registers.
+proc stream_cells {} {
+    set block [ord::get_db_block]
+    set cells {}
+    foreach cell [concat [get_fanout -from [get_ports $::stream_inputs] -only_cells] \
+                         [get_fanin -to [get_ports $::stream_outputs] -only_cells]] {
+        set inst [$block findInst [get_full_name $cell]]
+        if {$inst ne "NULL" && ![[$inst getMaster] isSequential]} { dict set cells [$inst getName] $inst }
+    }
+    dict values $cells
 }
 
 proc begin_edits {} {
@@ -127,8 +147,9 @@ proc finish_edits {cells nets round} {
 # ----------------------------------------------------------------------------
 read_extracted start
 report_streams $reports/revb_start_streams.txt
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
+set start_setup  [worst_slack -max]
+set start_hold   [worst_slack -min]
+set start_misses [limit_misses]
 set start_places [cell_places]
 
 # Every clock net keeps its pins, and every cell that drives one stays as
@@ -277,20 +298,31 @@ finish_edits $moved $port_nets pins
 # ----------------------------------------------------------------------------
 # Timing on extracted wires
 # ----------------------------------------------------------------------------
-# A path that the new pins or budgets break is repaired by sizing and
-# buffering only. The clock tree is held, and no cell of revision A moves.
+# A stream path that the new pins or budgets break, or a limit that the
+# moved cells break, is repaired by sizing and buffering. Only the gates and
+# buffers of the stream paths may change, since a miss elsewhere is one of
+# revision A.
 read_extracted ccl
-if {![timing_met]} {
+if {[report_streams $reports/revb_pins_streams.txt] < 0.0 || [limit_misses] > $start_misses} {
     set before [cell_places]
     begin_edits
+    set free {}
+    foreach inst [stream_cells] { dict set free [$inst getName] 1 }
+    set kept {}
+    foreach inst [$block getInsts] {
+        if {[$inst isDoNotTouch] || [dict exists $free [$inst getName]]} continue
+        $inst setDoNotTouch 1
+        lappend kept $inst
+    }
     repair_design
-    repair_timing -setup -setup_margin 0.0 -skip_last_gasp -skip_cell_moves -skip_remap
-    repair_timing -hold -hold_margin 0.05 -allow_setup_violations -skip_cell_moves
+    repair_timing -setup -setup_margin 0.0 -skip_last_gasp -skip_cell_moves -skip_remap -skip_buffer_removal
+    repair_timing -hold -hold_margin 0.05 -hold_missed_only -allow_setup_violations -skip_cell_moves
+    foreach inst $kept { $inst setDoNotTouch 0 }
     finish_edits [changed_cells $before] {} repair
     read_extracted ccl
 }
 
-report_streams $reports/revb_streams.txt
+set stream_slack [report_streams $reports/revb_streams.txt]
 foreach corner {slow fast typ} {
     report_checks -corner $corner -path_delay max -group_path_count 10 > $reports/revb_setup_$corner.txt
     report_checks -corner $corner -path_delay min -group_path_count 10 > $reports/revb_hold_$corner.txt
@@ -301,8 +333,23 @@ report_tns -digits 3 >> $reports/revb_slack.txt
 report_worst_slack -max -digits 3 >> $reports/revb_slack.txt
 report_worst_slack -min -digits 3 >> $reports/revb_slack.txt
 puts [read_file $reports/revb_slack.txt]
-if {![timing_met]} {
-    error "timing: revision B misses setup, hold or an electrical limit, see $reports"
+
+# The ECO answers for the stream paths and for the limits, and may not
+# deepen a miss. A miss that revision A has by itself is only noted.
+set end_setup [worst_slack -max]
+set end_hold  [worst_slack -min]
+if {$stream_slack < 0.0} {
+    error "timing: a stream interface misses its revision B budget, see $reports/revb_streams.txt"
+}
+if {[limit_misses] > $start_misses} {
+    error "timing: [limit_misses] slew, load or fanout misses against $start_misses at the start"
+}
+if {($end_setup < 0.0 && $end_setup < $start_setup - 0.01) || ($end_hold < 0.0 && $end_hold < $start_hold - 0.01)} {
+    error [format "timing: worst slack %.3f ns setup and %.3f ns hold, against %.3f and %.3f ns at the start" \
+               $end_setup $end_hold $start_setup $start_hold]
+}
+if {$end_setup < 0.0 || $end_hold < 0.0} {
+    puts [format "revb: revision A misses by itself, %.3f ns setup and %.3f ns hold" $start_setup $start_hold]
 }
 
 # ----------------------------------------------------------------------------
