@@ -5,10 +5,14 @@ include = "signoff/ccl.limits.toml"
 design  = "design.json"
 patience = 4
 
+# Where the flow leaves its results; -D layout=FOLDER judges a saved copy
+[vars]
+layout = "build/flow"
+
 [files]
-synth = "build/flow/synth/ccl.v"
-def   = "build/flow/final/ccl.def"
-gds   = "build/flow/final/ccl.gds"
+synth = "$layout/synth/ccl.v"
+def   = "$layout/final/ccl.def"
+gds   = "$layout/final/ccl.gds"
 
 # Modes
 [[mode]]
