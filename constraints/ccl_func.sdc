@@ -94,9 +94,11 @@ set_max_delay 10.0 -to   [get_ports {scan_out[*]}]
 
 # The layout flow frees the scan enable on clk, so that its paths get setup
 # and hold repair. Its paths to the hclk chain are then crossings, bounded
-# below. The -add_delay lets the file be read again after the clock tree.
+# below. A 2 ns delay outside leaves its buffer tree 8 ns to both chains,
+# which shift mode's 30 of 40 ns never tightens. The -add_delay lets the
+# file be read again after the clock tree.
 if {$scan_en_free} {
-    set_input_delay {*}$core_clock -max 4.0 -add_delay [get_ports scan_en]
+    set_input_delay {*}$core_clock -max 2.0 -add_delay [get_ports scan_en]
     set_input_delay {*}$core_clock -min 0.0 -add_delay [get_ports scan_en]
 }
 

@@ -38,7 +38,7 @@ check_constraints $build/reports/cts_check_setup.txt
 # Hold into the SRAMs is worst at slow, so hold is repaired with all corners
 # loaded, with a margin of 0.1 ns.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.1 -allow_setup_violations
 repair_timing -setup -setup_margin 0.0

@@ -21,6 +21,7 @@ report_worst_slack -min -digits 3
 
 remove_fillers
 global_route -start_incremental
+repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 0.02
 repair_timing -hold -hold_margin 0.1 -allow_setup_violations
 update_channel_group

@@ -30,6 +30,7 @@ report_tns -digits 3 >> $build/reports/final_slack.txt
 report_worst_slack -max -digits 3 >> $build/reports/final_slack.txt
 report_worst_slack -min -digits 3 >> $build/reports/final_slack.txt
 report_design_area >> $build/reports/final_slack.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/final_electrical.txt
 
 # ----------------------------------------------------------------------------
 # Static drop

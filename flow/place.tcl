@@ -28,9 +28,11 @@ check_constraints $build/reports/place_check_setup.txt
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+# Sign-off times the slow corner with 12 % more RC than nominal extraction,
+# so slew and load are repaired with a margin of 15 %.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-repair_design
+repair_design -slew_margin 15 -cap_margin 15
 repair_tie_fanout -separation 1 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 1 sg13g2_tiehi/L_HI
 update_channel_group

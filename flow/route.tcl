@@ -21,7 +21,7 @@ global_route -congestion_report_file $build/reports/route_congestion.rpt -verbos
 # Repair on global routes
 # ----------------------------------------------------------------------------
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin 0.1 -allow_setup_violations
 update_channel_group
