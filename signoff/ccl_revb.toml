@@ -5,9 +5,13 @@ include = "signoff/ccl_revb.limits.toml"
 design  = "design.json"
 patience = 4
 
+# Where revision A's results lie; -D reva=FOLDER takes a saved copy
+[vars]
+reva = "build/flow"
+
 # The RTL is that of revision A, so the ECO keeps its synthesized netlist.
 [files]
-synth = "build/flow/synth/ccl.v"
+synth = "$reva/synth/ccl.v"
 def   = "build/revb/ccl.def"
 gds   = "build/revb/ccl.gds"
 
@@ -23,7 +27,7 @@ sdc  = ["constraints/ccl_shift.sdc"]
 
 # ECO on revision A
 [frozen]
-start  = "build/flow/final/ccl.def"
+start  = "$reva/final/ccl.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
 except = ["lbl_*"]
 reason = "the label stream's pins move from the east edge to the north edge"
