@@ -14,9 +14,10 @@ LOGS    := $(BUILD)/logs
 EARLY   := $(BUILD)/early
 
 include tools/tools.mk
+include eco/revb.mk
 
 .PHONY: all synth floorplan place cts route eco final ci-flow ci check-floorplan check-layout \
-        equivalence early signoff picture FORCE
+        equivalence early signoff picture bench scan-shift reset-x FORCE
 all: final
 
 # ----------------------------------------------------------------------------
@@ -109,15 +110,44 @@ picture:
 FLOW_STEPS := place check-floorplan equivalence early
 ci-flow: $(FLOW_STEPS)
 
-signoff: final
-	signoff run signoff/ccl.toml
+# ----------------------------------------------------------------------------
+# Testbench
+# ----------------------------------------------------------------------------
+# The bench, its coverage and its mutants, as the sign-off command judges them
+BENCH_OUT := build/signoff/bench
+bench:
+	signoff run signoff/ccl.toml --only lock,design,bench,coverage,mutants -j $(BENCH_THREADS) \
+	    --out $(BENCH_OUT) > $(LOGS)/bench.log 2>&1 || { tail -40 $(LOGS)/bench.log; exit 1; }
+	@grep -E "^(PASS|FAIL|N/A|SIGNOFF)" $(LOGS)/bench.log
+
+BENCH_THREADS ?= 8
+$(shell mkdir -p $(LOGS))
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# Own checks on the final netlist: scan shift through every chain and a
+# four-state reset simulation
+scan-shift: $(BUILD)/final/ccl.gds
+	scripts/check_scan_shift.sh $(BUILD)/final/ccl.v $(LOGS)/5_place.log
+reset-x: $(BUILD)/final/ccl.gds
+	scripts/check_reset_x.sh $(BUILD)/final/ccl.v
+
+OWN_CHECKS := check-layout scan-shift reset-x
+signoff: final revb
+	@failed=0; \
+	for step in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$step || { failed=1; echo "FAILED: $$step"; }; \
+	done; \
+	signoff run signoff/ccl.toml -j $(BENCH_THREADS) || failed=1; \
+	signoff run signoff/ccl_revb.toml -j $(BENCH_THREADS) || failed=1; \
+	test $$failed -eq 0
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 # Each step runs on its own, so that one failure leaves the rest to report.
-# The testbench's targets join CI_STEPS.
-CI_STEPS := $(FLOW_STEPS)
+CI_STEPS := bench $(FLOW_STEPS)
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
