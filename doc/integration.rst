@@ -98,8 +98,11 @@ The block's supply pins are its vertical TopMetal1 straps and the TopMetal1
 side of its ring. The chip top's horizontal TopMetal2 straps cross them and
 feed the block at the crossings. The block's drop analysis assumes a
 TopMetal2 strap of each net every 100 um, so that every TopMetal1 strap of that
-net is fed at a point each 100 um along its length. A top that uses a wider
-pitch must tell the block team, whose analysis is then repeated.
+net is fed at a point each 100 um along its length. The analysis places the
+VDD straps at y = 50 um + k x 100 um from the die's lower edge and the VSS
+straps 50 um above them (scripts/power_sources.py writes these points). A top
+that uses a wider pitch must tell the block team, whose analysis is then
+repeated.
 
 The static drop of the chip is limited to 3% of the supply on each rail. The
 drops of the two levels add, so the limit is shared. The block takes 1.5% on
