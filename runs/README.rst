@@ -18,6 +18,8 @@ No.   Record                          Result
 ====  ==============================  =============================================================
 001   ``001_first_layout.rst``        outline derived from the first synthesis, 2199.84 x 1466.64
                                       um core; full design placed, routed and merged to GDS
+002   ``002_signoff_groups.rst``      committed RTL; extraction by SPEF, 0.1 ns tree, 15 % slew
+                                      margin; sign-off's layout, timing and logic groups
 ====  ==============================  =============================================================
 
 2 Reproducing a run
