@@ -73,7 +73,8 @@
    "+test=malformed +seed=5 +hclk_ns=21.3",
    "+test=config +seed=6",
    "+test=resets +seed=7 +hclk_ns=19.7",
-   "+test=sweep +seed=8 +hclk_ns=21.3"
+   "+test=sweep +seed=8 +hclk_ns=21.3",
+   "+test=forwarding +seed=9"
   ]
  },
  "spec": "doc/interface.rst",

@@ -79,6 +79,7 @@ package ccl_bench;
     int        sampled_epoch;
     bit        sampled_rng_fire;
     bit        sampled_lbl_fire;
+    bit        sampled_rng_wait;
     bit        sampled_stall;
     bit [17:0] sampled_label;
     bit        sampled_ready_low;
@@ -174,6 +175,7 @@ package ccl_bench;
       sampled_epoch = epoch;
       sampled_rng_fire = 0;
       sampled_lbl_fire = 0;
+      sampled_rng_wait = 0;
       sampled_stall = 0;
       sampled_ready_low = !vif.lbl_ready;
       if (!armed) return;
@@ -209,6 +211,7 @@ package ccl_bench;
         fail($sformatf("rng_ready high while %s drains", label_queue[0].describe()));
 
       sampled_rng_fire = vif.rng_valid && vif.rng_ready;
+      sampled_rng_wait = vif.rng_valid && !vif.rng_ready;
       sampled_lbl_fire = vif.lbl_valid && vif.lbl_ready;
       sampled_stall = vif.lbl_valid && !vif.lbl_ready;
       sampled_label = {vif.lbl_data, vif.lbl_frame_start, vif.lbl_row_end};
@@ -251,6 +254,10 @@ package ccl_bench;
         end
       end
 
+      if (j.stall_free && j.stall_cycles > 0)
+        fail($sformatf("%s: rng_ready low in %0d cycles before pixel 16,383, with no upper label to follow",
+                       j.describe(), j.stall_cycles));
+
       r = j.expected();
       if (!j.ready_low_drain) begin
         int drain = int'(j.done_cycle - j.last_pixel_cycle);
@@ -280,6 +287,13 @@ package ccl_bench;
         stall_pending = 0;
         return;
       end
+
+      // Offered pixels that wait inside pass one. Pixel 16,383 is left out:
+      // the block holds it back a couple of cycles in every frame, so that
+      // the drain starts at a fixed point.
+      if (active_source != null)
+        if (sampled_rng_wait && active_source.state == JOB_PASS_ONE && active_source.next_pixel < PIXELS - 1)
+          active_source.stall_cycles++;
 
       if (sampled_rng_fire) begin
         frame_job j;
@@ -1413,6 +1427,28 @@ package ccl_bench;
       end
     endtask
 
+    // ------------------------------------------------------------------------
+    // Look-ups in flight: merges that meet them, and frames without any
+    // ------------------------------------------------------------------------
+    task test_forwarding();
+      frame_job j;
+      scene     s;
+
+      ready_per_mille = 1000;
+
+      // no upper labels, so pass one never holds the stream back
+      s = new("empty");
+      j = new_job(s, CONFIG_SPEC_RESET, "reset values");
+      j.stall_free = 1;
+      run_job(j);
+      s = new("bottom row");
+      for (int c = 0; c < COLUMNS; c++)
+        if (scene_random.below(5) != 0) s.set_range(ROWS - 1, c, 16'(3000 + scene_random.below(300)));
+      j = new_job(s, CONFIG_SPEC_RESET, "reset values");
+      j.stall_free = 1;
+      run_job(j);
+    endtask
+
 
     // ------------------------------------------------------------------------
     // Run selection
@@ -1436,6 +1472,7 @@ package ccl_bench;
       sampled_epoch = 0;
       sampled_rng_fire = 0;
       sampled_lbl_fire = 0;
+      sampled_rng_wait = 0;
       sampled_stall = 0;
       sampled_label = 0;
       sampled_ready_low = 0;
@@ -1475,6 +1512,7 @@ package ccl_bench;
         "config":    test_config();
         "resets":    test_resets();
         "sweep":     test_sweep();
+        "forwarding": test_forwarding();
         default:     fail({"unknown test ", test_name});
       endcase
 

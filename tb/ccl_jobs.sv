@@ -26,6 +26,8 @@ package ccl_jobs;
     string      mismatch_text [MAX_CANDIDATES][KEPT_MISMATCHES];
 
     int         gap_per_mille;
+    bit         stall_free;
+    int         stall_cycles;
     job_state_t state;
     int         next_pixel;
     int         labels_seen;
@@ -44,6 +46,8 @@ package ccl_jobs;
       this.input_scene = input_scene;
       candidates = 0;
       gap_per_mille = 0;
+      stall_free = 0;
+      stall_cycles = 0;
       state = JOB_QUEUED;
       next_pixel = 0;
       labels_seen = 0;

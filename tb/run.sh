@@ -20,8 +20,9 @@ declare -A PLUSARGS=(
   [config]="+test=config +seed=6"
   [resets]="+test=resets +seed=7 +hclk_ns=19.7"
   [sweep]="+test=sweep +seed=8 +hclk_ns=21.3"
+  [forwarding]="+test=forwarding +seed=9"
 )
-BENCH_RUNS=(workload random1 random2 merges stress malformed config resets sweep)
+BENCH_RUNS=(workload random1 random2 merges stress malformed config resets sweep forwarding)
 
 SIM=verilator
 PERIOD=10
