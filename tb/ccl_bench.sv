@@ -365,7 +365,18 @@ package ccl_bench;
             last_progress = cycle;
           end
         offer = 0;
-        if (active_source != null) offer = !bench_random.per_mille(active_source.gap_per_mille);
+        if (active_source != null) begin
+          offer = !bench_random.per_mille(active_source.gap_per_mille);
+          if (active_source.pause_pixel.size() > 0)
+            if (active_source.pause_pixel[0] == active_source.next_pixel) begin
+              offer = 0;
+              active_source.pause_cycles[0]--;
+              if (active_source.pause_cycles[0] <= 0) begin
+                void'(active_source.pause_pixel.pop_front());
+                void'(active_source.pause_cycles.pop_front());
+              end
+            end
+        end
         if (offer) begin
           vif.rng_valid = 1'b1;
           vif.rng_data = active_source.input_scene.word[active_source.next_pixel];
@@ -1433,6 +1444,7 @@ package ccl_bench;
     task test_forwarding();
       frame_job j;
       scene     s;
+      int       pauses [$];
 
       ready_per_mille = 1000;
 
@@ -1447,6 +1459,16 @@ package ccl_bench;
       j = new_job(s, CONFIG_SPEC_RESET, "reset values");
       j.stall_free = 1;
       run_job(j);
+
+      for (int k = 0; k < 2; k++) begin
+        run_job(new_job(writeback_scene(scene_random, k), CONFIG_SPEC_RESET, "reset values"));
+        run_job(new_job(waiting_scene(scene_random, k), CONFIG_SPEC_RESET, "reset values"));
+        pauses.delete();
+        s = collision_scene(scene_random, k, pauses);
+        j = new_job(s, CONFIG_SPEC_RESET, "reset values");
+        foreach (pauses[p]) j.pause(pauses[p], 1);
+        run_job(j);
+      end
     endtask
 
 

@@ -26,6 +26,8 @@ package ccl_jobs;
     string      mismatch_text [MAX_CANDIDATES][KEPT_MISMATCHES];
 
     int         gap_per_mille;
+    int         pause_pixel [$];
+    int         pause_cycles [$];
     bit         stall_free;
     int         stall_cycles;
     job_state_t state;
@@ -69,6 +71,12 @@ package ccl_jobs;
       forbidden[candidates] = is_forbidden;
       mismatch_count[candidates] = 0;
       candidates++;
+    endfunction
+
+    // The source withholds a pixel for some cycles, in pixel order
+    function void pause(int pixel, int cycles);
+      pause_pixel.push_back(pixel);
+      pause_cycles.push_back(cycles);
     endfunction
 
     function result expected();

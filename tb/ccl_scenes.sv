@@ -473,6 +473,106 @@ package ccl_scenes;
   endfunction
 
   // ------------------------------------------------------------------------
+  // Merges that meet look-ups in flight
+  // ------------------------------------------------------------------------
+  // Each band holds one pattern. The distance from the merging pixel to the
+  // position whose upper label is being looked up is swept over a few
+  // columns, because which cycle the look-up meets the merge in depends on it.
+
+  // Row y restarts its run on an older upper root U1 and then merges a
+  // younger one, U2, while the chain of a label ahead (N, parent R) reaches
+  // the old run label R just as R is written back as a root. R and U2 differ
+  // in bit 1 alone, which exposes a comparison of the two on the wrong bits.
+  function automatic scene writeback_scene(random_source rnd, int index);
+    scene s = new($sformatf("write-back %0d", index));
+    int   labels = 0;
+    for (int top = 0; top + 4 < ROWS; top += 5) begin
+      int y = top + 3;
+      int a = 18 + rnd.below(6);
+      int x = a + 4 + rnd.below(4);
+      int q = x + 6 + (top / 5 + index) % 3;
+      int r = q + 1 + rnd.below(3);
+      int fillers = 0;
+
+      // isolated returns, a label each, keep bit 1 of R clear
+      while (((labels + fillers + 1) & 2) != 0) fillers++;
+      for (int f = 0; f < fillers; f++) s.set_range(top, 2 * f, 16'(20000 + 3000 * f));
+      labels += fillers + 4;
+
+      // R: bridge, two legs, and the run at the start of row y
+      for (int c = a; c <= r; c++) s.set_range(top, c, 16'd4000);
+      for (int row = top + 1; row < y; row++) begin
+        s.set_range(row, a, 16'd4000);
+        s.set_range(row, r, 16'd4000);
+      end
+      s.set_range(y, a, 16'd4000);
+      s.set_range(y, a + 1, 16'd4000);
+
+      // U1 and U2 side by side without a link, joined by row y
+      s.set_range(y - 1, x - 1, 16'd6000);
+      s.set_range(y - 1, x, 16'd6800);
+      s.set_range(y, x - 1, 16'd6000);
+      s.set_range(y, x, 16'd6400);
+
+      // N starts without links and joins the right leg
+      for (int c = q; c <= r; c++) s.set_range(y - 1, c, 16'd4000);
+      s.set_range(y, q, 16'd4000);
+    end
+    return s;
+  endfunction
+
+  // Row y merges the upper root U into its run R while a position ahead
+  // waits to look U up and the chain of the label before it (N, parent U)
+  // is reading U. The position then starts a run on its upper root.
+  function automatic scene waiting_scene(random_source rnd, int index);
+    scene s = new($sformatf("waiting look-up %0d", index));
+    for (int top = 0; top + 7 < ROWS; top += 7) begin
+      int y = top + 5;
+      int x = 3 + rnd.below(20);
+      int p = x + 8 + (top / 7 + index) % 3;
+
+      // R: a bar that starts above U and ends in the run of row y
+      for (int row = y - 5; row <= y; row++) s.set_range(row, x - 2, 16'd5000);
+      for (int c = x - 2; c <= x; c++) s.set_range(y, c, 16'd5000);
+
+      // U: bridge and two legs, N just left of the right leg
+      for (int c = x; c <= p; c++) s.set_range(y - 3, c, 16'd5000);
+      s.set_range(y - 2, x, 16'd5000);
+      s.set_range(y - 2, p, 16'd5000);
+      s.set_range(y - 1, x, 16'd5000);
+      for (int c = p - 2; c <= p; c++) s.set_range(y - 1, c, 16'd5000);
+      s.set_range(y, p, 16'd5000);
+    end
+    return s;
+  endfunction
+
+  // As the waiting scene with a longer N, and with the source pausing for
+  // one cycle near the merge, so that the chain step reads U in the cycle
+  // that U's new parent is written and a fresh look-up of U follows it.
+  function automatic scene collision_scene(random_source rnd, int index, ref int pauses [$]);
+    scene s = new($sformatf("collided read %0d", index));
+    int   distance [9] = '{11, 11, 11, 11, 10, 12, 11, 10, 12};
+    int   offset [9]   = '{4, 5, 3, 6, 4, 5, 4, 5, 4};
+    for (int top = 0; top + 7 < ROWS; top += 7) begin
+      int y = top + 5;
+      int x = 3 + rnd.below(20);
+      int band = (top / 7 + index) % 9;
+      int p = x + distance[band];
+
+      for (int row = y - 5; row <= y; row++) s.set_range(row, x - 2, 16'd5000);
+      for (int c = x - 2; c <= x; c++) s.set_range(y, c, 16'd5000);
+      for (int c = x; c <= p; c++) s.set_range(y - 3, c, 16'd5000);
+      s.set_range(y - 2, x, 16'd5000);
+      s.set_range(y - 2, p, 16'd5000);
+      s.set_range(y - 1, x, 16'd5000);
+      for (int c = p - 3; c <= p; c++) s.set_range(y - 1, c, 16'd5000);
+      s.set_range(y, p, 16'd5000);
+      pauses.push_back(y * COLUMNS + x + offset[band]);
+    end
+    return s;
+  endfunction
+
+  // ------------------------------------------------------------------------
   // Flag faults
   // ------------------------------------------------------------------------
   function automatic void set_flags(scene s, bit [1:0] kind);
