@@ -1253,6 +1253,7 @@ package ccl_bench;
       bit [31:0] status;
       bus_op     ops [$];
       bit [31:0] data;
+      scene      empty;
 
       ready_per_mille = 1000;
       f = mixed_scene(scene_random, 0);
@@ -1389,6 +1390,26 @@ package ccl_bench;
       settle_config();
       check_all_registers();
       run_job(new_job(lidar_scene(scene_random, 10), CONFIG_SPEC_RESET, "reset values"));
+
+      // rst_n halfway through the resolve step, at two neighbouring cycles:
+      // an empty frame afterwards drains exactly as one before it
+      empty = new("empty");
+      first = new_job(empty, CONFIG_SPEC_RESET, "reset values");
+      run_job(first);
+      for (int k = 0; k < 2; k++) begin
+        j = new_job(texture_scene(scene_random, k, 100), CONFIG_SPEC_RESET, "reset values");
+        queue_job(j);
+        while (j.state != JOB_DRAIN) @(posedge vif.clk);
+        repeat (j.candidate[0].labels_used + k) @(posedge vif.clk);
+        wait_ns(0.37 * clk_period);
+        pulse_rst_n();
+        again = new_job(empty, CONFIG_SPEC_RESET, "reset values");
+        run_job(again);
+        if (first.done_cycle - first.last_pixel_cycle != again.done_cycle - again.last_pixel_cycle)
+          fail($sformatf("empty frame drained in %0d cycles, and in %0d after rst_n in the resolve step of %s",
+                         first.done_cycle - first.last_pixel_cycle, again.done_cycle - again.last_pixel_cycle,
+                         j.describe()));
+      end
     endtask
 
     // ------------------------------------------------------------------------
