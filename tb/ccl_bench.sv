@@ -1239,6 +1239,22 @@ package ccl_bench;
       run_job(j);
       settle_config();
       run_job(new_job(lidar_scene(scene_random, 15), CONFIG_A, "applied set A"));
+
+      // APPLY while the source pauses after pixel 0: the frame keeps set A,
+      // and STATUS shows the core inside a frame with the new set pending
+      j = new_job(mixed_scene(scene_random, 16), CONFIG_A, "set A");
+      j.add(CONFIG_B, "set B applied after pixel 0", 1);
+      j.pause(1, 1000);
+      queue_job(j);
+      wait_pixels(j, 1);
+      write_set(CONFIG_B);
+      apply_set();
+      hclk_wait(40);
+      read_status(status, 1, 1, 1);
+      wait_job(j);
+      check_frame_status(j);
+      settle_config();
+      run_job(new_job(lidar_scene(scene_random, 17), CONFIG_B, "set B"));
     endtask
 
     // ------------------------------------------------------------------------
