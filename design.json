@@ -48,7 +48,7 @@
   {
    "port": "hresetn",
    "active": "low",
-   "sync": true
+   "sync": false
   }
  ],
  "bench": {
