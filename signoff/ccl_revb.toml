@@ -57,6 +57,12 @@ modes  = ["func"]
 reason = "the core reset is asserted asynchronously and released through the reset synchronizer"
 
 [[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "in scan shift test_mode holds the synchronized reset inactive, and rst_n still reaches only the synchronizer"
+
+[[crossing]]
 scheme = "synchroniser"
 from   = ["u_bus.u_config_cdc.request", "u_bus.u_config_cdc.acknowledge", "u_bus.u_config_cdc.cfg_valid",
           "u_bus.u_status_cdc.request", "u_bus.u_status_cdc.acknowledge", "u_bus.u_status_cdc.busy_core"]
