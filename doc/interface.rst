@@ -151,6 +151,9 @@ pass two (labels sent). ``rng_ready`` is low in the following cases:
 - during the stall cycles of pass one (section 4.4);
 - with ``EDGE_MULTIPLIERS`` at 6, in every second cycle, since a pixel then
   takes two cycles;
+- for up to a few cycles before pixel 16,383 is accepted, until every pixel
+  ahead of it has its upper root, so that the drain that follows has a fixed
+  length;
 - from the acceptance of pixel 16,383 of a frame until its last label has been
   transferred on the label stream.
 
