@@ -9,13 +9,13 @@ Mackinac-CCL design review
 1 Plan review
 =============
 
-Before design work the implementation plan was reviewed by reviewers who had
-no part in it and were given only the requirements, the plan and the locked
-limits. They worked concrete cases through the plan and reported only faults
-that they could show with a failing case. Each finding is listed below with
+Before design work the implementation plan was reviewed from the
+requirements, the plan and the locked limits alone, by working concrete cases
+through it. Only faults that could be shown with a failing case were
+reported. Each finding is listed below with
 its severity, the fix taken into the plan or the reason for none, and the test
-or run that covers it. Bench runs that are not written yet are described by
-their kind, and their names are left open in the last column. The tables name
+or run that covers it. The last column names the bench run (``test=NAME``) or the
+check that covers each finding. The tables name
 no people or meetings.
 
 The findings of the plan review are given in the following table.
@@ -44,7 +44,7 @@ The findings of the plan review are given in the following table.
      - Directed bench run with a strong link followed by gaps of 1 to 5 pixels,
        with and without a skipped look-up. An assertion that no port A read
        issued beside a port B write to the same address is used.
-     - not yet named
+     - ``test=merges``, ``test=forwarding``
    * - R2
      - high
      - Label 0 and row 0 read table and line buffer words that were never
@@ -57,7 +57,7 @@ The findings of the plan review are given in the following table.
      - Gate-level runs from random and all-ones memory contents, with rows
        that have no returns. An assertion that no unwritten word reaches a
        used output.
-     - not yet named
+     - sign-off gatesim, ``test=forwarding``
    * - R3
      - high
      - In an N-shaped scene the table holds 3 to 2 to 1. Resolve reads the
@@ -67,7 +67,7 @@ The findings of the plan review are given in the following table.
        label's parent read.
      - Directed resolve chains in which the parent of label L+1 is L and L is
        not a root, with the final fields preloaded with a distinct pattern.
-     - not yet named
+     - ``test=merges``
    * - R4
      - high
      - After 1,023 labels a new run gets 0 and then links up into the seeded
@@ -78,7 +78,7 @@ The findings of the plan review are given in the following table.
      - Exhaustion run in which a run started after exhaustion touches a
        seeded class started before it. An assertion that no table port
        addresses 0.
-     - not yet named
+     - ``test=stress``
    * - R5
      - high
      - After ``rst_n`` alone the core's copy of the configuration holds reset
@@ -90,7 +90,7 @@ The findings of the plan review are given in the following table.
      - Bench run that programs, runs frame F, pulses ``rst_n`` alone and runs
        F again with equal labels, then pulses ``hresetn`` alone and runs F
        with the labels of the reset values.
-     - not yet named
+     - ``test=resets``
    * - R6
      - high
      - With ``hresetn`` released through a synchronizer, a NONSEQ write in the
@@ -102,7 +102,7 @@ The findings of the plan review are given in the following table.
      - Bench run with a write in the first ``hclk`` cycle after ``hresetn``
        of minimum length, then a read back. Recovery and removal in sign-off
        timing.
-     - not yet named
+     - ``test=resets``
    * - R7
      - medium
      - Software changes the tangent and the ratio of the strong threshold
@@ -113,7 +113,7 @@ The findings of the plan review are given in the following table.
        snapshot, which the core uses from the next frame start.
      - Bench run with two-register and byte-wise updates during a frame. The
        next frame matches the model with the old or the new set, never a mix.
-     - not yet named
+     - ``test=config``
    * - R8
      - high
      - Hold was signed off at the fast corner only. The SRAMs' hold is larger
@@ -171,7 +171,7 @@ The findings of the plan review are given in the following table.
        includes no other limits file, carries every other limit unchanged and
        bounds the cells added, resized and moved to 400.
      - A run of ``ccl_revb`` on constraints left at 4.0 ns, which must fail.
-     - not yet named
+     - ccl_revb fault ``revb_budgets_4ns.patch``
    * - N2
      - low
      - The cell ceiling of 60,000 lets synthesis hold up to 90,000 logic
@@ -181,7 +181,7 @@ The findings of the plan review are given in the following table.
        twice the estimate. The target of about 30,000 placed cells is met by
        choosing ``EDGE_MULTIPLIERS`` after the first synthesis.
      - Placed cell count in the table of runs.
-     - not yet named
+     - runs/README.rst
    * - N3
      - low
      - ``scan_en`` held at a constant in every mode would fail the sign-off
@@ -237,7 +237,7 @@ table.
        6.1).
      - Bench run with an apply in each phase of a transfer. The core ends
        with the last applied set and never uses a mix.
-     - not yet named
+     - ``test=config``, ``test=sweep``
    * - S2
      - high
      - The snapshot sent automatically after a core reset copies the live
@@ -247,4 +247,4 @@ table.
        the live registers (interface specification, section 6.2).
      - Bench run that writes one register without an apply, pulses ``rst_n``
        alone and runs a frame, which must use the last applied set.
-     - not yet named
+     - ``test=config``
