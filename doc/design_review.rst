@@ -199,7 +199,9 @@ The review also took these smaller points into the plan:
   same cycle
 - at 6 multipliers the chain steps use each pixel's idle cycle
 - a pixel's range is written back after its own read of that column
-- the bench runs a staircase frame with chains of several hundred steps
+- the bench runs a staircase frame; the longest chain that 64 rows allow
+  under the labelling rules is about 60 steps, so the frame has one such chain
+  and about 1,800 look-up steps rather than a chain of several hundred
 - the snapshot's holding register has no reset
 - the table's capture flops sit on the macro's own clock leaf, since its read
   leaves about 1.5 ns at the slow corner
