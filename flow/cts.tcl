@@ -14,11 +14,10 @@ read_constraints
 # IHP's fanout limit of 8 binds the clocks too, so leaves take eight sinks at
 # most. The skew bound keeps every register near the mean arrival, as the
 # port budgets count from there. Routing adds skew, so the tree aims at 0.1
-# ns: at 0.25 the routed skew at slow reached 0.59 ns against a limit of 0.6,
-# at 0.1 it stays at 0.44 ns.
-set_wire_rc -clock -layer Metal4
+# ns with leaf clusters of 40 um at most, which left 0.37 ns at slow after
+# routing where 60 um left 0.54.
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 40 \
     -max_skew 0.10 -balance_levels
 set_propagated_clock [all_clocks]
 update_channel_group
