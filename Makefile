@@ -13,6 +13,9 @@ STAMPS  := $(BUILD)/stamps
 LOGS    := $(BUILD)/logs
 EARLY   := $(BUILD)/early
 
+# A stage that fails leaves no output that make would take for done.
+.DELETE_ON_ERROR:
+
 include tools/tools.mk
 include eco/revb.mk
 

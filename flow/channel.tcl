@@ -78,24 +78,31 @@ proc channel_macros {} {
 
 # A cell outside the channel whose output feeds only channel cells (a clock
 # buffer of the capture flops, a repair buffer of a tie) joins them, so that
-# its net does not cross the macros.
-proc feeds_only_group {inst group} {
+# its net does not cross the macros. At placement the last buffers before
+# the channel macros' inputs join too: an SRAM pin at the end of a wire that
+# ran around the macros exceeded its slew limit at sign-off, while the flow's
+# timer saw a third of that slew. Later stages leave them where they are,
+# since a late move of that length undoes routing and repair.
+proc feeds_only_group {inst group macros} {
     set output [$inst getFirstOutput]
     if {$output eq "NULL" || [set net [$output getNet]] eq "NULL" || [$net getBTermCount] > 0} { return 0 }
     set sinks 0
     foreach iterm [$net getITerms] {
         if {$iterm eq $output} continue
-        if {[[$iterm getInst] getGroup] ne $group} { return 0 }
+        set sink [$iterm getInst]
+        if {[$sink getGroup] ne $group && $sink ni $macros} { return 0 }
         incr sinks
     }
     expr {$sinks > 0}
 }
 
-proc update_channel_group {} {
+proc update_channel_group {{with_pin_drivers 0}} {
     set block [ord::get_db_block]
     set group [$block findGroup store_channel]
+    set macros [channel_macros]
+    set sink_macros [expr {$with_pin_drivers ? $macros : {}}]
     set added 0
-    foreach inst [channel_cells [channel_macros]] {
+    foreach inst [channel_cells $macros] {
         if {[$inst getGroup] eq "NULL"} {
             $group addInst $inst
             incr added
@@ -106,7 +113,7 @@ proc update_channel_group {} {
         set grown 0
         foreach inst [$block getInsts] {
             if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [is_flop $inst]} continue
-            if {[feeds_only_group $inst $group]} {
+            if {[feeds_only_group $inst $group $sink_macros]} {
                 $group addInst $inst
                 incr added
                 set grown 1

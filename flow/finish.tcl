@@ -31,6 +31,8 @@ report_worst_slack -max -digits 3 >> $build/reports/final_slack.txt
 report_worst_slack -min -digits 3 >> $build/reports/final_slack.txt
 report_design_area >> $build/reports/final_slack.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/final_electrical.txt
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
+                      + [sta::max_fanout_violation_count]}]
 
 # ----------------------------------------------------------------------------
 # Static drop
@@ -66,3 +68,9 @@ exec klayout -zz -r scripts/merge_gds.py \
     -rd def=$final/ccl.def -rd gds=$final/ccl.gds -rd top=ccl \
     -rd lefs=[join $lefs] -rd layouts=[join $layouts] \
     -rd lyt=$platform/sg13g2.lyt -rd map=$platform/sg13g2.map >@ stdout 2>@ stderr
+
+# A layout with slew, load or fanout violations is written for inspection,
+# but the stage fails.
+if {$electrical} {
+    error "finish: $electrical slew, load or fanout violations, see $build/reports/final_electrical.txt"
+}

@@ -35,11 +35,11 @@ buffer_ports -inputs -outputs
 repair_design -slew_margin 15 -cap_margin 15
 repair_tie_fanout -separation 1 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 1 sg13g2_tiehi/L_HI
-update_channel_group
+update_channel_group 1
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.0
-update_channel_group
+update_channel_group 1
 detailed_placement
 improve_placement
 check_placement

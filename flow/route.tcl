@@ -24,6 +24,7 @@ estimate_parasitics -global_routing
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin 0.1 -allow_setup_violations
+repair_design -slew_margin 15 -cap_margin 15
 update_channel_group
 detailed_placement
 check_placement
