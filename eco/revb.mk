@@ -2,6 +2,8 @@
 # revb.mk : revision B ECO and its sign-off
 # ============================================================================
 
+# The default goal stays the including file's own.
+REVB_GOAL  := $(.DEFAULT_GOAL)
 REVB       := build/revb
 REVB_START := $(BUILD)/final
 
@@ -20,3 +22,5 @@ $(REVB)/ccl.gds: $(REVB_START)/ccl.gds eco/revb.tcl constraints/ccl_revb_func.sd
 
 revb-signoff: revb
 	signoff run signoff/ccl_revb.toml
+
+.DEFAULT_GOAL := $(REVB_GOAL)
