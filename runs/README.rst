@@ -20,6 +20,8 @@ No.   Record                          Result
                                       um core; full design placed, routed and merged to GDS
 002   ``002_signoff_groups.rst``      committed RTL; extraction by SPEF, 0.1 ns tree, 15 % slew
                                       margin; sign-off's layout, timing and logic groups
+003   ``003_sram_slew.rst``           40 um clock leaf clusters; SRAM pin slew repaired in ECO
+                                      rounds until extraction is clean
 ====  ==============================  =============================================================
 
 2 Reproducing a run
