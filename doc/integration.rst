@@ -9,7 +9,8 @@ Mackinac-CCL integration notes
 1 Block
 =======
 
-Mackinac-CCL is a hardened block, planned at about 2.37 mm by 1.60 mm, with one supply
+Mackinac-CCL is a hardened block of 2,260.32 um by 1,527.12 um (core 2,199.84 um by
+1,466.64 um), with one supply
 (``VDD``, ``VSS``) and two clocks. The cell and module are named ``ccl`` in
 both revisions. Revision A keeps the label stream on the east edge and
 revision B moves it to the north edge for a tracker placed above the block.
@@ -82,7 +83,7 @@ Pins                                                Edge
 ``clk``                                             south-west corner
 ``rng_*``                                           west, middle
 ``lbl_*``, revision A                               east, next to the north-east corner
-``lbl_*``, revision B                               north, east of about x = 1,660 um
+``lbl_*``, revision B                               north, x = 2,142 to 2,221 um
 ``hclk``, ``hresetn``, AHB-Lite, ``rst_n``,         south, west of about x = 690 um
 ``scan_en``, ``test_mode``, ``scan_in``,
 ``scan_out``
