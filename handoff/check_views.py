@@ -341,7 +341,7 @@ def main():
         design, _, nets, total = summaries[corner]
         ratio = total / typical[3] if typical[3] else 0.0
         report.check(design == "ccl" and nets == typical[2] and abs(ratio - scale) < SCALE_TOLERANCE,
-                     f"SPEF {corner}", f"{nets} nets, {total * 1000:.1f} pF in all, {ratio:.3f} of typical")
+                     f"SPEF {corner}", f"{nets} nets, {total:.1f} pF of wire, {ratio:.3f} of typical")
 
     # Timing views
     delays = {}
