@@ -148,6 +148,15 @@ def table_templates(library):
     return templates
 
 
+def minimum_period(pin):
+    for timing in pin.find("timing"):
+        if timing.attrs.get("timing_type") == "minimum_period":
+            values = first_values(timing, ("rise_constraint", "fall_constraint"))
+            if values:
+                return max(values)
+    return None
+
+
 def clock_tree(pin):
     """(earliest, latest) insertion at the clock pin, for a sharp edge."""
     found = {}
@@ -346,6 +355,7 @@ def main():
     # Timing views
     delays = {}
     figures = []
+    periods = {}
     for corner, (voltage, temperature, _) in CORNERS.items():
         library = read_liberty(view(f"_{corner}.lib"))
         cells = library.find("cell")
@@ -369,6 +379,8 @@ def main():
                          f"Liberty {corner} gives the insertion of {clock}")
             if tree is not None and clock in mean:
                 figures.append((corner, clock, tree[0], float(mean[clock]), tree[1]))
+            if pin is not None and minimum_period(pin) is not None:
+                periods[(corner, clock)] = minimum_period(pin)
         delays[corner] = clock_to_output(lib_pins, table_templates(library), OUTPUT_LOAD)
         outputs = [name for name, direction in directions.items() if direction == "output"]
         report.check(len(delays[corner]) > 0, f"Liberty {corner} has clock-to-output arcs",
@@ -379,6 +391,14 @@ def main():
     slower = [name for name in common if fast[name][0] >= slow[name][0] or fast[name][1] >= slow[name][1]]
     report.check(bool(common) and set(slow) == set(fast) and not slower,
                  "fast clock-to-output below slow on every output, early and late", names(slower))
+
+    # A view written with the slow corner loaded as well carried the slow
+    # corner's minimum period.
+    for clock in CLOCKS:
+        found = [periods.get((corner, clock)) for corner in CORNERS]
+        report.check(None not in found and found[0] > found[1] > found[2],
+                     f"minimum period of {clock} falls from slow to fast",
+                     " / ".join("--" if value is None else f"{value:.3f}" for value in found) + " ns")
 
     # Figures
     report.note()

@@ -11,10 +11,10 @@ read_db $::env(HANDOFF_DB)
 # ----------------------------------------------------------------------------
 # One corner
 # ----------------------------------------------------------------------------
-# Only this corner's Liberty and parasitics are read, because with several
-# corners loaded a fast view can carry the slow clock-to-output delays. The
-# macros have no fast view at -40 C, so their -55 C view stands in, as in
-# the flow.
+# Only this corner's Liberty and parasitics are read. With all three
+# corners loaded, the fast view carried the slow corner's minimum period.
+# The macros have no fast view at -40 C, so their -55 C view stands in, as
+# in the flow.
 set macros {}
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
