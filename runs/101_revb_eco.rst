@@ -13,8 +13,10 @@ Revision B moves the label stream's pins from the east edge to the north
 edge and tightens the stream budgets to 5.0 ns (range) and 5.5 ns (label).
 ``make revb`` runs eco/revb.tcl on a copy of the routed revision A database
 and writes the routed, filled revision B database, DEF, netlist and GDS to
-build/revb/. The figures below come from the revision A layout that was
-saved for sign-off as build/snap1, whose clock trees have 871 nets.
+build/revb/. The figures below come from the revision A layout with the
+repair of SRAM pin slew after routing, whose clock trees have 1,190 nets.
+It was saved as build/revb/reva and named to sign-off by ``-D
+reva=build/revb/reva``.
 
 The ECO takes these steps:
 
@@ -38,9 +40,11 @@ The ECO takes these steps:
    touched, or a miss that the ECO caused stops it.
 
 The repair round was not needed on this layout. It was run once in a
-scratch copy whose label budgets were raised to 6.8 ns (``lbl_ready``) and
-7.9 ns (outputs), on an earlier revision A that met timing. There it resized
-three gates on the ``lbl_ready`` path and closed setup at +0.005 ns.
+scratch copy whose label budgets were raised to 7.3 ns (``lbl_ready``) and
+8.3 ns (outputs), on this layout. After the pin moves the label input
+missed by 0.425 ns and the outputs by 0.159 ns. The repair added two
+buffers and resized eight cells of those paths, and closed them at +0.116
+and +0.037 ns, with 33 cells touched in all.
 
 2 Pin order
 ===========
@@ -90,17 +94,17 @@ Figure              ECO count    Sign-off (frozen)
 ==================  ===========  ===========================
 cells added         0            0
 cells resized       0            0
-cells moved         20           20
+cells moved         21           20
 cells removed       0            0
-nets routed again   40           41
-touched, of 400     20           20
+nets routed again   40           40
+touched, of 400     21           20
 ==================  ===========  ===========================
 
 The moved cells are the twenty port buffers of the label nets
-(``input3432`` and ``output3497`` to ``output3515`` in this netlist). No
-clock buffer, clock gate or clock net changed. On the earlier layouts an
-antenna diode sat beside the ``lbl_ready`` buffer and moved with it, which
-the ECO counted (21) and sign-off did not (20).
+(``input3432`` and ``output3497`` to ``output3515`` in this netlist) and the
+antenna diode ``ANTENNA_5`` beside the ``lbl_ready`` buffer, which the ECO
+counts and sign-off does not. No clock buffer, clock gate or clock net
+changed.
 
 4 Timing
 ========
@@ -112,40 +116,53 @@ free, before and after the ECO.
 ==============  ===============  ===============  ==============  ==============
 Interface       Setup, start     Setup, rev B     Hold, start     Hold, rev B
 ==============  ===============  ===============  ==============  ==============
-range inputs    +3.207 ns        +3.207 ns        +0.168 ns       +0.168 ns
-range output    +2.827 ns        +2.827 ns        +0.459 ns       +0.459 ns
-label input     +1.381 ns        +1.158 ns        +0.191 ns       +0.258 ns
-label outputs   +2.627 ns        +2.576 ns        +0.205 ns       +0.192 ns
+range inputs    +2.838 ns        +2.838 ns        +0.166 ns       +0.166 ns
+range output    +3.291 ns        +3.291 ns        +0.313 ns       +0.313 ns
+label input     +1.396 ns        +1.358 ns        +0.163 ns       +0.185 ns
+label outputs   +2.518 ns        +2.647 ns        +0.219 ns       +0.222 ns
 ==============  ===============  ===============  ==============  ==============
 
 The revision A layout already meets the tighter budgets, so no cell was
-sized for them. ``lbl_ready`` loses 0.22 ns, since its buffer now sits at
-the north pin and drives the wire down to the logic of pass two.
+sized for them. ``lbl_ready`` loses 38 ps, since its buffer now sits at the
+north pin and drives the wire down to the logic of pass two. The outputs
+gain 0.13 ns, since each port buffer now drives only its pin. On the
+layouts before, ``lbl_ready`` lost up to 0.22 ns and kept at least 1.02 ns.
 
 5 Sign-off runs
 ===============
 
-5.1 Quick groups
-----------------
+5.1 Whole sign-off
+------------------
 
-``signoff run signoff/ccl_revb.toml -D reva=build/snap1 --only
-sdc,constrained,exceptions,slack,clocks,electrical,frozen,routing`` was run
-on the result, with the outcome of the following table.
+``signoff run signoff/ccl_revb.toml -D reva=build/revb/reva -j 4 --record``
+ended with ``SIGNOFF PASS ccl_revb: 31 passed; not applicable: rebuilt,
+levels, record``. Its main figures are given in the following table.
 
-===========  ========  =======================================================
-Check        Result    Figures and notes
-===========  ========  =======================================================
-sdc          pass      budgets of 5.0 and 5.5 ns accepted in func
-constrained  pass
-exceptions   pass
-slack        pass      setup +0.968 ns, hold +0.127 ns, over both modes
-clocks       pass      latency 1.920 ns, skew 0.573 ns, port skew 0.427 ns,
-                       clock slew 61.6 ps
-electrical   pass
-frozen       pass      ports, pins and order (label pins excepted), outline,
-                       clock tree and logic unchanged
-routing      pass
-===========  ========  =======================================================
+=========================  ==============================================
+Figure                     Value
+=========================  ==============================================
+setup slack                +1.093 ns, over both modes and three corners
+hold slack                 +0.091 ns
+clock latency, skew        1.808 ns, 0.370 ns (slow)
+port register skew         0.269 ns
+clock pin slew             49.8 ps (typical)
+frame, drain               33,862 and 17,362 cycles
+power                      22.34 mW
+cells touched, of 400      20 (``eco_cells_touched``)
+=========================  ==============================================
+
+The frozen check found the ports, the outline, the clock tree and the
+logic unchanged, and every pin in place but the twenty label pins. The
+equivalence with the synthesized netlist and the check against the RTL
+passed, as did DRC and LVS of the merged GDS. The figures were written to
+runs/signoff.csv.
+
+The quick groups (``--only sdc,constrained,exceptions,slack,clocks,
+electrical,frozen,routing``) passed on every layout that they were run on,
+but the one of section 5.2. A first whole run, on an earlier layout, failed rtl and
+crossings on two entries of the configuration that revision A mended at
+the same time (``hresetn`` declared asynchronous, and the core reset's
+crossing listed in the shift mode), and record, which had no row yet.
 
 5.2 Slew miss taken over from revision A
 ----------------------------------------
@@ -162,8 +179,8 @@ The ECO does not touch that net, and the same check on the revision A DEF
 under the revision B configuration gave the same line, so the miss came
 with the start. The ECO's extraction, like the flow's, reads one nominal
 SPEF at every corner and did not see this slew, which sign-off reads on
-maximum RC. The flow now repairs slew and load with a 15 % margin, and the
-layout of section 5.1 passes.
+maximum RC. Revision A now repairs slew and load with a margin, and the
+later layouts pass.
 
 5.3 Repair round kept to the stream paths
 -----------------------------------------
@@ -186,7 +203,7 @@ has by itself, as follows.
 
 The configuration's fault leaves the revision B budgets at 4.0 ns.
 ``--only faults`` planted it, and the sdc check failed as it must, while
-the clean copy passed.
+the clean copy passed. The whole run of section 5.1 caught it again.
 
 ::
 
@@ -200,4 +217,5 @@ the clean copy passed.
 
 - The floorplan check of the flow holds the label pins to the east edge,
   so it is not run on the revision B DEF.
-- A whole sign-off of ``ccl_revb`` has not been run yet.
+- ``ccl_revb.limits.toml`` is not among the locked files, so the lock
+  check notes that the configuration's limits are its own.

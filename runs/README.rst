@@ -22,6 +22,8 @@ No.   Record                          Result
                                       margin; sign-off's layout, timing and logic groups
 003   ``003_sram_slew.rst``           40 um clock leaf clusters; SRAM pin slew repaired in ECO
                                       rounds until extraction is clean
+101   ``101_revb_eco.rst``            revision B ECO: label pins moved to the north edge and 20
+                                      port buffers under them; ccl_revb signed off
 ====  ==============================  =============================================================
 
 2 Reproducing a run
