@@ -181,11 +181,12 @@ proc bus {name width} {
 }
 set north_pins [concat lbl_ready [bus lbl_data 16] lbl_row_end lbl_frame_start lbl_valid]
 
+set dbu        [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
 set die        [$block getDieArea]
 set core       [$block getCoreArea]
-set die_width  [expr {[$die xMax] / 1000.0}]
-set die_height [expr {[$die yMax] / 1000.0}]
-set core_top   [expr {[$core yMax] / 1000.0}]
+set die_width  [expr {[$die xMax] / $dbu}]
+set die_height [expr {[$die yMax] / $dbu}]
+set core_top   [expr {[$core yMax] / $dbu}]
 
 # The span free of macros starts east of the label store and its halo.
 set macro_halo 12.0
@@ -194,8 +195,8 @@ set span_west 0.0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
-    if {[$box yMax] / 1000.0 > $core_top - 100.0} {
-        set span_west [expr {max($span_west, [$box xMax] / 1000.0 + $macro_halo + $span_margin)}]
+    if {[$box yMax] / $dbu > $core_top - 100.0} {
+        set span_west [expr {max($span_west, [$box xMax] / $dbu + $macro_halo + $span_margin)}]
     }
 }
 
@@ -208,10 +209,10 @@ foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} continue
     foreach swire [$net getSWires] {
         foreach wire [$swire getWires] {
-            if {[$wire yMax] / 1000.0 < $core_top - $row_height} continue
+            if {[$wire yMax] / $dbu < $core_top - $row_height} continue
             if {[$wire xMax] - [$wire xMin] > [um 10.0]} continue
-            lappend straps [list [expr {[$wire xMin] / 1000.0 - $strap_clearance}] \
-                                 [expr {[$wire xMax] / 1000.0 + $strap_clearance}]]
+            lappend straps [list [expr {[$wire xMin] / $dbu - $strap_clearance}] \
+                                 [expr {[$wire xMax] / $dbu + $strap_clearance}]]
         }
     }
 }
