@@ -137,7 +137,12 @@ scan-shift: $(BUILD)/final/ccl.gds
 reset-x: $(BUILD)/final/ccl.gds
 	scripts/check_reset_x.sh $(BUILD)/final/ccl.v
 
-OWN_CHECKS := check-layout scan-shift reset-x
+# Revision B: label pins on the north edge's macro-free span, nothing on TopMetal2
+check-revb: $(REVB)/ccl.gds
+	python3 scripts/check_floorplan.py --def $(REVB)/ccl.def --label-side north
+	klayout -zz -r scripts/check_gds.py -rd gds=$(REVB)/ccl.gds -rd top=ccl
+
+OWN_CHECKS := check-layout scan-shift reset-x check-revb
 signoff: final revb
 	@failed=0; \
 	for step in $(OWN_CHECKS); do \

@@ -125,6 +125,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--setup", default="flow/setup.tcl")
+    parser.add_argument("--label-side", choices=("east", "north"), default="east",
+                        help="east for revision A, north for revision B")
     arguments = parser.parse_args()
 
     lef = Lef([CELL_LEF] + MACRO_LEFS)
@@ -260,7 +262,7 @@ def main():
         if base in ("rng_valid", "rng_ready", "rng_data"):
             wanted = "west"
         elif base.startswith("lbl_"):
-            wanted = "east"
+            wanted = arguments.label_side
         else:
             wanted = "south"
         if side != wanted:
@@ -271,8 +273,16 @@ def main():
     if south and south[0][1] != "clk":
         faults.append(f"pins: the westmost south pin is {south[0][1]}, not clk")
     east = sorted((y, n) for n, (s, _, y, _) in sides.items() if s == "east")
-    if east and east[-1][1] != "lbl_valid":
+    if arguments.label_side == "east" and east and east[-1][1] != "lbl_valid":
         faults.append(f"pins: the northmost east pin is {east[-1][1]}, not lbl_valid")
+
+    # Revision B's label pins stay on the macro-free span of the north edge
+    if arguments.label_side == "north":
+        span = max((box[2] for box in boxes.values() if box[3] > die_height / 2), default=0.0)
+        for name, (side, x, _, _) in sides.items():
+            if name.startswith("lbl_") and side == "north" and x <= span:
+                faults.append(f"pins: {name} at x {x:.2f} lies over the macros, west of {span:.2f}")
+        report.append(f"north pins east of x {span:.2f} um")
     if "rng_valid" in sides and not (0.3 * die_height <= sides["rng_valid"][2] <= 0.7 * die_height):
         faults.append("pins: the range pins are not in the middle of the west edge")
 
