@@ -151,9 +151,11 @@ inactive. The chains are given in the following table.
 =======  ========  =================  ================
 Chain    Clock     Ports              Length (flops)
 =======  ========  =================  ================
-0 to 6   ``clk``   ``scan_in[6:0]``,  not yet measured
-                   ``scan_out[6:0]``
-7        ``hclk``  ``scan_in[7]``,    not yet measured
+0 to 5   ``clk``   ``scan_in[5:0]``,  343 each
+                   ``scan_out[5:0]``
+6        ``clk``   ``scan_in[6]``,    344
+                   ``scan_out[6]``
+7        ``hclk``  ``scan_in[7]``,    498
                    ``scan_out[7]``
 =======  ========  =================  ================
 
@@ -176,18 +178,19 @@ cells touched         --                                 at most 400 added, resi
 9 Measured figures
 ==================
 
-The figures of the following table come from the first routed layout of each
-revision. Until then they are not measured, and the planning figures above
-stand.
+The figures of the following table come from the whole sign-off runs of the
+routed layouts built at commit 0597d3a (run 004 of revision A and run 102 of
+revision B in runs/). Insertion delays are the mean arrival at the registers.
 
-==========================================  ==================  ==================
-Figure                                      Revision A          Revision B
-==========================================  ==================  ==================
-die size                                    not yet measured    not yet measured
-mean ``clk`` insertion delay, each corner   not yet measured    not yet measured
-mean ``hclk`` insertion delay, each corner  not yet measured    not yet measured
-scan chain lengths                          not yet measured    not yet measured
-power at the workload                       not yet measured    not yet measured
-static drop, ``VDD`` and ``VSS``            not yet measured    not yet measured
-cells touched by the ECO                    --                  not yet measured
-==========================================  ==================  ==================
+==========================================  ==========================  ==========================
+Figure                                      Revision A                  Revision B
+==========================================  ==========================  ==========================
+die size                                    2,260.32 x 1,527.12 um      2,260.32 x 1,527.12 um
+mean ``clk`` insertion, slow / typ / fast   1.808 / 1.147 / 0.773 ns    1.808 / 1.147 / 0.773 ns
+mean ``hclk`` insertion, slow / typ / fast  0.970 / 0.621 / 0.427 ns    0.970 / 0.621 / 0.427 ns
+scan chain lengths                          343 (x6), 344, 498          343 (x6), 344, 498
+power at the workload (typical)             22.3 mW                     22.3 mW
+static drop, worst rail                     0.22 % (2.6 mV)             see run 102
+cells touched by the ECO                    --                          20 moved, none added or
+                                                                        resized
+==========================================  ==========================  ==========================

@@ -499,16 +499,28 @@ A run of ``ccl_revb`` on constraints left at 4.0 ns must fail.
 13 RTL freeze
 =============
 
-The RTL freeze is not declared yet. At the freeze the outline of section 5 is
-replaced by one computed from the measured cell area at 53% utilization in a
-3:2 rectangle, and the outline joins the locked limits. The measured figures
-are recorded in the following table.
+The RTL is frozen at commit 0597d3a. The outline of section 5 is replaced by
+one computed from the first synthesis of the full RTL: 383,040 um2 of standard
+cells, 43,168 um2 more for the scan swap and 1,279,823 um2 of macros, over
+0.53, give 3,218,927 um2, which in a 3:2 rectangle snapped to rows and sites
+is the core of the following table (runs/001_first_layout.rst derives it).
+Later RTL changes need a reason from a report, a review or a failing test.
 
-================================  ====================
+``EDGE_MULTIPLIERS`` is 12. At 12 the first synthesis gave 28,866 cells and
+the placed design 36,021 (3,371 of them ties at the SRAMs' constant pins);
+at 6 it would have given about 21,000 synthesized cells and frames of about
+50,100 cycles, so 12 is the value nearer the planned size that also leaves
+margin on the frame time.
+
+================================  ==============================================
 Figure                            Value
-================================  ====================
-``EDGE_MULTIPLIERS``              not yet chosen
-placed cells                      not yet measured
-standard cell area                not yet measured
-core outline                      not yet measured
-================================  ====================
+================================  ==============================================
+``EDGE_MULTIPLIERS``              12
+synthesized cells (first)         28,866
+placed cells (final, no fill)     36,021
+standard cell area (final)        497,216 um2
+core outline                      2,199.84 x 1,466.64 um (388 rows of 3.78 um)
+die                               2,260.32 x 1,527.12 um
+utilization at the scan swap      52.9 %
+utilization, final                55.1 % (clock tree, hold cells and repair)
+================================  ==============================================
