@@ -13,7 +13,7 @@ The routed layout of run 003, built at commit 0597d3a, was saved to
 build/snap2 and judged by the whole sign-off with
 ``signoff run signoff/ccl.toml -D layout=build/snap2 -j 6 --record``. The
 drop analysis was fed at the 465 crossings of each net with the chip top's
-TopMetal2 straps (signoff/ccl.power.toml). The run took 21 minutes and ended
+TopMetal2 straps (signoff/ccl.power.toml). The run took 25 minutes and ended
 with the following line.
 
 ::
@@ -23,11 +23,11 @@ with the following line.
 2 Before and after
 ==================
 
-Run 001 of the sign-off (on an earlier layout, build/snap1) had failed five
+The first whole sign-off, on an earlier layout saved as build/snap1, had failed six
 checks. The following table gives each with its cause and fix.
 
 =============  ======================================================  =======================================
-Check          Run 001 (snap1)                                         Fix
+Check          First whole run (snap1)                                 Fix
 =============  ======================================================  =======================================
 crossings      ``rst_n`` to the reset synchronizer unlisted in shift   entry for the shift mode
 rtl            ``hresetn`` declared synchronous in design.json         declared asynchronous, as built
