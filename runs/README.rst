@@ -13,20 +13,48 @@ Each layout run that changed a decision of the flow has a record of its own
 in this folder, with its cause, its fix and the figures before and after.
 The records are listed in the following table.
 
-====  ==============================  =============================================================
-No.   Record                          Result
-====  ==============================  =============================================================
-001   ``001_first_layout.rst``        outline derived from the first synthesis, 2199.84 x 1466.64
-                                      um core; full design placed, routed and merged to GDS
-002   ``002_signoff_groups.rst``      committed RTL; extraction by SPEF, 0.1 ns tree, 15 % slew
-                                      margin; sign-off's layout, timing and logic groups
-003   ``003_sram_slew.rst``           40 um clock leaf clusters; SRAM pin slew repaired in ECO
-                                      rounds until extraction is clean
-101   ``101_revb_eco.rst``            revision B ECO: label pins moved to the north edge and 20
-                                      port buffers under them; ccl_revb signed off
-====  ==============================  =============================================================
+====  ==================================  =============================================================
+No.   Record                              Result
+====  ==================================  =============================================================
+001   ``001_first_layout.rst``            outline derived from the first synthesis, 2199.84 x 1466.64
+                                          um core; full design placed, routed and merged to GDS
+002   ``002_signoff_groups.rst``          committed RTL; extraction by SPEF, 0.1 ns tree, 15 % slew
+                                          margin; sign-off's layout, timing and logic groups
+003   ``003_sram_slew.rst``               40 um clock leaf clusters; SRAM pin slew repaired in ECO
+                                          rounds until extraction is clean
+004   ``004_whole_signoff.rst``           whole sign-off of run 003's layout at commit 0597d3a:
+                                          SIGNOFF PASS
+101   ``101_revb_eco.rst``                revision B ECO: label pins moved to the north edge and 20
+                                          port buffers under them; ccl_revb signed off
+102   ``102_revb_signoff.rst``            whole sign-off of revision B fed at the strap crossings
+201   ``201_scan_and_reset_checks.rst``   scan shift and four-state reset checks, shown failing on
+                                          faulty netlists
+301   ``301_handoff_views.rst``           hand-off views of both revisions and their checks
+====  ==================================  =============================================================
 
-2 Reproducing a run
+2 Table of runs
+===============
+
+The layouts that decided something are given in the following table, with
+the worst slack over every mode and corner. Slack figures are sign-off's
+where the record has them and the flow's otherwise; TNS is over all failing
+endpoints. Area is the standard cell area without fill.
+
+=====  ===================  ===========  ========  ==========  ==========  ===========  ============
+Run    Stage reached        WNS (ns)     TNS (ns)  Hold (ns)   Overflow    DRC          Area (um2)
+=====  ===================  ===========  ========  ==========  ==========  ===========  ============
+001    GDS                  +1.25        0         +0.138      0           0 (router)   --
+002    sign-off groups      +0.968       0         +0.127      0           0            502,880
+003    sign-off groups      +1.093       0         +0.091      0           0            497,220
+004    whole sign-off       +1.093       0         +0.091      0           0            497,216
+101    revision B ECO       +1.093       0         +0.091      0           0            497,216
+102    whole sign-off (B)   +1.093       0         +0.091      0           0            497,216
+=====  ===================  ===========  ========  ==========  ==========  ===========  ============
+
+Global-route overflow before the fix of run 001 reached 1,970 to 3,032
+edges at the label store; run 001's record gives those attempts.
+
+3 Reproducing a run
 ===================
 
 ``make final`` builds every stage from the RTL that design.json names, and
