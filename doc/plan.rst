@@ -427,9 +427,10 @@ Layer           Direction       Use
 ==============  ==============  ==================================================
 Metal1          horizontal      standard cell rails
 Metal4          vertical        macro supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``)
-Metal5          horizontal      straps over the rows and across every macro's
-                                Metal4 supply pins, ring
-TopMetal1       vertical        straps, ring, the block's supply pins
+Metal5          horizontal      straps across every macro's Metal4 supply pins,
+                                25.2 um apart, and the ring
+TopMetal1       vertical        straps 2.2 um wide, 75.6 um apart, the ring,
+                                the block's supply pins
 TopMetal2       none            belongs to the chip top, nothing of the block
 ==============  ==============  ==================================================
 
@@ -442,9 +443,13 @@ The static drop of the chip is limited to 3% of the supply on each rail. The
 drops of the top's grid and of the block's grid add, so the limit is shared
 between the levels. The block's share is 1.5% on each rail (18 mV at the
 typical corner's 1.20 V), from the feed points to the cell rails, and the top
-keeps 1.5% from its pads to the crossings. The block's sign-off configuration
-tightens the drop limit to 1.5%. Strap widths and pitches are set in the
-power grid script and sized by that analysis at the workload's power.
+keeps 1.5% from its pads to the crossings. The locked limit of the sign-off
+command is 3% and cannot be tightened by the block's configuration, so the
+1.5% share is held by reading the sign-off's figure (0.22% in run 004).
+
+Metal5 straps over the standard cell rows would stop the via stacks from the
+Metal1 rails to TopMetal1, so Metal5 carries supply only over the macros and
+in the ring; the rails join TopMetal1 directly.
 
 12 Revision B
 =============
