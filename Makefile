@@ -149,7 +149,9 @@ signoff: final revb
 	    $(MAKE) --no-print-directory $$step || { failed=1; echo "FAILED: $$step"; }; \
 	done; \
 	signoff run signoff/ccl.toml -j $(BENCH_THREADS) || failed=1; \
+	python3 scripts/check_ir_share.py build/signoff/ccl/report.json || failed=1; \
 	signoff run signoff/ccl_revb.toml -j $(BENCH_THREADS) || failed=1; \
+	python3 scripts/check_ir_share.py build/signoff/ccl_revb/report.json || failed=1; \
 	test $$failed -eq 0
 
 # ----------------------------------------------------------------------------

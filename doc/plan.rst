@@ -445,7 +445,8 @@ between the levels. The block's share is 1.5% on each rail (18 mV at the
 typical corner's 1.20 V), from the feed points to the cell rails, and the top
 keeps 1.5% from its pads to the crossings. The locked limit of the sign-off
 command is 3% and cannot be tightened by the block's configuration, so the
-1.5% share is held by reading the sign-off's figure (0.22% in run 004).
+1.5% share is held by scripts/check_ir_share.py, which make signoff runs on
+the sign-off's figure (0.22% in run 004).
 
 Metal5 straps over the standard cell rows would stop the via stacks from the
 Metal1 rails to TopMetal1, so Metal5 carries supply only over the macros and
