@@ -190,7 +190,7 @@ mean ``clk`` insertion, slow / typ / fast   1.808 / 1.147 / 0.773 ns    1.808 / 
 mean ``hclk`` insertion, slow / typ / fast  0.970 / 0.621 / 0.427 ns    0.970 / 0.621 / 0.427 ns
 scan chain lengths                          343 (x6), 344, 498          343 (x6), 344, 498
 power at the workload (typical)             22.3 mW                     22.3 mW
-static drop, worst rail                     0.22 % (2.6 mV)             see run 102
+static drop, worst rail                     0.22 % (2.6 mV)             0.22 % (2.6 mV)
 cells touched by the ECO                    --                          20 moved, none added or
                                                                         resized
 ==========================================  ==========================  ==========================
