@@ -69,9 +69,15 @@ load_ff = 20.0
 
 # Frame time
 [[goal]]
-figure = "bench_frame_cycles"      # workload, first pixel in to last label out
-max = 52000
+figure = "bench_frame_cycles"      # workload, first pixel in to last label out, 12 multipliers
+max = 36000
 
 [[goal]]
 figure = "bench_max_drain_cycles"  # last pixel in to last label out, 1 ms at 100 MHz
 max = 100000
+
+# Outline at RTL freeze: 3:2 core of 2199.84 x 1466.64 um at 53 % utilization,
+# with a 30.24 um ring margin, so a 2260.32 x 1527.12 um die
+[[goal]]
+figure = "die_area_um2"
+max = 3452000
