@@ -61,13 +61,13 @@ set_output_delay {*}$bus_clock -max 10.0 $bus_outputs
 set_output_delay {*}$bus_clock -min  0.0 $bus_outputs
 
 # ----------------------------------------------------------------------------
-# Scan enable (clk and hclk)
+# Scan enable (clk)
 # ----------------------------------------------------------------------------
-# The scan enable reaches the chains of both clocks.
-set_input_delay  {*}$core_clock -max 10.0 -add_delay [get_ports scan_en]
-set_input_delay  {*}$core_clock -min  0.0 -add_delay [get_ports scan_en]
-set_input_delay  {*}$bus_clock -max 10.0 -add_delay [get_ports scan_en]
-set_input_delay  {*}$bus_clock -min  0.0 -add_delay [get_ports scan_en]
+# The tester drives scan_en and both shift clocks from one time base, so the
+# enable is timed against clk alone. Its paths into the hclk chain are then
+# ordinary clk to hclk paths, timed for setup and hold like the rest.
+set_input_delay  {*}$core_clock -max 10.0 [get_ports scan_en]
+set_input_delay  {*}$core_clock -min  0.0 [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
 # Core reset
@@ -83,9 +83,13 @@ set_false_path -hold -from [get_ports rst_n]
 # ----------------------------------------------------------------------------
 # Crossings between clk and hclk
 # ----------------------------------------------------------------------------
-# The shift clocks are as unrelated as the functional ones, and no chain
-# mixes them. Crossings keep a bound of one shift period and no hold check.
-set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks hclk]
-set_max_delay 40.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk]  -to [get_clocks hclk]
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+# Between registers the shift clocks are as unrelated as the functional ones,
+# and no chain mixes them. Crossings from a register of one clock to the
+# other keep a bound of one shift period and no hold check. Paths from ports
+# stay fully timed.
+set core_registers [all_registers -clock clk]
+set bus_registers  [all_registers -clock hclk]
+set_max_delay 40.0 -ignore_clock_latency -from $core_registers -to [get_clocks hclk]
+set_max_delay 40.0 -ignore_clock_latency -from $bus_registers  -to [get_clocks clk]
+set_false_path -hold -from $core_registers -to [get_clocks hclk]
+set_false_path -hold -from $bus_registers  -to [get_clocks clk]
