@@ -142,7 +142,7 @@ check-revb: $(REVB)/ccl.gds
 	python3 scripts/check_floorplan.py --def $(REVB)/ccl.def --label-side north
 	klayout -zz -r scripts/check_gds.py -rd gds=$(REVB)/ccl.gds -rd top=ccl
 
-OWN_CHECKS := check-layout scan-shift reset-x check-revb
+OWN_CHECKS := check-layout scan-shift reset-x check-revb equivalence-revb
 signoff: final revb
 	@failed=0; \
 	for step in $(OWN_CHECKS); do \

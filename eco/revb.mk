@@ -7,7 +7,7 @@ REVB_GOAL  := $(.DEFAULT_GOAL)
 REVB       := build/revb
 REVB_START := $(BUILD)/final
 
-.PHONY: revb revb-signoff
+.PHONY: revb revb-signoff equivalence-revb
 
 revb: $(REVB)/ccl.gds
 
@@ -19,6 +19,11 @@ $(REVB)/ccl.gds: $(REVB_START)/ccl.gds eco/revb.tcl constraints/ccl_revb_func.sd
 	@mkdir -p $(REVB)/logs
 	cp $(REVB_START)/ccl.odb $(REVB)/start.odb
 	$(call layout,eco/revb.tcl,$(REVB)/logs/revb.log)
+
+# The revision B netlist against the frozen RTL, with scan held off
+equivalence-revb: $(REVB)/ccl.gds
+	$(call equivalence,$(REVB)/ccl.v,$(REVB)/equivalence,$(REVB)/logs/equivalence.log)
+	@tail -3 $(REVB)/logs/equivalence.log
 
 revb-signoff: revb
 	signoff run signoff/ccl_revb.toml
