@@ -2,7 +2,7 @@
 # Makefile : synthesis and layout of ccl
 # ============================================================================
 
-THREADS ?= 4
+THREADS ?= 8
 DESIGN  ?= design.json
 BUILD   := build/flow
 TOP     := $(shell python3 scripts/design_files.py $(DESIGN) top)
