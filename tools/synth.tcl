@@ -56,7 +56,13 @@ set_design_rules -same_polarity
 
 set include_options {}
 foreach folder $includes { lappend include_options -include $folder }
-read_rtl -top $top {*}$include_options {*}$sources
+
+# Top parameters overridden as NAME=VALUE, none in the frozen build
+set parameters [expr {[info exists ::env(SYNTH_PARAMS)] ? $::env(SYNTH_PARAMS) : ""}]
+set parameter_options {}
+foreach setting $parameters { lappend parameter_options -parameter $setting }
+
+read_rtl -top $top {*}$include_options {*}$parameter_options {*}$sources
 link_design $top
 
 read_sdc -read_dir /opt/signoff $sdc_file
