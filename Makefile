@@ -21,7 +21,7 @@ include eco/revb.mk
 include handoff/handoff.mk
 
 .PHONY: all synth floorplan place cts route eco final ci-flow ci check-floorplan check-layout \
-        equivalence early signoff picture bench scan-shift reset-x FORCE
+        equivalence early signoff picture bench mult6 scan-shift reset-x FORCE
 all: final
 
 # ----------------------------------------------------------------------------
@@ -126,6 +126,16 @@ bench:
 
 BENCH_THREADS ?= 8
 $(shell mkdir -p $(LOGS))
+
+# Synthesis and three bench runs with the edge unit at 6 multipliers, outside CI
+MULT6 := build/mult6
+mult6:
+	@mkdir -p $(MULT6)/synth
+	$(call synthesize,$(MULT6)/synth/ccl.v,$(MULT6)/synth/reports,$(MULT6)/synth/stages,constraints/ccl_func.sdc,$(MULT6)/synth.log,EDGE_MULTIPLIERS=6)
+	@grep -E "^(cells|area|worst slack)" $(MULT6)/synth/reports/results.txt
+	tb/run.sh --sim verilator --param EDGE_MULTIPLIERS=6 workload random1 stress > $(MULT6)/bench.log 2>&1 \
+	    || { cat $(MULT6)/bench.log; exit 1; }
+	@cat $(MULT6)/bench.log
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -518,15 +518,21 @@ at 6 it would have given about 21,000 synthesized cells and frames of about
 50,100 cycles, so 12 is the value nearer the planned size that also leaves
 margin on the frame time.
 
-================================  ==============================================
-Figure                            Value
-================================  ==============================================
-``EDGE_MULTIPLIERS``              12
-synthesized cells (first)         28,866
-placed cells (final, no fill)     36,021
-standard cell area (final)        497,216 um2
-core outline                      2,199.84 x 1,466.64 um (388 rows of 3.78 um)
-die                               2,260.32 x 1,527.12 um
-utilization at the scan swap      52.9 %
-utilization, final                55.1 % (clock tree, hold cells and repair)
-================================  ==============================================
+=======================================  ============================================  ======================
+Figure                                   12 multipliers                                6 multipliers
+=======================================  ============================================  ======================
+``EDGE_MULTIPLIERS``                     12, built                                     6, not laid out
+synthesized cells (first)                28,866                                        --
+synthesized cells, frozen RTL            27,854                                        21,050
+registers, frozen RTL                    2,900                                         2,996
+standard cell area, frozen RTL           373,006 um2                                   310,550 um2
+run of the frozen RTL figures            ``make synth``, commit 93ccc6a                ``make mult6``, commit
+                                                                                       93ccc6a
+workload frame (cycles)                  33,862 (run 004)                              50,136 (``make mult6``)
+placed cells (final, no fill)            36,021                                        --
+standard cell area (final)               497,216 um2                                   --
+core outline                             2,199.84 x 1,466.64 um (388 rows of 3.78 um)  --
+die                                      2,260.32 x 1,527.12 um                        --
+utilization at the scan swap             52.9 %                                        --
+utilization, final                       55.1 % (clock tree, hold cells and repair)    --
+=======================================  ============================================  ======================

@@ -37,6 +37,32 @@ sweep            2.8 s    a reset started in each cycle of a configuration and s
 forwarding       0.9 s    stall-free frames, look-ups that meet write-backs and merges
 ===============  =======  ================================================================
 
+``make mult6`` builds the bench with ``EDGE_MULTIPLIERS`` at 6 and runs
+workload, random1 and stress in Verilator from a random start, outside CI, on
+the RTL of commit 93ccc6a (unchanged since the freeze at 0597d3a). Only the
+parameter differs from the 12 build, and the bench keeps its limits of 52,000
+frame cycles and 100,000 drain cycles. All three runs pass. The following
+table gives the largest figures over each run's frames, with those of
+``tb/run.sh`` at 12 on the same tree in parentheses. At 6 the workload's pass
+one takes 32,769 to 32,771 cycles, two for each pixel, although its frames
+hold 339 to 644 chain steps, which add 41 to 116 cycles at 12. The chain steps
+therefore fit in the idle cycles, and the frame stays 1,864 cycles under the
+limit. The other seven runs were also run at 6 by ``tb/run.sh --param
+EDGE_MULTIPLIERS=6``. Six pass and forwarding fails: its check of stall-free
+frames counts 16,376 cycles with ``rng_ready`` low in its first two frames,
+although the interface specification (section 3.4) lets ``rng_ready`` fall in
+every second cycle at 6. Every label of the run matches the model, so the
+miss lies in the bench, whose check assumes 12 multipliers. It stands as a
+listed miss.
+
+==========  =========  =========================  =========================
+Run         Result     frame_cycles at 6 (12)     drain_cycles at 6 (12)
+==========  =========  =========================  =========================
+workload    PASS       50,136 (33,862)            17,367 (17,362)
+random1     PASS       --                         17,291 (17,286)
+stress      PASS       --                         18,461 (18,456)
+==========  =========  =========================  =========================
+
 2 Coverage and mutants
 ======================
 

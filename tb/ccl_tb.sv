@@ -3,13 +3,17 @@
 // ============================================================================
 `timescale 1ns/1ps
 
-module ccl_tb;
+module ccl_tb #(
+  parameter int EDGE_MULTIPLIERS = 12
+);
 
   import ccl_bench::*;
 
   ccl_bench_if port ();
 
-  ccl dut (
+  ccl #(
+    .EDGE_MULTIPLIERS (EDGE_MULTIPLIERS)
+  ) dut (
     .clk             (port.clk),
     .rst_n           (port.rst_n),
     .hclk            (port.hclk),

@@ -5,7 +5,8 @@
 set -u
 
 usage() {
-  echo "usage: tb/run.sh [--sim verilator|NAME] [--period NS] [--start zeros|ones|random] [RUN...]"
+  echo "usage: tb/run.sh [--sim verilator|NAME] [--period NS] [--start zeros|ones|random]"
+  echo "                 [--param NAME=VALUE]... [RUN...]"
   echo "runs: model ${BENCH_RUNS[*]} (default: all)"
 }
 
@@ -27,11 +28,13 @@ BENCH_RUNS=(workload random1 random2 merges stress malformed config resets sweep
 SIM=verilator
 PERIOD=10
 START=2
+PARAMS=()
 RUNS=()
 while [ $# -gt 0 ]; do
   case "$1" in
     --sim)    SIM="$2"; shift 2 ;;
     --period) PERIOD="$2"; shift 2 ;;
+    --param)  PARAMS+=("$2"); shift 2 ;;
     --start)  case "$2" in zeros) START=0 ;; ones) START=1 ;; random) START=2 ;;
                 *) usage; exit 2 ;; esac; shift 2 ;;
     -h|--help) usage; exit 0 ;;
@@ -42,7 +45,9 @@ done
 
 ROOT="$(cd "$(dirname "$0")/.." && pwd)"
 cd "$ROOT"
+# Builds with other parameters keep their own folder
 OUT="build/tb/$SIM"
+for param in "${PARAMS[@]}"; do OUT="$OUT-${param//=/-}"; done
 mkdir -p "$OUT"
 
 : "${PDK_ROOT:?PDK_ROOT must point at the process kit}"
@@ -112,13 +117,16 @@ case "$SIM" in
   verilator)
     FLAGS=(--binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -DFUNCTIONAL
            --x-assign unique --x-initial unique -j 8)
+    # Parameters belong to the design under test, which the model check lacks
+    TOP_FLAGS=()
+    for param in "${PARAMS[@]}"; do TOP_FLAGS+=("-G$param"); done
     if printf '%s\n' "${RUNS[@]}" | grep -qx model; then
       verilator "${FLAGS[@]}" --Mdir "$OUT/model" --top-module ccl_model_check \
         -f "$OUT/model.f" > "$OUT/model_build.log" 2>&1 \
         || { echo "model check build failed, see $OUT/model_build.log"; exit 1; }
     fi
     if printf '%s\n' "${RUNS[@]}" | grep -qvx model; then
-      verilator "${FLAGS[@]}" --Mdir "$OUT/bench" --top-module ccl_tb \
+      verilator "${FLAGS[@]}" "${TOP_FLAGS[@]}" --Mdir "$OUT/bench" --top-module ccl_tb \
         -f "$OUT/bench.f" -f "$OUT/kit.f" > "$OUT/bench_build.log" 2>&1 \
         || { echo "bench build failed, see $OUT/bench_build.log"; exit 1; }
     fi
@@ -138,6 +146,7 @@ case "$SIM" in
     # Other simulators are reached through a hook: HOOK FILELIST TOP PLUSARGS...
     HOOK="${CCL_SIM_HOOKS:-tools}/sim_$SIM.sh"
     [ -x "$HOOK" ] || { echo "no simulator hook $HOOK"; exit 2; }
+    [ ${#PARAMS[@]} -eq 0 ] || { echo "the simulator hooks take no --param"; exit 2; }
     cat "$OUT/bench.f" "$OUT/kit.f" > "$OUT/all.f"
     for run in "${RUNS[@]}"; do
       if [ "$run" = model ]; then
@@ -152,3 +161,5 @@ case "$SIM" in
     done
     ;;
 esac
+
+exit $failed
