@@ -21,7 +21,7 @@ include eco/revb.mk
 include handoff/handoff.mk
 
 .PHONY: all synth floorplan place cts route eco final ci-flow ci check-floorplan check-layout \
-        equivalence early signoff picture bench mult6 scan-shift reset-x FORCE
+        equivalence early signoff picture bench mult6 density scan-shift reset-x FORCE
 all: final
 
 # ----------------------------------------------------------------------------
@@ -146,6 +146,15 @@ scan-shift: $(BUILD)/final/ccl.gds
 	scripts/check_scan_shift.sh $(BUILD)/final/ccl.v $(LOGS)/5_place.log
 reset-x: $(BUILD)/final/ccl.gds
 	scripts/check_reset_x.sh $(BUILD)/final/ccl.v
+
+# Global densities of the block alone, for the integration notes. The block
+# carries no fill, so the kit's minimums are not expected to hold here.
+DENSITY_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/density.drc
+density: $(BUILD)/final/ccl.gds
+	@mkdir -p build/checks/density
+	klayout -b -r $(DENSITY_DECK) -rd input=$(abspath $(BUILD)/final/ccl.gds) -rd topcell=ccl \
+	    -rd report=$(abspath build/checks/density/ccl.lyrdb) -rd threads=$(THREADS) > build/checks/density/ccl.log 2>&1
+	@sed -n 's/^.* : \(.*Density % = .*\)$$/\1/p' build/checks/density/ccl.log
 
 # Revision B: label pins on the north edge's macro-free span, nothing on TopMetal2
 check-revb: $(REVB)/ccl.gds

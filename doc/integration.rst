@@ -194,3 +194,39 @@ static drop, worst rail                     0.22 % (2.6 mV)             0.22 % (
 cells touched by the ECO                    --                          20 moved, none added or
                                                                         resized
 ==========================================  ==========================  ==========================
+
+10 Metal fill
+=============
+
+The block carries no density fill. Its GDS holds no fill shapes and no fill-
+exclusion shapes on any layer, and the filler cells in its rows
+(``sg13g2_fill_1`` to ``sg13g2_fill_8``) only continue the wells and rails.
+The chip top fills the block's area with the kit's fill, in its own fill run
+on the merged chip GDS, so that the fill keeps the kit's spacing to the
+block's shapes. Fill may enter every part of the block, the SRAM macros
+included, wherever those spacing rules allow it.
+
+The global densities of the block's GDS alone, measured by the kit's density
+deck (``make density``) on the revision A layout of commit 0597d3a, are given
+in the following table with the kit's limits. Every metal layer and Activ lies
+below its minimum, so the windows that cover the block meet the kit's density
+rules only after the top's fill.
+
+===========  ===========  ==========================
+Layer        Block        Kit's global limits
+===========  ===========  ==========================
+Activ        29.6 %       35 to 55 %
+GatPoly      21.7 %       at least 15 %
+Metal1       24.8 %       35 to 60 %
+Metal2       17.5 %       35 to 60 %
+Metal3       20.7 %       35 to 60 %
+Metal4       20.3 %       35 to 60 %
+Metal5       9.6 %        35 to 60 %
+TopMetal1    6.4 %        25 to 70 %
+TopMetal2    0 %          25 to 70 %
+===========  ===========  ==========================
+
+The block was extracted and timed without fill. Floating fill adds
+capacitance to the block's nets, so the top's extraction of the filled chip
+is the one that judges the block's timing inside the chip. TopMetal2 over the
+block belongs to the top's straps and routing, and its fill is the top's.
