@@ -198,8 +198,8 @@ cells touched by the ECO                    --                          20 moved
 10 Metal fill
 =============
 
-The block carries no density fill. Its GDS holds no fill shapes and no fill-
-exclusion shapes on any layer, and the filler cells in its rows
+The block carries no density fill. Its GDS holds no fill shapes and no
+fill-exclusion shapes on any layer, and the filler cells in its rows
 (``sg13g2_fill_1`` to ``sg13g2_fill_8``) only continue the wells and rails.
 The chip top fills the block's area with the kit's fill, in its own fill run
 on the merged chip GDS, so that the fill keeps the kit's spacing to the
