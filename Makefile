@@ -21,7 +21,7 @@ include eco/revb.mk
 include handoff/handoff.mk
 
 .PHONY: all synth floorplan place cts route eco final ci-flow ci check-floorplan check-layout \
-        equivalence early signoff picture bench mult6 density scan-shift reset-x FORCE
+        equivalence early signoff picture floorplan-picture bench mult6 density scan-shift reset-x FORCE
 all: final
 
 # ----------------------------------------------------------------------------
@@ -108,6 +108,19 @@ early: $(BUILD)/5_place.odb
 picture:
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/5_place.def PNG=$(BUILD)/5_place.png \
 	    openroad -no_init -exit scripts/picture.tcl > $(LOGS)/picture.log 2>&1
+
+# README pictures of both revisions and the placement by unit
+FLOORPLAN_DEF      ?= $(BUILD)/final/ccl.def
+FLOORPLAN_REVB_DEF ?= $(REVB)/ccl.def
+FLOORPLAN_INPUTS   ?= $(BUILD)/final/ccl.gds $(REVB)/ccl.gds
+PYTHON_EXE         ?= python3
+floorplan-picture: $(FLOORPLAN_INPUTS)
+	$(PYTHON_EXE) scripts/floorplan_picture.py --def $(FLOORPLAN_DEF) --png doc/ccl_layout.png \
+	    --title "revision A, label pins east"
+	$(PYTHON_EXE) scripts/floorplan_picture.py --def $(FLOORPLAN_REVB_DEF) --png doc/ccl_revb_layout.png \
+	    --title "revision B, label pins north"
+	python3 scripts/placement_by_unit.py --def $(FLOORPLAN_DEF) > $(BUILD)/placement_by_unit.txt
+	@cat $(BUILD)/placement_by_unit.txt
 
 # Synthesis through global placement, held to the constraints, the RTL,
 # the sign-off limits and the floorplan.

@@ -219,36 +219,92 @@ kept for the revision B ECO.
 6.1 Regions
 -----------
 
-The floorplan follows the data flow from west to east, with the memories
-along the north and south edges. The regions are given in the following
-table, in core coordinates with the origin at the south-west corner of the
-core.
+The macros set the floorplan (section 6.2). The label store fills the north
+of the core in two columns of three, and the line buffers and the
+equivalence table stand on the south edge with their pin edges facing north.
+The standard cells are placed by the placer in the space between them. The
+only fence is the label store's shared channel, and the module regions first
+planned for the logic were not fenced.
 
-=====================================  =========================  ============================================
-Region                                 Place (um)                 Contents
-=====================================  =========================  ============================================
-West edge, middle                      x 0 to 150, y 500 to 860   range pins, skid buffer, pixel counters
-West and centre, south half            x 150 to 1,600, y 170 to   edge unit multiplier array
-                                       860
-South, centre                          x 660 to 1,540, y 0 to     line buffers side by side, pin edges north
-                                       140
-Centre                                 between the table's and    labeler and the table's capture flops
-                                       the label store's pins
-South-east                             x 1,620 to 2,307, y 0 to   equivalence table, pin edge north
-                                       390
-North-west and north-centre            x 0 to 1,630, y 870 to     label store, two columns of three
-                                       1,538
-East, above the table                  x 1,650 to 2,307, y 400    resolve, pass two, output FIFO
-                                       to 1,300
-North-east corner                      x 1,650 to 2,307, y        label output stage and its port flops, free
-                                       1,300 to 1,538             of macros
-South edge, west of the line buffers   x 0 to 660                 AHB-Lite, reset and scan pins, register file,
-                                                                  crossings
-South-west corner                      x 0, y 0                   ``clk`` pin and the root of the clock tree
-=====================================  =========================  ============================================
+The placement as built is given in the following table. It was measured by
+scripts/placement_by_unit.py, which ``make floorplan-picture`` runs on the
+final DEF of revision A, the layout built by the flow at commit 0597d3a (run
+004). Coordinates are in um from the south-west corner of the core.
+Synthesis names only flops, clock gates, ties and macros after their
+hierarchy, so each of the other 23,759 logic cells is counted with the unit
+that most of the cells reading its output belong to (123 of them feed more
+than one unit). The box spans the middle 90 % of a unit's cells on each
+axis, because a few cells of most units lie far from the rest. Clock tree,
+repair, port and tie cells are counted apart from the units.
 
-The places are planning figures for the floorplan script, which finds the
-macros by query and places them from these rules.
+=============================  ======  ==========  ==============  ============  =============
+Unit                           Cells   Area (um2)  Box x (um)      Box y (um)    Centroid (um)
+=============================  ======  ==========  ==============  ============  =============
+``u_range_input``              941     20,011      462 to 1,434    93 to 263     625, 189
+``u_range_line``               139     3,476       645 to 746      161 to 444    691, 203
+``u_edge_unit``                15,382  172,705     606 to 1,259    274 to 705    898, 500
+``u_label_core.u_labeler``     4,083   63,179      1,252 to 1,795  414 to 626    1,584, 525
+``u_label_core.u_label_line``  21      699         1,322 to 1,512  418 to 648    1,399, 526
+``u_label_core.u_table``       111     2,259       1,568 to 1,977  406 to 690    1,721, 544
+``u_label_core.u_resolve``     385     12,002      1,499 to 1,908  414 to 701    1,734, 582
+``u_label_core``, the rest     45      454         1,521 to 1,644  440 to 493    1,599, 458
+``u_label_store``              2,422   53,699      424 to 1,446    679 to 1,257  1,070, 904
+``u_pass_two``                 476     10,859      1,601 to 2,043  459 to 735    1,907, 588
+``u_frame_control``            208     5,258       1,382 to 1,444  206 to 455    1,418, 346
+``u_bus``                      2,449   62,622      894 to 1,389    191 to 380    1,145, 275
+``u_reset_sync``               2       127         1,477 to 1,480  6 to 9        1,478, 8
+clock trees                    1,183   27,189      --              --            --
+repair and hold buffers        4,635   36,872      --              --            --
+port buffers                   159     1,290       --              --            --
+ties                           3,371   24,465      --              --            --
+antenna diodes                 9       49          --              --            --
+total                          36,021  497,216
+=============================  ======  ==========  ==============  ============  =============
+
+The placer kept the west to east order of the pixel pipeline in the south half
+of the core. The edge unit takes the middle of the core below the label store.
+The labeler, the table logic, resolve and pass two follow it to the east above
+the table's pin edge, and the bus interface lies above the line buffers. Every
+cell that reads a macro output lies less than 60 um from that macro's pin edge
+(121 um at the line buffers). Two port stages lie far from their pins. The
+range input is placed beside the range line buffer, with its centroid about
+650 um east and 540 um south of the range pins in the middle of the west edge.
+The label stream's port flops stay with pass two at y 457 to 567 um, about 900
+um south of the revision A label pins. Both streams meet their port budgets
+(run 004).
+
+The regions that the plan had drawn as rectangles are compared with the
+placement in the following table. They are given as planned, for a core of
+2,307 by 1,538 um, while the core as built is 2,199.84 by 1,466.64 um.
+
+=============  ================================  ============
+Unit           Planned region (um)               Cells inside
+=============  ================================  ============
+Range input    x 0 to 150, y 500 to 860          0 %
+Edge unit      x 150 to 1,600, y 170 to 860      100 %
+Label store    x 0 to 1,630, y 870 to 1,538      32 %
+Resolve        x 1,650 to 2,307, y 400 to 1,300  74 %
+Pass two       x 1,650 to 2,307, y 400 to 1,538  85 %
+=============  ================================  ============
+
+The label store's region is taken up by its macros. Its cells inside it are
+those of the shared channel, and the rest stand along the pin edge of the
+lower row, from y 644 um up to the macros at y 803 um. Resolve and pass two
+sit at the west end of their band, next to the labeler.
+
+No fences were needed for the logic, for the following reasons.
+
+- The macros and the channel fence bound the placement. Every pin edge faces
+  either the channel or the open core, and the placer put the readers of
+  each macro at its pin edge.
+- Timing closed with margin. The worst setup slack is +1.093 ns at the slow
+  corner and the worst hold slack +0.091 ns at the fast corner, with every
+  port budget met (run 004).
+- Global routing of the final layout had no overflow, and the router and DRC
+  reported no violations (runs 003 and 004).
+
+The revision B ECO moved 20 cells (run 101), so its placement by unit is the
+same.
 
 6.2 Macro placement
 -------------------
@@ -283,10 +339,12 @@ Pins                                   Edge
 ``test_mode``
 =====================================  ======================================================
 
-The label stream's port flops sit in the north-east corner, where they serve
-both the east pins of revision A and the north pins of revision B. Room is kept
-there, and along the west edge, for the buffers and moves of the revision B
-ECO.
+The plan put the label stream's port flops in the north-east corner, to serve
+the east pins of revision A and the north pins of revision B alike. As built,
+the placer keeps them with pass two, about 900 um south of the revision A pins
+(section 6.1), and each label port has its own buffer. The
+north-east corner holds no logic, and the revision B ECO used it for the
+buffers of the moved pins.
 
 7 Clocks and resets
 ===================
@@ -322,13 +380,14 @@ clock pin slew                                at most 150 ps at typical
 fanout of a clock buffer                      at most 8
 ============================================  ==============================
 
-The farthest sinks, the label port flops in the north-east corner, lie about
-3.8 mm of wire from the root, and set the insertion delay. The range stream's
-flops on the west edge lie near the root and would arrive early. A tree with
-0.6 ns of skew could put them 0.54 ns ahead of the mean, so both groups are
-checked against the 0.3 ns rule, and a leaf that falls outside it gets a delay
-buffer after the tree is built. The ``hclk`` tree starts at its pin on the
-south edge and serves the bus interface beside it.
+The plan expected the farthest sinks, the label port flops in the north-east
+corner, about 3.8 mm of wire from the root. As built they stay with pass two
+(section 6.1), and the registers on port paths arrive within 0.27 ns of the
+mean (run 004). The range stream's flops lie near the root and would arrive
+early. A tree with 0.6 ns of skew could put them 0.54 ns ahead of the mean, so
+both groups are checked against the 0.3 ns rule, and a leaf that falls outside
+it gets a delay buffer after the tree is built. The ``hclk`` tree starts at
+its pin on the south edge and serves the bus interface beside it.
 
 Port budgets count from the mean clock arrival at the registers. The chip top
 balances its clock to that mean, which the block's Liberty view reports.
@@ -485,11 +544,13 @@ rebuilds from the frozen RTL and scripts. It is held to the following limits.
 - A moved port flop stays on its clock leaf.
 - The RTL is unchanged, and the result is proved equivalent to the frozen RTL.
 
-The label pins move to the north edge, the label port flops in the north-east
-corner move toward them where needed, and the range and label paths are
-resized or buffered to meet the tighter budgets in the room kept along the
-west edge and in the north-east corner. The count of cells touched is handed
-over with the revision.
+The label pins move to the north edge, the label port flops move toward them
+where needed, and the range and label paths are resized or buffered to meet
+the tighter budgets in the room kept along the west edge and in the north-east
+corner. As built, only the label ports' buffers and their antenna diodes moved
+(20 cells) into the top row under the new pins. No port flop moved, and no
+cell was added or resized (run 101). The count of cells touched is handed over
+with the revision.
 
 12.3 Sign-off of revision B
 ---------------------------
