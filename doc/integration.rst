@@ -89,6 +89,21 @@ Pins                                                Edge
 ``scan_out``
 ==================================================  =====================================
 
+``make handoff`` writes the pin order of each revision to LEVEL_pins.txt from
+the final DEF. It lists the pins edge by edge, south and north from west to
+east and east and west from south to north, with each pin's direction, layer
+and centre in die coordinates. The signal pins per edge are given in the
+following table.
+
+========  ==========  ==========
+Edge      Revision A  Revision B
+========  ==========  ==========
+south     108         108
+east      20          0
+north     0           20
+west      34          34
+========  ==========  ==========
+
 Signals use Metal1 to Metal5. The top may route over the block on TopMetal2
 only.
 
