@@ -4,7 +4,7 @@ ccl,bench_frame_cycles,33862
 ccl,cell_area_um2,497216
 ccl,core_area_um2,3.22637e+06
 ccl,die_area_um2,3.45178e+06
-ccl,excepted_endpoints,6590
+ccl,excepted_endpoints,780
 ccl,exceptions,17
 ccl,hold_slack_ns,0.09076
 ccl,max_delays_ns,70
@@ -20,7 +20,7 @@ ccl_revb,cell_area_um2,497216
 ccl_revb,core_area_um2,3.22637e+06
 ccl_revb,die_area_um2,3.45178e+06
 ccl_revb,eco_cells_touched,20
-ccl_revb,excepted_endpoints,6590
+ccl_revb,excepted_endpoints,780
 ccl_revb,exceptions,17
 ccl_revb,hold_slack_ns,0.09076
 ccl_revb,max_delays_ns,70
