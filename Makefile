@@ -21,7 +21,7 @@ include eco/revb.mk
 include handoff/handoff.mk
 
 .PHONY: all synth floorplan place cts route eco final ci-flow ci check-floorplan check-layout \
-        equivalence early signoff picture floorplan-picture bench mult6 density scan-shift reset-x FORCE
+        equivalence early signoff picture floorplan-picture bench bench-srams mult6 density scan-shift reset-x FORCE
 all: final
 
 # ----------------------------------------------------------------------------
@@ -137,6 +137,11 @@ bench:
 	    --out $(BENCH_OUT) > $(LOGS)/bench.log 2>&1 || { tail -40 $(LOGS)/bench.log; exit 1; }
 	@grep -E "^(PASS|FAIL|N/A|SIGNOFF)" $(LOGS)/bench.log
 
+# The same runs with the SRAM port monitors, which the sign-off bench leaves out
+bench-srams:
+	tb/run.sh > $(LOGS)/bench_srams.log 2>&1 || { cat $(LOGS)/bench_srams.log; exit 1; }
+	@tail -11 $(LOGS)/bench_srams.log
+
 BENCH_THREADS ?= 8
 $(shell mkdir -p $(LOGS))
 
@@ -190,7 +195,7 @@ signoff: final revb
 # Continuous integration
 # ----------------------------------------------------------------------------
 # Each step runs on its own, so that one failure leaves the rest to report.
-CI_STEPS := bench $(FLOW_STEPS)
+CI_STEPS := bench bench-srams $(FLOW_STEPS)
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

@@ -56,6 +56,7 @@
   "files": [
    "model/ccl_model.sv",
    "tb/ccl_scenes.sv",
+   "tb/ccl_watch.sv",
    "tb/ccl_jobs.sv",
    "tb/ccl_bench_if.sv",
    "tb/ccl_bench.sv",

@@ -20,7 +20,9 @@ background. Configuration and status are reached over AHB-Lite.
 
 This document states everything that is seen at the ports and registers. The
 reference model (model/) follows it bit for bit, and the testbench checks the
-design against the model.
+design against the model. Section 8 adds when this implementation enables its
+SRAM macros and the label store's clock, which no port shows and which the
+testbench checks at the macro pins.
 
 2 Ports
 =======
@@ -473,3 +475,52 @@ tester holds it high through scan shift and capture. All flops are scan flops in
 ``clk`` and one on ``hclk``, from ``scan_in[i]`` to ``scan_out[i]``; the
 integration notes give their lengths. The RTL ties ``scan_out`` to 0 and the
 chains are stitched in the layout.
+
+8 Macro enables and clock gates
+===============================
+
+8.1 SRAM macros
+---------------
+
+The block holds the nine SRAM macros of the following table. A port is
+enabled in a cycle in which its ``MEN`` pin is 1 at the rising edge of its
+clock. The label store's macros are clocked by the label store's clock gate,
+and all others by ``clk``.
+
+======================================  =====  ===================  ==================
+Macro                                   Count  Memory               Ports
+======================================  =====  ===================  ==================
+``RM_IHPSG13_2P_256x16_c2_bm_bist``     1      range line buffer    A reads, B writes
+``RM_IHPSG13_2P_256x16_c2_bm_bist``     1      label line buffer    A reads, B writes
+``RM_IHPSG13_2P_1024x32_c2_bm_bist``    1      equivalence table    A reads, B writes
+``RM_IHPSG13_1P_512x64_c2_bm_bist``     6      label store          A reads and writes
+======================================  =====  ===================  ==================
+
+8.2 Between frames
+------------------
+
+A frame occupies the block from the acceptance of its pixel 0 to the transfer
+of its last label. Outside that time in functional use, including while
+``rst_n`` is asserted, no SRAM port is enabled and the label store's clock gate
+is closed. The label store's macros then see no rising clock edge.
+
+8.3 Accesses in a frame
+-----------------------
+
+Every frame makes the SRAM accesses of the following table, whatever its
+scene, gaps on ``rng_valid`` and back-pressure on ``lbl_ready``. Pixels of
+row 0 have no upper neighbour, and neither line buffer is read for them. The
+label store packs six labels to a word, the last word of a frame holding four.
+A frame cut short by ``rst_n`` makes fewer accesses. The equivalence table's
+accesses depend on the scene.
+
+===================  ==============================================  =========
+Memory               Accesses                                        Per frame
+===================  ==============================================  =========
+range line buffer    one read for each pixel of rows 1 to 63          16,128
+range line buffer    one write for each pixel                        16,384
+label line buffer    one read for each pixel of rows 1 to 63          16,128
+label line buffer    one write for each pixel                        16,384
+label store          2,731 word writes in pass one, and one read of   5,462
+                     each word in pass two, over its six macros
+===================  ==============================================  =========

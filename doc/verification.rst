@@ -63,57 +63,141 @@ random1     PASS       --                         17,291 (17,286)
 stress      PASS       --                         18,461 (18,456)
 ==========  =========  =========================  =========================
 
+``tb/run.sh`` also binds a monitor to every port of the nine SRAM macros
+(tb/ccl_watch_bind.sv) and gives ``+watch_srams``, which turns on the checks
+of the interface specification, section 8. Each monitor counts its port's
+clock edges and enabled cycles. While no frame is in the block, no port may
+be enabled and the label store's macros may see no clock edge, which holds
+the label store's clock gate closed. Every completed frame must make exactly
+16,128 reads and 16,384 writes on each line buffer and 5,462 accesses to the
+label store. The monitors sit on the macros rather than on the clock gate
+cells, because the macros stay instances under their own names in the RTL,
+in the flattened netlist of the mutants and in the gate netlists, whereas the
+gate-level runs flatten the gate cells. The bench finds each monitor by its
+instance path and fails at the start of a run unless exactly twelve ports
+match, so a renamed or lost macro cannot pass unseen.
+
+The bench that the sign-off command builds from the design description leaves
+the monitors out. Its design check rejects a bench that reaches inside the
+design (item bench/inside), and a bind into the macros counts as such. Without
+``+watch_srams`` the bench prints that the SRAM checks are off. ``make
+bench-srams``, a step of ``make ci``, runs all ten runs with the monitors.
+
 2 Coverage and mutants
 ======================
 
 The sign-off command measured the figures of the following table on the
-RTL, in run ``mut_1`` of the bench's mutant work.
+RTL. The first column is the sign-off bench as it stands, in run so2. The
+second is the same bench with the SRAM monitors added to its file list, in
+run so1, whose design check failed on them (section 1).
 
-=========================  ==========  ==========
-Figure                     Measured    Bar
-=========================  ==========  ==========
-lines covered              100 %       90 %
-branches covered           99.1 %      90 %
-mutants caught, all        27 of 30    26 of 30
-mutants caught, control    16 of 20    14 of 20
-=========================  ==========  ==========
+=========================  ==============  ================  ==========
+Figure                     Sign-off bench  With SRAM checks  Bar
+=========================  ==============  ================  ==========
+lines covered              100 %           100 %             90 %
+branches covered           99.1 %          99.1 %            90 %
+mutants caught, all        27 of 30        27 of 30          26 of 30
+mutants caught, control    16 of 20        20 of 20          14 of 20
+=========================  ==============  ================  ==========
 
-Seven mutants survive. For each, every port was compared in every ``clk`` and
-``hclk`` cycle of all ten runs from three start states against the unmutated
-netlist, and no difference was seen. The reasons are given in the following
-table.
+Seven mutants survive the sign-off bench. For each, every port was compared
+in every ``clk`` and ``hclk`` cycle of all ten runs from three start states
+against the unmutated netlist, and no difference was seen. Four of them
+change only when a macro is enabled or the label store's clock gate opens.
+The SRAM checks of ``tb/run.sh`` catch them, but the sign-off runs its
+mutants without those checks. The following table gives each survivor's
+change and the check that sees it.
 
-=====  ===============================================================================
-No.    Why no port shows it
-=====  ===============================================================================
-2      a look-up no longer shares a read already issued for its label; only the cycle
-       of acceptance can move, and the specification bounds stalls only by the frame
-       time
-11     pass one's end and the label store's last write arrive in the same cycle, so
-       the latch of the first is never needed
-24     the look-up queue refills after every reset before pixel 0 arrives, so the
-       mutated entry never holds a fresh look-up
-91     the label store's clock gate stays open while every register behind it has its
-110    own enable low (power only)
-105    the table's port A reads while idle and nothing uses the result (power only)
-106    the range line buffer is also read in row 0, whose upper links are discarded
-       (power only)
-=====  ===============================================================================
+=====  ================================================================  ===============================
+No.    Change                                                            SRAM checks
+=====  ================================================================  ===============================
+2      a look-up at entry 2 of the look-ahead queue no longer shares a   not seen, see below
+       table read issued for its label in the cycle before
+11     pass one's end and the label store's last write arrive in the     not seen
+       same cycle, so the latch of the first is never needed
+24     the look-up queue refills after every reset before pixel 0        not seen
+       arrives, so the mutated entry never holds a fresh look-up
+91     the label store's last word is never marked, so its clock gate    label store clocked between
+       stays open from the end of the first frame's pass two             frames, after the first frame
+105    the table's port A reads in every cycle, idle ones included       port enabled between frames
+106    the range line buffer is also read in row 0                       16,384 range line reads in a
+                                                                         frame
+110    the label store's clock gate is always open                       label store clocked between
+                                                                         frames, from the first cycle
+=====  ================================================================  ===============================
+
+The specification gives no stall figure for survivor 2, and could not without
+describing the look-ahead itself. The draw mutates one of the eight unrolled
+entries of the queue, entry 2. In the ten runs a look-up met a read already
+issued for its label only at entries 3 to 7, from 8 times a run (forwarding)
+to about 500 (merges), never at entry 2, as a temporary probe in the labeler
+counted. The mutated netlist gave the same pass one time as the unmutated one
+in every frame of the ten runs, and the same table reads in every frame of
+workload, merges and forwarding. A look-up that misses the shared read asks
+for its own read instead. Whether that costs a stall cycle depends on how near
+stage 0 its position is and on which chain steps and waiting look-ups hold the
+table's port A in the cycles between, which is the queue's internal schedule
+that neither the specification nor the reference model holds. In a trial on
+copies of the RTL with sharing turned off at one of entries 4 to 7, frames of
+the workload and merges runs took up to 12 more stall cycles and up to 128
+more table reads, all within the frame time. A figure taken from such counts
+would only repeat the design, so survivor 2 stays.
+
+Each SRAM check was seen to fail on a faulty design, as the following table
+gives. The runs used the mutated netlist of run so0, built as that run builds
+its mutant bench with the two monitor files added, and ``+watch_srams``.
+
+================================  =====================  ===============================================
+Check                             Faulty design          Error seen
+================================  =====================  ===============================================
+port enabled between frames       mutant 105             table port A enabled with no frame in the
+                                                         block, at 1,230 ns
+label store clocked between       mutant 110             label store macros clocked with no frame in
+frames                                                   the block, at 1,230 ns
+label store clocked between       mutant 91              the same, in the first idle cycle after frame 0
+frames
+accesses in a frame               mutant 106             16,384 range line reads, expected 16,128
+accesses in a frame               mutants 3 and 8        16,355 range line writes (stress), 4,950 label
+                                                         store accesses
+monitors found                    mutant netlist, range  0 monitors match 'range_line', expected 1
+                                  line macro renamed
+================================  =====================  ===============================================
+
+Mutants 91, 105, 106 and 110 failed in workload, forwarding and stress, and
+mutant 2 passed all three.
+
+Runs so0, so1 and so2 were ``signoff run signoff/ccl.toml --only
+lock,design,bench,coverage,mutants -j 4``, each with its own output folder,
+on commit 93ccc6a with the bench changes of this section not yet committed
+and with the limits of RTL freeze. Run so0 had no other change and gave the seven
+survivors. Run so1 had the monitors in the sign-off bench and failed the
+design check on its five bind lines (bench/inside), while bench, coverage and
+mutants passed. Run so2, the bench as it stands, passed all five checks, and
+its ten bench runs took 12.6 s together. ``tb/run.sh`` passed all ten runs
+with the SRAM checks from zero, one and random start states. The same bench
+with the monitors passed all ten runs from a random start and from all ones on
+the flattened final netlist of the whole sign-off in the main build (its
+folder full2), which shows that the monitors find the macros in a gate
+netlist. One run in the four-state simulator (forwarding) passed as well. The
+sign-off command's gatesim check was not run.
 
 3 Limits of the bench
 =====================
 
-The bench cannot reach inside the design, so the plan review's assertions on
-the table ports (no access to label 0, no use of a read that met a write) are
-assertions in the RTL, live in every run, and the bench checks the same
-faults through the labels. The table cannot be preloaded from the ports, so
-the resolve chains of review finding R3 are built from scenes. No chain
-longer than about 60 steps fits in 64 rows; the staircase frame has a 60-step
-chain and about 1,800 look-up steps. The frame counter's wrap and
-``EDGE_MULTIPLIERS`` = 6 are not run, since the bench does not override
-parameters. ``hclk`` runs at 20, 19.7 and 21.3 ns only. The macro models
-return the old word when a read meets a write, so a design that used such a
-read could pass in simulation; the RTL's assertion covers that case.
+Apart from the SRAM monitors of ``tb/run.sh``, the bench cannot reach inside
+the design, so the plan review's assertions on the table ports (no access to
+label 0, no use of a read that met a write) are assertions in the RTL, live in
+every run, and the bench checks the same faults through the labels. Of the
+five clock gates only the label store's is checked, through the clock of its
+macros, and the equivalence table's accesses in a frame are not counted, since
+they depend on the scene and on the look-ahead's schedule. The table cannot be
+preloaded from the ports, so the resolve chains of review finding R3 are built
+from scenes. No chain longer than about 60 steps fits in 64 rows; the
+staircase frame has a 60-step chain and about 1,800 look-up steps. The frame
+counter's wrap is not run. ``EDGE_MULTIPLIERS`` = 6 is run only by ``tb/run.sh
+--param`` (section 1), since the sign-off bench does not override parameters. ``hclk`` runs at 20, 19.7 and 21.3 ns only. The macro
+models return the old word when a read meets a write, so a design that used
+such a read could pass in simulation; the RTL's assertion covers that case.
 
 4 Own checks on the final netlist
 =================================

@@ -9,6 +9,7 @@ package ccl_bench;
   import ccl_model::*;
   import ccl_scenes::*;
   import ccl_jobs::*;
+  import ccl_watch::*;
 
   // ------------------------------------------------------------------------
   // Register map
@@ -28,6 +29,11 @@ package ccl_bench;
   localparam int  STALL_LIMIT        = 400000;
   localparam int  RST_N_MIN_CYCLES   = 4;
   localparam int  HRESETN_MIN_CYCLES = 4;
+
+  // SRAM accesses of one frame
+  localparam int  LINE_READS         = PIXELS - COLUMNS;
+  localparam int  LINE_WRITES        = PIXELS;
+  localparam int  STORE_ACCESSES     = 2 * 2731;
 
   typedef struct {
     bit [31:0] frame_count;
@@ -85,6 +91,19 @@ package ccl_bench;
     bit        sampled_ready_low;
     bit        stall_pending;
     bit [17:0] stall_label;
+
+    // SRAM ports
+    bit       watching;
+    int       all_ports [$];
+    int       range_reads [$];
+    int       range_writes [$];
+    int       line_reads [$];
+    int       line_writes [$];
+    int       store_ports [$];
+    longint   rest_enabled [SLOTS];
+    longint   rest_edges [SLOTS];
+    bit       rest_due;
+    longint   frame_start [SLOTS];
 
     // figures
     int       frame_cycles_max;
@@ -179,6 +198,7 @@ package ccl_bench;
       sampled_stall = 0;
       sampled_ready_low = !vif.lbl_ready;
       if (!armed) return;
+      if (watching) check_rest();
 
       if (!vif.rst_n) begin
         if (vif.rng_ready !== 1'b0) fail("rng_ready not low while rst_n is asserted");
@@ -254,6 +274,8 @@ package ccl_bench;
         end
       end
 
+      check_accesses(j);
+
       if (j.stall_free && j.stall_cycles > 0)
         fail($sformatf("%s: rng_ready low in %0d cycles before pixel 16,383, with no upper label to follow",
                        j.describe(), j.stall_cycles));
@@ -301,6 +323,7 @@ package ccl_bench;
         if (j == null) fail("range word taken with none offered");
         else begin
         if (j.next_pixel == 0) begin
+          for (int id = 0; id < enrolled; id++) frame_start[id] = enabled[id];
           j.state = JOB_PASS_ONE;
           j.first_cycle = cycle;
           label_queue.push_back(j);
@@ -404,6 +427,81 @@ package ccl_bench;
         fail($sformatf("no stream progress for %0d cycles", STALL_LIMIT));
         finish_run();
       end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // SRAM enables and the label store's clock gate
+    // ------------------------------------------------------------------------
+    // Each name must match exactly the expected number of monitors, so that
+    // a netlist whose macros were renamed or lost fails instead of passing.
+    task find_watch(output int found [$], input string part1, input string part2, input int expected);
+      ccl_watch::find(found, part1, part2);
+      if (found.size() != expected)
+        fail($sformatf("%0d SRAM port monitors match '%s' and '%s', expected %0d",
+                       found.size(), part1, part2, expected));
+    endtask
+
+    task find_watches();
+      int earlier_errors = errors;
+
+      if (refused > 0) fail($sformatf("%0d SRAM port monitors found no slot", refused));
+      find_watch(all_ports, "port_", "_watch", 12);
+      find_watch(range_reads, "range_line", "port_a_watch", 1);
+      find_watch(range_writes, "range_line", "port_b_watch", 1);
+      find_watch(line_reads, "label_line", "port_a_watch", 1);
+      find_watch(line_writes, "label_line", "port_b_watch", 1);
+      find_watch(store_ports, "label_store", "port_a_watch", 6);
+      if (errors != earlier_errors) begin
+        for (int id = 0; id < enrolled; id++) $display("monitor %0d: %s", id, path[id]);
+        return;
+      end
+
+      for (int id = 0; id < enrolled; id++) begin
+        rest_enabled[id] = enabled[id];
+        rest_edges[id] = edges[id];
+      end
+      rest_due = 0;
+      watching = 1;
+      note($sformatf("%0d SRAM port monitors", enrolled));
+    endtask
+
+    // Between frames no port may be enabled, and the label store's gated
+    // clock, which also clocks its SRAMs, may not rise. Events are counted
+    // at the rising edge after a sample that saw no frame in the block.
+    task check_rest();
+      foreach (all_ports[k]) begin
+        int id = all_ports[k];
+        if (rest_due && enabled[id] != rest_enabled[id])
+          fail($sformatf("%s enabled with no frame in the block", path[id]));
+        rest_enabled[id] = enabled[id];
+      end
+      foreach (store_ports[k]) begin
+        int id = store_ports[k];
+        if (rest_due && edges[id] != rest_edges[id])
+          fail($sformatf("%s clocked with no frame in the block", path[id]));
+        rest_edges[id] = edges[id];
+      end
+      rest_due = label_queue.size() == 0;
+    endtask
+
+    function longint frame_accesses(int ids [$]);
+      longint total = 0;
+      foreach (ids[k]) total += enabled[ids[k]] - frame_start[ids[k]];
+      return total;
+    endfunction
+
+    task check_access(frame_job j, string what, int ids [$], int expected);
+      longint seen = frame_accesses(ids);
+      if (seen != expected) fail($sformatf("%s: %0d %s, expected %0d", j.describe(), seen, what, expected));
+    endtask
+
+    task check_accesses(frame_job j);
+      if (!watching) return;
+      check_access(j, "range line reads", range_reads, LINE_READS);
+      check_access(j, "range line writes", range_writes, LINE_WRITES);
+      check_access(j, "label line reads", line_reads, LINE_READS);
+      check_access(j, "label line writes", line_writes, LINE_WRITES);
+      check_access(j, "label store accesses", store_ports, STORE_ACCESSES);
     endtask
 
     task run_core_side();
@@ -1539,6 +1637,8 @@ package ccl_bench;
       drain_cycles_max = 0;
       drain_frames = 0;
       measure_frame_cycles = 0;
+      watching = 0;
+      rest_due = 0;
       apply_count = 0;
       status_unchecked = 0;
       hresetn_asserted_at = 0;
@@ -1561,6 +1661,8 @@ package ccl_bench;
       run_watchdog();
       run_core_side();
       power_up();
+      if ($test$plusargs("watch_srams")) find_watches();
+      else note("SRAM port checks off, without +watch_srams");
 
       case (test_name)
         "workload":  test_workload();

@@ -3,17 +3,13 @@
 // ============================================================================
 `timescale 1ns/1ps
 
-module ccl_tb #(
-  parameter int EDGE_MULTIPLIERS = 12
-);
+module ccl_tb;
 
   import ccl_bench::*;
 
   ccl_bench_if port ();
 
-  ccl #(
-    .EDGE_MULTIPLIERS (EDGE_MULTIPLIERS)
-  ) dut (
+  ccl dut (
     .clk             (port.clk),
     .rst_n           (port.rst_n),
     .hclk            (port.hclk),

@@ -65,11 +65,22 @@ done
   ls rtl/*.sv | grep -v '^rtl/ccl_pkg.sv$'
   echo model/ccl_model.sv
   echo tb/ccl_scenes.sv
+  echo tb/ccl_watch.sv
+  echo tb/ccl_watch_bind.sv
   echo tb/ccl_jobs.sv
   echo tb/ccl_bench_if.sv
   echo tb/ccl_bench.sv
-  echo tb/ccl_tb.sv
+  if [ ${#PARAMS[@]} -eq 0 ]; then echo tb/ccl_tb.sv; else echo "$OUT/ccl_tb.sv"; fi
 } > "$OUT/bench.f"
+
+# The sign-off bench never overrides the design's parameters, so a build with
+# --param takes a copy of the bench top with the override written in.
+if [ ${#PARAMS[@]} -gt 0 ]; then
+  overrides=""
+  for param in "${PARAMS[@]}"; do overrides="$overrides${overrides:+, }.${param%%=*}(${param#*=})"; done
+  sed "s/^  ccl dut (\$/  ccl #($overrides) dut (/" tb/ccl_tb.sv > "$OUT/ccl_tb.sv"
+  grep -q "ccl #($overrides) dut (" "$OUT/ccl_tb.sv" || { echo "no dut instance found for --param"; exit 2; }
+fi
 {
   echo rtl/ccl_pkg.sv
   echo model/ccl_model.sv
@@ -117,16 +128,13 @@ case "$SIM" in
   verilator)
     FLAGS=(--binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -DFUNCTIONAL
            --x-assign unique --x-initial unique -j 8)
-    # Parameters belong to the design under test, which the model check lacks
-    TOP_FLAGS=()
-    for param in "${PARAMS[@]}"; do TOP_FLAGS+=("-G$param"); done
     if printf '%s\n' "${RUNS[@]}" | grep -qx model; then
       verilator "${FLAGS[@]}" --Mdir "$OUT/model" --top-module ccl_model_check \
         -f "$OUT/model.f" > "$OUT/model_build.log" 2>&1 \
         || { echo "model check build failed, see $OUT/model_build.log"; exit 1; }
     fi
     if printf '%s\n' "${RUNS[@]}" | grep -qvx model; then
-      verilator "${FLAGS[@]}" "${TOP_FLAGS[@]}" --Mdir "$OUT/bench" --top-module ccl_tb \
+      verilator "${FLAGS[@]}" --Mdir "$OUT/bench" --top-module ccl_tb \
         -f "$OUT/bench.f" -f "$OUT/kit.f" > "$OUT/bench_build.log" 2>&1 \
         || { echo "bench build failed, see $OUT/bench_build.log"; exit 1; }
     fi
@@ -135,7 +143,7 @@ case "$SIM" in
         run_one model "$OUT/model.log" "$OUT/model/Vccl_model_check"
       elif [ -n "${PLUSARGS[$run]:-}" ]; then
         # shellcheck disable=SC2086
-        run_one "$run" "$OUT/$run.log" "$OUT/bench/Vccl_tb" ${PLUSARGS[$run]} \
+        run_one "$run" "$OUT/$run.log" "$OUT/bench/Vccl_tb" ${PLUSARGS[$run]} +watch_srams \
           +verilator+rand+reset+"$START" +verilator+seed+7 +period_ns="$PERIOD"
       else
         echo "unknown run $run"; usage; exit 2
@@ -154,7 +162,7 @@ case "$SIM" in
       elif [ -n "${PLUSARGS[$run]:-}" ]; then
         # shellcheck disable=SC2086
         run_one "$run" "$OUT/$run.log" "$HOOK" "$OUT/all.f" ccl_tb \
-          ${PLUSARGS[$run]} +period_ns="$PERIOD"
+          ${PLUSARGS[$run]} +watch_srams +period_ns="$PERIOD"
       else
         echo "unknown run $run"; usage; exit 2
       fi
