@@ -22,8 +22,8 @@ INTERFACES = {
     "label": re.compile(r"^lbl_"),
     "bus": re.compile(r"^h(?!clk$)"),
 }
-SETUP_CHECKS = {"setup", "output setup"}
-HOLD_CHECKS = {"hold", "output hold"}
+SETUP_CHECKS = {"setup", "output setup", "recovery"}
+HOLD_CHECKS = {"hold", "output hold", "removal"}
 
 
 def fail(message):
