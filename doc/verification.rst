@@ -48,12 +48,16 @@ one takes 32,769 to 32,771 cycles, two for each pixel, although its frames
 hold 339 to 644 chain steps, which add 41 to 116 cycles at 12. The chain steps
 therefore fit in the idle cycles, and the frame stays 1,864 cycles under the
 limit. The other seven runs were also run at 6 by ``tb/run.sh --param
-EDGE_MULTIPLIERS=6``. Six pass and forwarding fails: its check of stall-free
-frames counts 16,376 cycles with ``rng_ready`` low in its first two frames,
-although the interface specification (section 3.4) lets ``rng_ready`` fall in
-every second cycle at 6. Every label of the run matches the model, so the
-miss lies in the bench, whose check assumes 12 multipliers. It stands as a
-listed miss.
+EDGE_MULTIPLIERS=6``. At first six passed and forwarding failed: its check of
+stall-free frames counted 16,376 cycles with ``rng_ready`` low in its first
+two frames, although the interface specification (section 3.4) lets
+``rng_ready`` fall in every second cycle at 6, and every label matched the
+model. The miss lay in the bench, whose check assumed 12 multipliers. The
+runner now gives the bench ``+edge_multipliers`` with the override, and at 6
+the check forgives exactly the cycle after each accepted pixel. All ten runs
+then pass at 6 and at 12. The same forwarding run at 6 without the plusarg
+still fails with the 16,376 cycles, and a count other than 12 or 6 stops the
+bench.
 
 ==========  =========  =========================  =========================
 Run         Result     frame_cycles at 6 (12)     drain_cycles at 6 (12)

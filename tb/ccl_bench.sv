@@ -92,6 +92,11 @@ package ccl_bench;
     bit        stall_pending;
     bit [17:0] stall_label;
 
+    // With 6 edge multipliers a pixel takes two cycles, and rng_ready is low
+    // in the cycle after each accepted one. The runner gives the count.
+    int        edge_multipliers;
+    bit        cadence_low;
+
     // SRAM ports
     bit       watching;
     int       all_ports [$];
@@ -307,6 +312,7 @@ package ccl_bench;
       reset_seen = (sampled_epoch != epoch) || !vif.rst_n;
       if (!armed || reset_seen) begin
         stall_pending = 0;
+        cadence_low = 0;
         return;
       end
 
@@ -314,8 +320,10 @@ package ccl_bench;
       // the block holds it back a couple of cycles in every frame, so that
       // the drain starts at a fixed point.
       if (active_source != null)
-        if (sampled_rng_wait && active_source.state == JOB_PASS_ONE && active_source.next_pixel < PIXELS - 1)
+        if (sampled_rng_wait && !cadence_low && active_source.state == JOB_PASS_ONE
+            && active_source.next_pixel < PIXELS - 1)
           active_source.stall_cycles++;
+      cadence_low = sampled_rng_fire && edge_multipliers == 6;
 
       if (sampled_rng_fire) begin
         frame_job j;
@@ -1650,6 +1658,10 @@ package ccl_bench;
 
       $timeformat(-9, 1, " ns", 12);
       if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+      if (!$value$plusargs("edge_multipliers=%d", edge_multipliers)) edge_multipliers = 12;
+      if (edge_multipliers != 12 && edge_multipliers != 6)
+        fail($sformatf("+edge_multipliers=%0d, expected 12 or 6", edge_multipliers));
+      cadence_low = 0;
       clk_drive = (clk_period >= 10.0) ? $floor(0.2 * clk_period) : 1.0;
       hclk_drive = $floor(0.15 * hclk_period);
       time_limit_ns = 60.0e6;

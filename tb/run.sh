@@ -81,6 +81,12 @@ if [ ${#PARAMS[@]} -gt 0 ]; then
   sed "s/^  ccl dut (\$/  ccl #($overrides) dut (/" tb/ccl_tb.sv > "$OUT/ccl_tb.sv"
   grep -q "ccl #($overrides) dut (" "$OUT/ccl_tb.sv" || { echo "no dut instance found for --param"; exit 2; }
 fi
+
+# The bench's stall check follows the pixel cadence of the multiplier count
+CADENCE=""
+for param in "${PARAMS[@]}"; do
+  case "$param" in EDGE_MULTIPLIERS=*) CADENCE="+edge_multipliers=${param#*=}" ;; esac
+done
 {
   echo rtl/ccl_pkg.sv
   echo model/ccl_model.sv
@@ -143,7 +149,7 @@ case "$SIM" in
         run_one model "$OUT/model.log" "$OUT/model/Vccl_model_check"
       elif [ -n "${PLUSARGS[$run]:-}" ]; then
         # shellcheck disable=SC2086
-        run_one "$run" "$OUT/$run.log" "$OUT/bench/Vccl_tb" ${PLUSARGS[$run]} +watch_srams \
+        run_one "$run" "$OUT/$run.log" "$OUT/bench/Vccl_tb" ${PLUSARGS[$run]} +watch_srams $CADENCE \
           +verilator+rand+reset+"$START" +verilator+seed+7 +period_ns="$PERIOD"
       else
         echo "unknown run $run"; usage; exit 2
