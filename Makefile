@@ -180,14 +180,19 @@ check-revb: $(REVB)/ccl.gds
 	klayout -zz -r scripts/check_gds.py -rd gds=$(REVB)/ccl.gds -rd top=ccl
 
 OWN_CHECKS := check-layout scan-shift reset-x check-revb equivalence-revb
+
+# The whole sign-off applies the release bars, under which nothing may be
+# open. SIGNOFF_FLAGS= gives a working run instead, which on IHP also keeps
+# the kit's extra DRC rules.
+SIGNOFF_FLAGS ?= --release
 signoff: final revb
 	@failed=0; \
 	for step in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$step || { failed=1; echo "FAILED: $$step"; }; \
 	done; \
-	signoff run signoff/ccl.toml -j $(BENCH_THREADS) || failed=1; \
+	signoff run signoff/ccl.toml -j $(BENCH_THREADS) $(SIGNOFF_FLAGS) || failed=1; \
 	python3 scripts/check_ir_share.py build/signoff/ccl/report.json || failed=1; \
-	signoff run signoff/ccl_revb.toml -j $(BENCH_THREADS) || failed=1; \
+	signoff run signoff/ccl_revb.toml -j $(BENCH_THREADS) $(SIGNOFF_FLAGS) || failed=1; \
 	python3 scripts/check_ir_share.py build/signoff/ccl_revb/report.json || failed=1; \
 	test $$failed -eq 0
 
