@@ -155,6 +155,11 @@ Each Liberty view is written in a session with only its own corner loaded,
 so the fast view carries fast clock-to-output delays and shows hold at the
 top.
 
+The abstract gives the antenna areas of every signal pin: the gate area
+behind each input (none behind the 14 unread inputs), the diffusion area of
+each output, and the metal inside the block. The top's antenna repair can
+therefore count the block's side of each net that crosses its edge.
+
 7 Scan chains
 =============
 
@@ -193,9 +198,10 @@ cells touched         --                                 at most 400 added, resi
 9 Measured figures
 ==================
 
-The figures of the following table come from the whole sign-off runs of the
-routed layouts built at commit 0597d3a (run 004 of revision A and run 102 of
-revision B in runs/). Insertion delays are the mean arrival at the registers.
+The figures of the following table come from the release run of both
+revisions (run 005 in runs/), a fresh clone of commit 803c54d whose layouts
+are those of the RTL freeze at commit 0597d3a. Insertion delays are the mean
+arrival at the registers.
 
 ==========================================  ==========================  ==========================
 Figure                                      Revision A                  Revision B
@@ -206,8 +212,9 @@ mean ``hclk`` insertion, slow / typ / fast  0.970 / 0.621 / 0.427 ns    0.970 / 
 scan chain lengths                          343 (x6), 344, 498          343 (x6), 344, 498
 power at the workload (typical)             22.3 mW                     22.3 mW
 static drop, worst rail                     0.22 % (2.6 mV)             0.22 % (2.6 mV)
-cells touched by the ECO                    --                          20 moved, none added or
-                                                                        resized
+cells touched by the ECO                    --                          20 moved (the label ports'
+                                                                        buffers and antenna diodes),
+                                                                        none added or resized
 ==========================================  ==========================  ==========================
 
 10 Metal fill

@@ -575,9 +575,10 @@ Later RTL changes need a reason from a report, a review or a failing test.
 
 ``EDGE_MULTIPLIERS`` is 12. At 12 the first synthesis gave 28,866 cells and
 the placed design 36,021 (3,371 of them ties at the SRAMs' constant pins);
-at 6 it would have given about 21,000 synthesized cells and frames of about
-50,100 cycles, so 12 is the value nearer the planned size that also leaves
-margin on the frame time.
+at 6 the frozen RTL synthesizes to 21,050 cells and the workload frame takes
+50,136 cycles (``make mult6``), against the estimates of about 21,000 cells
+and 50,100 cycles that decided the value. 12 is the value nearer the planned
+size that also leaves margin on the frame time.
 
 =======================================  ============================================  ======================
 Figure                                   12 multipliers                                6 multipliers

@@ -171,9 +171,9 @@ Mutants 91, 105, 106 and 110 failed in workload, forwarding and stress, and
 mutant 2 passed all three.
 
 Runs so0, so1 and so2 were ``signoff run signoff/ccl.toml --only
-lock,design,bench,coverage,mutants -j 4``, each with its own output folder,
-on commit 93ccc6a with the bench changes of this section not yet committed
-and with the limits of RTL freeze. Run so0 had no other change and gave the seven
+lock,design,bench,coverage,mutants -j 4``, each with its own output folder, on
+commit 93ccc6a with the bench changes of this section not yet committed and
+with the limits of RTL freeze. Run so0 had no other change and gave the seven
 survivors. Run so1 had the monitors in the sign-off bench and failed the
 design check on its five bind lines (bench/inside), while bench, coverage and
 mutants passed. Run so2, the bench as it stands, passed all five checks, and
@@ -199,9 +199,10 @@ preloaded from the ports, so the resolve chains of review finding R3 are built
 from scenes. No chain longer than about 60 steps fits in 64 rows; the
 staircase frame has a 60-step chain and about 1,800 look-up steps. The frame
 counter's wrap is not run. ``EDGE_MULTIPLIERS`` = 6 is run only by ``tb/run.sh
---param`` (section 1), since the sign-off bench does not override parameters. ``hclk`` runs at 20, 19.7 and 21.3 ns only. The macro
-models return the old word when a read meets a write, so a design that used
-such a read could pass in simulation; the RTL's assertion covers that case.
+--param`` (section 1), since the sign-off bench does not override parameters.
+``hclk`` runs at 20, 19.7 and 21.3 ns only. The macro models return the old
+word when a read meets a write, so a design that used such a read could pass
+in simulation; the RTL's assertion covers that case.
 
 4 Own checks on the final netlist
 =================================

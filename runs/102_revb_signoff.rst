@@ -50,3 +50,25 @@ pin outside the label stream unchanged. ``scripts/check_ir_share.py`` on
 this run's report gave 0.217 % against the block's share of 1.5 %, and the
 floorplan check with ``--label-side north`` and the GDS check found no fault
 in build/revb.
+
+3 Release run
+=============
+
+Release run 005 rebuilt revision B from a fresh clone and judged it again
+under the limits of RTL freeze, which add the outline and the 36,000-cycle
+frame goal. The results for revision B are given in the following table.
+
+========================================  ===============================================
+Check                                     Result in run 005
+========================================  ===============================================
+frozen: ports, pins, pin order, outline   unchanged but for the 20 label pins listed
+frozen: clock tree                        identical to revision A's
+frozen: logic                             unchanged
+moved cells on their clock leaves         none of the 20 moved cells (port buffers and
+                                          antenna diodes) has a clock pin, and every
+                                          register keeps its revision A leaf
+revision B netlist against the frozen     equivalent (``make equivalence-revb``, scan
+RTL                                       enable at 0)
+goals                                     frame 33,862 cycles, die 3,451,780 um2, 20
+                                          cells touched
+========================================  ===============================================

@@ -24,6 +24,9 @@ No.   Record                              Result
                                           rounds until extraction is clean
 004   ``004_whole_signoff.rst``           whole sign-off of run 003's layout at commit 0597d3a:
                                           SIGNOFF PASS
+005   ``005_release_1_0.rst``             release 1.0: both levels rebuilt from a fresh clone at the
+                                          limits of RTL freeze, whole sign-off of both SIGNOFF PASS,
+                                          timing excerpts and the exceptions by mode
 101   ``101_revb_eco.rst``                revision B ECO: label pins moved to the north edge and 20
                                           port buffers under them; ccl_revb signed off
 102   ``102_revb_signoff.rst``            whole sign-off of revision B fed at the strap crossings
@@ -49,6 +52,7 @@ Run    Stage reached        WNS (ns)     TNS (ns)  Hold (ns)   Overflow    DRC  
 004    whole sign-off       +1.093       0         +0.091      0           0            497,216
 101    revision B ECO       +1.093       0         +0.091      0           0            497,216
 102    whole sign-off (B)   +1.093       0         +0.091      0           0            497,216
+005    release, A and B     +1.093       0         +0.091      0           0            497,216
 =====  ===================  ===========  ========  ==========  ==========  ===========  ============
 
 Global-route overflow before the fix of run 001 reached 1,970 to 3,032
