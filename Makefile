@@ -18,6 +18,7 @@ EARLY   := $(BUILD)/early
 
 include tools/tools.mk
 include eco/revb.mk
+include eco/allones.mk
 include handoff/handoff.mk
 
 .PHONY: all synth floorplan place cts route eco final ci-flow ci check-floorplan check-layout \

@@ -98,6 +98,7 @@ The range word has the following fields.
 Bits     Name          Meaning
 =======  ============  ======================================================
 15:0     range         distance in units of 4 mm, 0 for no return
+                       (and 0xFFFF from release 1.1)
 16       return_valid  1 when the detector found a return
 17       frame_start   1 on the first pixel of a frame
 18       row_end       1 on the last pixel of a row
@@ -106,6 +107,15 @@ Bits     Name          Meaning
 
 A pixel whose ``return_valid`` is 0, or whose range is 0, is stored as range 0.
 It takes part in no link and gets label 0 without allocating one.
+
+Release 1.1 adds the all-ones range (0xFFFF) as a no-return code. A pixel
+whose range is 0xFFFF is treated as one whose ``return_valid`` is 0, whichever
+value ``return_valid`` has. It is stored as range 0, takes part in no link and
+gets label 0 without allocating one. Its frame position, its ``frame_start``
+and ``row_end`` checks and the handshake are those of any other pixel. A frame
+that holds such pixels allocates fewer labels, so its ``labels_used``, resolve
+step and drain follow section 4.4 with that count. Release 1.0 stores the code
+as range 65,535 like any other range.
 
 3.2 Frame position and malformed frames
 ---------------------------------------

@@ -1,0 +1,66 @@
+#!/usr/bin/env python3
+# ============================================================================
+# eco_sources.py : patched copies of the RTL, model and bench
+# ============================================================================
+# The frozen sources stay as they are. Every file that design.json names is
+# copied under OUT/src, the patches are applied there in name order, and
+# OUT/design.json names the copies.
+import argparse
+import glob
+import json
+import os
+import shutil
+import subprocess
+import sys
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--design", required=True)
+parser.add_argument("--patches", required=True, help="folder of *.patch files for patch -p1")
+parser.add_argument("--out", required=True)
+args = parser.parse_args()
+
+with open(args.design) as handle:
+    design = json.load(handle)
+
+bench = design["bench"]
+sources = design["files"] + bench["files"] + [design["model"]]
+sources += design["inc"] + bench["inc"]
+
+source_root = os.path.join(args.out, "src")
+if os.path.isdir(source_root):
+    shutil.rmtree(source_root)
+for path in sources:
+    if os.path.isdir(path):
+        shutil.copytree(path, os.path.join(source_root, path))
+    else:
+        os.makedirs(os.path.dirname(os.path.join(source_root, path)), exist_ok=True)
+        shutil.copy2(path, os.path.join(source_root, path))
+
+# Patches
+patches = sorted(glob.glob(os.path.join(args.patches, "*.patch")))
+if not patches:
+    sys.exit(f"eco_sources.py: no patch in {args.patches}")
+for patch in patches:
+    result = subprocess.run(["patch", "-p1", "--forward", "--no-backup-if-mismatch", "--batch",
+                             "-d", source_root, "-i", os.path.abspath(patch)],
+                            capture_output=True, text=True)
+    sys.stdout.write(result.stdout)
+    if result.returncode != 0 or "offset" in result.stdout or "fuzz" in result.stdout:
+        sys.stderr.write(result.stderr)
+        sys.exit(f"eco_sources.py: {patch} does not apply exactly")
+
+
+def moved(path):
+    return os.path.join(source_root, path)
+
+
+# Design of the patched sources
+design["files"] = [moved(path) for path in design["files"]]
+design["inc"] = [moved(path) for path in design["inc"]]
+design["model"] = moved(design["model"])
+bench["files"] = [moved(path) for path in bench["files"]]
+bench["inc"] = [moved(path) for path in bench["inc"]]
+with open(os.path.join(args.out, "design.json"), "w") as handle:
+    json.dump(design, handle, indent=1)
+    handle.write("\n")
+print(f"eco_sources.py: {len(patches)} patches applied to {len(sources)} files in {source_root}")
