@@ -18,6 +18,12 @@ set place_density 0.62
 global_placement -timing_driven -routability_driven -density $place_density -skip_io
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+source flow/spares.tcl
+place_spare_clusters
+
+# ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 source flow/scan.tcl

@@ -60,6 +60,7 @@ class Lef:
 class Def:
     def __init__(self, path):
         self.components = {}
+        self.status = {}
         self.pins = {}
         self.nets = {}
         self.special_layers = set()
@@ -100,6 +101,7 @@ class Def:
                 location = None
                 if place:
                     location = (int(place[2]) / self.dbu, int(place[3]) / self.dbu, place[4])
+                    self.status[unescape(match[1])] = place[1]
                 self.components[unescape(match[1])] = (match[2], location)
         elif section == "PINS":
             name = re.match(r"- (\S+)", text)[1]
@@ -307,6 +309,11 @@ def main():
     # ------------------------------------------------------------------------
     faults += check_chains(design, report)
 
+    # ------------------------------------------------------------------------
+    # Spare cells
+    # ------------------------------------------------------------------------
+    faults += check_spares(design, lef, report)
+
     for line in report:
         print(line)
     for fault in faults:
@@ -413,6 +420,131 @@ def check_chains(design, report):
     core = lengths[:CORE_CHAINS]
     if core and max(core) - min(core) > 1:
         faults.append(f"chains: clk chains differ in length, {core}")
+    return faults
+
+
+SPARE_MIX = [
+    ("NAND2", r"nand2_", 2), ("NOR2", r"nor2_", 2), ("INV", r"inv_", 2),
+    ("NAND3 or NAND4", r"nand[34]_", 1), ("NOR3 or NOR4", r"nor[34]_", 1),
+    ("AND2", r"and2_", 1), ("OR2", r"or2_", 1), ("AOI21", r"a21oi_", 1), ("OAI21", r"o21ai_", 1),
+    ("MUX2", r"mux2_", 1), ("XOR2", r"xor2_", 1), ("BUF", r"buf_", 1),
+    ("scan flop with reset", r"sdfrbp", 1), ("antenna diode", r"antennanp", 1),
+    ("tie-high", r"tiehi", 1), ("tie-low", r"tielo", 1),
+]
+SPARE_COVER = 150.0
+SPARE_OUTPUTS = {"X", "Y"}
+
+
+def check_spares(design, lef, report):
+    """Mix, ties, open outputs, flop hook-up and the 150 um cover."""
+    faults = []
+    clusters = {}
+    for name, (master, location) in design.components.items():
+        match = re.match(r"spare_(\d+)_", name)
+        if match:
+            clusters.setdefault(int(match[1]), []).append(name)
+    if not clusters:
+        return ["spares: no spare cluster"]
+
+    pin_net, net_pins, drivers, instance_pins = {}, {}, {}, {}
+    for net, pins in design.nets.items():
+        net_pins[net] = pins
+        for instance, pin in pins:
+            pin_net[(instance, pin)] = net
+            instance_pins.setdefault(instance, []).append((pin, net))
+            if pin in ("Q", "X", "Y", "GCLK", "L_HI", "L_LO"):
+                drivers[net] = (instance, pin)
+
+    boxes = []
+    spare_count = 0
+    for cluster, names in sorted(clusters.items()):
+        masters = [design.components[name][0] for name in names]
+        spare_count += len(names)
+        for label, pattern, count in SPARE_MIX:
+            found = sum(1 for master in masters if re.search(r"sg13g2_" + pattern, master))
+            if found < count:
+                faults.append(f"spares: cluster {cluster} has {found} {label}, wanted {count}")
+        xs, ys = [], []
+        for name in names:
+            master, location = design.components[name]
+            if location is None or design.status.get(name) != "FIXED":
+                faults.append(f"spares: {name} is not fixed")
+                continue
+            width, height = lef.size[master]
+            xs += [location[0], location[0] + width]
+            ys += [location[1], location[1] + height]
+
+            # outputs open, inputs on the cluster's own ties
+            for pin, net in instance_pins.get(name, []):
+                if "tie" in master or "sdfrbp" in master:
+                    continue
+                if pin in SPARE_OUTPUTS:
+                    faults.append(f"spares: output {name}/{pin} drives {net}")
+                    continue
+                source = drivers.get(net, ("", ""))[0]
+                if not re.match(rf"spare_{cluster}_tie", source):
+                    faults.append(f"spares: {name}/{pin} is on {net}, not on a tie of its cluster")
+            if "tie" in master:
+                net = pin_net.get((name, "L_HI")) or pin_net.get((name, "L_LO"))
+                loads = [pin for pin in net_pins.get(net, []) if pin[0] != name]
+                if not loads or len(loads) > 8:
+                    faults.append(f"spares: {name} drives {len(loads)} pins")
+                if any(not instance.startswith(f"spare_{cluster}_") for instance, _ in loads):
+                    faults.append(f"spares: {name} drives a cell outside its cluster")
+            if "sdfrbp" in master:
+                faults += check_spare_flop(name, cluster, pin_net, net_pins, drivers)
+        if xs:
+            boxes.append((min(xs), min(ys), max(xs), max(ys)))
+
+    # cover of every placed logic cell
+    worst, worst_cell = 0.0, None
+    for name, (master, location) in design.components.items():
+        if name.startswith("spare_") or location is None or PHYSICAL.match(master) or master.startswith("RM_"):
+            continue
+        width, height = lef.size.get(master, (0.0, 0.0))
+        x, y = location[0] + width / 2, location[1] + height / 2
+        distance = min(((max(box[0] - x, 0.0, x - box[2]) ** 2 + max(box[1] - y, 0.0, y - box[3]) ** 2) ** 0.5)
+                       for box in boxes)
+        if distance > worst:
+            worst, worst_cell = distance, name
+    report.append(f"spares: {len(clusters)} clusters, {spare_count} cells, farthest logic cell {worst:.1f} um "
+                  f"from a cluster ({worst_cell})")
+    if worst > SPARE_COVER:
+        faults.append(f"spares: {worst_cell} lies {worst:.1f} um from the nearest cluster, limit {SPARE_COVER:.0f}")
+    return faults
+
+
+def check_spare_flop(name, cluster, pin_net, net_pins, drivers):
+    """Ungated clk, scan_en, tied data and reset, output only to a scan input."""
+    faults = []
+    for pin in ("D", "RESET_B"):
+        source = drivers.get(pin_net.get((name, pin)), ("", ""))[0]
+        if not source.startswith(f"spare_{cluster}_tie"):
+            faults.append(f"spares: {name}/{pin} is not tied in its cluster")
+    net, gates = pin_net.get((name, "CLK")), 0
+    for _ in range(64):
+        if net is None or net == "clk":
+            break
+        source = drivers.get(net)
+        if source is None:
+            net = None
+            break
+        if source[1] == "GCLK":
+            gates += 1
+        net = pin_net.get((source[0], "CLK")) or pin_net.get((source[0], "A"))
+    if net != "clk" or gates:
+        faults.append(f"spares: {name} is not clocked by the ungated clk")
+    net = pin_net.get((name, "SCE"))
+    for _ in range(16):
+        if net is None or net == "scan_en":
+            break
+        source = drivers.get(net)
+        net = pin_net.get((source[0], "A")) if source else None
+    if net != "scan_en":
+        faults.append(f"spares: {name}/SCE is not on scan_en")
+    loads = [pin for pin in net_pins.get(pin_net.get((name, "Q")), []) if pin[0] != name]
+    if not loads or any(pin not in ("SCD", "A") for _, pin in loads):
+        faults.append(f"spares: {name}/Q drives {loads}, wanted the next scan input alone")
     return faults
 
 
