@@ -141,7 +141,7 @@ bench:
 # The same runs with the SRAM port monitors, which the sign-off bench leaves out
 bench-srams:
 	tb/run.sh > $(LOGS)/bench_srams.log 2>&1 || { cat $(LOGS)/bench_srams.log; exit 1; }
-	@tail -11 $(LOGS)/bench_srams.log
+	@tail -12 $(LOGS)/bench_srams.log
 
 BENCH_THREADS ?= 8
 $(shell mkdir -p $(LOGS))

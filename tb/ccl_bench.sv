@@ -134,6 +134,11 @@ package ccl_bench;
     bit           status_unchecked;
     realtime      hresetn_asserted_at;
 
+    // frame counter preset by the wrap run of tb/run.sh
+    bit [15:0]    count_start;
+    bit           count_preset;
+    bit [1:0]     wrap_seen;
+
     // ------------------------------------------------------------------------
     // Reporting
     // ------------------------------------------------------------------------
@@ -604,6 +609,7 @@ package ccl_bench;
         status_options.push_back(view_of(unconfirmed));
         unconfirmed = null;
       end
+      count_start = 0;
     endtask
 
     task release_rst_n();
@@ -683,7 +689,7 @@ package ccl_bench;
     function status_view_t view_of(frame_job j);
       result r = j.expected();
       status_view_t v;
-      v.frame_count = {16'd0, 16'(j.frame_number)};
+      v.frame_count = {16'd0, 16'(count_start + j.frame_number)};
       v.labels = r.labels_register();
       v.errors = r.errors_register();
       v.overflow = r.overflow;
@@ -865,6 +871,8 @@ package ccl_bench;
       status_options.delete();
       status_options.push_back(v);
       if (unconfirmed == j) unconfirmed = null;
+      if (v.frame_count == 32'h0000_FFFF) wrap_seen[0] = 1;
+      if (v.frame_count == 32'h0000_0000 && wrap_seen[0]) wrap_seen[1] = 1;
       if (v.overflow) overflow_flag = 1;
       overflow_known = 1;
       ops.push_back(make_op(LABELS, 1'b0));
@@ -872,6 +880,9 @@ package ccl_bench;
       ops.push_back(make_op(FRAME_COUNT, 1'b0));
       ops.push_back(make_op(STATUS, 1'b0));
       bus_run(ops);
+      if (count_preset)
+        note($sformatf("%s: FRAME_COUNT %h LABELS %h ERRORS %h STATUS %h", j.describe(),
+                       ops[2].rdata, ops[0].rdata, ops[1].rdata, ops[3].rdata));
     endtask
 
     // Reads the three status registers and checks them against the allowed snapshots
@@ -1659,6 +1670,9 @@ package ccl_bench;
       $timeformat(-9, 1, " ns", 12);
       if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
       if (!$value$plusargs("edge_multipliers=%d", edge_multipliers)) edge_multipliers = 12;
+      count_preset = $value$plusargs("frame_count_start=%h", count_start);
+      if (!count_preset) count_start = 0;
+      wrap_seen = 0;
       if (edge_multipliers != 12 && edge_multipliers != 6)
         fail($sformatf("+edge_multipliers=%0d, expected 12 or 6", edge_multipliers));
       cadence_low = 0;
@@ -1688,6 +1702,9 @@ package ccl_bench;
         "forwarding": test_forwarding();
         default:     fail({"unknown test ", test_name});
       endcase
+
+      if (count_preset && wrap_seen != 2'b11)
+        fail("FRAME_COUNT never read FFFF and then 0000 after the preset");
 
       finish_run();
     endtask

@@ -22,8 +22,9 @@ declare -A PLUSARGS=(
   [resets]="+test=resets +seed=7 +hclk_ns=19.7"
   [sweep]="+test=sweep +seed=8 +hclk_ns=21.3"
   [forwarding]="+test=forwarding +seed=9"
+  [wrap]="+test=malformed +seed=12 +frame_count_start=fffe"
 )
-BENCH_RUNS=(workload random1 random2 merges stress malformed config resets sweep forwarding)
+BENCH_RUNS=(workload random1 random2 merges stress malformed config resets sweep forwarding wrap)
 
 SIM=verilator
 PERIOD=10
@@ -67,6 +68,7 @@ done
   echo tb/ccl_scenes.sv
   echo tb/ccl_watch.sv
   echo tb/ccl_watch_bind.sv
+  echo tb/ccl_count_bind.sv
   echo tb/ccl_jobs.sv
   echo tb/ccl_bench_if.sv
   echo tb/ccl_bench.sv
