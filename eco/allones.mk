@@ -12,7 +12,7 @@ BENCH_FILES  := $(shell python3 -c "import json; d = json.load(open('$(DESIGN)')
 
 # Patched copies of the RTL, model and bench; the frozen files stay as they are
 allones-sources: $(ALLONES_JSON)
-$(ALLONES_JSON): $(DESIGN) $(RTL_FILES) $(BENCH_FILES) $(wildcard eco/allones/*.patch) scripts/eco_sources.py
+$(ALLONES_JSON): $(DESIGN) $(RTL_FILES) $(BENCH_FILES) $(wildcard eco/allones/*.patch eco/allones/runs.json) scripts/eco_sources.py
 	python3 scripts/eco_sources.py --design $(DESIGN) --patches eco/allones --out $(ALLONES)
 
 # Synthesis of the patched RTL, the reference of the metal ECO's equivalence

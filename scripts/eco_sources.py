@@ -4,7 +4,8 @@
 # ============================================================================
 # The frozen sources stay as they are. Every file that design.json names is
 # copied under OUT/src, the patches are applied there in name order, and
-# OUT/design.json names the copies.
+# OUT/design.json names the copies. Bench runs listed in runs.json beside the
+# patches are added to those of design.json.
 import argparse
 import glob
 import json
@@ -60,7 +61,23 @@ design["inc"] = [moved(path) for path in design["inc"]]
 design["model"] = moved(design["model"])
 bench["files"] = [moved(path) for path in bench["files"]]
 bench["inc"] = [moved(path) for path in bench["inc"]]
+
+# Added runs
+runs_file = os.path.join(args.patches, "runs.json")
+if os.path.exists(runs_file):
+    with open(runs_file) as handle:
+        runs = json.load(handle)
+    if not isinstance(runs, list) or not all(isinstance(run, str) and run.startswith("+") for run in runs):
+        sys.exit(f"eco_sources.py: {runs_file} must be a list of plusarg strings")
+    repeated = [run for run in runs if run in bench["plusargs"] or runs.count(run) > 1]
+    if repeated:
+        sys.exit(f"eco_sources.py: runs given twice: {', '.join(sorted(set(repeated)))}")
+    bench["plusargs"] = bench["plusargs"] + runs
+if len(bench["plusargs"]) > 12:
+    sys.exit(f"eco_sources.py: {len(bench['plusargs'])} bench runs, the sign-off bench takes at most 12")
+
 with open(os.path.join(args.out, "design.json"), "w") as handle:
     json.dump(design, handle, indent=1)
     handle.write("\n")
-print(f"eco_sources.py: {len(patches)} patches applied to {len(sources)} files in {source_root}")
+print(f"eco_sources.py: {len(patches)} patches applied to {len(sources)} files in {source_root}, "
+      f"{len(bench['plusargs'])} bench runs")
