@@ -85,7 +85,35 @@ The bench that the sign-off command builds from the design description leaves
 the monitors out. Its design check rejects a bench that reaches inside the
 design (item bench/inside), and a bind into the macros counts as such. Without
 ``+watch_srams`` the bench prints that the SRAM checks are off. ``make
-bench-srams``, a step of ``make ci``, runs all ten runs with the monitors.
+bench-srams``, a step of ``make ci``, runs all ten runs with the monitors,
+and the wrap run below.
+
+``tb/run.sh`` has an eleventh run, wrap, which the sign-off bench does not
+have, because it also reaches inside the design. It sends the malformed frames
+of seed 12 with the frame counter started near its end. A module bound into
+the frame control (tb/ccl_count_bind.sv) loads the counter with the value of
+``+frame_count_start`` (0xFFFE) at the first falling clock edge after the core
+reset is released, and the counter then counts on by itself. Given the same
+plusarg, the bench expects every frame count from that start, and the run
+fails unless FRAME_COUNT was read as 0xFFFF and then as 0x0000. The status
+registers read after the first three frames are given in the following table,
+and all match the model.
+
+=====  ===============  ===============  ===============  =================================
+Frame  FRAME_COUNT      LABELS           ERRORS           Content
+=====  ===============  ===============  ===============  =================================
+0      0x0000_FFFF      0x00F0_037C      0x0000_1703      892 labels, 240 classes
+1      0x0000_0000      0x0036_00A0      0x0000_FFFF      both error counts saturated
+2      0x0000_0001      0x811D_03FF      0x0000_4001      overflow, 1,023 labels
+=====  ===============  ===============  ===============  =================================
+
+The check was seen to fail on two faulty inputs. With the counter in a scratch
+copy of the RTL made to stop at 0xFFFF, FRAME_COUNT read 0x0000FFFF after
+frame 1, where 0x00000000 was expected, and the run reported that the wrap
+was never read. With the bound module left out of the build and the plusarg
+given, FRAME_COUNT read 0x00000001 after frame 0, where 0x0000FFFF was
+expected. The bound module names the RTL's frame control module, so the wrap
+run serves RTL builds only.
 
 2 Coverage and mutants
 ======================
@@ -198,7 +226,7 @@ they depend on the scene and on the look-ahead's schedule. The table cannot be
 preloaded from the ports, so the resolve chains of review finding R3 are built
 from scenes. No chain longer than about 60 steps fits in 64 rows; the
 staircase frame has a 60-step chain and about 1,800 look-up steps. The frame
-counter's wrap is not run. ``EDGE_MULTIPLIERS`` = 6 is run only by ``tb/run.sh
+counter's wrap is run by ``tb/run.sh`` alone (section 1). ``EDGE_MULTIPLIERS`` = 6 is run only by ``tb/run.sh
 --param`` (section 1), since the sign-off bench does not override parameters.
 ``hclk`` runs at 20, 19.7 and 21.3 ns only. The macro models return the old
 word when a read meets a write, so a design that used such a read could pass
@@ -216,3 +244,92 @@ resets for their minimum lengths, and requires every control output,
 ``lbl_data`` and every register read to be known after reset. Each was seen
 to fail on faulty netlist copies, as runs/201_scan_and_reset_checks.rst
 records.
+
+5 Release 1.1 runs
+==================
+
+Release 1.1 reads the all-ones range (0xFFFF) as a no-return code (interface
+specification, section 3.1). The frozen RTL, model and bench stay as they
+are. ``make allones-sources`` copies them to build/allones/src and applies
+three patches there: the RTL patch, the model patch, in which the stored range
+of the code is 0 whatever ``return_valid`` says, and the bench patch. The same
+step appends the two runs listed beside the patches to the bench runs of the
+copied design description (build/allones/design.json), so the release 1.1
+sign-off bench has twelve runs, the most that it may have. The step stops if a
+patch does not apply exactly, if a run is listed twice or if the count passes
+twelve, and each of these stops was seen on a faulty copy of the patches.
+
+The two new runs are given in the following table.
+
+==============  ================================  ===========================================
+Run             Plusargs                          Content
+==============  ================================  ===========================================
+allones         ``+test=allones +seed=10``        code pixels placed by hand, five frames
+allones_random  ``+test=allones_random +seed=11   random and street scenes with the code on
+                +allones_per_mille=30             3 % of the pixels, random configuration
+                +hclk_ns=19.7``                   sets and gaps on ``rng_valid``, five frames
+==============  ================================  ===========================================
+
+The directed frame holds code pixels at pixel 0 and at the end of row 0, in
+columns 0 and 255 further down, inside a seeded class of near ranges (which
+never link with the code) and inside one of far ranges (which would link with
+it read as a range), splitting a row and a column of far ranges, in a whole
+row between two far rows, and in the last row, so that pixel 16,383 is one.
+The frame is sent three times: with ``return_valid`` at 1 on about half of the
+code pixels and 0 on the rest, with the two halves swapped, and with
+``return_valid`` at 0 on all of them. All three must give the labels of the
+model, equal LABELS and equal drains. The run also holds the model to the 18
+classes counted by hand for the frame and to label 0 on every code pixel. A
+frame with the code on every pixel, seven in eight of them with
+``return_valid`` at 1, must give label 0 everywhere, LABELS 0 and the drain of
+an empty frame.
+
+The random run first sends a random frame without the code, whose drain less
+two cycles for each label used is the base. ``lbl_ready`` stays high, so every
+drain is measured. Besides labels and LABELS, every later frame must drain in
+the base plus two cycles for each label that the model allocates, as the
+resolve step of the interface specification (section 4.4) takes two cycles per
+label. The check takes the two cycles as exact and leaves out frames that use
+no label. In the workload and forwarding runs, whose frames drain with
+``lbl_ready`` high, the frozen RTL takes 16,410 cycles plus two for each label
+used, and 16,405 for an empty frame.
+
+The patched bench was run by ``signoff run CONFIG --only design,bench -j 4``
+with configurations under build/ that include the locked limits and the power
+settings of signoff/ccl.toml and copy its macro, inserted, crossing and allow
+tables. One names build/allones/design.json. The other names the same design
+description with the frozen RTL in place of the patched RTL. The results are
+given in the following table.
+
+==============  ===========  ======================================================
+Run             Patched RTL  Frozen RTL
+==============  ===========  ======================================================
+ten old runs    PASS         PASS, except malformed, whose random frame 2 holds
+                             returns at 0xFFFF (5,510 labels differ)
+allones         PASS         FAIL: 1,924 and 1,600 labels differ in the two code
+                             frames, LABELS 0x000E0010 and 0x000D000E where
+                             0x00120012 was expected, drains 16,442 and 16,438
+                             against 16,446, and 14,411 labels, LABELS 0x000300DB
+                             and a drain of 16,848 against 16,405 in the frame of
+                             code alone
+allones_random  PASS         FAIL: labels and LABELS differ in all four code frames,
+                             and three drains are 692 to 738 cycles longer than the
+                             model's label count gives (the first code frame runs
+                             out of labels under both releases)
+==============  ===========  ======================================================
+
+The bench with the model patch replaced by one that only defines the code's
+constant failed the directed run on its own model checks: the model gave the
+first code frame 14 classes where 18 were expected and a label to 437 code
+pixels. The twelve runs took 18.3 s together on the patched RTL (the figure
+``rtl_simulation_s``), of which the two new runs took 0.8 s each, against 12.0 s
+for the ten runs of the frozen sign-off bench in the same session, under a
+limit of 40 s. The old runs took longer in the first measurement than in the
+second, as the machine's load varied. The new runs are as short as the workload run, so they suit
+gate-level runs.
+
+``tb/run.sh`` knows only the frozen sources. A scratch copy of the tree with
+the patched files in place and the two runs added to its runner passed the
+model check and all thirteen runs with the SRAM checks from a random start,
+wrap included. Gate-level runs, the four-state simulator, coverage and mutants
+were not run on the patched sources.
