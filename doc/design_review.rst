@@ -250,3 +250,71 @@ table.
      - Bench run that writes one register without an apply, pulses ``rst_n``
        alone and runs a frame, which must use the last applied set.
      - ``test=config``
+
+3 Release 1.1 plan review
+=========================
+
+The plan of release 1.1 (spare cells in the base layout of both revisions,
+then the all-ones range code as a metal-only ECO on both) was reviewed once
+against the requirements, the plan as built and the plan of the release. Its
+findings are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 20 9
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Run name
+   * - E1
+     - high
+     - About 360 spare cells make at most about 19 clusters of the planned
+       mix, while the 1.0 layout needs about 45 clusters to keep every logic
+       cell within 150 um of one. The label store's capture flops in the
+       channel lie 290 to 310 um from any row outside its fence.
+     - The count follows from the 150 um cover. Clusters lie on a regular
+       grid that has one row along the channel, and a cluster there joins the
+       channel's fence (implementation plan, section 14.3).
+     - Floorplan check of the placed and final DEF of both revisions, which
+       measures the farthest logic cell from a cluster.
+     - ``make check-floorplan``, ``check-layout``, ``check-revb``
+   * - E2
+     - high
+     - Spare flops inserted at clock tree synthesis sit on no scan chain, so
+       the layout and scan shift checks fail. Inserted before placement, the
+       flow's tie repair gives each tied pin its own tie cell, about 52 cells
+       a cluster.
+     - Clusters are placed and fixed after global placement and before scan
+       stitching. Spare flops are on the ungated ``clk`` and on ``scan_en``
+       with data and reset tied, and are stitched into the chains. Each
+       cluster's inputs share its own tie cells, which are ``dont_touch`` and
+       so left out of tie repair (implementation plan, section 14.2).
+     - Scan shift and four-state reset checks on the new base. The
+       floorplan check counts each cluster's cells and its ties' loads.
+     - ``make scan-shift``, ``reset-x``
+   * - E3
+     - low
+     - A frame with many isolated all-ones returns allocated 1,023 labels and
+       overflowed in 1.0, but allocates none after the change, so its resolve
+       time, drain and LABELS differ, and "frame time unchanged" is false for
+       it.
+     - Frame and drain times follow the labelling section with the new label
+       count. Only the workload figure and the 36,000 and 100,000 cycle goals
+       stay (interface specification, section 3.1).
+     - Patched bench, random run with all-ones codes, whose drain and LABELS
+       are checked against the patched model.
+     - ``test=allones_random``, ``test=allones``
+   * - E4
+     - low
+     - The frozen table's ``clock_tree`` and ``base_layers`` items compare
+       cells, not wires, so an ECO route that rips up a clock leaf net or a
+       Metal4 segment passes every item.
+     - The frozen table lists the layers from Metal4 and Via3 upward as
+       unchanged, and an own check compares every clock net's wiring with
+       the base.
+     - Frozen check of both metal ECO levels, and the own wiring check, seen
+       failing once on a moved clock segment.
+     - ``make check-metal-eco``

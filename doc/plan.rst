@@ -598,3 +598,92 @@ die                                      2,260.32 x 1,527.12 um                 
 utilization at the scan swap             52.9 %                                        --
 utilization, final                       55.1 % (clock tree, hold cells and repair)    --
 =======================================  ============================================  ======================
+
+14 Spare cells
+==============
+
+14.1 Purpose and mix
+--------------------
+
+From release 1.1 the base layout of both revisions carries spare-cell
+clusters, so that a change of function after the base layers are fixed needs
+new masks for Metal1 to Metal3 only. Every cluster holds the cells of the
+following table. The gates are drive 1, which keeps the clusters small. A
+long ECO wire gets the cluster's buffer as a repeater.
+
+=================================  =====  ==========================================
+Cell                               Count  Use
+=================================  =====  ==========================================
+``sg13g2_nand2_1``                 2      general logic
+``sg13g2_nor2_1``                  2      general logic
+``sg13g2_inv_1``                   2      inversion, polarity
+``sg13g2_nand4_1``                 1      wide AND (decodes, compares)
+``sg13g2_nor4_1``                  1      wide OR
+``sg13g2_and2_1``                  1      gating
+``sg13g2_or2_1``                   1      gating
+``sg13g2_a21oi_1``                 1      AND-OR-invert
+``sg13g2_o21ai_1``                 1      OR-AND-invert
+``sg13g2_mux2_1``                  1      select, feedback of a new register
+``sg13g2_xor2_1``                  1      compare, parity
+``sg13g2_buf_1``                   1      repeater on a long ECO wire
+``sg13g2_sdfrbpq_1``               1      register, with scan and asynchronous reset
+``sg13g2_antennanp``               1      diode for an ECO net that breaks the antenna rule
+``sg13g2_tiehi``                   1      ties of the cluster's inputs
+``sg13g2_tielo``                   4      ties of the cluster's inputs
+=================================  =====  ==========================================
+
+A cluster has 22 cells, 69.4 um of row, and fills 36.5 um of two rows. The
+instances are named ``spare_<cluster>_<kind>`` (for example
+``spare_12_nand4``, ``spare_12_flop``, ``spare_12_tielo_2``), and the tie
+nets ``spare_<cluster>_hi_0`` and ``spare_<cluster>_lo_0`` to ``_lo_3``.
+
+14.2 Ties and the spare flop
+----------------------------
+
+Every gate input is tied, and the gate outputs stay open. The inputs of a
+cluster share that cluster's own tie cells, and no other cell uses them. The
+kit's fanout limit of 8 holds on tie outputs too, so a cluster needs one
+tie-high and four tie-low cells rather than one of each (36 tied pins). The
+diode rests on a tie-low net until an ECO needs it. Gates, ties and tie nets
+are ``dont_touch``, so repair and the flow's tie repair leave them alone
+(without that, tie repair gives every tied pin its own tie cell).
+
+The spare flop must be usable without a new clock buffer and without a break
+in a scan chain. Its clock pin is on the ungated ``clk``, its scan enable on
+``scan_en``, its data input tied low and its reset tied high. It is not
+``dont_touch``, because the clock tree builder stops at such a sink. The
+chains are stitched after the clusters are placed, so every spare flop is on
+a chain, and its output feeds only the next scan input. The tree gives it a
+leaf like any other register on ``clk``.
+
+14.3 Count and placement
+------------------------
+
+The clusters lie on a regular grid of 220 um by 190 um over the whole
+standard-cell area. One grid row runs along the middle of the label store
+channel, so that the capture flops there, 290 to 310 um from any row outside
+the fence, have clusters of their own. A grid point that falls on a macro, a
+halo or a blocked gap beside the store columns moves to the nearest free
+place within half a pitch (110 um), and is dropped where there is none. Inside
+the grid no point is farther than half the cell's diagonal, 145.3 um, from a
+cluster, within the bound of 150 um from any placed logic cell. Of the 80 grid points 58 hold a cluster, 8 of them in the channel,
+where the cluster joins the fence's group.
+
+A greedy cover of the 1.0 layout's logic cells would need about 45 clusters.
+The regular grid needs 58, because it also covers the empty parts of the
+standard-cell area and the edges of the blocked gaps, where a later change
+may land. The 58 clusters hold 1,276 cells (3.5 % of the placed cells) and
+15,215 um2, which raises the utilization by 0.47 %.
+
+14.4 Place in the flow
+----------------------
+
+The clusters are created and fixed after global placement and before the
+scan chains are stitched (flow/spares.tcl). A second, incremental global
+placement then spreads the cells that the clusters displaced. Without it the
+channel's capture cones were pulled apart by legalization and the label store
+read paths lost about 1 ns of setup slack (runs/006_spare_cells.rst). The
+floorplan check holds the mix, the ties, the open outputs, the spare flops'
+clock, enable and chain, and the 150 um cover, measured from the placed and
+the final DEF. The scan shift check flushes the chains with the spare flops
+on them.

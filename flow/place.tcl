@@ -23,6 +23,10 @@ global_placement -timing_driven -routability_driven -density $place_density -ski
 source flow/spares.tcl
 place_spare_clusters
 
+# The fixed clusters took places that global placement had filled. A second
+# pass spreads those cells again, so that legalization moves none far.
+global_placement -incremental -density $place_density -skip_io
+
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------

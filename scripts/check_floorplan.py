@@ -113,7 +113,9 @@ class Def:
                                          special)
         elif section == "NETS":
             name = re.match(r"- (\S+)", text)[1]
-            self.nets[unescape(name)] = [(unescape(a), unescape(b)) for a, b in re.findall(r"\( (\S+) (\S+) \)", text)]
+            connections = text.split(" + ")[0]
+            self.nets[unescape(name)] = [(unescape(a), unescape(b))
+                                         for a, b in re.findall(r"\( (\S+) (\S+) \)", connections)]
             self.signal_layers.update(re.findall(r"(?:ROUTED|NEW)\s+(\S+)", text))
         elif section == "SPECIALNETS":
             self.special_layers.update(re.findall(r"(?:ROUTED|NEW|FIXED)\s+(\S+)", text))
@@ -534,14 +536,15 @@ def check_spare_flop(name, cluster, pin_net, net_pins, drivers):
         net = pin_net.get((source[0], "CLK")) or pin_net.get((source[0], "A"))
     if net != "clk" or gates:
         faults.append(f"spares: {name} is not clocked by the ungated clk")
-    net = pin_net.get((name, "SCE"))
-    for _ in range(16):
+    net, inversions = pin_net.get((name, "SCE")), 0
+    for _ in range(64):
         if net is None or net == "scan_en":
             break
         source = drivers.get(net)
+        inversions += source is not None and source[1] == "Y"
         net = pin_net.get((source[0], "A")) if source else None
-    if net != "scan_en":
-        faults.append(f"spares: {name}/SCE is not on scan_en")
+    if net != "scan_en" or inversions % 2:
+        faults.append(f"spares: {name}/SCE is not on scan_en through buffers and inverter pairs")
     loads = [pin for pin in net_pins.get(pin_net.get((name, "Q")), []) if pin[0] != name]
     if not loads or any(pin not in ("SCD", "A") for _, pin in loads):
         faults.append(f"spares: {name}/Q drives {loads}, wanted the next scan input alone")

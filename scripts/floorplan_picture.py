@@ -24,6 +24,7 @@ GROUPS = [
     ("frame control, reset", "#e377c2", ("u_frame_control", "u_reset_sync")),
     ("bus interface", "#17becf", ("u_bus",)),
     ("clock, repair, ties, ports", "#b8b8b8", ("clock", "repair", "port", "tie", "antenna", "unassigned")),
+    ("spare-cell cluster", "#111111", ("spare",)),
 ]
 BACKGROUND = "#ffffff"
 DIE = "#f4f4f4"

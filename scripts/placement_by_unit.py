@@ -32,7 +32,7 @@ UNITS = [
     "u_bus",
     "u_reset_sync",
 ]
-OTHERS = ["clock", "repair", "port", "tie", "antenna", "unassigned"]
+OTHERS = ["spare", "clock", "repair", "port", "tie", "antenna", "unassigned"]
 LABEL_CORE_UNITS = ("u_labeler", "u_label_line", "u_table", "u_resolve")
 
 PHYSICAL = re.compile(r"sg13g2_(fill|decap)")
@@ -154,6 +154,8 @@ def named_unit(name):
 
 
 def cell_class(name, master):
+    if name.startswith("spare_"):
+        return "spare"
     if master.startswith(("sg13g2_tiehi", "sg13g2_tielo")):
         return "tie"
     if master.startswith("sg13g2_antenna"):
