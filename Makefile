@@ -22,7 +22,7 @@ include eco/allones.mk
 include handoff/handoff.mk
 
 .PHONY: all synth floorplan place cts route eco final ci-flow ci check-floorplan check-layout \
-        equivalence early signoff picture floorplan-picture bench bench-srams mult6 density scan-shift reset-x FORCE
+        equivalence early signoff picture floorplan-picture bench bench-allones bench-srams mult6 density scan-shift reset-x FORCE
 all: final
 
 # ----------------------------------------------------------------------------
@@ -138,6 +138,13 @@ bench:
 	    --out $(BENCH_OUT) > $(LOGS)/bench.log 2>&1 || { tail -40 $(LOGS)/bench.log; exit 1; }
 	@grep -E "^(PASS|FAIL|N/A|SIGNOFF)" $(LOGS)/bench.log
 
+# The release 1.1 bench on the release 1.1 RTL, both patched copies
+BENCH_ALLONES_OUT := build/signoff/bench_allones
+bench-allones: allones-sources
+	signoff run signoff/ccl_metal_eco.toml --only lock,design,bench -j $(BENCH_THREADS) \
+	    --out $(BENCH_ALLONES_OUT) > $(LOGS)/bench_allones.log 2>&1 || { tail -40 $(LOGS)/bench_allones.log; exit 1; }
+	@grep -E "^(PASS|FAIL|N/A|SIGNOFF)" $(LOGS)/bench_allones.log
+
 # The same runs with the SRAM port monitors, which the sign-off bench leaves out
 bench-srams:
 	tb/run.sh > $(LOGS)/bench_srams.log 2>&1 || { cat $(LOGS)/bench_srams.log; exit 1; }
@@ -201,7 +208,7 @@ signoff: final revb
 # Continuous integration
 # ----------------------------------------------------------------------------
 # Each step runs on its own, so that one failure leaves the rest to report.
-CI_STEPS := bench bench-srams $(FLOW_STEPS)
+CI_STEPS := bench bench-allones bench-srams $(FLOW_STEPS)
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
