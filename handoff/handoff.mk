@@ -1,5 +1,5 @@
 # ============================================================================
-# handoff.mk : hand-off views of both revisions for the chip top
+# handoff.mk : hand-off views of every level for the chip top
 # ============================================================================
 
 # The default goal stays the including file's own.
@@ -12,15 +12,21 @@ HANDOFF_WORK := $(HANDOFF)/work
 # ----------------------------------------------------------------------------
 # Levels and corners
 # ----------------------------------------------------------------------------
-HANDOFF_LEVELS  := ccl ccl_revb
+HANDOFF_LEVELS  := ccl ccl_revb ccl_metal_eco ccl_revb_metal_eco
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
-layout_ccl      := $(BUILD)/final
-layout_ccl_revb := $(REVB)
-func_sdc_ccl      := constraints/ccl_func.sdc
-func_sdc_ccl_revb := constraints/ccl_revb_func.sdc
-shift_sdc_ccl      := constraints/ccl_shift.sdc
-shift_sdc_ccl_revb := constraints/ccl_shift.sdc
+layout_ccl                := $(BUILD)/final
+layout_ccl_revb           := $(REVB)
+layout_ccl_metal_eco      := build/metal_eco
+layout_ccl_revb_metal_eco := build/revb_metal_eco
+func_sdc_ccl                := constraints/ccl_func.sdc
+func_sdc_ccl_revb           := constraints/ccl_revb_func.sdc
+func_sdc_ccl_metal_eco      := constraints/ccl_func.sdc
+func_sdc_ccl_revb_metal_eco := constraints/ccl_revb_func.sdc
+shift_sdc_ccl                := constraints/ccl_shift.sdc
+shift_sdc_ccl_revb           := constraints/ccl_shift.sdc
+shift_sdc_ccl_metal_eco      := constraints/ccl_shift.sdc
+shift_sdc_ccl_revb_metal_eco := constraints/ccl_shift.sdc
 
 # Sign-off times the slow corner on 12 % more capacitance and the fast one
 # on 12 % less than extracted, and the views follow it.
