@@ -27,12 +27,22 @@ proc limit_misses {} {
           + [sta::max_fanout_violation_count]}
 }
 
+# The worst slack of the paths that match, over every path group, or an
+# empty string where none does.
+proc worst_slack_of {args} {
+    set worst ""
+    foreach path [find_timing_paths {*}$args -group_path_count 1] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+
 proc worst_slacks {} {
     set slacks {}
     foreach corner {slow fast} {
         foreach delay {max min} {
-            set path [lindex [find_timing_paths -corner $corner -path_delay $delay -group_path_count 1] 0]
-            dict set slacks $corner $delay [get_property $path slack]
+            dict set slacks $corner $delay [worst_slack_of -corner $corner -path_delay $delay]
         }
     }
     return $slacks
@@ -134,8 +144,7 @@ proc distance_to {inst point} {
 
 # Wires that no edit may move: clock and special nets, and nets with wire
 # above Metal3. Where such a wire runs over a spare gate on Metal1 or
-# Metal2, its pins may be out of the router's reach, so such a gate is
-# taken only when no other is left.
+# Metal2, its pins may be out of the router's reach.
 set routing_layers {Metal1 Metal2 Metal3}
 set bucket [um 10.0]
 set fixed_wires {}
@@ -191,23 +200,21 @@ proc walled {inst} {
 }
 
 # Takes the free gate of a master nearest to a point, within the given
-# clusters if any are given, and outside the avoided ones where it can.
-proc take_spare {master point {within {}} {avoid {}}} {
+# clusters if any are given. A gate under fixed wires is taken only when
+# no other is left.
+proc take_spare {master point {within {}}} {
     global spares
     set best {}
     foreach inst [expr {[dict exists $spares $master] ? [dict get $spares $master] : {}}] {
         set cluster [cluster_of $inst]
-        if {([llength $within] && $cluster ni $within) || $cluster in $avoid} continue
+        if {[llength $within] && $cluster ni $within} continue
         set rank [list [expr {[walled $inst] > 0}] [distance_to $inst $point]]
         if {![llength $best] || [lindex $rank 0] < [lindex $best 0]
             || ([lindex $rank 0] == [lindex $best 0] && [lindex $rank 1] < [lindex $best 1])} {
             set best [concat $rank [list $inst]]
         }
     }
-    if {![llength $best]} {
-        if {[llength $avoid]} { return [take_spare $master $point $within] }
-        error "spares: no free $master left"
-    }
+    if {![llength $best]} { error "spares: no free $master left" }
     set inst [lindex $best 2]
     dict set spares $master [lsearch -all -inline -not -exact [dict get $spares $master] $inst]
     return $inst
@@ -222,48 +229,53 @@ proc clear_spare {master cluster} {
     return 0
 }
 
-# The NOR4, inverter and AND2 share the hub, the cluster nearest to the
-# return bit's loads whose three gates are clear of fixed wires, or failing
-# that the nearest with all three free. Each NAND4 is taken nearest to the
-# input buffers of its four bits, outside the hub, so that its inputs join
-# their nets where the drivers are, and the NAND4 drives the long wire to
-# the hub. Wire added to a net on the driver's side raises no antenna
-# ratio, while on the loads' side it can.
-set loads [list $load_x $load_y]
-set best {}
-foreach inst [expr {[dict exists $spares sg13g2_nor4_1] ? [dict get $spares sg13g2_nor4_1] : {}}] {
-    set cluster [cluster_of $inst]
-    if {![has_spare sg13g2_inv_1 $cluster] || ![has_spare sg13g2_and2_1 $cluster]} continue
-    set clear [expr {![walled $inst] && [clear_spare sg13g2_inv_1 $cluster] && [clear_spare sg13g2_and2_1 $cluster]}]
-    set rank [list [expr {!$clear}] [distance_to $inst $loads]]
-    if {![llength $best] || [lindex $rank 0] < [lindex $best 0]
-        || ([lindex $rank 0] == [lindex $best 0] && [lindex $rank 1] < [lindex $best 1])} {
-        set best [concat $rank [list $cluster]]
-    }
-}
-if {![llength $best]} { error "spares: no cluster has a free NOR4, inverter and AND2" }
-set hub [lindex $best 2]
-set nor_gate [take_spare sg13g2_nor4_1 $loads $hub]
-set inv_gate [take_spare sg13g2_inv_1 $loads $hub]
-set and_gate [take_spare sg13g2_and2_1 $loads $hub]
-
+# Each NAND4 is taken nearest to the input buffers of its four bits, so
+# that its inputs join their nets where the drivers are. The NOR4 and the
+# inverter share the cluster nearest to the NAND4s whose two gates are both
+# clear of fixed wires, or failing that the nearest with both free, and the
+# AND2 is taken nearest to the return bit's loads. The inverter then drives
+# the one long wire. Wire added to a net on its driver's side raises no
+# antenna ratio, while on the loads' side it can.
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return [$iterm getInst] }
     }
 }
 
-set nand_gates {}
-for {set k 0} {$k < 4} {incr k} {
+proc centre_of {insts} {
     set x 0
     set y 0
-    foreach bit [lrange $bits [expr {4 * $k}] [expr {4 * $k + 3}]] {
-        set box [[driver_of $bit] getBBox]
-        incr x [expr {([$box xMin] + [$box xMax]) / 8}]
-        incr y [expr {([$box yMin] + [$box yMax]) / 8}]
+    foreach inst $insts {
+        set box [$inst getBBox]
+        incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr y [expr {([$box yMin] + [$box yMax]) / 2}]
     }
-    lappend nand_gates [take_spare sg13g2_nand4_1 [list $x $y] {} $hub]
+    list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]
 }
+
+set loads [list $load_x $load_y]
+set and_gate [take_spare sg13g2_and2_1 $loads]
+set nand_gates {}
+for {set k 0} {$k < 4} {incr k} {
+    set drivers [lmap bit [lrange $bits [expr {4 * $k}] [expr {4 * $k + 3}]] {driver_of $bit}]
+    lappend nand_gates [take_spare sg13g2_nand4_1 [centre_of $drivers]]
+}
+
+set middle [centre_of $nand_gates]
+set best {}
+foreach inst [expr {[dict exists $spares sg13g2_nor4_1] ? [dict get $spares sg13g2_nor4_1] : {}}] {
+    set cluster [cluster_of $inst]
+    if {![has_spare sg13g2_inv_1 $cluster]} continue
+    set clear [expr {![walled $inst] && [clear_spare sg13g2_inv_1 $cluster]}]
+    set rank [list [expr {!$clear}] [distance_to $inst $middle]]
+    if {![llength $best] || [lindex $rank 0] < [lindex $best 0]
+        || ([lindex $rank 0] == [lindex $best 0] && [lindex $rank 1] < [lindex $best 1])} {
+        set best [concat $rank [list $cluster]]
+    }
+}
+if {![llength $best]} { error "spares: no cluster has a free NOR4 and inverter" }
+set nor_gate [take_spare sg13g2_nor4_1 $middle [lindex $best 2]]
+set inv_gate [take_spare sg13g2_inv_1 $middle [lindex $best 2]]
 set used [concat $nand_gates [list $nor_gate $inv_gate $and_gate]]
 
 # ----------------------------------------------------------------------------
@@ -448,9 +460,8 @@ exec python3 scripts/def_wires.py trim {*}$lef_args --def $build/patched.def \
 # Routing with every other wire held
 # ----------------------------------------------------------------------------
 # The new pins, and kept pins whose wire the trim took, are routed in a
-# second session from the DEF, on Metal1 to Metal3. A session from the
-# database fails where the held nets become special. The new wiring is then
-# spliced into the patched DEF beside what is kept of the old.
+# second session from the trimmed DEF, on Metal1 to Metal3. The new wiring
+# is then spliced into the patched DEF beside what is kept of the old.
 set handle [open $build/metal_eco_taps.txt a]
 puts -nonewline $handle [read_file $build/metal_eco_joins.txt]
 close $handle
@@ -573,8 +584,8 @@ foreach pin [concat $new_pins [list ALL]] {
     foreach corner {slow fast} {
         set slacks {}
         foreach delay {max min} {
-            set path [lindex [find_timing_paths -through $points -corner $corner -path_delay $delay] 0]
-            lappend slacks [expr {$path eq "" ? "none" : [format %.3f [get_property $path slack]]}]
+            set slack [worst_slack_of -through $points -corner $corner -path_delay $delay]
+            lappend slacks [expr {$slack eq "" ? "none" : [format %.3f $slack]}]
         }
         puts $handle [format "%-26s %-6s %10s %10s" [expr {$pin eq "ALL" ? "any new gate" : $pin}] $corner {*}$slacks]
     }

@@ -51,13 +51,18 @@ foreach line [read_lines $::env(ROUTE_TAPS)] {
     dict lappend arrivals $name [$inst findITerm $pin]
 }
 
+# The routed layers with the cut layers between them, and the layers that
+# may hold a tap, which are those above the lowest.
 lassign [split $::env(ROUTE_LAYERS) -] bottom top
 set tech [ord::get_db_tech]
-set tap_layers {}
-for {set layer [[$tech findLayer $bottom] getUpperLayer]} {$layer ne "NULL"} {set layer [$layer getUpperLayer]} {
-    if {[$layer getType] eq "ROUTING"} { lappend tap_layers [$layer getName] }
+set low_layers {}
+for {set layer [$tech findLayer $bottom]} {$layer ne "NULL"} {set layer [$layer getUpperLayer]} {
+    lappend low_layers [$layer getName]
     if {[$layer getName] eq $top} break
 }
+set tap_layers [lmap name [lrange $low_layers 1 end] {
+    expr {[[$tech findLayer $name] getType] eq "ROUTING" ? $name : [continue]}
+}]
 
 set shape  [odb::new_dbShape]
 set shapes [odb::new_dbWireShapeItr]
@@ -91,10 +96,10 @@ proc wire_shapes {net} {
     return $result
 }
 
-proc hold_shapes {net shapes} {
-    if {![llength $shapes]} return
+proc hold_shapes {net items} {
+    if {![llength $items]} return
     set swire [odb::dbSWire_create $net ROUTED]
-    foreach item $shapes {
+    foreach item $items {
         if {[lindex $item 0] eq "via"} {
             lassign $item kind via x y
             odb::dbSBox_create $swire $via $x $y NONE
@@ -166,11 +171,6 @@ proc find_root {parents index} {
     return $index
 }
 
-set low_layers [concat $tap_layers [lmap layer $tap_layers {
-    set cut [[$tech findLayer $layer] getLowerLayer]
-    if {$cut eq "NULL"} continue
-    $cut getName
-}]]
 set tap_length 2000
 set half [expr {$tap_length / 2}]
 set taps 0

@@ -360,9 +360,11 @@ def axis_span(shape, box, horizontal):
     if shape is not None and shape[0] == "via":
         point = shape[3] if horizontal else shape[4]
         return point, point
-    if shape is not None and shape[0] == "seg" and (shape[4] == shape[7]) != horizontal:
-        point = shape[3] if horizontal else shape[4]
-        return point, point
+    if shape is not None and shape[0] == "seg":
+        if (shape[4] == shape[7]) != horizontal:
+            point = shape[3] if horizontal else shape[4]
+            return point, point
+        return (shape[3], shape[6]) if horizontal else (shape[4], shape[7])
     return (box[1], box[3]) if horizontal else (box[2], box[4])
 
 
