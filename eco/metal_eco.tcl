@@ -547,11 +547,10 @@ set altered [concat $altered [dict keys $start_places]]
 check_placement
 set antennas [check_antennas -report_file $reports/metal_eco_antennas.txt]
 
-# The router's own check of the merged wiring, which routes nothing. The
-# second session's markers are not used: its taps and held twins make
-# markers that the merged wiring does not have.
-detailed_route -check_only -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 0 \
-    -output_drc $reports/metal_eco_drc.rpt
+# The router's own check of the merged wiring. The second session's
+# markers are not used: its taps and held twins make markers that the
+# merged wiring does not have.
+drt::check_drc -output_file $reports/metal_eco_drc.rpt
 set drc_faults 0
 set drc_ours 0
 if {[file exists $reports/metal_eco_drc.rpt]} {

@@ -299,7 +299,7 @@ puts [format "route: %d nets held as special wires in %.1f s, %d to route, %d of
 set_routing_layers -signal $bottom-$top
 set start [clock milliseconds]
 global_route -critical_nets_percentage 0 -allow_congestion -verbose
-detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -no_timing -verbose 1 \
+detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1 \
     -output_drc [file rootname $::env(ROUTE_OUT)]_drc.rpt
 puts [format "route: routed in %.1f s" [expr {([clock milliseconds] - $start) / 1000.0}]]
 

@@ -2,13 +2,6 @@
 # ============================================================================
 # check_metal_eco.py : metal-only ECO against its base DEF
 # ============================================================================
-"""Compares the DEF of a metal-only ECO with the DEF of its base.
-
-The cells, pins, outline, special nets and every net outside the changed
-set must be exactly as in the base. A changed net may differ only on the
-layers given by --layers. Exits 1 on any fault.
-"""
-
 import argparse
 import re
 import sys
@@ -30,7 +23,7 @@ def words(text):
 def header(text):
     """Lines ahead of the first section: units, outline, rows, tracks, grid."""
     first = re.search(r"^(VIAS|NONDEFAULTRULES|REGIONS|COMPONENTS) \d+ ;", text, re.M)
-    return [line.split() for line in text[:first.start()].splitlines()
+    return [line.split() for line in text[:first.start() if first else len(text)].splitlines()
             if line.strip() and not line.startswith("#")]
 
 
@@ -41,7 +34,7 @@ def is_clock(entry):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="metal-only ECO against its base DEF; exits 1 on any fault")
     parser.add_argument("--lef", action="append", required=True, help="technology LEF, for the via layers")
     parser.add_argument("--base", required=True)
     parser.add_argument("--eco", required=True)
@@ -73,6 +66,8 @@ def main():
     # Cells
     base_cells = {key: words(value) for key, value in entries(section(base, "COMPONENTS")).items()}
     eco_cells = {key: words(value) for key, value in entries(section(eco, "COMPONENTS")).items()}
+    if not base_cells or not section(base, "NETS"):
+        faults.append(f"{args.base} holds no cells or no nets")
     added = sorted(eco_cells.keys() - base_cells.keys())
     removed = sorted(base_cells.keys() - eco_cells.keys())
     altered = sorted(key for key in base_cells.keys() & eco_cells.keys() if base_cells[key] != eco_cells[key])
@@ -115,15 +110,11 @@ def main():
     if args.clock_list:
         Path(args.clock_list).write_text("\n".join(clocks) + "\n")
 
-    held_faults = []
+    held = sorted((base_nets.keys() & eco_nets.keys()) - changed)
+    held_faults = [name for name in held if words(base_nets[name]) != words(eco_nets[name])]
     rerouted = []
     added_shapes = Counter()
     removed_shapes = Counter()
-    for name in sorted(base_nets.keys() & eco_nets.keys()):
-        if name not in changed:
-            if words(base_nets[name]) != words(eco_nets[name]):
-                held_faults.append(name)
-            continue
     for name in sorted(changed):
         if name not in eco_nets:
             faults.append(f"changed net {name} is not in the ECO")
@@ -141,8 +132,7 @@ def main():
             faults.append(f"net {name} changed on {' '.join(moved)}")
     if held_faults:
         faults.append(f"nets outside the changed set differ: {len(held_faults)}, first {' '.join(held_faults[:5])}")
-    print(f"other nets: {len(base_nets.keys() & eco_nets.keys()) - len(changed & base_nets.keys())} compared, "
-          f"{len(held_faults)} differ")
+    print(f"other nets: {len(held)} compared, {len(held_faults)} differ")
     print(f"changed set: {len(changed)} nets, {len(new)} of them new")
     print(f"nets rerouted: {len(rerouted)}")
     if len(rerouted) > MOST_NETS:

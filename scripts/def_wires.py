@@ -2,21 +2,6 @@
 # ============================================================================
 # def_wires.py : net wiring of a DEF, trimmed and spliced
 # ============================================================================
-"""Reads the wiring of DEF nets as shapes, and trims and splices it.
-
-    def_wires.py trim   --lef TECH.lef --def IN.def --pins PINS --out OUT.def --joins JOINS
-    def_wires.py splice --lef TECH.lef --def PATCHED.def --kept TRIMMED.def --routed ROUTED.def
-                        --nets NETS --pins PINS [--free FREE] --out OUT.def
-    def_wires.py shapes --lef TECH.lef --def SPLICED.def --nets NETS --out SHAPES
-
-trim takes back, from each net that PINS gives lost pins, the wire that led
-only to them, and lists in JOINS the kept pins left without wire. splice
-gives each named net of PATCHED its kept wiring from TRIMMED and the new
-wiring from ROUTED, with open ends cut back; a net named in FREE takes its
-whole wiring from ROUTED. shapes lists the named nets' wiring, one shape a
-line, for the database to take on.
-"""
-
 import argparse
 import re
 import sys
@@ -546,16 +531,18 @@ def command_shapes(args):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="net wiring of a DEF, trimmed and spliced")
     commands = parser.add_subparsers(dest="command", required=True)
-    trim_parser = commands.add_parser("trim")
+    trim_parser = commands.add_parser(
+        "trim", help="take back, from each net that PINS gives lost pins, the wire that led only to them")
     trim_parser.add_argument("--lef", action="append", required=True)
     trim_parser.add_argument("--def", dest="def_file", required=True)
     trim_parser.add_argument("--pins", required=True)
     trim_parser.add_argument("--layers", default="Metal1,Via1,Metal2,Via2")
     trim_parser.add_argument("--out", required=True)
-    trim_parser.add_argument("--joins", required=True, help="file for the kept pins that lost their wire")
-    splice_parser = commands.add_parser("splice")
+    trim_parser.add_argument("--joins", required=True, help="file for the kept pins left without wire")
+    splice_parser = commands.add_parser(
+        "splice", help="give each named net its kept wiring and the new wiring, with open ends cut back")
     splice_parser.add_argument("--lef", action="append", required=True)
     splice_parser.add_argument("--def", dest="def_file", required=True)
     splice_parser.add_argument("--kept", required=True)
@@ -565,7 +552,7 @@ def main():
     splice_parser.add_argument("--routed", required=True)
     splice_parser.add_argument("--nets", required=True)
     splice_parser.add_argument("--out", required=True)
-    shapes_parser = commands.add_parser("shapes")
+    shapes_parser = commands.add_parser("shapes", help="list the named nets' wiring, one shape a line")
     shapes_parser.add_argument("--lef", action="append", required=True)
     shapes_parser.add_argument("--def", dest="def_file", required=True)
     shapes_parser.add_argument("--nets", required=True)
