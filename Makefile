@@ -19,10 +19,11 @@ EARLY   := $(BUILD)/early
 include tools/tools.mk
 include eco/revb.mk
 include eco/allones.mk
+include eco/metal_eco.mk
 include handoff/handoff.mk
 
 .PHONY: all synth floorplan place cts route eco final ci-flow ci check-floorplan check-layout \
-        equivalence early signoff picture floorplan-picture bench bench-allones bench-srams mult6 density scan-shift reset-x FORCE
+        equivalence early signoff picture floorplan-picture spare-map bench bench-allones bench-srams mult6 density scan-shift reset-x FORCE
 all: final
 
 # ----------------------------------------------------------------------------
@@ -123,6 +124,12 @@ floorplan-picture: $(FLOORPLAN_INPUTS)
 	python3 scripts/placement_by_unit.py --def $(FLOORPLAN_DEF) > $(BUILD)/placement_by_unit.txt
 	@cat $(BUILD)/placement_by_unit.txt
 
+# Spare-cell map of the integration notes, with the gates that the metal
+# ECO of revision A uses
+spare-map: $(BUILD)/final/ccl.gds build/metal_eco/ccl.gds
+	python3 scripts/spare_map.py --def $(BUILD)/final/ccl.def --used build/metal_eco/reports/metal_eco.txt \
+	    --out doc/spare_map.rst
+
 # Synthesis through global placement, held to the constraints, the RTL,
 # the sign-off limits and the floorplan.
 FLOW_STEPS := place check-floorplan equivalence early
@@ -187,21 +194,32 @@ check-revb: $(REVB)/ccl.gds
 	python3 scripts/check_floorplan.py --def $(REVB)/ccl.def --label-side north
 	klayout -zz -r scripts/check_gds.py -rd gds=$(REVB)/ccl.gds -rd top=ccl
 
-OWN_CHECKS := check-layout scan-shift reset-x check-revb equivalence-revb
+OWN_CHECKS := check-layout scan-shift reset-x check-revb equivalence-revb \
+              check-metal-eco check-revb-metal-eco equivalence-metal-eco equivalence-revb-metal-eco
 
 # The whole sign-off applies the release bars, under which nothing may be
 # open. SIGNOFF_FLAGS= gives a working run instead, which on IHP also keeps
-# the kit's extra DRC rules.
-SIGNOFF_FLAGS ?= --release
-signoff: final revb
+# the kit's extra DRC rules. The four levels run side by side, each on
+# SIGNOFF_CORES cores, with their logs beside their report folders.
+SIGNOFF_FLAGS  ?= --release
+SIGNOFF_LEVELS := ccl ccl_revb ccl_metal_eco ccl_revb_metal_eco
+SIGNOFF_CORES  ?= 4
+signoff: final revb metal-eco revb-metal-eco allones-sources allones-synth
 	@failed=0; \
 	for step in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$step || { failed=1; echo "FAILED: $$step"; }; \
 	done; \
-	signoff run signoff/ccl.toml -j $(BENCH_THREADS) $(SIGNOFF_FLAGS) || failed=1; \
-	python3 scripts/check_ir_share.py build/signoff/ccl/report.json || failed=1; \
-	signoff run signoff/ccl_revb.toml -j $(BENCH_THREADS) $(SIGNOFF_FLAGS) || failed=1; \
-	python3 scripts/check_ir_share.py build/signoff/ccl_revb/report.json || failed=1; \
+	mkdir -p build/signoff; \
+	for level in $(SIGNOFF_LEVELS); do \
+	    ( signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff/$$level.log 2>&1; \
+	      echo $$? > build/signoff/$$level.status ) & \
+	done; \
+	wait; \
+	for level in $(SIGNOFF_LEVELS); do \
+	    tail -1 build/signoff/$$level.log; \
+	    test "$$(cat build/signoff/$$level.status)" = 0 || { failed=1; echo "FAILED: sign-off of $$level"; }; \
+	    python3 scripts/check_ir_share.py build/signoff/$$level/report.json || failed=1; \
+	done; \
 	test $$failed -eq 0
 
 # ----------------------------------------------------------------------------

@@ -252,3 +252,72 @@ The block was extracted and timed without fill. Floating fill adds
 capacitance to the block's nets, so the top's extraction of the filled chip
 is the one that judges the block's timing inside the chip. TopMetal2 over the
 block belongs to the top's straps and routing, and its fill is the top's.
+
+11 Spare cells
+==============
+
+From release 1.1 both revisions carry 58 spare-cell clusters on a 220 um by
+190 um grid over the standard-cell area, eight of them in the label store's
+channel (implementation plan, section 14). No placed logic cell lies farther
+than 130.0 um from a cluster in either revision. A cluster holds the cells of
+the following table, all fixed and, but for the flop, ``dont_touch``.
+
+======================  =====  ==============================================
+Cell                    Count  Hook-up in the base
+======================  =====  ==============================================
+``sg13g2_nand2_1``      2      inputs tied low, output open
+``sg13g2_nor2_1``       2      inputs tied low, output open
+``sg13g2_inv_1``        2      input tied low, output open
+``sg13g2_nand4_1``      1      inputs tied high, output open
+``sg13g2_nor4_1``       1      inputs tied low, output open
+``sg13g2_and2_1``       1      inputs tied high, output open
+``sg13g2_or2_1``        1      one input tied high, one low, output open
+``sg13g2_a21oi_1``      1      inputs tied low, output open
+``sg13g2_o21ai_1``      1      inputs tied low, output open
+``sg13g2_mux2_1``       1      inputs tied low, output open
+``sg13g2_xor2_1``       1      inputs tied low, output open
+``sg13g2_buf_1``        1      input tied low, output open
+``sg13g2_sdfrbpq_1``    1      ``clk`` leaf, ``scan_en``, data tied low, reset
+                               tied high, on a scan chain
+``sg13g2_antennanp``    1      on a tie-low net
+``sg13g2_tiehi``        1      the cluster's own, at most 8 loads
+``sg13g2_tielo``        4      the cluster's own, at most 8 loads each
+======================  =====  ==============================================
+
+The spare flops lengthen the scan chains (section 7). A spare flop's output
+feeds only the next scan input, so it is observed in shift alone. The map of
+the clusters, lower-left and upper-right corners in the block's coordinates,
+is the following table, which also marks the gates that the release 1.1 metal
+ECO uses.
+
+.. include:: spare_map.rst
+
+12 Release 1.1 metal ECO
+========================
+
+Release 1.1 treats the all-ones range code as a pixel without a return
+(interface specification, section 3.1). It is made in metal only on both
+revisions, as the levels ``ccl_metal_eco`` and ``ccl_revb_metal_eco``. No
+cell was added, removed, moved or resized, the clock tree and its wires are
+those of the base, and the ports, pins, pin order and outline are unchanged.
+The respin takes the five masks of Metal1, Via1, Metal2, Via2 and Metal3. The
+change is given in the following table (runs/007_metal_eco.rst).
+
+==============================  ===============================================================
+Item                            Both revisions
+==============================  ===============================================================
+spare gates used                ``spare_24_nand4``, ``spare_14_nand4``, ``spare_15_nand4``,
+                                ``spare_25_nand4``, ``spare_24_nor4``, ``spare_24_inv_1``,
+                                ``spare_1_and2``
+new nets                        ``metal_eco_nand_0`` to ``_3``, ``metal_eco_ones``,
+                                ``metal_eco_ones_n``, ``metal_eco_return``
+nets rerouted                   32: the 7 new nets, the buffered ``rng_data[16:0]`` and
+                                8 spare tie nets
+load moved                      the capture enable gate's ``rng_data[16]`` input, to
+                                ``metal_eco_return``
+masks changed                   Metal1, Via1, Metal2, Via2, Metal3
+==============================  ===============================================================
+
+The new logic lies on the range stream's input paths. It leaves the range
+inputs 1.87 ns of setup slack at the slow corner in revision A and 0.87 ns in
+revision B, within their 4.0 and 5.0 ns budgets.

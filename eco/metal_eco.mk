@@ -7,6 +7,9 @@ METAL_ECO_GOAL := $(.DEFAULT_GOAL)
 METAL_ECO      := build/metal_eco
 METAL_ECO_REVB := build/revb_metal_eco
 
+# GDS layers that the change may touch: Metal1, Via1, Metal2, Via2, Metal3
+METAL_ECO_MASKS := 8/0 19/0 10/0 29/0 30/0
+
 # Routed bases, each with its DEF beside the database
 METAL_ECO_START      ?= build/flow/final
 METAL_ECO_REVB_START ?= build/revb
@@ -14,7 +17,7 @@ METAL_ECO_REVB_START ?= build/revb
 METAL_ECO_SCRIPTS := eco/metal_eco.tcl eco/metal_route.tcl scripts/def_wires.py scripts/check_metal_eco.py \
                      flow/setup.tcl flow/checks.tcl scripts/merge_gds.py
 
-.PHONY: metal-eco revb-metal-eco check-metal-eco check-revb-metal-eco equivalence-metal-eco \
+.PHONY: equivalence-base-allones metal-eco revb-metal-eco check-metal-eco check-revb-metal-eco equivalence-metal-eco \
         equivalence-revb-metal-eco
 
 metal-eco:      $(METAL_ECO)/ccl.gds
@@ -43,19 +46,29 @@ check-metal-eco: $(METAL_ECO)/ccl.gds
 	python3 scripts/check_metal_eco.py --lef $(TECH_LEF) --base $(METAL_ECO_START)/ccl.def \
 	    --eco $(METAL_ECO)/ccl.def --changed $(METAL_ECO)/metal_eco_nets.txt --spliced $(METAL_ECO)/spliced.def \
 	    --clock-list $(METAL_ECO)/reports/clock_nets.txt
+	$(PYTHON_EXE) scripts/gds_layer_diff.py $(METAL_ECO_START)/ccl.gds $(METAL_ECO)/ccl.gds --allow $(METAL_ECO_MASKS)
 
 check-revb-metal-eco: $(METAL_ECO_REVB)/ccl.gds
 	python3 scripts/check_metal_eco.py --lef $(TECH_LEF) --base $(METAL_ECO_REVB_START)/ccl.def \
 	    --eco $(METAL_ECO_REVB)/ccl.def --changed $(METAL_ECO_REVB)/metal_eco_nets.txt \
 	    --spliced $(METAL_ECO_REVB)/spliced.def --clock-list $(METAL_ECO_REVB)/reports/clock_nets.txt
+	$(PYTHON_EXE) scripts/gds_layer_diff.py $(METAL_ECO_REVB_START)/ccl.gds $(METAL_ECO_REVB)/ccl.gds --allow $(METAL_ECO_MASKS)
 
 # The ECO netlists against the RTL of the checkout, with scan held off
-equivalence-metal-eco: $(METAL_ECO)/ccl.gds
+equivalence-metal-eco equivalence-revb-metal-eco equivalence-base-allones: \
+    private RTL_FILES = $(shell python3 scripts/design_files.py $(ALLONES_JSON) files)
+equivalence-metal-eco: $(METAL_ECO)/ccl.gds $(ALLONES_JSON)
 	$(call equivalence,$(METAL_ECO)/ccl.v,$(METAL_ECO)/equivalence,$(METAL_ECO)/logs/equivalence.log)
 	@tail -3 $(METAL_ECO)/logs/equivalence.log
 
-equivalence-revb-metal-eco: $(METAL_ECO_REVB)/ccl.gds
+equivalence-revb-metal-eco: $(METAL_ECO_REVB)/ccl.gds $(ALLONES_JSON)
 	$(call equivalence,$(METAL_ECO_REVB)/ccl.v,$(METAL_ECO_REVB)/equivalence,$(METAL_ECO_REVB)/logs/equivalence.log)
 	@tail -3 $(METAL_ECO_REVB)/logs/equivalence.log
+
+# The base netlist against the release 1.1 RTL, which must differ: run once
+# to show that the equivalence check sees the change of function
+equivalence-base-allones: $(BUILD)/final/ccl.gds $(ALLONES_JSON)
+	-$(call equivalence,$(BUILD)/final/ccl.v,build/checks/base_allones,build/checks/base_allones.log)
+	@grep -h "Verdict" build/checks/base_allones.log
 
 .DEFAULT_GOAL := $(METAL_ECO_GOAL)

@@ -10,16 +10,26 @@ import check_floorplan as floorplan
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_file", required=True)
-parser.add_argument("--used", help="file of spare instances that an ECO uses, one a line")
+parser.add_argument("--used", help="the metal ECO's report")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
 lef = floorplan.Lef([floorplan.CELL_LEF])
 design = floorplan.Def(args.def_file)
+# Spare gates that the metal ECO's report lists under "Spare gates"
 used = set()
 if args.used:
     with open(args.used) as handle:
-        used = {line.split()[0] for line in handle if line.strip() and not line.startswith("#")}
+        section = False
+        for line in handle:
+            if line.startswith("Spare gates"):
+                section = True
+            elif section and not line.strip():
+                break
+            elif section and line.startswith("spare_"):
+                used.add(line.split()[0])
+    if not used:
+        sys.exit(f"spare_map.py: no spare gate listed in {args.used}")
 
 # Cluster boxes
 clusters = {}
