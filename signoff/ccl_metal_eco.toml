@@ -100,7 +100,9 @@ names  = ["rng_data[31]", "rng_data[30]", "rng_data[29]", "rng_data[28]", "rng_d
 reason = "reserved bits of the range word, and the NONSEQ/SEQ bit, which a zero-wait slave does not need"
 
 # Faults
+# The ECO places one new cell; the base is taken as built
 [[fault]]
 patch = "tests/faults/metal_eco_new_cell.patch"
-build = "make metal-eco"
+build = "make metal-eco -o build/flow/final/ccl.gds"
+needs = ["build/flow/final/ccl.odb", "build/flow/final/ccl.def", "build/flow/final/ccl.gds"]
 fails = "frozen"
