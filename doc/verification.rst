@@ -331,5 +331,16 @@ gate-level runs.
 ``tb/run.sh`` knows only the frozen sources. A scratch copy of the tree with
 the patched files in place and the two runs added to its runner passed the
 model check and all thirteen runs with the SRAM checks from a random start,
-wrap included. Gate-level runs, the four-state simulator, coverage and mutants
-were not run on the patched sources.
+wrap included.
+
+The sign-off command's gate-level runs took the patched bench onto the
+netlists (run 007). On the base netlist of revision A, with the release 1.1
+synthesized netlist beside it, allones, allones_random and malformed failed
+from every start state on the base netlist, and every run passed on the
+synthesized netlist (``signoff run signoff/ccl_metal_eco.toml --only gatesim
+-D eco=build/flow/final``: 21 of 24 items). The whole sign-off of
+``ccl_metal_eco`` and ``ccl_revb_metal_eco`` then passed every run on both
+metal ECO netlists (gatesim 24 of 24), and its coverage and mutant checks on
+the patched sources gave the figures of the frozen ones, 100 % of lines,
+99.1 % of branches, 27 of 30 and 16 of 20 mutants. The four-state reset check
+was not run on the patched sources.

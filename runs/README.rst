@@ -27,6 +27,13 @@ No.   Record                              Result
 005   ``005_release_1_0.rst``             release 1.0: both levels rebuilt from a fresh clone at the
                                           limits of RTL freeze, whole sign-off of both SIGNOFF PASS,
                                           timing excerpts and the exceptions by mode
+006   ``006_spare_cells.rst``             58 spare-cell clusters in the base, spread by a second global
+                                          placement; ccl and ccl_revb signed off on the new base
+007   ``007_metal_eco.rst``               release 1.1 change of function on spare gates in Metal1 to
+                                          Metal3 only, both revisions; ccl_metal_eco and
+                                          ccl_revb_metal_eco signed off
+008   ``008_release_1_1.rst``             release 1.1: the four levels rebuilt from a fresh clone, whole
+                                          sign-off of each under the release bars
 101   ``101_revb_eco.rst``                revision B ECO: label pins moved to the north edge and 20
                                           port buffers under them; ccl_revb signed off
 102   ``102_revb_signoff.rst``            whole sign-off of revision B fed at the strap crossings
@@ -53,6 +60,10 @@ Run    Stage reached        WNS (ns)     TNS (ns)  Hold (ns)   Overflow    DRC  
 101    revision B ECO       +1.093       0         +0.091      0           0            497,216
 102    whole sign-off (B)   +1.093       0         +0.091      0           0            497,216
 005    release, A and B     +1.093       0         +0.091      0           0            497,216
+006    spare cells, A       +1.376       0         +0.090      0           0            515,676
+006    spare cells, B       +1.376       0         +0.090      0           0            515,676
+007    metal ECO, A         +1.376       0         +0.090      0           0            515,676
+007    metal ECO, B         +0.681       0         +0.090      0           0            515,676
 =====  ===================  ===========  ========  ==========  ==========  ===========  ============
 
 Global-route overflow before the fix of run 001 reached 1,970 to 3,032
