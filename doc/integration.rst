@@ -16,6 +16,10 @@ both revisions. Revision A keeps the label stream on the east edge and
 revision B moves it to the north edge for a tracker placed above the block.
 The chip top instantiates one of them. Ports and behaviour are given in the
 interface specification, and the implementation in the implementation plan.
+Release 1.1 adds spare cells to both revisions (section 11) and delivers each
+also with the all-ones range code made in metal only (section 12), as the
+levels ``ccl_metal_eco`` and ``ccl_revb_metal_eco``. Their ports, pins,
+outline, clock tree and base layers are those of their base.
 
 2 Clocks and resets
 ===================
@@ -131,9 +135,10 @@ only the top's straps and rings.
 6 Hand-off views
 ================
 
-``make handoff`` builds the views of both revisions from a clean checkout into
-build/handoff/ccl/ and build/handoff/ccl_revb/. The files of each are given in
-the following table, named after the level.
+``make handoff`` builds the views of every level from a clean checkout into
+build/handoff/LEVEL/, for ``ccl``, ``ccl_revb`` and, from release 1.1, the
+metal ECO levels ``ccl_metal_eco`` and ``ccl_revb_metal_eco``. The files of
+each are given in the following table, named after the level.
 
 ===========================  ================================================
 File                         Content
@@ -168,16 +173,19 @@ from ``scan_in[i]`` to ``scan_out[i]``. ``scan_en`` enables shifting and opens
 every clock gate, and ``test_mode`` at 1 holds the core's synchronized reset
 inactive. The chains are given in the following table.
 
-=======  ========  =================  ================
-Chain    Clock     Ports              Length (flops)
-=======  ========  =================  ================
-0 to 5   ``clk``   ``scan_in[5:0]``,  343 each
-                   ``scan_out[5:0]``
-6        ``clk``   ``scan_in[6]``,    344
-                   ``scan_out[6]``
-7        ``hclk``  ``scan_in[7]``,    498
-                   ``scan_out[7]``
-=======  ========  =================  ================
+==========  ========  =================  ====================
+Chain       Clock     Ports              Length (flops)
+==========  ========  =================  ====================
+0, 1, 3, 5  ``clk``   ``scan_in[i]``,    351 each
+                      ``scan_out[i]``
+2, 4, 6     ``clk``   ``scan_in[i]``,    352 each
+                      ``scan_out[i]``
+7           ``hclk``  ``scan_in[7]``,    498
+                      ``scan_out[7]``
+==========  ========  =================  ====================
+
+The ``clk`` chains hold the 58 spare flops (section 11). In release 1.0 they
+were 343 flops long, and chain 6 was 344.
 
 8 Revisions
 ===========
@@ -198,23 +206,26 @@ cells touched         --                                 at most 400 added, resi
 9 Measured figures
 ==================
 
-The figures of the following table come from the release run of both
-revisions (run 005 in runs/), a fresh clone of commit 803c54d whose layouts
-are those of the RTL freeze at commit 0597d3a. Insertion delays are the mean
-arrival at the registers.
+The figures of the following table come from the release 1.1 run of the four
+levels (run 008 in runs/). The metal ECO levels share their base's figures
+but where the table gives them apart. Insertion delays are the mean arrival
+at the registers.
 
 ==========================================  ==========================  ==========================
 Figure                                      Revision A                  Revision B
 ==========================================  ==========================  ==========================
 die size                                    2,260.32 x 1,527.12 um      2,260.32 x 1,527.12 um
-mean ``clk`` insertion, slow / typ / fast   1.808 / 1.147 / 0.773 ns    1.808 / 1.147 / 0.773 ns
-mean ``hclk`` insertion, slow / typ / fast  0.970 / 0.621 / 0.427 ns    0.970 / 0.621 / 0.427 ns
-scan chain lengths                          343 (x6), 344, 498          343 (x6), 344, 498
-power at the workload (typical)             22.3 mW                     22.3 mW
-static drop, worst rail                     0.22 % (2.6 mV)             0.22 % (2.6 mV)
-cells touched by the ECO                    --                          20 moved (the label ports'
+mean ``clk`` insertion, slow / typ / fast   1.788 / 1.147 / 0.785 ns    1.788 / 1.148 / 0.785 ns
+mean ``hclk`` insertion, slow / typ / fast  1.172 / 0.732 / 0.487 ns    1.172 / 0.732 / 0.487 ns
+scan chain lengths                          351 (x4), 352 (x3), 498     351 (x4), 352 (x3), 498
+setup slack at slow, base / metal ECO       +1.376 / +1.376 ns          +1.376 / +0.681 ns
+hold slack at fast                          +0.090 ns                   +0.090 ns
+power at the workload (typical)             23.8 mW                     23.8 mW
+static drop, worst rail                     0.23 % (2.8 mV)             0.23 % (2.8 mV)
+cells touched by the I/O ECO                --                          20 moved (the label ports'
                                                                         buffers and antenna diodes),
                                                                         none added or resized
+cells touched by the metal ECO              none                        none
 ==========================================  ==========================  ==========================
 
 10 Metal fill
