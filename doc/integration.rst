@@ -329,6 +329,6 @@ load moved                      the capture enable gate's ``rng_data[16]`` input
 masks changed                   Metal1, Via1, Metal2, Via2, Metal3
 ==============================  ===============================================================
 
-The new logic lies on the range stream's input paths. It leaves the range
-inputs 1.87 ns of setup slack at the slow corner in revision A and 0.87 ns in
-revision B, within their 4.0 and 5.0 ns budgets.
+The new logic lies on the range stream's input paths. At sign-off it leaves
+the range inputs 1.681 ns of setup slack at the slow corner in revision A and
+0.681 ns in revision B, within their 4.0 and 5.0 ns budgets (run 008).

@@ -79,6 +79,13 @@ hold through the new gates, slow / fast     +0.982 / +0.350 ns      +0.982 / +0.
 clock nets compared, changed                1,291, 0                1,291, 0
 ==========================================  ======================  ======================
 
+The whole sign-off of both levels, working runs with ``--record`` on these
+layouts from the working tree just before commit a8771a8, gave ``SIGNOFF PASS ccl_metal_eco: 31 passed`` and ``SIGNOFF PASS
+ccl_revb_metal_eco: 30 passed``. It times the new paths with 12 % more
+capacitance than the ECO's report, at +1.681 ns (revision A) and +0.681 ns
+(revision B) at the slow corner. The latter is revision B's worst setup
+path.
+
 The five GDS layers that differ are Metal1, Via1, Metal2, Via2 and Metal3,
 so the respin takes those five masks. Revision B's range inputs have 1 ns
 less of budget, so its new path has 1 ns less slack.

@@ -64,6 +64,7 @@ Run    Stage reached        WNS (ns)     TNS (ns)  Hold (ns)   Overflow    DRC  
 006    spare cells, B       +1.376       0         +0.090      0           0            515,676
 007    metal ECO, A         +1.376       0         +0.090      0           0            515,676
 007    metal ECO, B         +0.681       0         +0.090      0           0            515,676
+008    release, 4 levels    +0.681       0         +0.090      0           0            515,676
 =====  ===================  ===========  ========  ==========  ==========  ===========  ============
 
 Global-route overflow before the fix of run 001 reached 1,970 to 3,032
