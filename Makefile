@@ -23,7 +23,7 @@ include eco/metal_eco.mk
 include handoff/handoff.mk
 
 .PHONY: all synth floorplan place cts route eco final ci-flow ci check-floorplan check-layout \
-        equivalence early signoff picture floorplan-picture spare-map bench bench-allones bench-srams mult6 density scan-shift reset-x FORCE
+        equivalence early signoff check-clock-slew power-summary picture floorplan-picture spare-map bench bench-allones bench-srams mult6 density scan-shift reset-x FORCE
 all: final
 
 # ----------------------------------------------------------------------------
@@ -98,6 +98,21 @@ check-layout: $(BUILD)/final/ccl.gds
 	klayout -zz -r scripts/check_gds.py -rd gds=$(BUILD)/final/ccl.gds -rd top=ccl
 	STAGE=8_eco $(call layout,scripts/check_clock.tcl,$(LOGS)/check_clock.log)
 	@grep -E "^(clk|hclk|FAIL|check_clock)" $(LOGS)/check_clock.log
+
+# Slew at every clock tree pin of the four final layouts, at every corner in
+# both modes
+SLEW_LEVELS := $(BUILD):8_eco:constraints/ccl_func.sdc $(REVB):ccl:constraints/ccl_revb_func.sdc \
+               build/metal_eco:ccl:constraints/ccl_func.sdc build/revb_metal_eco:ccl:constraints/ccl_revb_func.sdc
+check-clock-slew: $(BUILD)/final/ccl.gds $(REVB)/ccl.gds build/metal_eco/ccl.gds build/revb_metal_eco/ccl.gds
+	@for level in $(SLEW_LEVELS); do \
+	    folder=$${level%%:*}; rest=$${level#*:}; stage=$${rest%%:*}; sdc=$${rest#*:}; \
+	    for mode in func shift; do \
+	        log=$$folder/logs/check_clock_slew_$$mode.log; mkdir -p $$folder/logs; \
+	        FLOW_BUILD=$$folder STAGE=$$stage MODE=$$mode MODE_SDC=$$sdc THREADS=$(THREADS) \
+	            $(LAYOUT_TOOL) -exit scripts/check_clock_slew.tcl > $$log 2>&1 || { grep -E "^FAIL" $$log; tail -5 $$log; exit 1; }; \
+	        grep -E "^(func|shift)" $$log | sed "s|^|$$folder |"; \
+	    done; \
+	done
 
 equivalence: $(BUILD)/5_place.odb
 	$(call equivalence,$(BUILD)/5_place.v,$(BUILD)/equivalence,$(LOGS)/equivalence.log)
@@ -194,7 +209,7 @@ check-revb: $(REVB)/ccl.gds
 	python3 scripts/check_floorplan.py --def $(REVB)/ccl.def --label-side north
 	klayout -zz -r scripts/check_gds.py -rd gds=$(REVB)/ccl.gds -rd top=ccl
 
-OWN_CHECKS := check-layout scan-shift reset-x check-revb equivalence-revb \
+OWN_CHECKS := check-layout check-clock-slew scan-shift reset-x check-revb equivalence-revb \
               check-metal-eco check-revb-metal-eco equivalence-metal-eco equivalence-revb-metal-eco
 
 # The whole sign-off applies the release bars, under which nothing may be
@@ -221,6 +236,12 @@ signoff: final revb metal-eco revb-metal-eco allones-sources allones-synth
 	    python3 scripts/check_ir_share.py build/signoff/$$level/report.json || failed=1; \
 	done; \
 	test $$failed -eq 0
+
+# Sign-off power of one level by unit and cell class, for the run records
+POWER_LEVEL ?= ccl
+power-summary:
+	python3 scripts/power_summary.py build/signoff/$(POWER_LEVEL)/power/instances.tsv \
+	    --report build/signoff/$(POWER_LEVEL)/report.json --top 20
 
 # ----------------------------------------------------------------------------
 # Continuous integration
