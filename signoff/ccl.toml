@@ -23,6 +23,11 @@ sdc  = ["constraints/ccl_func.sdc"]
 name = "shift"
 sdc  = ["constraints/ccl_shift.sdc"]
 
+# Power at the workload (typical corner, functional mode), release 1.2
+[[goal]]
+figure = "power_mw"
+max = 16.0
+
 # Memories
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"

@@ -51,6 +51,11 @@ max = 0
 figure = "nets_rerouted"
 max = 100
 
+# Power at the workload (typical corner, functional mode), release 1.2
+[[goal]]
+figure = "power_mw"
+max = 16.0
+
 # Memories
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"

@@ -32,6 +32,11 @@ keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
 except = ["lbl_*"]
 reason = "the label stream's pins move from the east edge to the north edge"
 
+# Power at the workload (typical corner, functional mode), release 1.2
+[[goal]]
+figure = "power_mw"
+max = 16.0
+
 # Memories
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
