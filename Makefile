@@ -42,7 +42,7 @@ $(STAMPS)/macros.sum:    $(BUILD)/1_floorplan.odb $(FLOW_COMMON) flow/macros.tcl
 $(STAMPS)/pins.sum:      $(BUILD)/2_macros.odb $(FLOW_COMMON) flow/pins.tcl
 $(STAMPS)/pdn.sum:       $(BUILD)/3_pins.odb $(FLOW_COMMON) flow/pdn.tcl
 $(STAMPS)/place.sum:     $(BUILD)/4_pdn.odb $(FLOW_COMMON) flow/place.tcl flow/spares.tcl flow/scan.tcl flow/channel.tcl flow/checks.tcl
-$(STAMPS)/cts.sum:       $(BUILD)/5_place.odb $(FLOW_COMMON) flow/cts.tcl flow/channel.tcl flow/checks.tcl
+$(STAMPS)/cts.sum:       $(BUILD)/5_place.odb $(FLOW_COMMON) flow/cts.tcl flow/clock.tcl flow/channel.tcl flow/checks.tcl
 $(STAMPS)/route.sum:     $(BUILD)/6_cts.odb $(FLOW_COMMON) flow/route.tcl flow/channel.tcl flow/checks.tcl
 $(STAMPS)/eco.sum:       $(BUILD)/7_route.odb $(FLOW_COMMON) flow/eco.tcl flow/channel.tcl flow/checks.tcl
 $(STAMPS)/final.sum:     $(BUILD)/8_eco.odb $(FLOW_COMMON) flow/finish.tcl flow/checks.tcl scripts/merge_gds.py

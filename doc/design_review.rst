@@ -318,3 +318,72 @@ findings are given in the following table.
      - Frozen check of both metal ECO levels, and the own wiring check, seen
        failing once on a moved clock segment.
      - ``make check-metal-eco``
+
+4 Release 1.2 plan review
+=========================
+
+The plan of release 1.2 (power recovery at the workload: a clock tree
+planned for power, clock gates in the RTL on rarely loaded registers, every
+release 1.1 figure held and the testbench unchanged) was reviewed once
+against the requirements, the plan as built and the plan of the release. Its
+findings are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 20 9
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Run name
+   * - P1
+     - high
+     - Routing added skew to the release 1.1 tree, and leaves filled to
+       eight sinks need wider clusters, so a skew target taken from the
+       limit less the old routing margin routes to about 0.78 ns. Revision
+       B and both metal ECOs freeze the tree and inherit any miss. Delay on
+       a late port register's leaf only makes it later.
+     - The skew target and the cluster size come from routed trial trees
+       (run 009). The tree is built with the channel fence down, a buffer
+       beside each macro's clock pins, and every gated branch balanced by
+       the timer, which may drive a late branch from higher in the tree
+       (implementation plan, section 7.2).
+     - Routed skew, insertion and port register offsets at every corner on
+       the trials and on the final layout of each level; sign-off clocks
+       check.
+     - ``make check-layout``, run 009, run 010
+   * - P2
+     - high
+     - A clock gate in the range input moves the line that the release 1.1
+       patch edits, so the patch applies at an offset, the patch step stops
+       and neither metal ECO level builds.
+     - The range input is left out of the gating, and no file under a
+       release 1.1 patch hunk changes.
+     - ``make allones-sources``, ``make bench-allones`` and the
+       equivalence of both metal ECO netlists with the release 1.1 RTL.
+     - ``make bench-allones``, run 010
+   * - P3
+     - medium
+     - Spare flops on one gate with a tied enable save about 0.25 mW, but
+       sit on their own subtree, so a later metal ECO that retimes a
+       neighbour's signal through one can fail hold at fast with no cell to
+       add.
+     - The spare flops stay on the ungated ``clk``, on the ungated tree
+       that their neighbours use.
+     - Floorplan check of the spare clusters and scan shift on the new
+       base.
+     - ``make check-layout``, ``scan-shift``
+   * - P4
+     - medium
+     - A register with its own gate keeps an ``if (load)`` whose else arm
+       no run reaches, about ten arms below the 90 % branch bar, and
+       dropping the condition turns a stuck-open enable mutant into a real
+       change that the locked bench does not see.
+     - Every gated register keeps its load condition. Each unreachable
+       else arm is excluded from coverage with its reason
+       (signoff/ccl.coverage.toml), and coverage and mutants ran on the new
+       RTL with the locked bench before the change landed.
+     - Sign-off coverage and mutants of every level.
+     - ``make bench``, run 010

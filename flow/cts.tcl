@@ -6,20 +6,101 @@ set stage_input 5_place
 source flow/setup.tcl
 source flow/checks.tcl
 source flow/channel.tcl
+source flow/clock.tcl
 read_constraints
+
+# ----------------------------------------------------------------------------
+# Channel fence
+# ----------------------------------------------------------------------------
+# The tree builder places no cell inside the label store's channel fence, so
+# with the fence up the capture branches were built south of the macros and
+# then dragged into the channel by legalization: 250 mm of clock wire, and
+# those branches 1.1 ns off their planned latency. The fence comes down for
+# the tree and goes up again with the same members.
+set block  [ord::get_db_block]
+set group  [$block findGroup store_channel]
+set region [$group getRegion]
+set box    [lindex [$region getBoundaries] 0]
+set fence  [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+set members [$group getInsts]
+foreach inst $members {
+    $group removeInst $inst
+}
+odb::dbGroup_destroy $group
+odb::dbRegion_destroy $region
+
+# ----------------------------------------------------------------------------
+# Macro clock pins
+# ----------------------------------------------------------------------------
+# Each macro's clock pins get a buffer of their own beside them before the
+# tree is built. The builder otherwise drove the channel macros from the far
+# side of their column, over 400 to 1,400 um of wire, and their clock pins
+# read 0.16 ns of slew at typical after routing.
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] ni {A_CLK B_CLK} || [$iterm getNet] eq "NULL"} continue
+        lassign [$iterm getAvgXY] found_xy x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+    if {![llength $pins]} continue
+    set location [list [expr {$sum_x / [llength $pins] / 1000.0}] [expr {$sum_y / [llength $pins] / 1000.0}]]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location $location \
+        -buffer_name clkbuf_macro -net_name clknet_macro
+}
+set macro_buffers {}
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_macro* [$inst getName]]} {
+        $inst setDoNotTouch 1
+        lappend macro_buffers $inst
+    }
+}
+detailed_placement
 
 # ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
-# IHP's fanout limit of 8 binds the clocks too, so leaves take eight sinks at
-# most. The skew bound keeps every register near the mean arrival, as the
-# port budgets count from there. Routing adds skew, so the tree aims at 0.1
-# ns with leaf clusters of 40 um at most, which left 0.37 ns at slow after
-# routing where 60 um left 0.54.
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 40 \
-    -max_skew 0.10 -balance_levels
+# IHP's fanout limit of 8 binds the clocks too, so leaves take eight sinks
+# at most. A leaf of eight flops (23 fF of clock pins) and 80 um across
+# (about 250 um of wire, 36 fF) loads a buf_2 with about 60 fF, which
+# switches in about 0.13 ns at typical, so the leaves aim at 0.13 ns and are
+# mostly buf_2. Larger buffers are left to the upper levels, and buf_16 to
+# the root. The builder's own skew bound stays loose at 0.25 ns, since the
+# gated branches are balanced by the timer below and the routed trial of
+# this tree read 0.36 ns at slow against the limit of 0.6.
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
+    -sink_clustering_size 8 -sink_clustering_max_diameter 80 -max_skew 0.25 -max_slew 0.13
 set_propagated_clock [all_clocks]
+
+set region [odb::dbRegion_create $block store_channel]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region {*}$fence
+set group [odb::dbGroup_create $region store_channel]
+foreach inst $members {
+    $group addInst $inst
+}
+
+# The channel macros' buffers stay beside their pins, inside the fence.
+foreach inst $macro_buffers {
+    lassign [$inst getLocation] x y
+    if {$x >= [lindex $fence 0] && $x <= [lindex $fence 2]
+        && $y >= [lindex $fence 1] - [um 20.0] && $y <= [lindex $fence 3] + [um 20.0]} {
+        $group addInst $inst
+    }
+}
+update_channel_group
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Gated branches
+# ----------------------------------------------------------------------------
+set ::clock_tree_built 1
+balance_gated_branches clk 0.08 6
 update_channel_group
 detailed_placement
 
