@@ -113,6 +113,7 @@ module ccl #(
   ccl_bus u_bus (
     .hclk         (hclk),
     .hresetn      (hresetn),
+    .scan_en      (scan_en),
     .hsel         (hsel),
     .haddr        (haddr),
     .htrans       (htrans),

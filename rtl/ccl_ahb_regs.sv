@@ -4,6 +4,7 @@
 module ccl_ahb_regs (
   input  logic              hclk,
   input  logic              hresetn,
+  input  logic              scan_en,
   input  logic              hsel,
   input  logic [11:0]       haddr,
   // SEQ and NONSEQ are alike here, and the status's reserved bits are not read
@@ -115,17 +116,85 @@ module ccl_ahb_regs (
   assign strong_next = merge(strong_thresholds, hwdata, (write_index == STRONG) ? write_select : 4'd0);
   assign weak_next   = merge(weak_thresholds,   hwdata, (write_index == WEAK)   ? write_select : 4'd0);
 
-  always_ff @(posedge hclk or negedge hresetn) begin
+  // Write strobes and clock gates
+  // Each gate also opens while hresetn is low, so that the register sees
+  // clock edges in reset as the free-running bus registers do. A simulator
+  // that misses the falling edge of a derived reset then still resets it.
+  logic in_reset;
+  logic lanes_written;
+  logic beam_h_write;
+  logic beam_v_write;
+  logic strong_write;
+  logic weak_write;
+  logic beam_h_clk;
+  logic beam_v_clk;
+  logic strong_clk;
+  logic weak_clk;
+
+  assign in_reset      = !hresetn;
+  assign lanes_written = write_select != 4'd0;
+  assign beam_h_write  = (write_index == BEAM_H) & lanes_written;
+  assign beam_v_write  = (write_index == BEAM_V) & lanes_written;
+  assign strong_write  = (write_index == STRONG) & lanes_written;
+  assign weak_write    = (write_index == WEAK)   & lanes_written;
+
+  ccl_clock_gate u_beam_h_gate (
+    .clk         (hclk),
+    .enable      (beam_h_write | in_reset),
+    .test_enable (scan_en),
+    .gated_clk   (beam_h_clk)
+  );
+
+  ccl_clock_gate u_beam_v_gate (
+    .clk         (hclk),
+    .enable      (beam_v_write | in_reset),
+    .test_enable (scan_en),
+    .gated_clk   (beam_v_clk)
+  );
+
+  ccl_clock_gate u_strong_gate (
+    .clk         (hclk),
+    .enable      (strong_write | in_reset),
+    .test_enable (scan_en),
+    .gated_clk   (strong_clk)
+  );
+
+  ccl_clock_gate u_weak_gate (
+    .clk         (hclk),
+    .enable      (weak_write | in_reset),
+    .test_enable (scan_en),
+    .gated_clk   (weak_clk)
+  );
+
+  always_ff @(posedge beam_h_clk or negedge hresetn) begin
     if (!hresetn) begin
-      beam_h <= {RESET_COS_H,    RESET_SIN_H};
-      beam_v <= {RESET_COS_V,    RESET_SIN_V};
-      strong_thresholds <= {RESET_K_STRONG, RESET_TAN_STRONG};
-      weak_thresholds   <= {RESET_K_WEAK,   RESET_TAN_WEAK};
+      beam_h <= {RESET_COS_H, RESET_SIN_H};
     end else begin
       beam_h <= beam_h_next;
+    end
+  end
+
+  always_ff @(posedge beam_v_clk or negedge hresetn) begin
+    if (!hresetn) begin
+      beam_v <= {RESET_COS_V, RESET_SIN_V};
+    end else begin
       beam_v <= beam_v_next;
+    end
+  end
+
+  always_ff @(posedge strong_clk or negedge hresetn) begin
+    if (!hresetn) begin
+      strong_thresholds <= {RESET_K_STRONG, RESET_TAN_STRONG};
+    end else begin
       strong_thresholds <= strong_next;
-      weak_thresholds   <= weak_next;
+    end
+  end
+
+  always_ff @(posedge weak_clk or negedge hresetn) begin
+    if (!hresetn) begin
+      weak_thresholds <= {RESET_K_WEAK, RESET_TAN_WEAK};
+    end else begin
+      weak_thresholds <= weak_next;
     end
   end
 

@@ -4,6 +4,7 @@
 module ccl_bus (
   input  logic              hclk,
   input  logic              hresetn,
+  input  logic              scan_en,
   input  logic              hsel,
   input  logic [11:0]       haddr,
   input  logic [1:0]        htrans,
@@ -36,6 +37,7 @@ module ccl_bus (
   ccl_ahb_regs u_ahb_regs (
     .hclk            (hclk),
     .hresetn         (hresetn),
+    .scan_en         (scan_en),
     .hsel            (hsel),
     .haddr           (haddr),
     .htrans          (htrans),
@@ -58,6 +60,7 @@ module ccl_bus (
   ccl_config_cdc u_config_cdc (
     .hclk            (hclk),
     .hresetn         (hresetn),
+    .scan_en         (scan_en),
     .registers       (registers),
     .apply           (apply),
     .apply_pending   (apply_pending),
@@ -73,6 +76,7 @@ module ccl_bus (
   ccl_status_cdc u_status_cdc (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .frame_status    (frame_status),
     .status_valid    (status_valid),
     .core_busy       (core_busy),

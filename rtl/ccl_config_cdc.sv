@@ -4,6 +4,7 @@
 module ccl_config_cdc (
   input  logic              hclk,
   input  logic              hresetn,
+  input  logic              scan_en,
   input  ccl_pkg::config_t  registers,
   input  logic              apply,
   output logic              apply_pending,
@@ -27,16 +28,29 @@ module ccl_config_cdc (
   // --------------------------------------------------------------------------
   config_t applied;
   logic    applied_changed;
+  logic    applied_clk;
   logic    start;
+
+  // Open in reset too, as the gates of the register file
+  ccl_clock_gate u_applied_gate (
+    .clk         (hclk),
+    .enable      (apply | !hresetn),
+    .test_enable (scan_en),
+    .gated_clk   (applied_clk)
+  );
+
+  always_ff @(posedge applied_clk or negedge hresetn) begin
+    if (!hresetn) begin
+      applied <= CONFIG_RESET;
+    end else if (apply) begin
+      applied <= registers;
+    end
+  end
 
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
-      applied         <= CONFIG_RESET;
       applied_changed <= 1'b1;
     end else begin
-      if (apply) begin
-        applied <= registers;
-      end
       applied_changed <= apply | (applied_changed & ~start);
     end
   end
@@ -70,6 +84,7 @@ module ccl_config_cdc (
   // released. An acknowledge cleared by rst_n proves nothing about the
   // request, and the core's synchronizer may still pass the old one on.
   config_t    holding;
+  logic       holding_clk;
   logic       loaded;
   logic [1:0] settle;
 
@@ -100,7 +115,14 @@ module ccl_config_cdc (
   end
 
   // Holding register, no reset
-  always_ff @(posedge hclk) begin
+  ccl_clock_gate u_holding_gate (
+    .clk         (hclk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (holding_clk)
+  );
+
+  always_ff @(posedge holding_clk) begin
     if (start) begin
       holding <= applied;
     end
@@ -125,6 +147,7 @@ module ccl_config_cdc (
   // ==========================================================================
   logic request_seen;
   logic copy;
+  logic cfg_clk;
 
   ccl_sync u_request_sync (
     .clk   (clk),
@@ -136,15 +159,28 @@ module ccl_config_cdc (
   // Copy qualified by the synchronized request of the same transfer
   assign copy = request_seen & cfg_pending & copy_ok;
 
+  ccl_clock_gate u_cfg_gate (
+    .clk         (clk),
+    .enable      (copy),
+    .test_enable (scan_en),
+    .gated_clk   (cfg_clk)
+  );
+
+  always_ff @(posedge cfg_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg <= '0;
+    end else if (copy) begin
+      cfg <= holding;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cfg         <= '0;
       cfg_valid   <= 1'b0;
       cfg_pending <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
       if (copy) begin
-        cfg       <= holding;
         cfg_valid <= 1'b1;
       end
       cfg_pending <= request_seen & ~acknowledge & ~copy;

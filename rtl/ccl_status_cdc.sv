@@ -4,6 +4,7 @@
 module ccl_status_cdc (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  ccl_pkg::status_t  frame_status,
   input  logic              status_valid,
   input  logic              core_busy,
@@ -25,9 +26,17 @@ module ccl_status_cdc (
   // --------------------------------------------------------------------------
   status_t waiting;
   logic    waiting_valid;
+  logic    waiting_clk;
   logic    start;
 
-  always_ff @(posedge clk) begin
+  ccl_clock_gate u_waiting_gate (
+    .clk         (clk),
+    .enable      (status_valid),
+    .test_enable (scan_en),
+    .gated_clk   (waiting_clk)
+  );
+
+  always_ff @(posedge waiting_clk) begin
     if (status_valid) begin
       waiting <= frame_status;
     end
@@ -47,6 +56,7 @@ module ccl_status_cdc (
   // The acknowledge synchronizer comes out of reset high, so after rst_n the
   // core side waits for the bus side to drop an acknowledge left from before.
   status_t holding;
+  logic    holding_clk;
   logic    loaded;
   logic    request;
   logic    acknowledge;
@@ -80,7 +90,14 @@ module ccl_status_cdc (
   end
 
   // Holding register, no reset
-  always_ff @(posedge clk) begin
+  ccl_clock_gate u_holding_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (holding_clk)
+  );
+
+  always_ff @(posedge holding_clk) begin
     if (start) begin
       holding <= waiting;
     end
@@ -105,6 +122,7 @@ module ccl_status_cdc (
   // ==========================================================================
   logic request_seen;
   logic copy;
+  logic snapshot_clk;
 
   ccl_sync u_request_sync (
     .clk   (hclk),
@@ -123,15 +141,27 @@ module ccl_status_cdc (
   // Copy qualified by the synchronized request of the same transfer
   assign copy = request_seen & ~acknowledge;
 
+  // Open in reset too, as the gates of the register file
+  ccl_clock_gate u_snapshot_gate (
+    .clk         (hclk),
+    .enable      (copy | !hresetn),
+    .test_enable (scan_en),
+    .gated_clk   (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk or negedge hresetn) begin
+    if (!hresetn) begin
+      snapshot <= '0;
+    end else if (copy) begin
+      snapshot <= holding;
+    end
+  end
+
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
-      snapshot     <= '0;
       snapshot_new <= 1'b0;
       acknowledge  <= 1'b0;
     end else begin
-      if (copy) begin
-        snapshot <= holding;
-      end
       snapshot_new <= copy;
       acknowledge  <= request_seen;
     end
