@@ -35,6 +35,8 @@ module ccl_label_store (
   // --------------------------------------------------------------------------
   // Clock gate
   // --------------------------------------------------------------------------
+  // The register gates further down take gated_clk rather than clk, so that
+  // their enables need not repeat this one.
   ccl_clock_gate u_gate (
     .clk         (clk),
     .enable      (store_valid | memory_write | read_start | reading),
@@ -45,12 +47,15 @@ module ccl_label_store (
   // --------------------------------------------------------------------------
   // Packing
   // --------------------------------------------------------------------------
-  logic [LABEL_BITS-1:0] packed_labels [WORD_LABELS-1];
-  logic [2:0]            write_slot;
-  logic [11:0]           write_word;
-  logic                  word_full;
-  logic                  frame_last;
-  logic [WORD_BITS-1:0]  write_data;
+  logic [2:0]           write_slot;
+  logic [11:0]          write_word;
+  logic                 word_full;
+  logic                 frame_last;
+  logic [WORD_BITS-1:0] write_data;
+
+  // Packed, since an unpacked array is read as a memory, whose words cannot
+  // each have a gated clock of their own
+  logic [WORD_LABELS-2:0][LABEL_BITS-1:0] packed_labels;
 
   assign frame_last = (write_word == LAST_WORD) & (write_slot == LAST_SLOT);
   assign word_full  = (write_slot == 3'(WORD_LABELS - 1)) | frame_last;
@@ -82,8 +87,22 @@ module ccl_label_store (
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    for (int k = 0; k < WORD_LABELS - 1; k++) begin
+  // Slot 3's gate also opens for the frame's last label, which goes straight
+  // to memory, so every slot's enable comes from flops alone.
+  for (genvar k = 0; k < WORD_LABELS - 1; k++) begin : g_slot
+    logic slot_write;
+    logic slot_clk;
+
+    assign slot_write = store_valid & (write_slot == 3'(k));
+
+    ccl_clock_gate u_slot_gate (
+      .clk         (gated_clk),
+      .enable      (slot_write),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
       if (store_valid && !word_full && int'(write_slot) == k) begin
         packed_labels[k] <= store_label;
       end
@@ -184,16 +203,44 @@ module ccl_label_store (
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  // Address and data gates
+  logic word_write;
+  logic address_load;
+  logic address_clk;
+  logic data_clk;
+
+  assign word_write   = store_valid & word_full;
+  assign address_load = word_write | fetch;
+
+  ccl_clock_gate u_address_gate (
+    .clk         (gated_clk),
+    .enable      (address_load),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  ccl_clock_gate u_data_gate (
+    .clk         (gated_clk),
+    .enable      (word_write),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
     if (store_valid && word_full) begin
       memory_bank    <= write_word[11:ADDR_BITS];
       memory_address <= write_word[ADDR_BITS-1:0];
-      memory_data    <= write_data;
       memory_last    <= frame_last;
     end else if (fetch) begin
       memory_bank    <= fetch_word[11:ADDR_BITS];
       memory_address <= fetch_word[ADDR_BITS-1:0];
       memory_last    <= fetch_word == LAST_WORD;
+    end
+  end
+
+  always_ff @(posedge data_clk) begin
+    if (store_valid && word_full) begin
+      memory_data <= write_data;
     end
   end
 
@@ -208,13 +255,16 @@ module ccl_label_store (
   // --------------------------------------------------------------------------
   // Banks
   // --------------------------------------------------------------------------
-  logic [63:0]          bank_dout    [BANKS];
-  logic [WORD_BITS-1:0] bank_capture [BANKS];
+  logic [63:0]                     bank_dout [BANKS];
+  logic [BANKS-1:0][WORD_BITS-1:0] bank_capture;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic selected;
+    logic capture;
+    logic capture_clk;
 
     assign selected = memory_bank == 3'(b);
+    assign capture  = capture_pending & (capture_bank == 3'(b));
 
     ccl_sram_1p_512x64 u_memory (
       .clk  (gated_clk),
@@ -226,7 +276,14 @@ module ccl_label_store (
     );
 
     // Capture
-    always_ff @(posedge gated_clk) begin
+    ccl_clock_gate u_capture_gate (
+      .clk         (gated_clk),
+      .enable      (capture),
+      .test_enable (scan_en),
+      .gated_clk   (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
       if (capture_pending && capture_bank == 3'(b)) begin
         bank_capture[b] <= bank_dout[b][WORD_BITS-1:0];
       end
