@@ -1,7 +1,7 @@
 # ============================================================================
 # ccl.toml : sign-off configuration of revision A
 # ============================================================================
-include = ["signoff/ccl.limits.toml", "signoff/ccl.power.toml"]
+include = ["signoff/ccl.limits.toml", "signoff/ccl.power.toml", "signoff/ccl.coverage.toml"]
 design  = "design.json"
 patience = 4
 

@@ -1,7 +1,7 @@
 # ============================================================================
 # ccl_metal_eco.toml : sign-off of the revision A metal ECO
 # ============================================================================
-include = ["signoff/ccl.limits.toml", "signoff/ccl.power.toml"]
+include = ["signoff/ccl.limits.toml", "signoff/ccl.power.toml", "signoff/ccl.coverage.toml"]
 design  = "build/allones/design.json"
 patience = 4
 

@@ -1,7 +1,7 @@
 # ============================================================================
 # ccl_revb.toml : sign-off configuration of revision B
 # ============================================================================
-include = ["signoff/ccl_revb.limits.toml", "signoff/ccl.power.toml"]
+include = ["signoff/ccl_revb.limits.toml", "signoff/ccl.power.toml", "signoff/ccl.coverage.toml"]
 design  = "design.json"
 patience = 4
 

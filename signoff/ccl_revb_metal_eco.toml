@@ -1,7 +1,7 @@
 # ============================================================================
 # ccl_revb_metal_eco.toml : sign-off of the revision B metal ECO
 # ============================================================================
-include = ["signoff/ccl_revb.limits.toml", "signoff/ccl.power.toml"]
+include = ["signoff/ccl_revb.limits.toml", "signoff/ccl.power.toml", "signoff/ccl.coverage.toml"]
 design  = "build/allones/design.json"
 patience = 4
 
