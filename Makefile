@@ -23,7 +23,7 @@ include eco/metal_eco.mk
 include handoff/handoff.mk
 
 .PHONY: all synth floorplan place cts route eco final ci-flow ci check-floorplan check-layout \
-        equivalence early signoff picture floorplan-picture spare-map bench bench-allones bench-srams mult6 density scan-shift reset-x FORCE
+        equivalence early signoff picture floorplan-picture spare-map bench bench-allones bench-srams bench-store mult6 density scan-shift reset-x FORCE
 all: final
 
 # ----------------------------------------------------------------------------
@@ -157,6 +157,11 @@ bench-srams:
 	tb/run.sh > $(LOGS)/bench_srams.log 2>&1 || { cat $(LOGS)/bench_srams.log; exit 1; }
 	@tail -12 $(LOGS)/bench_srams.log
 
+# Label store words by macro, which the sign-off bench cannot see
+bench-store:
+	THREADS=$(BENCH_THREADS) tests/store/run.sh > $(LOGS)/bench_store.log 2>&1 || { cat $(LOGS)/bench_store.log; exit 1; }
+	@tail -4 $(LOGS)/bench_store.log
+
 BENCH_THREADS ?= 8
 $(shell mkdir -p $(LOGS))
 
@@ -226,7 +231,7 @@ signoff: final revb metal-eco revb-metal-eco allones-sources allones-synth
 # Continuous integration
 # ----------------------------------------------------------------------------
 # Each step runs on its own, so that one failure leaves the rest to report.
-CI_STEPS := bench bench-allones bench-srams $(FLOW_STEPS)
+CI_STEPS := bench bench-allones bench-srams bench-store $(FLOW_STEPS)
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
