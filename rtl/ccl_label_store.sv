@@ -29,17 +29,22 @@ module ccl_label_store (
   localparam logic [2:0]  LAST_SLOT   = 3'd3;
 
   logic gated_clk;
+  logic unit_enable;
   logic reading;
   logic memory_write;
 
   // --------------------------------------------------------------------------
   // Clock gate
   // --------------------------------------------------------------------------
-  // The register gates further down take gated_clk rather than clk, so that
-  // their enables need not repeat this one.
+  // The register gates further down take clk, not gated_clk: gates in series
+  // left their registers far ahead of the rest of the clock tree. Each of
+  // their enables lies within this one, so the registers load in the same
+  // cycles as on gated_clk.
+  assign unit_enable = store_valid | memory_write | read_start | reading;
+
   ccl_clock_gate u_gate (
     .clk         (clk),
-    .enable      (store_valid | memory_write | read_start | reading),
+    .enable      (unit_enable),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
@@ -96,7 +101,7 @@ module ccl_label_store (
     assign slot_write = store_valid & (write_slot == 3'(k));
 
     ccl_clock_gate u_slot_gate (
-      .clk         (gated_clk),
+      .clk         (clk),
       .enable      (slot_write),
       .test_enable (scan_en),
       .gated_clk   (slot_clk)
@@ -213,14 +218,14 @@ module ccl_label_store (
   assign address_load = word_write | fetch;
 
   ccl_clock_gate u_address_gate (
-    .clk         (gated_clk),
+    .clk         (clk),
     .enable      (address_load),
     .test_enable (scan_en),
     .gated_clk   (address_clk)
   );
 
   ccl_clock_gate u_data_gate (
-    .clk         (gated_clk),
+    .clk         (clk),
     .enable      (word_write),
     .test_enable (scan_en),
     .gated_clk   (data_clk)
@@ -264,7 +269,7 @@ module ccl_label_store (
     logic capture_clk;
 
     assign selected = memory_bank == 3'(b);
-    assign capture  = capture_pending & (capture_bank == 3'(b));
+    assign capture  = capture_pending & (capture_bank == 3'(b)) & unit_enable;
 
     ccl_sram_1p_512x64 u_memory (
       .clk  (gated_clk),
@@ -277,7 +282,7 @@ module ccl_label_store (
 
     // Capture
     ccl_clock_gate u_capture_gate (
-      .clk         (gated_clk),
+      .clk         (clk),
       .enable      (capture),
       .test_enable (scan_en),
       .gated_clk   (capture_clk)
