@@ -83,14 +83,24 @@ proc channel_macros {} {
 # ran around the macros exceeded its slew limit at sign-off, while the flow's
 # timer saw a third of that slew. Later stages leave them where they are,
 # since a late move of that length undoes routing and repair.
+#
+# Clock gates stay out, and a clock cell joins only if it drives capture
+# flops itself. The tree builder cannot place its cells inside the fence, so
+# a gate in the channel, or a whole gated branch pulled in after the tree was
+# built, left the capture flops up to 1.2 ns ahead of the rest of the tree.
+proc is_clock_gate {inst} { string match sg13g2_slgcp* [[$inst getMaster] getName] }
+
 proc feeds_only_group {inst group macros} {
+    if {[is_clock_gate $inst]} { return 0 }
     set output [$inst getFirstOutput]
     if {$output eq "NULL" || [set net [$output getNet]] eq "NULL" || [$net getBTermCount] > 0} { return 0 }
+    set clock [expr {[$net getSigType] eq "CLOCK"}]
     set sinks 0
     foreach iterm [$net getITerms] {
         if {$iterm eq $output} continue
         set sink [$iterm getInst]
         if {[$sink getGroup] ne $group && $sink ni $macros} { return 0 }
+        if {$clock && ![is_flop $sink]} { return 0 }
         incr sinks
     }
     expr {$sinks > 0}
