@@ -14,7 +14,7 @@ METAL_ECO_MASKS := 8/0 19/0 10/0 29/0 30/0
 METAL_ECO_START      ?= build/flow/final
 METAL_ECO_REVB_START ?= build/revb
 
-METAL_ECO_SCRIPTS := eco/metal_eco.tcl eco/metal_route.tcl scripts/def_wires.py scripts/check_metal_eco.py \
+METAL_ECO_SCRIPTS := eco/metal_eco.tcl eco/metal_eco_avoid.txt eco/metal_route.tcl scripts/def_wires.py scripts/check_metal_eco.py \
                      flow/setup.tcl flow/checks.tcl scripts/merge_gds.py
 
 .PHONY: equivalence-base-allones metal-eco revb-metal-eco check-metal-eco check-revb-metal-eco equivalence-metal-eco \

@@ -115,8 +115,17 @@ proc free_spare {inst} {
     return 1
 }
 
+# Gates that the router could not reach cleanly on this base are listed
+# with the reason in eco/metal_eco_avoid.txt and left out.
+set avoid {}
+foreach line [split [read_file eco/metal_eco_avoid.txt] "\n"] {
+    if {[regexp {^\s*(#|$)} $line]} continue
+    lappend avoid [lindex $line 0]
+}
+
 set spares {}
 foreach inst [$block getInsts] {
+    if {[$inst getName] in $avoid} continue
     if {[string match spare_* [$inst getName]] && [free_spare $inst]} {
         dict lappend spares [[$inst getMaster] getName] $inst
     }

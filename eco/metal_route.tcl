@@ -219,43 +219,49 @@ foreach {name net} $routed {
         if {[meets [lindex $boxes $i] $drivers]} { dict set driven [find_root $parents $i] 1 }
     }
 
+    # A net that the base routes on Metal4 and Metal5 may keep only short
+    # stubs on the low layers at its pins, so a shorter tap is tried there.
     set best {}
-    for {set i 0} {$i < [llength $items]} {incr i} {
-        lassign [lindex $items $i] kind layer x1 y1 x2 y2 patch
-        if {$kind ne "box" || $patch || [$layer getName] ni $tap_layers} continue
-        set horizontal [expr {$x2 - $x1 > $y2 - $y1}]
-        set length [expr {$horizontal ? $x2 - $x1 : $y2 - $y1}]
-        if {$length < $tap_length + 1000} continue
-        set width [expr {$horizontal ? $y2 - $y1 : $x2 - $x1}]
+    foreach tap_length {2000 1000} {
+        set half [expr {$tap_length / 2}]
+        for {set i 0} {$i < [llength $items]} {incr i} {
+            lassign [lindex $items $i] kind layer x1 y1 x2 y2 patch
+            if {$kind ne "box" || $patch || [$layer getName] ni $tap_layers} continue
+            set horizontal [expr {$x2 - $x1 > $y2 - $y1}]
+            set length [expr {$horizontal ? $x2 - $x1 : $y2 - $y1}]
+            if {$length < $tap_length + 1000} continue
+            set width [expr {$horizontal ? $y2 - $y1 : $x2 - $x1}]
 
-        # An end is open where nothing else of the net meets it.
-        set others [concat $old_pins {*}[lreplace $boxes $i $i]]
-        set ends [expr {$horizontal
-            ? [list $x1 [list [list [$layer getName] $x1 $y1 [expr {$x1 + $width}] $y2]] \
-                    $x2 [list [list [$layer getName] [expr {$x2 - $width}] $y1 $x2 $y2]]]
-            : [list $y1 [list [list [$layer getName] $x1 $y1 $x2 [expr {$y1 + $width}]]] \
-                    $y2 [list [list [$layer getName] $x1 [expr {$y2 - $width}] $x2 $y2]]]}]
-        set rank 2
-        set target [expr {$horizontal ? $x : $y}]
-        foreach {end square} $ends {
-            if {![meets $square $others]} {
-                set rank 0
-                set target $end
+            # An end is open where nothing else of the net meets it.
+            set others [concat $old_pins {*}[lreplace $boxes $i $i]]
+            set ends [expr {$horizontal
+                ? [list $x1 [list [list [$layer getName] $x1 $y1 [expr {$x1 + $width}] $y2]] \
+                        $x2 [list [list [$layer getName] [expr {$x2 - $width}] $y1 $x2 $y2]]]
+                : [list $y1 [list [list [$layer getName] $x1 $y1 $x2 [expr {$y1 + $width}]]] \
+                        $y2 [list [list [$layer getName] $x1 [expr {$y2 - $width}] $x2 $y2]]]}]
+            set rank 2
+            set target [expr {$horizontal ? $x : $y}]
+            foreach {end square} $ends {
+                if {![meets $square $others]} {
+                    set rank 0
+                    set target $end
+                }
+            }
+            if {$rank && [dict exists $driven [find_root $parents $i]]} { set rank 1 }
+            if {$horizontal} {
+                set px [expr {min(max($target, $x1 + $half + 500), $x2 - $half - 500)}]
+                set distance [expr {abs($px - $x) + abs(($y1 + $y2) / 2 - $y)}]
+                set cut [list $layer [expr {$px - $half}] $y1 [expr {$px + $half}] $y2]
+            } else {
+                set py [expr {min(max($target, $y1 + $half + 500), $y2 - $half - 500)}]
+                set distance [expr {abs(($x1 + $x2) / 2 - $x) + abs($py - $y)}]
+                set cut [list $layer $x1 [expr {$py - $half}] $x2 [expr {$py + $half}]]
+            }
+            if {![llength $best] || $rank < [lindex $best 0] || ($rank == [lindex $best 0] && $distance < [lindex $best 1])} {
+                set best [list $rank $distance [lindex $items $i] $cut]
             }
         }
-        if {$rank && [dict exists $driven [find_root $parents $i]]} { set rank 1 }
-        if {$horizontal} {
-            set px [expr {min(max($target, $x1 + $half + 500), $x2 - $half - 500)}]
-            set distance [expr {abs($px - $x) + abs(($y1 + $y2) / 2 - $y)}]
-            set cut [list $layer [expr {$px - $half}] $y1 [expr {$px + $half}] $y2]
-        } else {
-            set py [expr {min(max($target, $y1 + $half + 500), $y2 - $half - 500)}]
-            set distance [expr {abs(($x1 + $x2) / 2 - $x) + abs($py - $y)}]
-            set cut [list $layer $x1 [expr {$py - $half}] $x2 [expr {$py + $half}]]
-        }
-        if {![llength $best] || $rank < [lindex $best 0] || ($rank == [lindex $best 0] && $distance < [lindex $best 1])} {
-            set best [list $rank $distance [lindex $items $i] $cut]
-        }
+        if {[llength $best]} break
     }
     if {![llength $best]} { error "route: net $name keeps no segment long enough for a tap" }
     lassign $best rank distance segment cut
