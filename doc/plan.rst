@@ -48,9 +48,10 @@ Resolve                        flattening to roots and numbering of seeded class
 Pass two and label output      table mapping, output FIFO, registered ``lbl_*`` outputs      ``clk``,
                                                                                              gated
 Frame control                  sequence of pass one, resolve and pass two, frame status      ``clk``
-Bus interface                  AHB-Lite slave, register file and applied set                 ``hclk``
-Crossings                      configuration snapshot into ``clk``, status snapshot into     both
-                               ``hclk``, synchronized levels
+Bus interface                  AHB-Lite slave, register file and applied set                 ``hclk``,
+                                                                                             gated
+Crossings                      configuration snapshot into ``clk``, status snapshot into     both,
+                               ``hclk``, synchronized levels                                 gated
 =============================  ============================================================  ===========
 
 ``EDGE_MULTIPLIERS`` is 12 or 6. Each neighbour needs six products (range with
@@ -318,9 +319,13 @@ channel, and the bottom macro's pins face the labeler below. A label store
 output at the far end of a 784 um pin edge would need up to 780 um of wire to a
 flop outside the channel, against the pin's 64 fF limit. The shared channels
 therefore hold the label store's capture flops, tie cells and hold delay cells
-and are widened to about 60 um for them. The line buffers and the table are
-mirrored about x so that their pin edges face north toward the edge unit and
-the labeler. Every macro keeps a halo of about 20 um for its power straps.
+and are widened to about 60 um for them. The capture flops' clock gates stay
+outside, and of the clock tree only the buffers that drive the capture flops
+join them: the tree builder places its cells outside the channel, and a gated
+branch pulled in after the tree was built arrived over 1 ns early. The line
+buffers and the table are mirrored about x so that their pin edges face north
+toward the edge unit and the labeler. Every macro keeps a halo of about 20 um
+for its power straps.
 
 6.3 Pins
 --------
@@ -398,6 +403,41 @@ balances its clock to that mean, which the block's Liberty view reports.
 Every clock gate is an ``sg13g2_slgcp_1`` behind ``ccl_clock_gate``, with
 ``scan_en`` on its test enable (``SCE``). The gates are placed beside the
 units they serve, and their outputs get their own subtrees.
+
+Besides the five unit gates, 23 gates serve registers that load rarely, as
+the following table gives. Each opens on its register's load condition, and
+the register keeps that condition in its ``always_ff``, so a gate that stays
+open changes nothing. All of them take ``clk`` or ``hclk`` directly. The label
+store's register gates do not hang off the unit's gated clock, because the
+tree builder misjudged gates in series and put their registers over 1 ns
+ahead of the rest of the tree; the bank captures' enables therefore include
+the unit gate's enable. The gates of
+the bus registers that ``hresetn`` resets also open while ``hresetn`` is low,
+so that these registers see clock edges in reset like the rest of the bus
+interface.
+
+======================================  =====  ========================================  =====
+Registers                               Clock  Enable                                    Flops
+======================================  =====  ========================================  =====
+``beam_h``, ``beam_v``,                 hclk   write strobe of the register, or reset    32
+``strong_thresholds``,                                                                   each
+``weak_thresholds``
+applied set                             hclk   ``apply``, or reset                       128
+configuration holding register          hclk   ``start``                                 128
+core copy ``cfg``                       clk    ``copy``                                  128
+waiting status                          clk    ``status_valid``                          54
+status holding register                 clk    ``start``                                 54
+status snapshot                         hclk   ``copy``, or reset                        54
+label store packing slot 0 to 4         clk    ``store_valid`` in that slot              10
+                                                                                         each
+label store bank, address and last      clk    word write or fetch                       13
+label store write data                  clk    word write                                60
+label store bank capture 0 to 5         clk    capture of that bank, unit gate open      60
+                                                                                         each
+======================================  =====  ========================================  =====
+
+Slot 3's gate also opens for the last label of a frame, which goes straight
+to the write data, so that every slot's enable comes from flops alone.
 
 7.4 Resets
 ----------

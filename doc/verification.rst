@@ -344,3 +344,85 @@ metal ECO netlists (gatesim 24 of 24), and its coverage and mutant checks on
 the patched sources gave the figures of the frozen ones, 100 % of lines,
 99.1 % of branches, 27 of 30 and 16 of 20 mutants. The four-state reset check
 was not run on the patched sources.
+
+6 Release 1.2 register clock gates
+==================================
+
+Release 1.2 adds 23 clock gates to registers that load rarely (plan, section
+7.3). The RTL, bench and model keep their behaviour, so the frozen bench is
+the check, and the release 1.1 patches still apply (``make allones-sources``).
+
+6.1 Sign-off bench
+------------------
+
+``signoff run signoff/ccl.toml --only lock,design,bench,coverage,mutants -j
+4`` passed all five checks. The bench's frame and drain cycles are those of
+release 1.1 (33,862 and 17,362 in the workload run). The figures are given in
+the following table.
+
+=========================  ============  ============  ==========
+Figure                     Release 1.1   Release 1.2   Bar
+=========================  ============  ============  ==========
+lines covered              100 %         100 %         90 %
+branches covered           99.1 %        99.1 %        90 %
+mutants caught, all        27 of 30      26 of 30      26 of 30
+mutants caught, control    16 of 20      17 of 20      14 of 20
+=========================  ============  ============  ==========
+
+A gated register keeps its load condition as an ``if``, but its gate opens
+only under that condition, so the arm that holds the register is never taken
+in simulation. signoff/ccl.coverage.toml leaves out nine such arms, in the
+applied set, both holding registers, the core copy, the waiting status, the
+snapshot, the label store's address and data registers and its bank
+captures. All four sign-off configurations include the file. Its texts also
+match a covered line of the same text in the request handshakes of both
+crossings and in the label store's address register, so 21 of 458 points are
+left out where 18 would do.
+
+The gates move the draw. The survivors are 2, 12, 24 and 34 of all modules
+and 91, 105 and 106 of control logic. Survivor 12 is release 1.1's survivor 11
+under a new number. Release 1.1's survivor 110, in the label store gate's
+enable, is no longer drawn. Survivor 34 is new: bit 0 of ``memory_bank``
+inverted at its flops. It swaps banks 0 and 1, 2 and 3, and 4 and 5 at every
+write and read alike, so labels and cycle counts stay the same, and no port
+shows it. ``make bench-srams`` does not see it either, since it counts the
+label store's accesses over all six macros. ``make bench-store``
+(tests/store/) binds a monitor to each label store macro and requires each
+bank's share of a frame's 5,462 accesses, 1,024 for banks 0 to 4 and 342 for
+bank 5, in the workload, random1 and forwarding runs. On the mutants' netlist
+it passed without a mutant and failed with mutant 34, where bank 4 saw 2,052
+and bank 5 saw 6,144 accesses in the workload run against 6,144 and 2,052
+due. The interface specification fixes only the total, so the check holds
+the plan's order of words rather than the specification.
+
+6.2 Simulation hazards
+----------------------
+
+Two things failed on the first try and are now avoided in the RTL.
+
+The mutant runs simulate the RTL as Yosys reads it, in which a register's
+reset passes through the OR of a possible lost-reset mutant. That simulator
+missed the falling edge of ``hresetn`` through such an OR, and a gated bus
+register, whose clock is quiet in reset, then kept its value: every run but
+merges, random and stress failed with no mutant on. The gates of the bus
+registers that ``hresetn`` resets therefore also open while ``hresetn`` is
+low, so that these registers take their reset on clock edges too, as the
+ungated bus registers always did. The core's gated registers are reset by the
+reset synchronizer's flops, whose edges that simulator sees.
+
+``packed_labels`` and ``bank_capture`` were unpacked arrays, which Yosys reads
+as memories. A memory with a write clock for each word cannot be mapped to
+flops, the mutant proofs then had no model, and 21 of 30 mutants were caught.
+Both are packed arrays now.
+
+6.3 Other runs
+--------------
+
+``make bench-srams`` passed all ten runs and the wrap run with the SRAM
+checks, and ``make allones-sources bench-allones`` applied the three release
+1.1 patches and passed all twelve runs of the release 1.1 bench. On the
+layout of run 009, the placed netlist was proved equal to the RTL, and
+``make scan-shift`` and ``make reset-x`` passed on the final netlist, which
+holds the 28 clock gates as its only latches. The sign-off command's gatesim
+check passed every run on the synthesized and the final netlist from three
+random starts and from all ones (20 of 20 items).

@@ -34,6 +34,8 @@ No.   Record                              Result
                                           ccl_revb_metal_eco signed off
 008   ``008_release_1_1.rst``             release 1.1: the four levels rebuilt from a fresh clone, whole
                                           sign-off of each under the release bars
+009   ``009_register_gates.rst``          register clock gates of release 1.2; clock gates out of the label
+                                          store channel; 13.73 mW at the workload
 101   ``101_revb_eco.rst``                revision B ECO: label pins moved to the north edge and 20
                                           port buffers under them; ccl_revb signed off
 102   ``102_revb_signoff.rst``            whole sign-off of revision B fed at the strap crossings
@@ -65,6 +67,7 @@ Run    Stage reached        WNS (ns)     TNS (ns)  Hold (ns)   Overflow    DRC  
 007    metal ECO, A         +1.376       0         +0.090      0           0            515,676
 007    metal ECO, B         +0.681       0         +0.090      0           0            515,676
 008    release, 4 levels    +0.681       0         +0.090      0           0            515,676
+009    register gates, A    +1.305       0         +0.105      0           0 (router)   --
 =====  ===================  ===========  ========  ==========  ==========  ===========  ============
 
 Global-route overflow before the fix of run 001 reached 1,970 to 3,032
