@@ -380,22 +380,72 @@ Target                                        Limit
 insertion delay                               at most 2.7 ns
 skew                                          at most 0.6 ns
 registers on port paths, every corner         within 0.3 ns of the mean
-macro capture flops                           on the macro's own clock leaf
+macro clock pins                              within 0.6 ns of the register
+                                              mean, buffered beside the pins
 clock pin slew                                at most 150 ps at typical
 fanout of a clock buffer                      at most 8
 ============================================  ==============================
 
 The plan expected the farthest sinks, the label port flops in the north-east
 corner, about 3.8 mm of wire from the root. As built they stay with pass two
-(section 6.1), and the registers on port paths arrive within 0.27 ns of the
-mean (run 004). The range stream's flops lie near the root and would arrive
-early. A tree with 0.6 ns of skew could put them 0.54 ns ahead of the mean, so
-both groups are checked against the 0.3 ns rule, and a leaf that falls outside
-it gets a delay buffer after the tree is built. The ``hclk`` tree starts at
-its pin on the south edge and serves the bus interface beside it.
+(section 6.1). The range stream's flops lie near the root and would arrive
+early. A tree with 0.6 ns of skew could put them 0.54 ns ahead of the mean,
+so both groups are checked against the 0.3 ns rule. The ``hclk`` tree starts
+at its pin on the south edge and serves the bus interface beside it.
 
 Port budgets count from the mean clock arrival at the registers. The chip top
 balances its clock to that mean, which the block's Liberty view reports.
+
+From release 1.2 the tree is planned for power. The release 1.1 tree spent
+11.1 mW of 23.8 mW at the workload in 1,284 buffers, with leaves of about
+three sinks, and it was built for 0.1 ns of skew although the limit is 0.6
+ns. Its sizes are derived below, and the trial trees of run 009 chose among
+them on routed layouts.
+
+================================  =========================================
+Quantity                          Value
+================================  =========================================
+sinks of ``clk`` and ``hclk``     2,998 (flops, gate clock inputs and the
+                                  buffers of the macro clock pins)
+sinks a leaf, at most             8, the kit's fanout limit
+clock pin of a flop               2.9 fF at typical
+leaf of 8 flops, 80 um across     23 fF of pins and about 250 um of wire
+                                  (36 fF), 60 fF in all
+``sg13g2_buf_2`` at 60 fF         about 0.13 ns output slew at typical
+leaf slew aim of the tree         0.13 ns, which keeps every clock pin
+                                  under 150 ps at typical
+leaf cluster diameter             80 um
+buffers of the upper levels       ``sg13g2_buf_4`` and ``sg13g2_buf_8``,
+                                  ``sg13g2_buf_16`` at the root only
+skew bound given to the builder   0.25 ns; the gated branches are then
+                                  balanced by the timer
+================================  =========================================
+
+Three steps surround the builder, because run 009 showed that it could not
+reach the targets alone. The label store's channel is a fence in which the
+builder places no cell, so the fence is taken down while the tree is built
+and put up again with the same members. With the fence up the capture
+branches were built south of the macros and legalized into the channel
+afterwards, which gave 250 mm of clock wire and left them 1.1 ns off their
+planned latency. A buffer is placed beside each macro's clock pins before
+the tree, since the builder drove the channel macros from the far side of
+their column and their clock pins read 0.16 ns of slew at typical. After the
+tree, flow/clock.tcl measures every gated branch by the timer at the slow
+corner and moves a late gate's clock input to the net above its driver, or
+puts a delay buffer before an early one, until each branch lies within 0.08
+ns of the mean of all registers. The builder's own model had left the label
+store's capture branches 0.15 to 0.4 ns late, and without this step the
+trial tree routed to 0.614 ns of skew.
+
+Until release 1.1 the table's capture flops shared the macro's own clock
+leaf. The macro clock pins now have a buffer of their own, and the capture
+flops take the leaves beside it, so the table read is held by its setup
+slack at sign-off rather than by the tree's structure.
+
+The spare flops stay on the ungated ``clk`` (section 14.2). They take leaves
+of their own where no ungated register is near, which costs about 0.25 mW
+but keeps every spare flop on the tree that a later metal ECO retimes
+against.
 
 7.3 Clock gates
 ---------------
