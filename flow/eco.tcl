@@ -50,6 +50,31 @@ proc slew_violators {} {
     regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $text
 }
 
+# Sign-off extracts the slow corner with 12 % more capacitance than the
+# nominal SPEF that the flow reads, and an SRAM input that read 0.59 ns here
+# read 0.628 ns there, over the macros' 0.5952 ns limit. Every macro signal
+# input is therefore held here to 88 % of that limit, the lower of the two
+# that the macros' slow views give, and one over it gets its own buffer too.
+set macro_slew_limit [expr {0.88 * 0.5952}]
+
+proc slow_macro_pins {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+            with_output_to_variable text { report_slews -corner slow [get_pins $pin] }
+            if {![regexp {\^ [0-9.]+:([0-9.]+) v [0-9.]+:([0-9.]+)} $text -> rise fall]} {
+                error "eco: no slew read at $pin"
+            }
+            if {max($rise, $fall) > $::macro_slew_limit} { lappend found $pin }
+        }
+    }
+    return $found
+}
+
 proc electrical_violations {} {
     expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
           + [sta::max_fanout_violation_count]}
@@ -62,12 +87,13 @@ set slow_pins {}
 for {set round 1} {$round <= 4} {incr round} {
     repair_round $slow_pins
     read_extracted 8_eco
-    set slow_pins [lmap {line pin} [slew_violators] {set pin}]
-    set violations [electrical_violations]
+    set macro_pins [slow_macro_pins]
+    set slow_pins [lsort -unique [concat [lmap {line pin} [slew_violators] {set pin}] $macro_pins]]
+    set violations [expr {[electrical_violations] + [llength $macro_pins]}]
     set setup [sta::worst_slack -max]
     set hold  [sta::worst_slack -min]
-    puts [format "eco: round %d leaves %d slew, load or fanout violations, setup %.3f ns, hold %.3f ns" \
-              $round $violations $setup $hold]
+    puts [format "eco: round %d leaves %d slew, load or fanout violations (%d at macro inputs), setup %.3f ns, hold %.3f ns" \
+              $round $violations [llength $macro_pins] $setup $hold]
     if {$violations == 0 && $setup >= 0 && $hold >= 0} break
 }
 check_antennas -report_file $build/reports/eco_antennas.txt
