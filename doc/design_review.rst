@@ -353,7 +353,7 @@ findings are given in the following table.
      - Routed skew, insertion and port register offsets at every corner on
        the trials and on the final layout of each level; sign-off clocks
        check.
-     - ``make check-layout``, run 009, run 010
+     - ``make check-layout``, runs 009 and 012
    * - P2
      - high
      - A clock gate in the range input moves the line that the release 1.1
@@ -363,7 +363,7 @@ findings are given in the following table.
        release 1.1 patch hunk changes.
      - ``make allones-sources``, ``make bench-allones`` and the
        equivalence of both metal ECO netlists with the release 1.1 RTL.
-     - ``make bench-allones``, run 010
+     - ``make bench-allones``, run 012
    * - P3
      - medium
      - Spare flops on one gate with a tied enable save about 0.25 mW, but
@@ -386,4 +386,4 @@ findings are given in the following table.
        (signoff/ccl.coverage.toml), and coverage and mutants ran on the new
        RTL with the locked bench before the change landed.
      - Sign-off coverage and mutants of every level.
-     - ``make bench``, run 010
+     - ``make bench``, runs 010 and 012

@@ -117,6 +117,24 @@ at 0.19 ns at typical, and 0.13 ns (Q1) left every clock pin at or below
 4 Result
 ========
 
+The routed Q1 tree by corner (scripts/check_clock.tcl on the extracted
+layout) is given in the following table.
+
+======  ==================  =========  ==============  ==================
+Corner  ``clk`` insertion   ``clk``    Port registers  ``hclk`` skew
+        (ns)                skew (ns)  from the mean
+======  ==================  =========  ==============  ==================
+slow    1.681 to 2.037      0.356      0.132 ns        0.081 ns
+typ     1.066 to 1.302      0.237      0.087 ns        0.059 ns
+fast    0.707 to 0.874      0.167      0.061 ns        0.043 ns
+======  ==================  =========  ==============  ==================
+
+Its worst setup paths at slow, +1.50 ns by the flow's report, ran from the
+edge unit's range register to a depth product, and from the table's macro
+to its capture flop. Its worst hold paths at fast, +0.09 ns, ran from a
+spare flop's scan output to a label store capture flop and from the resolve
+unit's write registers into the table's macro.
+
 Q1 became the flow (flow/cts.tcl and flow/clock.tcl) and reproduced exactly
 in the flow: skew 0.356 ns, insertion 1.681 to 2.037 ns, port registers
 within 0.132 ns of the mean at slow, setup slack +1.503 ns and hold slack
