@@ -19,7 +19,10 @@ interface specification, and the implementation in the implementation plan.
 Release 1.1 adds spare cells to both revisions (section 11) and delivers each
 also with the all-ones range code made in metal only (section 12), as the
 levels ``ccl_metal_eco`` and ``ccl_revb_metal_eco``. Their ports, pins,
-outline, clock tree and base layers are those of their base.
+outline, clock tree and base layers are those of their base. Release 1.2
+rebuilds all four on a clock tree planned for power and with clock gates on
+rarely loaded registers (section 13); ports, pins, outline and behaviour are
+those of release 1.1.
 
 2 Clocks and resets
 ===================
@@ -206,8 +209,8 @@ cells touched         --                                 at most 400 added, resi
 9 Measured figures
 ==================
 
-The figures of the following table come from the release 1.1 run of the four
-levels (run 008 in runs/). The metal ECO levels share their base's figures
+The figures of the following table come from the release 1.2 run of the four
+levels (run 012 in runs/). The metal ECO levels share their base's figures
 but where the table gives them apart. Insertion delays are the mean arrival
 at the registers.
 
@@ -215,13 +218,13 @@ at the registers.
 Figure                                      Revision A                  Revision B
 ==========================================  ==========================  ==========================
 die size                                    2,260.32 x 1,527.12 um      2,260.32 x 1,527.12 um
-mean ``clk`` insertion, slow / typ / fast   1.788 / 1.147 / 0.785 ns    1.788 / 1.148 / 0.785 ns
-mean ``hclk`` insertion, slow / typ / fast  1.172 / 0.732 / 0.487 ns    1.172 / 0.732 / 0.487 ns
+mean ``clk`` insertion, slow / typ / fast   1.780 / 1.133 / 0.761 ns    1.780 / 1.133 / 0.761 ns
+mean ``hclk`` insertion, slow / typ / fast  1.186 / 0.755 / 0.508 ns    1.186 / 0.755 / 0.508 ns
 scan chain lengths                          351 (x4), 352 (x3), 498     351 (x4), 352 (x3), 498
-setup slack at slow, base / metal ECO       +1.376 / +1.376 ns          +1.376 / +0.681 ns
-hold slack at fast                          +0.090 ns                   +0.090 ns
-power at the workload (typical)             23.8 mW                     23.8 mW
-static drop, worst rail                     0.23 % (2.8 mV)             0.23 % (2.8 mV)
+setup slack at slow, base / metal ECO       +1.459 / +1.459 ns          +1.459 / +0.592 ns
+hold slack at fast                          +0.095 ns                   +0.095 ns
+power at the workload (typical)             11.6 mW                     11.6 mW
+static drop, worst rail                     0.04 % (0.48 mV)            0.04 % (0.48 mV)
 cells touched by the I/O ECO                --                          20 moved (the label ports'
                                                                         buffers and antenna diodes),
                                                                         none added or resized
@@ -317,18 +320,66 @@ change is given in the following table (runs/007_metal_eco.rst).
 ==============================  ===============================================================
 Item                            Both revisions
 ==============================  ===============================================================
-spare gates used                ``spare_24_nand4``, ``spare_14_nand4``, ``spare_15_nand4``,
-                                ``spare_25_nand4``, ``spare_24_nor4``, ``spare_24_inv_1``,
-                                ``spare_1_and2``
+spare gates used                ``spare_24_nand4``, ``spare_14_nand4``, ``spare_25_nand4``,
+                                ``spare_15_nand4``, ``spare_25_nor4``, ``spare_25_inv_1``,
+                                ``spare_2_and2``
 new nets                        ``metal_eco_nand_0`` to ``_3``, ``metal_eco_ones``,
                                 ``metal_eco_ones_n``, ``metal_eco_return``
-nets rerouted                   32: the 7 new nets, the buffered ``rng_data[16:0]`` and
-                                8 spare tie nets
+nets rerouted                   34: the 7 new nets, the buffered ``rng_data[16:0]`` and
+                                10 spare tie nets
 load moved                      the capture enable gate's ``rng_data[16]`` input, to
                                 ``metal_eco_return``
 masks changed                   Metal1, Via1, Metal2, Via2, Metal3
 ==============================  ===============================================================
 
 The new logic lies on the range stream's input paths. At sign-off it leaves
-the range inputs 1.681 ns of setup slack at the slow corner in revision A and
-0.681 ns in revision B, within their 4.0 and 5.0 ns budgets (run 008).
+the range inputs 1.794 ns of setup slack at the slow corner in revision A and
+0.592 ns in revision B, within their 4.0 and 5.0 ns budgets (run 012).
+
+13 Clock tree and power
+=======================
+
+From release 1.2 the clock tree is planned for power (implementation plan,
+section 7.2) and 23 clock gates stop rarely loaded registers. Both are the
+same in all four levels, since revision B and the metal ECOs keep the tree
+of their base. The tree's figures are given in the following table (run
+012, scripts/check_clock.tcl and sign-off).
+
+========================================  ==================================
+Figure                                    ``clk`` (``hclk``)
+========================================  ==================================
+sinks                                     2,472 registers and macro clock
+                                          pins (498)
+insertion at slow, first to last          1.52 to 1.81 ns (1.09 to 1.15 ns)
+skew at slow / typ / fast                 0.291 / 0.179 / 0.128 ns
+                                          (0.060 / 0.043 / 0.031 ns)
+port registers from the mean, slow        0.144 ns (0.049 ns)
+clock pin slew, largest at typ / slow     0.128 / 0.178 ns
+clock tree buffers, both clocks           696: 323 ``sg13g2_buf_2``,
+                                          173 ``buf_4``, 177 ``buf_8``,
+                                          23 ``buf_16``
+leaves                                    514, 5.8 sinks each on average,
+                                          288 of them with 7 or 8
+clock gates                               28 ``sg13g2_slgcp_1``
+========================================  ==================================
+
+The top should budget the block's power at the workload from the table
+below (sign-off power check of ``ccl``, typical corner, activity of the
+sustained workload at 100 MHz). The metal ECO levels differ by less than
+0.01 mW.
+
+========================================  ===========  ===========
+Group                                     Release 1.1  Release 1.2
+========================================  ===========  ===========
+whole block                               23.79 mW     11.61 mW
+clock tree                                11.13 mW     2.71 mW
+flops                                     8.56 mW      4.83 mW
+SRAM macros                               2.74 mW      2.74 mW
+other logic                               1.36 mW      1.33 mW
+energy of the workload (2.0 ms)           47,699 nJ    23,273 nJ
+========================================  ===========  ===========
+
+With the bus idle the bus interface's gated registers draw nothing at their
+clock pins, so an idle block draws less than the workload figure; the range
+input and line buffers are not gated and draw their clock power whenever
+``clk`` runs.

@@ -74,7 +74,7 @@ release 1.1's (run 008).
 Figure                                 Release 1.1           Release 1.2 base
 =====================================  ====================  ====================
 setup slack, slow, ``ccl``             +1.376 ns             +1.459 ns
-setup slack, ``ccl_revb_metal_eco``    +0.681 ns             +0.594 ns
+setup slack, ``ccl_revb_metal_eco``    +0.681 ns             +0.592 ns
 hold slack, fast                       +0.090 ns             +0.095 ns
 ``clk`` insertion, slow (mean)         1.788 ns              1.780 ns
 ``clk`` skew, slow                     0.364 ns              0.286 ns
@@ -85,7 +85,7 @@ clock power                            11.13 mW              2.71 mW
 sequential power                       8.56 mW               4.83 mW
 workload energy                        47,699 nJ             23,273 nJ
 static drop, worst rail                0.233 %               0.040 %
-placed cells                           37,170                36,976
+placed cells                           37,170                36,985
 cell area                              515,676 um2           495,496 um2
 mutants, all and control               27/30, 16/20          26/30, 17/20
 revision B cells moved                 20                    20

@@ -38,6 +38,10 @@ No.   Record                              Result
                                           macro pin buffers, gated branches balanced; 11.72 mW
 010   ``010_register_gates.rst``          register clock gates of release 1.2 on release 1.1's tree;
                                           13.73 mW at the workload
+011   ``011_release_1_2_base.rst``        working sign-off of the release 1.2 base, all four levels;
+                                          SRAM input slew held with margin in the ECO stage
+012   ``012_release_1_2.rst``             release 1.2: the four levels rebuilt from a fresh clone, whole
+                                          sign-off of each under the release bars
 101   ``101_revb_eco.rst``                revision B ECO: label pins moved to the north edge and 20
                                           port buffers under them; ccl_revb signed off
 102   ``102_revb_signoff.rst``            whole sign-off of revision B fed at the strap crossings
@@ -69,10 +73,15 @@ Run    Stage reached        WNS (ns)     TNS (ns)  Hold (ns)   Overflow    DRC  
 007    metal ECO, A         +1.376       0         +0.090      0           0            515,676
 007    metal ECO, B         +0.681       0         +0.090      0           0            515,676
 008    release, 4 levels    +0.681       0         +0.090      0           0            515,676
+009    tree trial Q1, A     +1.503       0         +0.089      1 track     0 (router)   --
 010    register gates, A    +1.305       0         +0.105      0           0 (router)   --
+011    1.2 base, 4 levels   +0.592       0         +0.095      1 track     0            495,496
+012    release, 4 levels    +0.592       0         +0.095      1 track     0            495,496
 =====  ===================  ===========  ========  ==========  ==========  ===========  ============
 
-Global-route overflow before the fix of run 001 reached 1,970 to 3,032
+From run 009 on, the overflow column gives the global router's last
+report before detailed routing (GRT-9038), with no gcell edge short of
+tracks. Global-route overflow before the fix of run 001 reached 1,970 to 3,032
 edges at the label store; run 001's record gives those attempts.
 
 3 Reproducing a run
