@@ -426,3 +426,16 @@ layout of run 010, the placed netlist was proved equal to the RTL, and
 holds the 28 clock gates as its only latches. The sign-off command's gatesim
 check passed every run on the synthesized and the final netlist from three
 random starts and from all ones (20 of 20 items).
+
+6.4 Release run
+---------------
+
+In the release run (run 012) the sign-off of each of the four levels passed
+its bench, coverage, mutant and gate-level checks on the gated RTL with the
+frozen bench: 100 % of lines, 99.1 % of branches, 26 of 30 and 17 of 20
+mutants, with the survivors of section 6.1. The release 1.1 bench on the
+patched copies passed every run on both metal ECO netlists. Against the new
+base netlist, the release 1.1 RTL proved ``NOT-EQUIVALENT (exit 1)``, and
+the patched bench failed ``test=allones``, ``test=allones_random`` and
+``test=malformed`` from every start (``FAIL gatesim 21 of 24 items
+passed``), so the change of function is still made by the metal ECO alone.
