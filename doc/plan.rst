@@ -437,6 +437,14 @@ ns of the mean of all registers. The builder's own model had left the label
 store's capture branches 0.15 to 0.4 ns late, and without this step the
 trial tree routed to 0.614 ns of skew.
 
+The top of the tree is the builder's own, from a ``sg13g2_buf_16`` at the
+south-west corner: no trunk was placed by hand. In the release layout its
+182 upper buffers draw 1.03 mW and its 514 leaves 1.62 mW of the tree's 2.71
+mW, and the upper nets span 41 mm of the 78 mm of clock net bounding boxes,
+so a hand-placed trunk to the unit regions could save only part of the
+first figure. The ``hclk`` tree is built by the same call with the same
+sizes, 498 sinks behind the bus interface's gates.
+
 Until release 1.1 the table's capture flops shared the macro's own clock
 leaf. The macro clock pins now have a buffer of their own, and the capture
 flops take the leaves beside it, so the table read is held by its setup
