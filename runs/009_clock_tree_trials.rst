@@ -117,8 +117,28 @@ at 0.19 ns at typical, and 0.13 ns (Q1) left every clock pin at or below
 4 Result
 ========
 
-The routed Q1 tree by corner (scripts/check_clock.tcl on the extracted
-layout) is given in the following table.
+The routed trials by corner (scripts/check_clock.tcl on the extracted
+layouts) are given in the following table: ``clk`` insertion from the first
+to the last register, skew, and the port registers' largest offset from the
+mean, in ns.
+
+=====  ======================  ======================  ======================
+Trial  Slow                    Typical                 Fast
+=====  ======================  ======================  ======================
+K1     1.587-1.980, 0.393,     1.011-1.275, 0.264,     0.680-0.855, 0.175,
+       0.137                   0.092                   0.066
+P1     1.837-2.484, 0.647,     1.168-1.582, 0.414,     0.783-1.052, 0.269,
+       0.137                   0.091                   0.063
+P2     1.604-1.946, 0.342,     1.019-1.290, 0.271,     0.662-0.903, 0.241,
+       0.147                   0.103                   0.073
+Q1     1.681-2.037, 0.356,     1.066-1.302, 0.237,     0.707-0.874, 0.167,
+       0.132                   0.087                   0.061
+Q2     1.613-2.227, 0.614,     1.028-1.435, 0.407,     0.685-0.967, 0.282,
+       0.152                   0.100                   0.070
+=====  ======================  ======================  ======================
+
+The routed Q1 tree by corner, with ``hclk``, is given in the following
+table.
 
 ======  ==================  =========  ==============  ==================
 Corner  ``clk`` insertion   ``clk``    Port registers  ``hclk`` skew
