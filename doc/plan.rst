@@ -433,7 +433,7 @@ their column and their clock pins read 0.16 ns of slew at typical. After the
 tree, flow/clock.tcl measures every gated branch by the timer at the slow
 corner and moves a late gate's clock input to the net above its driver, or
 puts a delay buffer before an early one, until each branch lies within 0.08
-ns of the mean of all registers. The builder's own model had left the label
+ns of the mean of all registers or has turned back once. The builder's own model had left the label
 store's capture branches 0.15 to 0.4 ns late, and without this step the
 trial tree routed to 0.614 ns of skew.
 
@@ -443,17 +443,17 @@ south-west corner: no trunk was placed by hand. In the release layout its
 mW, and the upper nets span 41 mm of the 78 mm of clock net bounding boxes,
 so a hand-placed trunk to the unit regions could save only part of the
 first figure. The ``hclk`` tree is built by the same call with the same
-sizes, 498 sinks behind the bus interface's gates.
+sizes, for 498 sinks, most of them behind the bus interface's gates.
 
 Until release 1.1 the table's capture flops shared the macro's own clock
-leaf. The macro clock pins now have a buffer of their own, and the capture
-flops take the leaves beside it, so the table read is held by its setup
-slack at sign-off rather than by the tree's structure.
+leaf. The macro clock pins now have a buffer of their own and the capture
+flops take ordinary leaves, so the table read is held by its setup slack at
+sign-off rather than by the tree's structure.
 
 The spare flops stay on the ungated ``clk`` (section 14.2). They take leaves
-of their own where no ungated register is near, which costs about 0.25 mW
-but keeps every spare flop on the tree that a later metal ECO retimes
-against.
+of their own where no ungated register is near. The spare cells draw 0.25
+mW at the workload, nearly all at the spare flops' clock pins, but every
+spare flop stays on the tree that a later metal ECO retimes against.
 
 7.3 Clock gates
 ---------------
