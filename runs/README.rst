@@ -42,6 +42,8 @@ No.   Record                              Result
                                           SRAM input slew held with margin in the ECO stage
 012   ``012_release_1_2.rst``             release 1.2: the four levels rebuilt from a fresh clone, whole
                                           sign-off of each under the release bars
+013   ``013_earlier_releases.rst``        releases 1.1 and 1.0 built again from fresh clones with the
+                                          release 1.2 tools; every layout equal to its release run's
 101   ``101_revb_eco.rst``                revision B ECO: label pins moved to the north edge and 20
                                           port buffers under them; ccl_revb signed off
 102   ``102_revb_signoff.rst``            whole sign-off of revision B fed at the strap crossings
