@@ -5,9 +5,9 @@ module ccl_edge_test (
   input  logic          clk,
   input  logic          advance,
 
-  // Stage 1 ranges of the pixel and its neighbour
-  input  logic [15:0]   range_pixel,
-  input  logic [15:0]   range_neighbour,
+  // Stage 1 ranges of the pixel and its neighbour, the nearer one first
+  input  logic [15:0]   range_near,
+  input  logic [15:0]   range_far,
 
   // Multiplier operands and products, loaded into stages 2 and 3 on advance
   output logic [15:0]   near,
@@ -24,12 +24,14 @@ module ccl_edge_test (
 );
 
   // --------------------------------------------------------------------------
-  // Stage 1: order the ranges
+  // Stage 1: the ranges in order
   // --------------------------------------------------------------------------
+  // ccl_edge_unit orders them: the left pair as the pixel enters stage 1,
+  // the upper pair in stage 1.
   logic [15:0] far;
 
-  assign near = (range_pixel < range_neighbour) ? range_pixel : range_neighbour;
-  assign far  = (range_pixel < range_neighbour) ? range_neighbour : range_pixel;
+  assign near = range_near;
+  assign far  = range_far;
 
   // --------------------------------------------------------------------------
   // Stage 2: difference and depth tests

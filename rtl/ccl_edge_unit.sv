@@ -92,16 +92,27 @@ module ccl_edge_unit #(
   // Stage 1 ranges
   // --------------------------------------------------------------------------
   // Only pixels load these, so the left range is the previous pixel's even
-  // when bubbles lie between them.
+  // when bubbles lie between them. The left neighbour is the previous pixel,
+  // so its pair is put in order as the pixel enters stage 1, a stage ahead
+  // of its products: at 125 MHz the compare, the select and a 16 by 16
+  // product did not fit one cycle at the slow corner. The upper range comes
+  // from the range line buffer in stage 1 and is ordered there.
   logic [15:0] range_pixel;
-  logic [15:0] range_left;
+  logic [15:0] left_range_near;
+  logic [15:0] left_range_far;
+  logic [15:0] up_range_near;
+  logic [15:0] up_range_far;
 
   always_ff @(posedge gated_clk) begin
     if (advance && s0_valid) begin
-      range_pixel <= s0_range;
-      range_left  <= range_pixel;
+      range_pixel     <= s0_range;
+      left_range_near <= (s0_range < range_pixel) ? s0_range : range_pixel;
+      left_range_far  <= (s0_range < range_pixel) ? range_pixel : s0_range;
     end
   end
+
+  assign up_range_near = (range_pixel < upper_range) ? range_pixel : upper_range;
+  assign up_range_far  = (range_pixel < upper_range) ? upper_range : range_pixel;
 
   // --------------------------------------------------------------------------
   // Neighbour tests
@@ -129,8 +140,8 @@ module ccl_edge_unit #(
   ccl_edge_test u_left (
     .clk             (gated_clk),
     .advance         (advance),
-    .range_pixel     (range_pixel),
-    .range_neighbour (range_left),
+    .range_near      (left_range_near),
+    .range_far       (left_range_far),
     .near            (left_near),
     .near_sin        (left_near_sin),
     .near_cos        (left_near_cos),
@@ -145,8 +156,8 @@ module ccl_edge_unit #(
   ccl_edge_test u_up (
     .clk             (gated_clk),
     .advance         (advance),
-    .range_pixel     (range_pixel),
-    .range_neighbour (upper_range),
+    .range_near      (up_range_near),
+    .range_far       (up_range_far),
     .near            (up_near),
     .near_sin        (up_near_sin),
     .near_cos        (up_near_cos),
