@@ -49,6 +49,20 @@ module ccl_label_store (
     .gated_clk   (gated_clk)
   );
 
+  // The six banks take their clock from a gate of their own with the same
+  // enable, so that the layout can tap it early in the clock tree: a bank's
+  // read lasts most of a 125 MHz cycle, and the registers of gated_clk must
+  // stay balanced with the rest of the tree. Both gates open in the same
+  // cycles, so the banks see the clock edges that they saw on gated_clk.
+  logic memory_clk;
+
+  ccl_clock_gate u_memory_gate (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (scan_en),
+    .gated_clk   (memory_clk)
+  );
+
   // --------------------------------------------------------------------------
   // Packing
   // --------------------------------------------------------------------------
@@ -244,7 +258,7 @@ module ccl_label_store (
   end
 
   always_ff @(posedge data_clk) begin
-    if (store_valid && word_full) begin
+    if (store_valid && word_full) begin : load_data
       memory_data <= write_data;
     end
   end
@@ -272,7 +286,7 @@ module ccl_label_store (
     assign capture  = capture_pending & (capture_bank == 3'(b)) & unit_enable;
 
     ccl_sram_1p_512x64 u_memory (
-      .clk  (gated_clk),
+      .clk  (memory_clk),
       .ren  (memory_read & selected),
       .wen  (memory_write & selected),
       .addr (memory_address),
