@@ -123,7 +123,7 @@ module ccl_config_cdc (
   );
 
   always_ff @(posedge holding_clk) begin
-    if (start) begin
+    if (start) begin : load_holding
       holding <= applied;
     end
   end

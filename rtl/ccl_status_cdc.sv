@@ -98,7 +98,7 @@ module ccl_status_cdc (
   );
 
   always_ff @(posedge holding_clk) begin
-    if (start) begin
+    if (start) begin : load_holding
       holding <= waiting;
     end
   end

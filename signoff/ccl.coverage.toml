@@ -3,6 +3,12 @@
 # ============================================================================
 # A gated register keeps its load condition, but its gate opens only under
 # that condition (or in reset), so the arm that holds the register never runs.
+# An exclusion matches the text of an if's line, and both arms of that if:
+# the hold arm that the gate makes unreachable and the load arm beside it.
+# Where the same text stood on another line as well, whose arms are reached,
+# the gated register's if carries a block name (load_holding, load_data) so
+# that its exclusion matches that one line alone: 18 points in all, two for
+# each gate.
 
 # Bus side
 [[coverage.exclude]]
@@ -12,7 +18,7 @@ reason = "u_applied_gate opens only on apply or in reset, so the applied set nev
 
 [[coverage.exclude]]
 module = "ccl_config_cdc"
-text   = ["if (start) begin"]
+text   = ["if (start) begin : load_holding"]
 reason = "u_holding_gate opens only on start, so the holding register never holds on a clock edge"
 
 [[coverage.exclude]]
@@ -27,7 +33,7 @@ reason = "u_waiting_gate opens only on status_valid, so the waiting status never
 
 [[coverage.exclude]]
 module = "ccl_status_cdc"
-text   = ["if (start) begin"]
+text   = ["if (start) begin : load_holding"]
 reason = "u_holding_gate opens only on start, so the holding register never holds on a clock edge"
 
 [[coverage.exclude]]
@@ -43,7 +49,7 @@ reason = "u_address_gate opens only for a word write or a fetch, so bank, addres
 
 [[coverage.exclude]]
 module = "ccl_label_store"
-text   = ["if (store_valid && word_full) begin"]
+text   = ["if (store_valid && word_full) begin : load_data"]
 reason = "u_data_gate opens only for a word write, so the write data never hold on a clock edge"
 
 [[coverage.exclude]]
