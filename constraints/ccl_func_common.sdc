@@ -1,11 +1,27 @@
 # ============================================================================
-# ccl_func.sdc : functional mode constraints of ccl
+# ccl_func_common.sdc : functional mode constraints of ccl at any grade
 # ============================================================================
+# Each grade's file sets the core period and the stream budgets' shares of
+# it, then reads this one:
+#   ccl_core_period   clk period in ns
+#   ccl_range_share   range stream budget, each way, as a share of the period
+#   ccl_label_share   label stream budget, each way, as a share of the period
+# Every bound that is one core period here is that period, so each grade
+# gets its own. hclk, the bus budget and scan shift do not change with it.
+foreach name {ccl_core_period ccl_range_share ccl_label_share} {
+    if {![info exists $name]} {
+        error "ccl_func_common.sdc: $name is not set; read a grade's file, such as ccl_func.sdc"
+    }
+}
+
+# Budgets as shares of the period, in ps steps
+set range_budget [expr {round($ccl_range_share * $ccl_core_period * 1000.0) / 1000.0}]
+set label_budget [expr {round($ccl_label_share * $ccl_core_period * 1000.0) / 1000.0}]
 
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
-create_clock -name clk  -period 10.0 [get_ports clk]
+create_clock -name clk  -period $ccl_core_period [get_ports clk]
 create_clock -name hclk -period 20.0 [get_ports hclk]
 
 set_clock_uncertainty -setup 0.30 [get_clocks clk]
@@ -48,18 +64,18 @@ set bus_clock  [at_mean_arrival hclk]
 # Range input interface (clk)
 # ----------------------------------------------------------------------------
 set range_inputs [get_ports {rng_valid rng_data[*]}]
-set_input_delay  {*}$core_clock -max 4.0 $range_inputs
+set_input_delay  {*}$core_clock -max $range_budget $range_inputs
 set_input_delay  {*}$core_clock -min 0.0 $range_inputs
-set_output_delay {*}$core_clock -max 4.0 [get_ports rng_ready]
+set_output_delay {*}$core_clock -max $range_budget [get_ports rng_ready]
 set_output_delay {*}$core_clock -min 0.0 [get_ports rng_ready]
 
 # ----------------------------------------------------------------------------
 # Label output interface (clk)
 # ----------------------------------------------------------------------------
 set label_outputs [get_ports {lbl_valid lbl_data[*] lbl_frame_start lbl_row_end}]
-set_input_delay  {*}$core_clock -max 4.0 [get_ports lbl_ready]
+set_input_delay  {*}$core_clock -max $label_budget [get_ports lbl_ready]
 set_input_delay  {*}$core_clock -min 0.0 [get_ports lbl_ready]
-set_output_delay {*}$core_clock -max 4.0 $label_outputs
+set_output_delay {*}$core_clock -max $label_budget $label_outputs
 set_output_delay {*}$core_clock -min 0.0 $label_outputs
 
 # ----------------------------------------------------------------------------
@@ -89,13 +105,14 @@ set_input_delay  {*}$core_clock 0.0 $core_scan_in
 set_output_delay {*}$core_clock 0.0 $core_scan_out
 set_input_delay  {*}$bus_clock  0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$bus_clock  0.0 [get_ports {scan_out[7]}]
-set_max_delay 10.0 -from [get_ports {scan_in[*]}]
-set_max_delay 10.0 -to   [get_ports {scan_out[*]}]
+set_max_delay $ccl_core_period -from [get_ports {scan_in[*]}]
+set_max_delay $ccl_core_period -to   [get_ports {scan_out[*]}]
 
 # The layout flow frees the scan enable on clk, so that its paths get setup
 # and hold repair. Its paths to the hclk chain are then crossings, bounded
-# below. A 2 ns delay outside leaves its buffer tree 8 ns to both chains,
-# which shift mode's 30 of 40 ns never tightens. The -add_delay lets the
+# below. A 2 ns delay outside leaves its buffer tree the rest of the core
+# period to both chains (6 ns at 8 ns, 8 ns at 10 ns), which shift mode's
+# 30 of 40 ns never tightens. The -add_delay lets the
 # file be read again after the clock tree.
 if {$scan_en_free} {
     set_input_delay {*}$core_clock -max 2.0 -add_delay [get_ports scan_en]
@@ -110,7 +127,7 @@ if {$scan_en_free} {
 # names its clock. The wire is bounded to one core period and has no hold
 # requirement.
 set_input_delay {*}$core_clock 0.0 [get_ports rst_n]
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $ccl_core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # ----------------------------------------------------------------------------
@@ -119,7 +136,7 @@ set_false_path -hold -from [get_ports rst_n]
 # The two clocks are asynchronous. Every crossing is a synchronizer or data
 # held stable under a synchronized qualifier, so its wire is bounded to one
 # core period and the hold check is dropped.
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks hclk]
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay $ccl_core_period -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks hclk]
+set_max_delay $ccl_core_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk]  -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
