@@ -23,7 +23,7 @@ include eco/metal_eco.mk
 include handoff/handoff.mk
 
 .PHONY: all synth floorplan place cts route eco final ci-flow ci check-floorplan check-layout \
-        equivalence early signoff check-clock-slew power-summary picture floorplan-picture spare-map bench bench-allones bench-srams bench-store mult6 density scan-shift reset-x FORCE
+        equivalence early early-125mhz signoff check-clock-slew power-summary picture floorplan-picture spare-map bench bench-allones bench-srams bench-store mult6 density scan-shift reset-x FORCE
 all: final
 
 # ----------------------------------------------------------------------------
@@ -34,14 +34,15 @@ $(STAMPS)/%.sum: FORCE
 	@mkdir -p $(STAMPS) $(LOGS)
 	@python3 scripts/stamp.py $@ $(filter-out FORCE,$^) value="threads=$(THREADS)"
 
-FLOW_COMMON := flow/setup.tcl constraints/ccl_func.sdc
+FLOW_SDC    := constraints/ccl_func_125mhz.sdc
+FLOW_COMMON := flow/setup.tcl $(FLOW_SDC) constraints/ccl_func_common.sdc
 
-$(STAMPS)/synth.sum:     $(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/ccl_func.sdc
+$(STAMPS)/synth.sum:     $(RTL_FILES) tools/synth.tcl tools/tools.mk $(FLOW_SDC) constraints/ccl_func_common.sdc
 $(STAMPS)/floorplan.sum: $(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/scan.tcl
 $(STAMPS)/macros.sum:    $(BUILD)/1_floorplan.odb $(FLOW_COMMON) flow/macros.tcl flow/channel.tcl
 $(STAMPS)/pins.sum:      $(BUILD)/2_macros.odb $(FLOW_COMMON) flow/pins.tcl
 $(STAMPS)/pdn.sum:       $(BUILD)/3_pins.odb $(FLOW_COMMON) flow/pdn.tcl
-$(STAMPS)/place.sum:     $(BUILD)/4_pdn.odb $(FLOW_COMMON) flow/place.tcl flow/spares.tcl flow/scan.tcl flow/channel.tcl flow/checks.tcl
+$(STAMPS)/place.sum:     $(BUILD)/4_pdn.odb $(FLOW_COMMON) flow/place.tcl flow/anchors.tcl flow/spares.tcl flow/scan.tcl flow/channel.tcl flow/checks.tcl
 $(STAMPS)/cts.sum:       $(BUILD)/5_place.odb $(FLOW_COMMON) flow/cts.tcl flow/clock.tcl flow/channel.tcl flow/checks.tcl
 $(STAMPS)/route.sum:     $(BUILD)/6_cts.odb $(FLOW_COMMON) flow/route.tcl flow/channel.tcl flow/checks.tcl
 $(STAMPS)/eco.sum:       $(BUILD)/7_route.odb $(FLOW_COMMON) flow/eco.tcl flow/channel.tcl flow/checks.tcl
@@ -55,7 +56,7 @@ synth: $(NETLIST)
 $(NETLIST): $(STAMPS)/synth.sum
 	@test -n "$(RTL_FILES)" || { echo "no RTL files in $(DESIGN)"; exit 1; }
 	@mkdir -p $(BUILD)/synth
-	$(call synthesize,$@,$(BUILD)/synth/reports,$(BUILD)/synth/stages,constraints/ccl_func.sdc,$(LOGS)/synth.log)
+	$(call synthesize,$@,$(BUILD)/synth/reports,$(BUILD)/synth/stages,$(FLOW_SDC),$(LOGS)/synth.log)
 
 # ----------------------------------------------------------------------------
 # Layout stages
@@ -122,6 +123,13 @@ early: $(BUILD)/5_place.odb
 	    || { tail -40 $(LOGS)/early.log; exit 1; }
 	@tail -3 $(LOGS)/early.log
 
+# The same placement against the 125 MHz grade's constraints and limits
+EARLY_125MHZ := $(BUILD)/early_125mhz
+early-125mhz: $(BUILD)/5_place.odb
+	signoff run signoff/ccl_125mhz.toml --early $(BUILD)/5_place.def --out $(EARLY_125MHZ) \
+	    > $(LOGS)/early_125mhz.log 2>&1 || { tail -40 $(LOGS)/early_125mhz.log; exit 1; }
+	@tail -3 $(LOGS)/early_125mhz.log
+
 picture:
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/5_place.def PNG=$(BUILD)/5_place.png \
 	    openroad -no_init -exit scripts/picture.tcl > $(LOGS)/picture.log 2>&1
@@ -147,7 +155,7 @@ spare-map: $(BUILD)/final/ccl.gds build/metal_eco/ccl.gds
 
 # Synthesis through global placement, held to the constraints, the RTL,
 # the sign-off limits and the floorplan.
-FLOW_STEPS := place check-floorplan equivalence early
+FLOW_STEPS := place check-floorplan equivalence early early-125mhz
 ci-flow: $(FLOW_STEPS)
 
 # ----------------------------------------------------------------------------
@@ -167,10 +175,13 @@ bench-allones: allones-sources
 	    --out $(BENCH_ALLONES_OUT) > $(LOGS)/bench_allones.log 2>&1 || { tail -40 $(LOGS)/bench_allones.log; exit 1; }
 	@grep -E "^(PASS|FAIL|N/A|SIGNOFF)" $(LOGS)/bench_allones.log
 
-# The same runs with the SRAM port monitors, which the sign-off bench leaves out
+# The same runs with the SRAM port monitors, which the sign-off bench leaves
+# out, at the 100 MHz and the 125 MHz grade's clk period
 bench-srams:
 	tb/run.sh > $(LOGS)/bench_srams.log 2>&1 || { cat $(LOGS)/bench_srams.log; exit 1; }
 	@tail -12 $(LOGS)/bench_srams.log
+	tb/run.sh --period 8 > $(LOGS)/bench_srams_125mhz.log 2>&1 || { cat $(LOGS)/bench_srams_125mhz.log; exit 1; }
+	@tail -12 $(LOGS)/bench_srams_125mhz.log
 
 # Label store words by macro, which the sign-off bench cannot see
 bench-store:
@@ -184,7 +195,7 @@ $(shell mkdir -p $(LOGS))
 MULT6 := build/mult6
 mult6:
 	@mkdir -p $(MULT6)/synth
-	$(call synthesize,$(MULT6)/synth/ccl.v,$(MULT6)/synth/reports,$(MULT6)/synth/stages,constraints/ccl_func.sdc,$(MULT6)/synth.log,EDGE_MULTIPLIERS=6)
+	$(call synthesize,$(MULT6)/synth/ccl.v,$(MULT6)/synth/reports,$(MULT6)/synth/stages,$(FLOW_SDC),$(MULT6)/synth.log,EDGE_MULTIPLIERS=6)
 	@grep -E "^(cells|area|worst slack)" $(MULT6)/synth/reports/results.txt
 	tb/run.sh --sim verilator --param EDGE_MULTIPLIERS=6 workload random1 stress > $(MULT6)/bench.log 2>&1 \
 	    || { cat $(MULT6)/bench.log; exit 1; }
@@ -219,11 +230,15 @@ OWN_CHECKS := check-layout check-clock-slew scan-shift reset-x check-revb equiva
 
 # The whole sign-off applies the release bars, under which nothing may be
 # open. SIGNOFF_FLAGS= gives a working run instead, which on IHP also keeps
-# the kit's extra DRC rules. The four levels run side by side, each on
-# SIGNOFF_CORES cores, with their logs beside their report folders.
+# the kit's extra DRC rules. The four layouts are built once and judged as
+# eight levels, each layout at 100 MHz and at 125 MHz. The eight levels run
+# side by side, each on SIGNOFF_CORES cores (16 in all on a 15-core
+# machine, since no level keeps its cores busy throughout), with their logs
+# beside their report folders.
 SIGNOFF_FLAGS  ?= --release
-SIGNOFF_LEVELS := ccl ccl_revb ccl_metal_eco ccl_revb_metal_eco
-SIGNOFF_CORES  ?= 4
+SIGNOFF_LEVELS ?= ccl ccl_revb ccl_metal_eco ccl_revb_metal_eco \
+                  ccl_125mhz ccl_revb_125mhz ccl_metal_eco_125mhz ccl_revb_metal_eco_125mhz
+SIGNOFF_CORES  ?= 2
 signoff: final revb metal-eco revb-metal-eco allones-sources allones-synth
 	@failed=0; \
 	for step in $(OWN_CHECKS); do \

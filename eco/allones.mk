@@ -18,8 +18,8 @@ $(ALLONES_JSON): $(DESIGN) $(RTL_FILES) $(BENCH_FILES) $(wildcard eco/allones/*.
 # Synthesis of the patched RTL, the reference of the metal ECO's equivalence
 allones-synth: $(ALLONES_NETLIST)
 $(ALLONES_NETLIST): private RTL_FILES = $(shell python3 scripts/design_files.py $(ALLONES_JSON) files)
-$(ALLONES_NETLIST): $(ALLONES_JSON) tools/synth.tcl tools/tools.mk constraints/ccl_func.sdc
+$(ALLONES_NETLIST): $(ALLONES_JSON) tools/synth.tcl tools/tools.mk $(FLOW_SDC) constraints/ccl_func_common.sdc
 	@mkdir -p $(ALLONES)/synth
-	$(call synthesize,$@,$(ALLONES)/synth/reports,$(ALLONES)/synth/stages,constraints/ccl_func.sdc,$(ALLONES)/synth.log)
+	$(call synthesize,$@,$(ALLONES)/synth/reports,$(ALLONES)/synth/stages,$(FLOW_SDC),$(ALLONES)/synth.log)
 
 .DEFAULT_GOAL := $(ALLONES_GOAL)

@@ -26,17 +26,17 @@ revb-metal-eco: $(METAL_ECO_REVB)/ccl.gds
 # Each ECO starts from a copy of its base database and writes into its own
 # folder. The base DEF is the reference of the comparison at the end.
 $(METAL_ECO)/ccl.gds: private BUILD := $(METAL_ECO)
-$(METAL_ECO)/ccl.gds: $(METAL_ECO_START)/ccl.gds $(METAL_ECO_SCRIPTS) constraints/ccl_func.sdc
+$(METAL_ECO)/ccl.gds: $(METAL_ECO_START)/ccl.gds $(METAL_ECO_SCRIPTS) constraints/ccl_func_125mhz.sdc constraints/ccl_func_common.sdc
 	@mkdir -p $(METAL_ECO)/logs
 	cp $(METAL_ECO_START)/ccl.odb $(METAL_ECO)/start.odb
-	METAL_ECO_BASE_DEF=$(METAL_ECO_START)/ccl.def METAL_ECO_SDC=constraints/ccl_func.sdc \
+	METAL_ECO_BASE_DEF=$(METAL_ECO_START)/ccl.def METAL_ECO_SDC=constraints/ccl_func_125mhz.sdc \
 	    $(call layout,eco/metal_eco.tcl,$(METAL_ECO)/logs/metal_eco.log)
 
 $(METAL_ECO_REVB)/ccl.gds: private BUILD := $(METAL_ECO_REVB)
-$(METAL_ECO_REVB)/ccl.gds: $(METAL_ECO_REVB_START)/ccl.gds $(METAL_ECO_SCRIPTS) constraints/ccl_revb_func.sdc
+$(METAL_ECO_REVB)/ccl.gds: $(METAL_ECO_REVB_START)/ccl.gds $(METAL_ECO_SCRIPTS) constraints/ccl_revb_func_125mhz.sdc constraints/ccl_func_common.sdc
 	@mkdir -p $(METAL_ECO_REVB)/logs
 	cp $(METAL_ECO_REVB_START)/ccl.odb $(METAL_ECO_REVB)/start.odb
-	METAL_ECO_BASE_DEF=$(METAL_ECO_REVB_START)/ccl.def METAL_ECO_SDC=constraints/ccl_revb_func.sdc \
+	METAL_ECO_BASE_DEF=$(METAL_ECO_REVB_START)/ccl.def METAL_ECO_SDC=constraints/ccl_revb_func_125mhz.sdc \
 	    $(call layout,eco/metal_eco.tcl,$(METAL_ECO_REVB)/logs/metal_eco.log)
 
 # Each ECO's DEF against its base: cells, pins, special nets and every net

@@ -14,7 +14,7 @@ revb: $(REVB)/ccl.gds
 # The ECO starts from a copy of the routed revision A database, and the
 # layout stage writes into the revision B folder.
 $(REVB)/ccl.gds: private BUILD := $(REVB)
-$(REVB)/ccl.gds: $(REVB_START)/ccl.gds eco/revb.tcl constraints/ccl_revb_func.sdc constraints/ccl_func.sdc \
+$(REVB)/ccl.gds: $(REVB_START)/ccl.gds eco/revb.tcl constraints/ccl_revb_func_125mhz.sdc constraints/ccl_func_common.sdc \
                  flow/setup.tcl flow/checks.tcl scripts/merge_gds.py
 	@mkdir -p $(REVB)/logs
 	cp $(REVB_START)/ccl.odb $(REVB)/start.odb

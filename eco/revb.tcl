@@ -13,13 +13,16 @@ file mkdir $reports
 # Constraints
 # ----------------------------------------------------------------------------
 # As in the flow, the scan enable is left free so that its paths are timed
-# too. A constraint that names nothing stops the ECO.
+# too. A constraint that names nothing stops the ECO. The one netlist serves
+# both grades, so the ECO is repaired at 125 MHz, whose budgets are the
+# tighter ones.
 set ::clock_tree_built 1
 set ::ccl_scan_en_free 1
-with_output_to_variable messages { read_sdc constraints/ccl_revb_func.sdc }
+set revb_sdc constraints/ccl_revb_func_125mhz.sdc
+with_output_to_variable messages { read_sdc $revb_sdc }
 puts -nonewline $messages
 if {[regexp -all -line {^\[(WARNING|ERROR) STA-\d+\].*} $messages]} {
-    error "constraints: warnings while reading constraints/ccl_revb_func.sdc"
+    error "constraints: warnings while reading $revb_sdc"
 }
 
 # ----------------------------------------------------------------------------

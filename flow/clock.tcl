@@ -46,7 +46,7 @@ proc slow_latency {clock pin_name} {
     return ""
 }
 
-proc balance_gated_branches {clock tolerance rounds} {
+proc balance_gated_branches {clock tolerance rounds {skip {}}} {
     set block [ord::get_db_block]
     set history [dict create]
     for {set round 1} {$round <= $rounds} {incr round} {
@@ -55,7 +55,7 @@ proc balance_gated_branches {clock tolerance rounds} {
         set mean [::clock_arrival::mean [dict get $found slow]]
         set gates {}
         foreach inst [$block getInsts] {
-            if {[is_clock_gate $inst]} { lappend gates $inst }
+            if {[is_clock_gate $inst] && [$inst getName] ni $skip} { lappend gates $inst }
         }
         set changed 0
         foreach gate $gates {
@@ -100,4 +100,145 @@ proc balance_gated_branches {clock tolerance rounds} {
         if {!$changed} break
         detailed_placement
     }
+}
+
+# ----------------------------------------------------------------------------
+# Early macro clocks
+# ----------------------------------------------------------------------------
+# A macro whose read takes most of the cycle gets its clock early: the input
+# of its clock buffer, or of its own clock gate, is moved up the tree onto
+# the clock path of the register that captures its worst read, one level at
+# a time, until the read meets its target slack at the slow corner. The tap
+# stays as low on the capture register's own branch as that allows, so that
+# the two clock paths share as much as they can and little common-path
+# credit is lost. Each step is judged by the timer, with the derates.
+
+proc clock_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+# Nets of a clock pin's path, from the pin's own net up to the root's,
+# through buffers and clock gates
+proc clock_path_nets {iterm} {
+    set nets {}
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        lappend nets $net
+        set driver [clock_driver $net]
+        if {$driver eq ""} break
+        if {[is_clock_buffer $driver]} {
+            set net [[$driver findITerm A] getNet]
+        } elseif {[is_clock_gate $driver]} {
+            set net [[$driver findITerm CLK] getNet]
+        } else {
+            break
+        }
+    }
+    return $nets
+}
+
+# Removes clock buffers left without loads, upward from a net
+proc prune_clock_net {net} {
+    while {$net ne "NULL" && ![llength [net_sinks $net]]} {
+        set driver [clock_driver $net]
+        if {$driver eq "" || ![is_clock_buffer $driver]} break
+        set above [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $above
+    }
+}
+
+proc worst_path {args} {
+    lindex [find_timing_paths {*}$args -corner slow -path_delay max -group_path_count 1 -sort_by_slack] 0
+}
+
+proc worst_slack_to {pins} {
+    set path [worst_path -to $pins]
+    expr {$path eq "" ? 1e9 : [get_property $path slack]}
+}
+
+# mover: the input pin to move, as INSTANCE/PIN; macros: the macros that it
+# clocks; to_pins: the inputs whose setup the early clock takes time from
+proc advance_macro_clock {mover macros target to_pins} {
+    set block [ord::get_db_block]
+    lassign [split $mover /] mover_name mover_pin
+    set input [[$block findInst $mover_name] findITerm $mover_pin]
+    estimate_parasitics -placement
+    set read [worst_path -from $macros]
+    set slack [get_property $read slack]
+    set to_slack [worst_slack_to $to_pins]
+    puts [format "advance: %s, read slack %.3f ns, input slack %.3f ns at the start" $mover_name $slack $to_slack]
+    if {$slack >= $target} { return }
+
+    # the capture register of the worst read, and its clock path
+    set endpoint [get_property $read endpoint]
+    set register [$block findInst [get_full_name [$endpoint instance]]]
+    set clock_pin [$register findITerm CLK]
+    if {$clock_pin eq "NULL"} { error "advance: [$register getName] has no CLK pin" }
+    set branch [clock_path_nets $clock_pin]
+    puts "advance: capture register [$register getName], [llength $branch] nets up to the root"
+
+    # the taps: nets of the branch, from the lowest up, that the clock
+    # reaches before the mover's own input and that have room for one more
+    # load under the fanout limit
+    set mover_arrival [slow_latency clk $mover]
+    foreach net $branch {
+        if {$net eq [$input getNet]} continue
+        if {[llength [net_sinks $net]] >= 8} continue
+        set driver [clock_driver $net]
+        if {$driver ne ""} {
+            set tap_arrival [slow_latency clk "[$driver getName]/[[[$driver getFirstOutput] getMTerm] getName]"]
+            if {$tap_arrival ne "" && $mover_arrival ne "" && $tap_arrival >= $mover_arrival} continue
+        }
+        set previous [$input getNet]
+        set mover_inst [$input getInst]
+        set kept [$mover_inst isDoNotTouch]
+        $mover_inst setDoNotTouch 0
+        $input disconnect
+        $input connect $net
+        $mover_inst setDoNotTouch $kept
+        prune_clock_net $previous
+        estimate_parasitics -placement
+        set slack [get_property [worst_path -from $macros] slack]
+        set to_slack [worst_slack_to $to_pins]
+        puts [format "advance: %s on %s, read slack %.3f ns, input slack %.3f ns" \
+                  $mover_name [$net getName] $slack $to_slack]
+        if {$slack >= $target} break
+    }
+    if {$slack < $target} {
+        puts [format "advance: %s stops at the root %.3f ns short of its target" $mover_name [expr {$target - $slack}]]
+    }
+}
+
+# Clock arrivals of the macros' clock pins and of their capture registers,
+# by corner, midway between early and late, for the run records
+proc report_macro_clocks {file macros_and_captures} {
+    set handle [open $file w]
+    puts $handle [format "%-34s %-6s %10s %10s %10s" macro corner "macro ns" "capture ns" "lead ns"]
+    foreach {label macro_pins capture_pattern} $macros_and_captures {
+        set captures [get_pins $capture_pattern/CLK]
+        foreach corner {slow typ fast} {
+            set times {}
+            foreach pin $captures {
+                with_output_to_variable text { report_arrival -scene $corner -digits 6 $pin }
+                if {[regexp {\(clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} { lappend times [expr {($early + $late) / 2}] }
+            }
+            set macro_times {}
+            foreach pin [get_pins $macro_pins] {
+                with_output_to_variable text { report_arrival -scene $corner -digits 6 $pin }
+                if {[regexp {\(clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} { lappend macro_times [expr {($early + $late) / 2}] }
+            }
+            if {![llength $times] || ![llength $macro_times]} {
+                error "report_macro_clocks: no arrival for $label at $corner"
+            }
+            set capture [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+            set macro [expr {[tcl::mathop::+ {*}$macro_times] / [llength $macro_times]}]
+            puts $handle [format "%-34s %-6s %10.3f %10.3f %10.3f" $label $corner $macro $capture [expr {$capture - $macro}]]
+        }
+    }
+    close $handle
 }

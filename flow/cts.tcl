@@ -99,8 +99,11 @@ detailed_placement
 # ----------------------------------------------------------------------------
 # Gated branches
 # ----------------------------------------------------------------------------
+# The label store banks' own gate clocks macros only, and is left to the
+# early clocks below.
+set memory_gate u_label_store.u_memory_gate.u_gate
 set ::clock_tree_built 1
-balance_gated_branches clk 0.08 6
+balance_gated_branches clk 0.08 6 [list $memory_gate]
 update_channel_group
 detailed_placement
 
@@ -111,6 +114,35 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints
 check_constraints $build/reports/cts_check_setup.txt
+
+# ----------------------------------------------------------------------------
+# Early macro clocks
+# ----------------------------------------------------------------------------
+# At 125 MHz two macro reads take most of the cycle: the equivalence table's
+# port A (read every cycle of pass one, so no multicycle is possible) and
+# the label store banks. Each gets its clock early, by the timer, until its
+# read has the target slack at slow with the placement's wires; routing
+# took up to 0.2 ns from such paths in earlier runs, and the banks' reads
+# 0.1 to 0.2 ns more than the table's, so the banks aim higher. The table's
+# clock buffer moves; the banks' own gate moves, so that the banks keep their
+# gating and the 105 registers of the unit's gate stay balanced. Their input
+# paths lose what the reads gain, and repair below takes them up.
+proc macro_clock_buffer {macro_name} {
+    foreach inst $::macro_buffers {
+        foreach iterm [net_sinks [[$inst getFirstOutput] getNet]] {
+            if {[[$iterm getInst] getName] eq $macro_name} { return $inst }
+        }
+    }
+    error "no clock buffer drives $macro_name"
+}
+set table_macro u_label_core.u_table.u_sram.u_macro
+set table_buffer [macro_clock_buffer $table_macro]
+advance_macro_clock "[$table_buffer getName]/A" [get_cells $table_macro] 0.25 \
+    [get_pins -of_objects [get_cells $table_macro] -filter "direction == input"]
+set bank_macros [get_cells u_label_store.g_bank*.u_memory.u_macro]
+advance_macro_clock "$memory_gate/CLK" $bank_macros 0.35 \
+    [concat [get_pins -of_objects $bank_macros -filter "direction == input"] [get_pins $memory_gate/GATE]]
+detailed_placement
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -133,6 +165,9 @@ check_supplies
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
 report_clock_skew > $build/reports/cts_skew.txt
+report_macro_clocks $build/reports/cts_macro_clocks.txt [list \
+    "equivalence table" "$table_macro/A_CLK" u_label_core.u_table.entry_* \
+    "label store banks" "u_label_store.g_bank*.u_memory.u_macro/A_CLK" u_label_store.bank_capture*]
 foreach corner {slow fast typ} {
     report_checks -corner $corner -path_delay max -group_path_count 10 > $build/reports/cts_setup_$corner.txt
     report_checks -corner $corner -path_delay min -group_path_count 10 > $build/reports/cts_hold_$corner.txt

@@ -18,14 +18,18 @@ set place_density 0.62
 global_placement -timing_driven -routability_driven -density $place_density -skip_io
 
 # ----------------------------------------------------------------------------
-# Spare cells
+# Registers by their pins, and spare cells
 # ----------------------------------------------------------------------------
+source flow/anchors.tcl
+anchor_registers
+align_capture_flops
 source flow/spares.tcl
 place_spare_clusters
 
 # The fixed clusters took places that global placement had filled. A second
 # pass spreads those cells again, so that legalization moves none far.
 global_placement -incremental -density $place_density -skip_io
+anchor_capture_cones
 
 # ----------------------------------------------------------------------------
 # Scan chains

@@ -125,13 +125,17 @@ proc read_extracted {name} {
 }
 
 # The flow times the functional mode with the scan enable free. A constraint
-# that names nothing stops the stage.
+# that names nothing stops the stage. One layout serves both speed grades,
+# so it is built and repaired at the 125 MHz grade, whose period, stream
+# budgets and period-long bounds are each the tighter of the two; hold and
+# the bus side are the same in both.
+set flow_sdc constraints/ccl_func_125mhz.sdc
 proc read_constraints {} {
     set ::ccl_scan_en_free 1
-    with_output_to_variable messages { read_sdc constraints/ccl_func.sdc }
+    with_output_to_variable messages { read_sdc $::flow_sdc }
     puts -nonewline $messages
     set faults [regexp -all -line {^\[(WARNING|ERROR) STA-\d+\].*} $messages]
     if {$faults} {
-        error "constraints: $faults warnings while reading constraints/ccl_func.sdc"
+        error "constraints: $faults warnings while reading $::flow_sdc"
     }
 }

@@ -90,6 +90,30 @@ proc connect_spare {inst pin net} {
     $iterm connect $net
 }
 
+# Nearest free place to a point for a cluster's middle, as {distance x y
+# orients}, or empty; reads the search state of place_spare_clusters.
+proc spare_nearest_free {grid_x grid_y reach} {
+    upvar 1 row_ys row_ys site_width site_width width width core core segments segments \
+          obstacles obstacles fence fence
+    set best {}
+    foreach row_y $row_ys {
+        set dy [expr {$row_y + $::spare_row_height - $grid_y}]
+        if {abs($dy) > $reach} continue
+        for {set step 0} {$step * 4 * $site_width <= $reach} {incr step} {
+            foreach sign {1 -1} {
+                set dx [expr {$sign * $step * 4 * $site_width}]
+                set distance [expr {hypot($dx, $dy)}]
+                if {$distance > $reach || ($best ne {} && $distance >= [lindex $best 0])} continue
+                set x [expr {$grid_x + $dx - $width / 2}]
+                set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
+                set orients [spare_fit $x $row_y $width $segments $obstacles $fence]
+                if {$orients ne {}} { set best [list $distance $x $row_y $orients] }
+            }
+        }
+    }
+    return $best
+}
+
 proc place_spare_clusters {} {
     set block [ord::get_db_block]
     set db    [ord::get_db]
@@ -132,27 +156,28 @@ proc place_spare_clusters {} {
 
     set cluster 0
     set dropped 0
+
+    # Two clusters by query beside the range pins, just north and south of
+    # the range capture registers, so that the metal ECO's gates between
+    # rng_data and capture_return sit by the pins.
+    set pin_low  [lindex [port_centre rng_valid] 1]
+    set pin_high [lindex [port_centre {rng_data[31]}] 1]
+    set pin_y [expr {($pin_low + $pin_high) / 2}]
+    set west_x [expr {[$core xMin] + $width / 2 + [um 4.0]}]
+    foreach offset {24.0 -28.0} {
+        set best [spare_nearest_free $west_x [expr {$pin_y + [um $offset]}] [um 40.0]]
+        if {$best eq {}} { error "spares: no room for a cluster beside the range pins" }
+        lassign $best distance x y orients
+        lappend obstacles [list $x $y [expr {$x + $width}] [expr {$y + 2 * $::spare_row_height}]]
+        create_spare_cluster $cluster $x $y $orients [box_inside [list $x $y $x $y] $fence]
+        puts "spares: cluster $cluster beside the range pins at ([format %.2f [expr {$x / 1000.0}]], [format %.2f [expr {$y / 1000.0}]])"
+        incr cluster
+    }
+
     for {set grid_y $first_y} {$grid_y < [$core yMax]} {incr grid_y $pitch_y} {
         for {set column 0} {$column < $columns} {incr column} {
             set grid_x [expr {[$core xMin] + int(([$core dx]) * ($column + 0.5) / $columns)}]
-
-            # nearest free place to the grid point, by the cluster's middle
-            set best {}
-            foreach row_y $row_ys {
-                set dy [expr {$row_y + $::spare_row_height - $grid_y}]
-                if {abs($dy) > $reach} continue
-                for {set step 0} {$step * 4 * $site_width <= $reach} {incr step} {
-                    foreach sign {1 -1} {
-                        set dx [expr {$sign * $step * 4 * $site_width}]
-                        set distance [expr {hypot($dx, $dy)}]
-                        if {$distance > $reach || ($best ne {} && $distance >= [lindex $best 0])} continue
-                        set x [expr {$grid_x + $dx - $width / 2}]
-                        set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
-                        set orients [spare_fit $x $row_y $width $segments $obstacles $fence]
-                        if {$orients ne {}} { set best [list $distance $x $row_y $orients] }
-                    }
-                }
-            }
+            set best [spare_nearest_free $grid_x $grid_y $reach]
             if {$best eq {}} {
                 incr dropped
                 continue
@@ -164,7 +189,7 @@ proc place_spare_clusters {} {
         }
     }
     global_connect
-    puts "spares: $cluster clusters on a [format %.0f $::spare_pitch_x] x [format %.0f $::spare_pitch_y] um grid, $dropped grid points without room"
+    puts "spares: $cluster clusters, two beside the range pins and the rest on a [format %.0f $::spare_pitch_x] x [format %.0f $::spare_pitch_y] um grid, $dropped grid points without room"
 }
 
 proc create_spare_cluster {cluster x y orients in_fence} {

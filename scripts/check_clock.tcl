@@ -23,6 +23,13 @@ set max_skew        0.6
 set max_port_offset 0.3
 set port_patterns   {rng_* lbl_* h*}
 
+# The flow schedules two macro clocks early, for reads that take most of
+# the 125 MHz cycle (plan section 7.5): the equivalence table and the label
+# store banks. Their clock pins must lead the register mean, by at most
+# max_macro_lead; every other macro clock pin stays within max_skew of it.
+set early_macros    {u_label_core.u_table.u_sram.u_macro u_label_store.g_bank*}
+set max_macro_lead  1.5
+
 # ----------------------------------------------------------------------------
 # Registers on port paths
 # ----------------------------------------------------------------------------
@@ -77,7 +84,15 @@ if {![llength $macro_pins]} {
 # ----------------------------------------------------------------------------
 set faults {}
 foreach clock {clk hclk} {
-    set found [::clock_arrival::sinks $clock]
+    # The constraints' helper keeps the SRAMs among the sinks, since the
+    # layout tool does not mark them as macros; they are judged on their own
+    # below.
+    set found {}
+    dict for {corner pins} [::clock_arrival::sinks $clock] {
+        dict for {pin time} $pins {
+            if {[lsearch -exact $macro_pins $pin] < 0} { dict set found $corner $pin $time }
+        }
+    }
     if {![dict size $found]} {
         lappend faults "$clock: no propagated latencies"
         continue
@@ -113,18 +128,41 @@ foreach clock {clk hclk} {
         }
         if {$clock eq "clk"} {
             set macro_offset 0.0
+            set balanced 0
+            set leads {}
             foreach pin $macro_pins {
                 set time [pin_latency $pin $corner $clock]
+                set name [get_full_name $pin]
                 if {$time eq ""} {
-                    lappend faults "$clock $corner: no latency at [get_full_name $pin]"
+                    lappend faults "$clock $corner: no latency at $name"
                     continue
                 }
-                set macro_offset [expr {max($macro_offset, abs($time - $mean))}]
+                set early 0
+                foreach pattern $early_macros {
+                    if {[string match $pattern/* $name]} { set early 1 }
+                }
+                if {$early} {
+                    set lead [expr {$mean - $time}]
+                    dict set leads [regsub {/[AB]_CLK$} $name ""] $lead
+                    if {$lead < 0.0 || $lead > $max_macro_lead} {
+                        lappend faults [format "%s %s: %s leads the mean by %.3f ns, wanted 0 to %.1f" \
+                                            $clock $corner $name $lead $max_macro_lead]
+                    }
+                } else {
+                    incr balanced
+                    set macro_offset [expr {max($macro_offset, abs($time - $mean))}]
+                }
             }
-            puts [format "%-5s %-5s macro clock pins %d, furthest %.3f ns from the register mean" \
-                      $clock $corner [llength $macro_pins] $macro_offset]
+            puts [format "%-5s %-5s macro clock pins %d, the %d balanced ones at most %.3f ns from the register mean" \
+                      $clock $corner [llength $macro_pins] $balanced $macro_offset]
+            dict for {macro lead} $leads {
+                puts [format "%-5s %-5s early macro %s leads the register mean by %.3f ns" $clock $corner $macro $lead]
+            }
             if {$macro_offset > $max_skew} {
-                lappend faults "$clock $corner: a macro clock pin is $macro_offset ns from the mean"
+                lappend faults "$clock $corner: a balanced macro clock pin is $macro_offset ns from the mean"
+            }
+            if {[dict size $leads] != 7} {
+                lappend faults "$clock $corner: [dict size $leads] early macros found, wanted 7"
             }
         }
     }

@@ -26,6 +26,10 @@ CHAINS = 8
 CORE_CHAINS = 7
 SIGNAL_LAYERS = {"Metal2", "Metal3", "Metal4", "Metal5"}
 PHYSICAL = re.compile(r"sg13g2_(fill|decap)")
+RESET_REACH = 60.0       # reset synchronizer flops from rst_n, um
+CAPTURE_REACH = 120.0    # range capture registers from the range pins' centre, um
+SPARE_WEST_REACH = 60.0  # nearest spare cluster cell from the range pins' centre, um
+CAPTURE_REGISTERS = 20
 
 
 class Lef:
@@ -291,6 +295,11 @@ def main():
         faults.append("pins: the range pins are not in the middle of the west edge")
 
     # ------------------------------------------------------------------------
+    # Registers placed by their pins
+    # ------------------------------------------------------------------------
+    faults += check_anchors(design, sides, report)
+
+    # ------------------------------------------------------------------------
     # Layers
     # ------------------------------------------------------------------------
     if "TopMetal2" in design.special_layers:
@@ -435,6 +444,60 @@ SPARE_MIX = [
 ]
 SPARE_COVER = 150.0
 SPARE_OUTPUTS = {"X", "Y"}
+
+
+def check_anchors(design, sides, report):
+    """Reset synchronizer by rst_n; range capture registers and a spare
+    cluster by the range pins (plan section 6.4)."""
+    faults = []
+
+    def flops(pattern):
+        return {name: location for name, (master, location) in design.components.items()
+                if re.fullmatch(pattern, name) and re.match(r"sg13g2_s?df", master)}
+
+    def distance(location, point):
+        return ((location[0] - point[0]) ** 2 + (location[1] - point[1]) ** 2) ** 0.5
+
+    if "rst_n" not in sides:
+        return ["anchors: rst_n is not placed"]
+    reset_pin = sides["rst_n"][1:3]
+    reset = flops(r"u_reset_sync\.stage[12]\$.*")
+    if len(reset) != 2 or None in reset.values():
+        faults.append(f"anchors: {len(reset)} placed reset synchronizer flops, wanted 2")
+    for name, location in sorted(reset.items()):
+        if location is None:
+            continue
+        gap = distance(location, reset_pin)
+        report.append(f"anchors: {name} {gap:.1f} um from rst_n")
+        if gap > RESET_REACH:
+            faults.append(f"anchors: {name} lies {gap:.1f} um from rst_n, limit {RESET_REACH:.0f}")
+
+    range_ys = [y for name, (side, _, y, _) in sides.items()
+                if side == "west" and name.split("[")[0] in ("rng_valid", "rng_ready", "rng_data")]
+    if not range_ys:
+        return faults + ["anchors: no range pin on the west edge"]
+    centre = (min(x for _, x, _, _ in sides.values()), (min(range_ys) + max(range_ys)) / 2)
+    captures = flops(r"u_range_input\.capture_.*")
+    if len(captures) != CAPTURE_REGISTERS or None in captures.values():
+        faults.append(f"anchors: {len(captures)} placed range capture registers, wanted {CAPTURE_REGISTERS}")
+    placed = [(distance(location, centre), name) for name, location in captures.items() if location]
+    if placed:
+        gap, name = max(placed)
+        report.append(f"anchors: {len(placed)} range capture registers, the farthest {gap:.1f} um "
+                      f"from the range pins' centre ({name})")
+        if gap > CAPTURE_REACH:
+            faults.append(f"anchors: {name} lies {gap:.1f} um from the range pins' centre, limit {CAPTURE_REACH:.0f}")
+
+    spares = [(distance(location, centre), name) for name, (master, location) in design.components.items()
+              if name.startswith("spare_") and location]
+    if not spares:
+        return faults + ["anchors: no spare cell"]
+    gap, name = min(spares)
+    report.append(f"anchors: nearest spare cell {gap:.1f} um from the range pins' centre ({name})")
+    if gap > SPARE_WEST_REACH:
+        faults.append(f"anchors: the nearest spare cell lies {gap:.1f} um from the range pins' centre, "
+                      f"limit {SPARE_WEST_REACH:.0f}")
+    return faults
 
 
 def check_spares(design, lef, report):
