@@ -12,21 +12,30 @@ HANDOFF_WORK := $(HANDOFF)/work
 # ----------------------------------------------------------------------------
 # Levels and corners
 # ----------------------------------------------------------------------------
-HANDOFF_LEVELS  := ccl ccl_revb ccl_metal_eco ccl_revb_metal_eco
+HANDOFF_LEVELS  := ccl ccl_revb ccl_metal_eco ccl_revb_metal_eco \
+                   ccl_125mhz ccl_revb_125mhz ccl_metal_eco_125mhz ccl_revb_metal_eco_125mhz
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
+# The 125 MHz levels hand off the same four layouts with the constraints
+# and timing views of their grade.
 layout_ccl                := $(BUILD)/final
 layout_ccl_revb           := $(REVB)
 layout_ccl_metal_eco      := build/metal_eco
 layout_ccl_revb_metal_eco := build/revb_metal_eco
+layout_ccl_125mhz                := $(layout_ccl)
+layout_ccl_revb_125mhz           := $(layout_ccl_revb)
+layout_ccl_metal_eco_125mhz      := $(layout_ccl_metal_eco)
+layout_ccl_revb_metal_eco_125mhz := $(layout_ccl_revb_metal_eco)
 func_sdc_ccl                := constraints/ccl_func.sdc
 func_sdc_ccl_revb           := constraints/ccl_revb_func.sdc
 func_sdc_ccl_metal_eco      := constraints/ccl_func.sdc
 func_sdc_ccl_revb_metal_eco := constraints/ccl_revb_func.sdc
-shift_sdc_ccl                := constraints/ccl_shift.sdc
-shift_sdc_ccl_revb           := constraints/ccl_shift.sdc
-shift_sdc_ccl_metal_eco      := constraints/ccl_shift.sdc
-shift_sdc_ccl_revb_metal_eco := constraints/ccl_shift.sdc
+func_sdc_ccl_125mhz                := constraints/ccl_func_125mhz.sdc
+func_sdc_ccl_revb_125mhz           := constraints/ccl_revb_func_125mhz.sdc
+func_sdc_ccl_metal_eco_125mhz      := constraints/ccl_func_125mhz.sdc
+func_sdc_ccl_revb_metal_eco_125mhz := constraints/ccl_revb_func_125mhz.sdc
+$(foreach level,$(HANDOFF_LEVELS),$(eval shift_sdc_$(level) := constraints/ccl_shift.sdc))
+FUNC_SDC_COMMON := constraints/ccl_func_common.sdc
 
 # Sign-off times the slow corner on 12 % more capacitance and the fast one
 # on 12 % less than extracted, and the views follow it.
@@ -54,13 +63,13 @@ $$($(1)_folder)/$(1).v: $$($(1)_layout)/ccl.gds
 	cp $$($(1)_layout)/ccl.v $$@
 
 # Constraints, with the files that they source read in
-$$($(1)_folder)/$(1)_func.sdc: $(func_sdc_$(1)) $(func_sdc_ccl) handoff/flatten_sdc.py
+$$($(1)_folder)/$(1)_func.sdc: $(func_sdc_$(1)) $(FUNC_SDC_COMMON) handoff/flatten_sdc.py
 	@mkdir -p $$(@D)
 	python3 handoff/flatten_sdc.py $(func_sdc_$(1)) $$@
 $$($(1)_folder)/$(1)_shift.sdc: $(shift_sdc_$(1)) handoff/flatten_sdc.py
 	@mkdir -p $$(@D)
 	python3 handoff/flatten_sdc.py $(shift_sdc_$(1)) $$@
-$$($(1)_work)/view.sdc: $(func_sdc_$(1)) $(func_sdc_ccl) handoff/flatten_sdc.py
+$$($(1)_work)/view.sdc: $(func_sdc_$(1)) $(FUNC_SDC_COMMON) handoff/flatten_sdc.py
 	@mkdir -p $$(@D)
 	python3 handoff/flatten_sdc.py $(func_sdc_$(1)) $$@ --drop set_driving_cell
 
