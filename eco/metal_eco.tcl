@@ -57,7 +57,9 @@ set start_misses [limit_misses]
 # ----------------------------------------------------------------------------
 # Each rng_data port has one input buffer, whose output net carries the bit
 # into the range input unit. Names differ between layouts, so the nets are
-# found from the ports.
+# found from the ports. Where hold repair made the port's buffer a delay
+# gate (the range capture registers stand by the pins from release 1.3), its
+# output net carries the bit just the same.
 proc is_diode {inst} { string match sg13g2_antenna* [[$inst getMaster] getName] }
 
 set bits {}
@@ -67,7 +69,8 @@ for {set i 0} {$i <= 16} {incr i} {
     foreach iterm [[$bterm getNet] getITerms] {
         if {![is_diode [$iterm getInst]]} { lappend buffers [$iterm getInst] }
     }
-    if {[llength $buffers] != 1 || ![string match sg13g2_buf_* [[[lindex $buffers 0] getMaster] getName]]} {
+    set master [[[lindex $buffers 0] getMaster] getName]
+    if {[llength $buffers] != 1 || !([string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master])} {
         error "bits: rng_data\[$i\] has no single input buffer"
     }
     set net ""
@@ -115,8 +118,8 @@ proc free_spare {inst} {
     return 1
 }
 
-# Gates that the router could not reach cleanly on this base are listed
-# with the reason in eco/metal_eco_avoid.txt and left out.
+# Gates that the router could not reach cleanly are listed, by name or by a
+# glob pattern, with the reason in eco/metal_eco_avoid.txt and left out.
 set avoid {}
 foreach line [split [read_file eco/metal_eco_avoid.txt] "\n"] {
     if {[regexp {^\s*(#|$)} $line]} continue
@@ -125,7 +128,11 @@ foreach line [split [read_file eco/metal_eco_avoid.txt] "\n"] {
 
 set spares {}
 foreach inst [$block getInsts] {
-    if {[$inst getName] in $avoid} continue
+    set avoided 0
+    foreach pattern $avoid {
+        if {[string match $pattern [$inst getName]]} { set avoided 1 }
+    }
+    if {$avoided} continue
     if {[string match spare_* [$inst getName]] && [free_spare $inst]} {
         dict lappend spares [[$inst getMaster] getName] $inst
     }
