@@ -152,6 +152,42 @@ proc prune_clock_net {net} {
     }
 }
 
+# Repeats the wire from a tap's driver to a moved clock pin of an early
+# macro clock. A tap high in the tree lies far from the pin: in the last
+# trials of run 014 one wire of 1.4 mm from a second-level buffer loaded
+# half the tree, raised its insertion by 0.5 ns and put 0.30 ns of slew at
+# typical on the gate at its end. Buffers every 350 um at most, on the
+# straight line from the pin towards the driver, keep the tap's net short
+# and the slew low. The balancing does not repeat its moves: there a
+# repeater undid what a move up gained, and the branches swung.
+set repeat_spacing 350.0
+proc repeat_clock_wire {input} {
+    set net [$input getNet]
+    set driver [clock_driver $net]
+    if {$driver eq ""} return
+    lassign [[$driver getFirstOutput] getAvgXY] found driver_x driver_y
+    lassign [$input getAvgXY] found pin_x pin_y
+    set distance [expr {(abs($driver_x - $pin_x) + abs($driver_y - $pin_y)) / 1000.0}]
+    set count [expr {int($distance / $::repeat_spacing)}]
+    set mover [$input getInst]
+    set kept [$mover isDoNotTouch]
+    $mover setDoNotTouch 0
+    set load $input
+    for {set step 1} {$step <= $count} {incr step} {
+        set fraction [expr {double($step) / ($count + 1)}]
+        set x [expr {($pin_x + ($driver_x - $pin_x) * $fraction) / 1000.0}]
+        set y [expr {($pin_y + ($driver_y - $pin_y) * $fraction) / 1000.0}]
+        insert_buffer -buffer_cell sg13g2_buf_8 \
+            -load_pins [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"] \
+            -location [list $x $y] -buffer_name clkbuf_early -net_name clknet_early
+        set load [[clock_driver [$load getNet]] findITerm A]
+    }
+    $mover setDoNotTouch $kept
+    if {$count} {
+        puts [format "advance: %d repeaters on %.0f um from %s" $count $distance [$driver getName]]
+    }
+}
+
 proc worst_path {args} {
     lindex [find_timing_paths {*}$args -corner slow -path_delay max -group_path_count 1 -sort_by_slack] 0
 }
@@ -202,6 +238,7 @@ proc advance_macro_clock {mover macros target to_pins} {
         $input connect $net
         $mover_inst setDoNotTouch $kept
         prune_clock_net $previous
+        repeat_clock_wire $input
         estimate_parasitics -placement
         set slack [get_property [worst_path -from $macros] slack]
         set to_slack [worst_slack_to $to_pins]
@@ -241,4 +278,63 @@ proc report_macro_clocks {file macros_and_captures} {
         }
     }
     close $handle
+}
+
+# A clock gate whose clock input lies far from its net's driver gets a
+# buffer of its own beside that input, as the macros' clock pins do: the
+# balancing moves late gates up the tree, and in run 014 three label store
+# capture gates ended 470 um from their new driver with 0.19 ns of slew at
+# typical, over the plan's 0.15 ns at any clock pin.
+proc buffer_far_gate_clocks {reach} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![is_clock_gate $inst]} continue
+        set input [$inst findITerm CLK]
+        set driver [clock_driver [$input getNet]]
+        if {$driver eq ""} continue
+        lassign [[$driver getFirstOutput] getAvgXY] found driver_x driver_y
+        lassign [$input getAvgXY] found pin_x pin_y
+        if {abs($driver_x - $pin_x) + abs($driver_y - $pin_y) <= [um $reach]} continue
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins "[$inst getName]/CLK"] \
+            -location [list [expr {$pin_x / 1000.0}] [expr {$pin_y / 1000.0}]] \
+            -buffer_name clkbuf_gate -net_name clknet_gate
+        incr count
+    }
+    puts "gate clocks: $count gates more than $reach um from their driver got a buffer beside their input"
+}
+
+# A clock net whose clock gates see too much slew gets a stronger driver.
+# The tree builder left some upper nets with few sinks spread over a
+# millimetre (a buffer driving seven sinks from y = 185 to 1,281 um in run
+# 014), and the label store's capture gates on them read up to 0.19 ns at
+# typical, over the plan's 0.15 ns at any clock pin. A stronger driver
+# takes slew and delay off every sink of such a net alike. Only nets with a
+# slow gate are changed: upsizing every net with a slow sink of any kind
+# moved the balanced branches by up to 0.2 ns (run 014).
+proc upsize_slow_clock_drivers {limit} {
+    set db [ord::get_db]
+    set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    estimate_parasitics -placement
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [clock_driver $net]
+        if {$driver eq "" || ![is_clock_buffer $driver] || [$driver isDoNotTouch]} continue
+        set worst 0.0
+        foreach iterm [net_sinks $net] {
+            if {![is_clock_gate [$iterm getInst]]} continue
+            set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            with_output_to_variable text { report_slews -corner typ -digits 4 $pin }
+            foreach value [regexp -all -inline {[0-9]+\.[0-9]+:([0-9]+\.[0-9]+)} $text] {
+                if {[string is double -strict $value] && $value > $worst} { set worst $value }
+            }
+        }
+        if {$worst <= $limit} continue
+        set size [lsearch -exact $sizes [[$driver getMaster] getName]]
+        if {$size < 0 || $size == [llength $sizes] - 1} continue
+        $driver swapMaster [$db findMaster [lindex $sizes end]]
+        incr count
+    }
+    puts "clock drivers: $count upsized for more than $limit ns of slew at typical at a clock gate"
 }

@@ -142,6 +142,8 @@ advance_macro_clock "[$table_buffer getName]/A" [get_cells $table_macro] 0.25 \
 set bank_macros [get_cells u_label_store.g_bank*.u_memory.u_macro]
 advance_macro_clock "$memory_gate/CLK" $bank_macros 0.35 \
     [concat [get_pins -of_objects $bank_macros -filter "direction == input"] [get_pins $memory_gate/GATE]]
+buffer_far_gate_clocks 300.0
+upsize_slow_clock_drivers 0.12
 detailed_placement
 
 # ----------------------------------------------------------------------------

@@ -53,9 +53,11 @@ proc slew_violators {} {
 # Sign-off extracts the slow corner with 12 % more capacitance than the
 # nominal SPEF that the flow reads, and an SRAM input that read 0.59 ns here
 # read 0.628 ns there, over the macros' 0.5952 ns limit. Every macro signal
-# input is therefore held here to 88 % of that limit, the lower of the two
+# input is therefore held here to 85 % of that limit, the lower of the two
 # that the macros' slow views give, and one over it gets its own buffer too.
-set macro_slew_limit [expr {0.88 * 0.5952}]
+# At 88 % a label store data input of the 125 MHz base passed here and read
+# 0.5968 ns at sign-off (run 015).
+set macro_slew_limit [expr {0.85 * 0.5952}]
 
 proc slow_macro_pins {} {
     set found {}
