@@ -259,7 +259,9 @@ puts "revb: label pins on the north edge from x = [lindex $places 0] to [lindex 
 # Port buffers under their pins
 # ----------------------------------------------------------------------------
 # Each label port has one buffer, which moves into the top row beneath its
-# pin. An antenna diode beside the buffer's input goes with it.
+# pin. An antenna diode beside the buffer's input goes with it. Where hold
+# repair made a port's buffer a delay gate, the delay gate moves, so that
+# the port keeps its hold.
 set diode_reach 10.0
 set moved {}
 foreach pin $north_pins {
@@ -268,7 +270,8 @@ foreach pin $north_pins {
     foreach iterm [[$bterm getNet] getITerms] {
         if {![is_diode [$iterm getInst]]} { lappend buffers [$iterm getInst] }
     }
-    if {[llength $buffers] != 1 || ![string match sg13g2_buf_* [[[lindex $buffers 0] getMaster] getName]]} {
+    set master [[[lindex $buffers 0] getMaster] getName]
+    if {[llength $buffers] != 1 || !([string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master])} {
         error "buffers: port $pin has no single buffer on its net"
     }
     set buffer [lindex $buffers 0]
