@@ -15,6 +15,7 @@ METAL_ECO_START      ?= build/flow/final
 METAL_ECO_REVB_START ?= build/revb
 
 METAL_ECO_SCRIPTS := eco/metal_eco.tcl eco/metal_eco_avoid.txt eco/metal_route.tcl scripts/def_wires.py scripts/check_metal_eco.py \
+                     scripts/metal_eco_faults.py \
                      flow/setup.tcl flow/checks.tcl scripts/merge_gds.py
 
 .PHONY: equivalence-base-allones metal-eco revb-metal-eco check-metal-eco check-revb-metal-eco equivalence-metal-eco \
@@ -24,20 +25,39 @@ metal-eco:      $(METAL_ECO)/ccl.gds
 revb-metal-eco: $(METAL_ECO_REVB)/ccl.gds
 
 # Each ECO starts from a copy of its base database and writes into its own
-# folder. The base DEF is the reference of the comparison at the end.
+# folder. The base DEF is the reference of the comparison at the end. The
+# router leaves a spacing fault at some spare gates' pins, and where such a
+# gate lies depends on the base: on the bases of run 014 the AND2 of four
+# different clusters took a fault at its B pin. An attempt that ends with
+# routing or antenna faults names the gates at them
+# (scripts/metal_eco_faults.py), and the next attempt on the same base
+# leaves those out, eight attempts at most; the report lists them. Any other
+# failure stops at once.
+# $(call metal_eco_attempts,FOLDER,BASE,SDC)
+define metal_eco_attempts
+	@mkdir -p $(1)/logs
+	@rm -f $(1)/metal_eco_avoid_found.txt
+	@for attempt in 1 2 3 4 5 6 7 8; do \
+	    cp $(2)/ccl.odb $(1)/start.odb; \
+	    echo "metal ECO in $(1), attempt $$attempt"; \
+	    if METAL_ECO_BASE_DEF=$(2)/ccl.def METAL_ECO_SDC=$(3) FLOW_BUILD=$(1) FLOW_NETLIST=$(NETLIST) \
+	           THREADS=$(THREADS) $(LAYOUT_TOOL) -exit eco/metal_eco.tcl > $(1)/logs/metal_eco.log 2>&1; then \
+	        exit 0; \
+	    fi; \
+	    cp $(1)/logs/metal_eco.log $(1)/logs/metal_eco_attempt_$$attempt.log; \
+	    grep -E "^Error" $(1)/logs/metal_eco.log; \
+	    python3 scripts/metal_eco_faults.py $(1) > $(1)/faults.txt || { tail -20 $(1)/logs/metal_eco.log; exit 1; }; \
+	    cat $(1)/faults.txt; cat $(1)/faults.txt >> $(1)/metal_eco_avoid_found.txt; \
+	done; \
+	tail -20 $(1)/logs/metal_eco.log; exit 1
+endef
 $(METAL_ECO)/ccl.gds: private BUILD := $(METAL_ECO)
 $(METAL_ECO)/ccl.gds: $(METAL_ECO_START)/ccl.gds $(METAL_ECO_SCRIPTS) constraints/ccl_func_125mhz.sdc constraints/ccl_func_common.sdc
-	@mkdir -p $(METAL_ECO)/logs
-	cp $(METAL_ECO_START)/ccl.odb $(METAL_ECO)/start.odb
-	METAL_ECO_BASE_DEF=$(METAL_ECO_START)/ccl.def METAL_ECO_SDC=constraints/ccl_func_125mhz.sdc \
-	    $(call layout,eco/metal_eco.tcl,$(METAL_ECO)/logs/metal_eco.log)
+	$(call metal_eco_attempts,$(METAL_ECO),$(METAL_ECO_START),constraints/ccl_func_125mhz.sdc)
 
 $(METAL_ECO_REVB)/ccl.gds: private BUILD := $(METAL_ECO_REVB)
 $(METAL_ECO_REVB)/ccl.gds: $(METAL_ECO_REVB_START)/ccl.gds $(METAL_ECO_SCRIPTS) constraints/ccl_revb_func_125mhz.sdc constraints/ccl_func_common.sdc
-	@mkdir -p $(METAL_ECO_REVB)/logs
-	cp $(METAL_ECO_REVB_START)/ccl.odb $(METAL_ECO_REVB)/start.odb
-	METAL_ECO_BASE_DEF=$(METAL_ECO_REVB_START)/ccl.def METAL_ECO_SDC=constraints/ccl_revb_func_125mhz.sdc \
-	    $(call layout,eco/metal_eco.tcl,$(METAL_ECO_REVB)/logs/metal_eco.log)
+	$(call metal_eco_attempts,$(METAL_ECO_REVB),$(METAL_ECO_REVB_START),constraints/ccl_revb_func_125mhz.sdc)
 
 # Each ECO's DEF against its base: cells, pins, special nets and every net
 # outside the changed set as they were, changed wiring on Metal1 to Metal3

@@ -120,11 +120,19 @@ proc free_spare {inst} {
 
 # Gates that the router could not reach cleanly are listed, by name or by a
 # glob pattern, with the reason in eco/metal_eco_avoid.txt and left out.
+# A gate at which an earlier attempt on this base left a routing or
+# antenna fault (scripts/metal_eco_faults.py, eco/metal_eco.mk) is left out
+# too, and the report names it.
 set avoid {}
-foreach line [split [read_file eco/metal_eco_avoid.txt] "\n"] {
-    if {[regexp {^\s*(#|$)} $line]} continue
-    lappend avoid [lindex $line 0]
+set found_file $build/metal_eco_avoid_found.txt
+foreach file [list eco/metal_eco_avoid.txt $found_file] {
+    if {![file exists $file]} continue
+    foreach line [split [read_file $file] "\n"] {
+        if {[regexp {^\s*(#|$)} $line]} continue
+        lappend avoid [lindex $line 0]
+    }
 }
+set found_faults [expr {[file exists $found_file] ? [string trim [read_file $found_file]] : ""}]
 
 set spares {}
 foreach inst [$block getInsts] {
@@ -664,6 +672,11 @@ foreach gate $used {
                       [[[output_of $gate] getNet] getName] [join $inputs]]
 }
 puts $handle ""
+if {$found_faults ne ""} {
+    puts $handle "Left out after faults of earlier attempts on this base:"
+    puts $handle $found_faults
+    puts $handle ""
+}
 puts $handle "Loads moved from [$return_net getName] to metal_eco_return: [join [lmap iterm $return_loads {
     string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]]"
 puts $handle "Cells added, removed, moved or resized: [llength $altered] [lrange $altered 0 9]"

@@ -12,3 +12,4 @@
 # second inverter, inv_1, which the ECO takes instead.
 spare_*_inv_0
 
+
