@@ -234,20 +234,21 @@ OWN_CHECKS := check-layout check-clock-slew scan-shift reset-x check-revb equiva
 # eight levels, each layout at 100 MHz and at 125 MHz. The eight levels run
 # side by side, each on SIGNOFF_CORES cores (16 in all on a 15-core
 # machine, since no level keeps its cores busy throughout), with their logs
-# beside their report folders.
+# beside their report folders, and the own checks run beside them; nothing
+# is built once the levels have started.
 SIGNOFF_FLAGS  ?= --release
 SIGNOFF_LEVELS ?= ccl ccl_revb ccl_metal_eco ccl_revb_metal_eco \
                   ccl_125mhz ccl_revb_125mhz ccl_metal_eco_125mhz ccl_revb_metal_eco_125mhz
 SIGNOFF_CORES  ?= 2
 signoff: final revb metal-eco revb-metal-eco allones-sources allones-synth
 	@failed=0; \
-	for step in $(OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory $$step || { failed=1; echo "FAILED: $$step"; }; \
-	done; \
 	mkdir -p build/signoff; \
 	for level in $(SIGNOFF_LEVELS); do \
 	    ( signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff/$$level.log 2>&1; \
 	      echo $$? > build/signoff/$$level.status ) & \
+	done; \
+	for step in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$step || { failed=1; echo "FAILED: $$step"; }; \
 	done; \
 	wait; \
 	for level in $(SIGNOFF_LEVELS); do \

@@ -89,7 +89,7 @@
  "flow": {
   "config": "Makefile",
   "sdc": [
-   "constraints/ccl_func.sdc"
+   "constraints/ccl_func_125mhz.sdc"
   ]
  },
  "goal": {
