@@ -387,3 +387,100 @@ findings are given in the following table.
        RTL with the locked bench before the change landed.
      - Sign-off coverage and mutants of every level.
      - ``make bench``, runs 010 and 012
+
+5 Release 1.3 plan review
+=========================
+
+The plan of release 1.3 (a 125 MHz speed grade of both revisions, signed
+off on the same four final layouts as the 100 MHz grade) was reviewed once
+against the requirements, the plan as built, a timing probe of the release
+1.2 layout at 8.0 ns and the plan of the release. Its findings are given in
+the following table; R1 to R4 come from the reading of release 1.2 that
+opened the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 20 9
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Run name
+   * - S1
+     - high
+     - The label store macros are clocked by the unit's gated clock, so
+       driving their buffers from higher in the tree ungates them
+       (equivalence and the bench's SRAM counts fail) or, if the gate
+       itself is moved up, drags its 105 registers early, which the
+       gated-branch balancing then undoes.
+     - A second clock gate in the RTL, ``u_memory_gate``, with the unit
+       gate's enable, clocks the six banks alone; its clock input is moved
+       up the tree and the balancing leaves it out by name (implementation
+       plan, section 7.5). The capture flops stand under their output pins
+       (section 6.4).
+     - The label store read at 8.0 ns in the run records, equivalence of
+       every netlist with the RTL, ``make bench-srams``.
+     - runs 014, 015 and 016
+   * - S2
+     - medium
+     - With the 5 % derates and the lost common-path credit, a nominal
+       0.55 ns offset gains only about 0.52 ns on the table read, so the
+       table's 0.51 ns miss closes with no margin; and the deeper look-ahead
+       fallback breaks the four-cycle bound of the specification.
+     - The table's clock buffer is moved up the capture register's own
+       branch until the read has 0.25 ns of slack at slow by the timer, with
+       the derates and the common-path credit counted; no look-ahead
+       change. The table's inputs are repaired against the early clock.
+     - The table read and the table input paths at 8.0 ns at every
+       corner, and the macro clock arrivals by corner in the run records;
+       ``make check-layout`` holds the early macros' lead.
+     - runs 014, 015 and 016
+   * - S3
+     - medium
+     - A grade that covered only the base layouts would sell 125 MHz parts
+       without the all-ones range code handling shipped since release 1.1,
+       and revision B's metal ECO would miss by about 0.41 ns on its range
+       inputs.
+     - All four layouts are signed off at 125 MHz. The range capture
+       registers, their hold muxes and two spare clusters stand beside the
+       west pins, placed by query (section 6.4), so that the metal ECO's
+       gates sit on a short path.
+     - Sign-off of ``ccl_metal_eco_125mhz`` and
+       ``ccl_revb_metal_eco_125mhz``; the floorplan check of the range
+       capture registers and the spare cluster by the west pins.
+     - runs 015 and 016
+   * - R1
+     - low
+     - The reset synchronizer's two flops lay in the north-east corner,
+       about 2 mm from ``rst_n``, and nothing in the flow held them.
+     - They are placed by query in the lowest row beside ``rst_n``.
+     - The floorplan check (60 um), seen failing on the release 1.2
+       layout.
+     - ``make check-layout``, run 014
+   * - R2
+     - low
+     - The constraints wrote one core period as the number 10.0 (scan port
+       bounds, the reset's and the crossings' maximum delays), so a faster
+       grade would have kept 10 ns bounds.
+     - Every such bound, and every stream budget as a share, follows the
+       period that each grade's file sets (constraints/ccl_func_common.sdc).
+     - Sign-off sdc, constrained and exceptions checks of all eight
+       levels.
+     - runs 015 and 016
+   * - R3
+     - low
+     - The nine coverage exclusions also matched three reached arms of the
+       same text on other lines: 21 points left out where 18 would do.
+     - The three gated registers whose if-line text stood elsewhere too
+       carry a block name, and their exclusions match that line alone;
+       each exclusion now leaves out the two arms of its own if.
+     - Sign-off coverage notes: 2 points for each exclusion, 18 in all.
+     - runs 014 and 016
+   * - R4
+     - low
+     - README section 2 ran two open items together on one line.
+     - Each open item has its own line.
+     - The README.
+     - --

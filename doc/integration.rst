@@ -22,7 +22,9 @@ levels ``ccl_metal_eco`` and ``ccl_revb_metal_eco``. Their ports, pins,
 outline, clock tree and base layers are those of their base. Release 1.2
 rebuilds all four on a clock tree planned for power and with clock gates on
 rarely loaded registers (section 13); ports, pins, outline and behaviour are
-those of release 1.1.
+those of release 1.1. Release 1.3 adds a 125 MHz speed grade (section 14):
+the same four layouts, one GDS each, are signed off with ``clk`` at 10 ns
+and at 8 ns, as eight levels, the 125 MHz ones named with ``_125mhz``.
 
 2 Clocks and resets
 ===================
@@ -33,8 +35,8 @@ must provide at each.
 ===========  ======================================================================
 Port         Requirement at the boundary
 ===========  ======================================================================
-``clk``      100 MHz, pin at the south-west corner beside the top's clock
-             source. 40 ns in scan shift.
+``clk``      100 MHz, or 125 MHz in the faster grade, pin at the south-west
+             corner beside the top's clock source. 40 ns in scan shift.
 ``hclk``     50 MHz, asynchronous to ``clk``, pin on the south edge. 40 ns in
              scan shift.
 ``rst_n``    active low, asserted and released at any time, at least 4 ``clk``
@@ -54,16 +56,19 @@ inactive.
 3 Port budgets, drive and load
 ==============================
 
-The budgets outside the block are given in the following table. Each applies
-as input and as output delay, with a minimum of 0 ns, so the block meets hold
-for a signal that changes right at the clock edge.
+The budgets outside the block are given in the following table, at 100 MHz
+and, after the slash, at 125 MHz: the core streams' budgets are a share of
+the ``clk`` period (revision A 40 % each way, revision B 50 % for the range
+stream and 55 % for the label stream). Each applies as input and as output
+delay, with a minimum of 0 ns, so the block meets hold for a signal that
+changes right at the clock edge.
 
 ====================================  =======  ============  ============  =========
 Ports                                 Clock    Revision A    Revision B    Shift
 ====================================  =======  ============  ============  =========
-``rng_valid``, ``rng_ready``,         clk      4.0 ns        5.0 ns        10.0 ns
+``rng_valid``, ``rng_ready``,         clk      4.0 / 3.2 ns  5.0 / 4.0 ns  10.0 ns
 ``rng_data``
-``lbl_valid``, ``lbl_ready``,         clk      4.0 ns        5.5 ns        10.0 ns
+``lbl_valid``, ``lbl_ready``,         clk      4.0 / 3.2 ns  5.5 / 4.4 ns  10.0 ns
 ``lbl_data``, ``lbl_frame_start``,
 ``lbl_row_end``
 AHB-Lite (``h*`` but ``hclk``)        hclk     9.0 ns        9.0 ns        10.0 ns
@@ -140,8 +145,12 @@ only the top's straps and rings.
 
 ``make handoff`` builds the views of every level from a clean checkout into
 build/handoff/LEVEL/, for ``ccl``, ``ccl_revb`` and, from release 1.1, the
-metal ECO levels ``ccl_metal_eco`` and ``ccl_revb_metal_eco``. The files of
-each are given in the following table, named after the level.
+metal ECO levels ``ccl_metal_eco`` and ``ccl_revb_metal_eco``, and from
+release 1.3 the same four at 125 MHz (``ccl_125mhz``, ``ccl_revb_125mhz``,
+``ccl_metal_eco_125mhz``, ``ccl_revb_metal_eco_125mhz``). A 125 MHz level's
+GDS, netlist, abstract, parasitics and pin order equal those of its 100 MHz
+level; its constraints and timing views are those of its grade. The files
+of each are given in the following table, named after the level.
 
 ===========================  ================================================
 File                         Content
@@ -201,8 +210,8 @@ clock tree and the same RTL.
 Item                  Revision A                         Revision B
 ====================  =================================  ===================================
 label stream pins     east edge                          north edge
-range stream budget   4.0 ns                             5.0 ns
-label stream budget   4.0 ns                             5.5 ns
+range stream budget   4.0 ns (3.2 ns at 125 MHz)         5.0 ns (4.0 ns at 125 MHz)
+label stream budget   4.0 ns (3.2 ns at 125 MHz)         5.5 ns (4.4 ns at 125 MHz)
 cells touched         --                                 at most 400 added, resized or moved
 ====================  =================================  ===================================
 

@@ -35,7 +35,8 @@ The block has the following ports. Every output is driven by a flop.
 ======================  =====  =====  ======  ===========================================
 Port                    Dir    Width  Clock   Function
 ======================  =====  =====  ======  ===========================================
-``clk``                 in     1      --      core clock, 100 MHz
+``clk``                 in     1      --      core clock, 100 MHz, or 125 MHz in the
+                                              faster grade
 ``rst_n``               in     1      --      core reset, active low, asynchronous
 ``hclk``                in     1      --      bus clock, 50 MHz, asynchronous to ``clk``
 ``hresetn``             in     1      hclk    bus reset, active low

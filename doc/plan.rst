@@ -12,7 +12,8 @@ Mackinac-CCL implementation plan
 Mackinac-CCL labels the clusters of one lidar range image of 64 rows by 256
 columns at one pixel per ``clk`` cycle. It is built in IHP SG13G2 at 100 MHz as
 one flat sign-off level, ``ccl``, with about 30,000 placed cells and nine SRAM
-macros. Revision B changes only pins and port budgets. It is an
+macros. From release 1.3 the same layouts are also signed off at 125 MHz
+(section 8). Revision B changes only pins and port budgets. It is an
 ECO on the routed revision A database and is signed off as the level
 ``ccl_revb`` (section 12). What is seen at the ports and registers is given in
 the interface specification. This document specifies how the design is built.
@@ -184,6 +185,7 @@ resolve, 2 cycles for each of 1,023 labels   about 2,100     about 2,100
 pass two, 16,384 labels                      16,384          16,384
 frame                                        about 35,000    about 51,200
 time at 100 MHz                              0.35 ms         0.51 ms
+time at 125 MHz                              0.28 ms         0.41 ms
 ===========================================  ==============  ==============
 
 Chain steps in pass one add to these figures. The goal is 52,000 cycles for
@@ -351,6 +353,42 @@ the placer keeps them with pass two, about 900 um south of the revision A pins
 north-east corner holds no logic, and the revision B ECO used it for the
 buffers of the moved pins.
 
+6.4 Registers placed by their pins
+----------------------------------
+
+From release 1.3 some cells are placed by query after the first global
+placement (flow/anchors.tcl) and fixed, so that the second placement pass,
+the spare clusters and repair work around them. scripts/check_floorplan.py
+holds the first three places; it was seen to fail on the release 1.2
+layout, where the synchronizer lay 2.3 mm from ``rst_n``, the farthest range
+capture register 1.55 mm from the range pins and the nearest spare cell 132
+um from them.
+
+================================  =================================================  ==========
+Cells                             Place                                              Check
+================================  =================================================  ==========
+reset synchronizer, 2 flops       lowest row beside ``rst_n`` on the south edge      60 um
+range capture registers, 20       west edge, centred on the range pins, 4 rows       120 um
+two spare clusters                west edge, just north and south of them            60 um
+their hold muxes and inverters    set beside them after the second pass, then        --
+                                  legalized
+label store capture flops, 360    the two rows nearest each bank's pin edge, each    --
+                                  under its own output pin
+================================  =================================================  ==========
+
+The synchronizer stands by its pin, so that the asynchronous wire is short
+and the synchronized reset leaves from one known place; placement had put it
+in the north-east corner. The range capture registers and the spare clusters
+beside them put the metal ECO's gates between ``rng_data`` and
+``capture_return`` on a short path: at 125 MHz revision B leaves that path
+4.0 ns inside the block, and on the release 1.2 base it took 3.3 ns. The
+label store capture flops sit under their pins because a bank's read takes
+6.8 ns of the 8 ns cycle at slow: placed freely, they spread along the 784
+um pin edge in an order of their own, and repair then drove some outputs
+over 200 um through eight buffers (1.3 ns, run 014). A flop (16.8 um) is
+wider than the pin pitch (12.9 um), so even pins take the nearer row and odd
+ones the next.
+
 7 Clocks and resets
 ===================
 
@@ -502,14 +540,71 @@ to the write data, so that every slot's enable comes from flops alone.
 
 ``rst_n`` is asserted asynchronously and released through ``ccl_reset_sync``.
 It reaches only the clear pins of that synchronizer, whose output resets the
-core. ``hresetn`` is released synchronously to ``hclk`` by the bus and resets
+core. The synchronizer's two flops stand beside ``rst_n`` (section 6.4). ``hresetn`` is released synchronously to ``hclk`` by the bus and resets
 the bus interface directly, so its release is timed as recovery and removal
 against the 9.0 ns bus budget. With ``test_mode`` at 1 the synchronized core
 reset is held inactive. The reset lengths and outcomes are in the interface
 specification, section 6.2.
 
+7.5 Early macro clocks
+----------------------
+
+At 125 MHz two macro reads take most of the cycle at slow: the equivalence
+table's port A (clock to output 7.85 ns with the late derate) and the label
+store banks (about 6.7 ns). The table's port A is read in every cycle of pass
+one, and the specification bounds the look-up to four cycles ahead of use,
+which the pipeline already uses, so neither a multicycle path nor a deeper
+look-ahead is open there. Both macros get their clock early instead, by a
+skew that the flow schedules after the tree (flow/clock.tcl,
+``advance_macro_clock``):
+
+- The input of the table's own clock buffer is moved up the tree, onto the
+  clock path of the register that captures its worst read, one level at a
+  time, until that read has 0.25 ns of slack at slow with the placement's
+  wires (0.35 ns for the banks, whose reads lost 0.1 to 0.2 ns more to
+  routing in the trials of run 014). The tap stays as low on the capture register's own branch as that
+  allows, so that the two clock paths share as much as they can and little
+  common-path credit is lost. Only nets that the clock reaches before the
+  buffer's own input, and that have room for one more load under the fanout
+  limit, are taken.
+- The six banks are clocked by the label store's gated clock, so their
+  buffers cannot simply move up the tree: above the unit's gate they would
+  lose their gating, and moving the gate itself would drag its 105 registers
+  early, which the gated-branch balancing then undoes. The RTL therefore
+  gives the banks a gate of their own, ``u_memory_gate``, with the unit
+  gate's enable, which clocks the six macros alone. Its clock input moves up
+  the tree in the same way, and the gated-branch balancing leaves it out by
+  name. Both gates open in the same cycles, so the banks see the clock
+  edges that they saw before; ``make bench-srams`` counts them.
+
+A tap high in the tree lies far from the macro: the first such tap, a wire
+of 1.4 mm from a buffer of the second level, loaded half the tree, raised
+its insertion by 0.5 ns and put 0.30 ns of slew at typical on the banks'
+gate (run 014). The wire from a tap's driver to the moved pin is therefore
+repeated by ``sg13g2_buf_8`` cells every 350 um at most, on the straight
+line between them. After the early clocks, a clock net whose sinks read
+more than 0.11 ns of slew at typical with the placement's wires gets a
+``sg13g2_buf_16`` driver, and a clock gate more than 300 um from its
+driver gets a buffer beside its clock input: the gated-branch balancing
+had left the label store's capture gates at the ends of such nets.
+
+An early macro clock takes from the macro's inputs what it gives the read:
+the table's port A address and enables and its port B writes, and the
+banks' addresses, data and enables, whose setup at slow is up to 0.97 ns
+(``A_MEN``, ``A_WEN``). Repair after the tree times them against the early
+clock, and the early clock eases their hold. The macro clock arrivals by
+corner are in the run records and the integration notes.
+scripts/check_clock.tcl holds each early macro ahead of the register mean by
+at most 1.5 ns at every corner, and every other macro within 0.6 ns of it.
+
 8 Modes and corners
 ===================
+
+From release 1.3 the block has two speed grades, which share one floorplan,
+one netlist and one GDS for each layout: ``clk`` at 10 ns (100 MHz) and at
+8 ns (125 MHz) in the functional mode, with the port budgets of section 9.
+``hclk``, scan shift and every other limit are the same in both. The four
+final layouts are signed off at both grades, as eight levels.
 
 Two modes are timed. In ``func``, ``scan_en`` and ``test_mode`` are held at 0
 by case analysis. In ``shift``, ``test_mode`` is held at 1 and ``scan_en`` is
@@ -541,23 +636,31 @@ registered like the other outputs, and synthesis must keep those two
 registers or the ports become tied constants. Each port has its own buffer. Inputs are driven by an
 ``sg13g2_buf_4`` and outputs load 20 fF.
 
-The following table gives the budget outside the block and the time left
-inside it at the slow corner (period, less the budget and the setup
-uncertainty, taking the larger ``hclk`` uncertainty in shift). Minimum delays
-are 0 ns.
+The top budgets its on-chip core streams as a share of the cycle, so from
+release 1.3 the constraints give each stream budget as a share of the
+``clk`` period (constraints/ccl_func_common.sdc, read by one small file for
+each revision and grade). The following table gives the budget outside the
+block and the time left inside it at the slow corner (period, less the
+budget and the setup uncertainty, taking the larger ``hclk`` uncertainty in
+shift), at 100 MHz and, after the slash, at 125 MHz. Minimum delays are 0 ns.
 
-==================  =======  ====================  ==============  ==================
-Interface           Clock    Budget each way       Inside, rev A   Inside, rev B
-==================  =======  ====================  ==============  ==================
-Range stream        clk      4.0 ns (B: 5.0 ns)    5.7 ns          4.7 ns
-Label stream        clk      4.0 ns (B: 5.5 ns)    5.7 ns          4.2 ns
-AHB-Lite            hclk     9.0 ns                10.4 ns         10.4 ns
-``hresetn``         hclk     9.0 ns, recovery      10.4 ns         10.4 ns
-Every port, shift   both     10.0 ns of 40 ns      29.4 ns         29.4 ns
-==================  =======  ====================  ==============  ==================
+==================  =======  ==========================  ==================  ==================
+Interface           Clock    Budget each way             Inside, rev A       Inside, rev B
+==================  =======  ==========================  ==================  ==================
+Range stream        clk      A 40 %: 4.0 / 3.2 ns,       5.7 / 4.5 ns        4.7 / 3.7 ns
+                             B 50 %: 5.0 / 4.0 ns
+Label stream        clk      A 40 %: 4.0 / 3.2 ns,       5.7 / 4.5 ns        4.2 / 3.3 ns
+                             B 55 %: 5.5 / 4.4 ns
+AHB-Lite            hclk     9.0 ns                      10.4 ns             10.4 ns
+``hresetn``         hclk     9.0 ns, recovery            10.4 ns             10.4 ns
+Every port, shift   both     10.0 ns of 40 ns            29.4 ns             29.4 ns
+==================  =======  ==========================  ==================  ==================
 
-``rst_n`` and the crossings between the clocks are bounded to one ``clk``
-period with no hold check, each with its reason in the SDC.
+``rst_n``, the scan ports in the functional mode and the crossings between
+the clocks are bounded to one ``clk`` period (10 ns or 8 ns, from the same
+variable as the period) with no hold check, each with its reason in the SDC.
+The layout is built and repaired at 125 MHz, where every one of these is the
+tighter; hold and the bus side are the same at both grades.
 
 10 Scan
 =======

@@ -439,3 +439,60 @@ base netlist, the release 1.1 RTL proved ``NOT-EQUIVALENT (exit 1)``, and
 the patched bench failed ``test=allones``, ``test=allones_random`` and
 ``test=malformed`` from every start (``FAIL gatesim 21 of 24 items
 passed``), so the change of function is still made by the metal ECO alone.
+
+7 Release 1.3 speed grade
+=========================
+
+Release 1.3 adds a 125 MHz grade on the same layouts (implementation plan,
+sections 6.4, 7.5 and 8). Two RTL changes serve it, and the bench, the model
+and every cycle count stay as they are:
+
+- The edge unit puts the left neighbour's pair of ranges in order as the
+  pixel enters stage 1, in registers beside ``range_pixel`` that take the
+  place of ``range_left``; the upper pair is still ordered in stage 1.
+- The label store's six banks take their clock from a gate of their own,
+  ``u_memory_gate``, with the unit gate's enable, so that the layout can
+  tap it early in the tree.
+
+Besides, three gated registers' ``if`` lines carry a block name
+(``load_holding`` in both crossings, ``load_data`` in the label store), so
+that each coverage exclusion matches its own ``if`` alone.
+
+7.1 Sign-off bench
+------------------
+
+``signoff run signoff/ccl.toml --only lock,design,bench,coverage,mutants -j
+6`` on the release 1.3 RTL (run 014)
+passed bench, coverage and mutants; the lock was not compared in that copy,
+which had no ``../shared`` beside it. The figures:
+
+=========================  ============  ============  ==========
+Figure                     Release 1.2   Release 1.3   Bar
+=========================  ============  ============  ==========
+lines covered              100 %         100 %         90 %
+branches covered           99.1 %        99.1 %        90 %
+points left out            21 of 458     18 of 462     --
+mutants caught, all        26 of 30      26 of 30      26 of 30
+mutants caught, control    17 of 20      17 of 20      14 of 20
+=========================  ============  ============  ==========
+
+Each of the nine exclusions now leaves out two points, the two arms of its
+own ``if``. Matching an exclusion by file and line, or by the arm's name, as
+coverage/uncovered.txt prints them, was tried first and matched nothing:
+the text is matched against the line's source text alone, and a trailing
+comment is not part of it.
+
+The survivors are 2, 13, 24 and 34 of all modules and 91, 105 and 106 of
+control logic. Survivor 13 is release 1.2's survivor 12 (``pass1_done``
+stuck at 0 in ``labelled | pass1_done``) under a new number; the others
+keep their numbers and their mutants. ``make bench-store`` was not run
+with mutant 34 on the release 1.3 RTL; it was seen to catch it on release
+1.2's (section 6.1).
+
+7.2 Other runs
+--------------
+
+``make bench-srams`` runs every bench run with the SRAM port monitors at 10
+ns and, from this release, again at 8 ns. The monitors count each macro
+port's clock edges and enabled edges, so a bank clock that opened in other
+cycles than before would show there.
