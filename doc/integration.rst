@@ -218,22 +218,28 @@ cells touched         --                                 at most 400 added, resi
 9 Measured figures
 ==================
 
-The figures of the following table come from the release 1.2 run of the four
-levels (run 012 in runs/). The metal ECO levels share their base's figures
+The figures of the following table come from the sign-off of the eight
+levels on the release 1.3 layouts (run 015 in runs/; the release run 016
+built the same layouts). The metal ECO levels share their base's figures
 but where the table gives them apart. Insertion delays are the mean arrival
-at the registers.
+at the registers. Figures that depend on the period are given for each
+grade.
 
 ==========================================  ==========================  ==========================
 Figure                                      Revision A                  Revision B
 ==========================================  ==========================  ==========================
 die size                                    2,260.32 x 1,527.12 um      2,260.32 x 1,527.12 um
-mean ``clk`` insertion, slow / typ / fast   1.780 / 1.133 / 0.761 ns    1.780 / 1.133 / 0.761 ns
-mean ``hclk`` insertion, slow / typ / fast  1.186 / 0.755 / 0.508 ns    1.186 / 0.755 / 0.508 ns
-scan chain lengths                          351 (x4), 352 (x3), 498     351 (x4), 352 (x3), 498
-setup slack at slow, base / metal ECO       +1.459 / +1.459 ns          +1.459 / +0.592 ns
-hold slack at fast                          +0.095 ns                   +0.095 ns
-power at the workload (typical)             11.6 mW                     11.6 mW
-static drop, worst rail                     0.04 % (0.48 mV)            0.04 % (0.48 mV)
+mean ``clk`` insertion, slow / typ / fast   2.197 / 1.367 / 0.898 ns    2.197 / 1.367 / 0.898 ns
+mean ``hclk`` insertion, slow / typ / fast  1.431 / 0.898 / 0.595 ns    1.431 / 0.898 / 0.595 ns
+scan chain lengths                          354 (x7), 498               354 (x7), 498
+setup slack at slow, 100 MHz,               +2.405 / +2.083 ns          +1.463 / +1.083 ns
+base / metal ECO
+setup slack at slow, 125 MHz,               +0.405 / +0.405 ns          +0.405 / +0.083 ns
+base / metal ECO
+hold slack at fast                          +0.082 ns                   +0.082 ns
+power at the workload (typical),            11.84 / 14.73 mW            11.84 / 14.73 mW
+100 / 125 MHz
+static drop, worst rail, 100 / 125 MHz      0.061 / 0.076 %             0.061 / 0.076 %
 cells touched by the I/O ECO                --                          20 moved (the label ports'
                                                                         buffers and antenna diodes),
                                                                         none added or resized
@@ -279,10 +285,13 @@ block belongs to the top's straps and routing, and its fill is the top's.
 11 Spare cells
 ==============
 
-From release 1.1 both revisions carry 58 spare-cell clusters on a 220 um by
+From release 1.1 both revisions carry spare-cell clusters on a 220 um by
 190 um grid over the standard-cell area, eight of them in the label store's
-channel (implementation plan, section 14). No placed logic cell lies farther
-than 130.0 um from a cluster in either revision. A cluster holds the cells of
+channel (implementation plan, section 14). From release 1.3 there are 60:
+two more stand by query beside the range pins, just north and south of the
+range capture registers (implementation plan, section 6.4), and the grid's
+58 work around them. No placed logic cell lies farther than 149.3 um from a
+cluster in either revision. A cluster holds the cells of
 the following table, all fixed and, but for the flop, ``dont_touch``.
 
 ======================  =====  ==============================================
@@ -329,66 +338,120 @@ change is given in the following table (runs/007_metal_eco.rst).
 ==============================  ===============================================================
 Item                            Both revisions
 ==============================  ===============================================================
-spare gates used                ``spare_24_nand4``, ``spare_14_nand4``, ``spare_25_nand4``,
-                                ``spare_15_nand4``, ``spare_25_nor4``, ``spare_25_inv_1``,
-                                ``spare_2_and2``
+spare gates used (release 1.3)  ``spare_1_nand4``, ``spare_0_nand4``, ``spare_26_nand4``,
+                                ``spare_36_nand4``, ``spare_1_nor4``, ``spare_1_inv_1``,
+                                ``spare_38_and2``; clusters 0 and 1 stand beside the range
+                                pins
 new nets                        ``metal_eco_nand_0`` to ``_3``, ``metal_eco_ones``,
                                 ``metal_eco_ones_n``, ``metal_eco_return``
-nets rerouted                   34: the 7 new nets, the buffered ``rng_data[16:0]`` and
-                                10 spare tie nets
+nets rerouted                   33 in each revision
 load moved                      the capture enable gate's ``rng_data[16]`` input, to
                                 ``metal_eco_return``
 masks changed                   Metal1, Via1, Metal2, Via2, Metal3
 ==============================  ===============================================================
 
-The new logic lies on the range stream's input paths. At sign-off it leaves
-the range inputs 1.794 ns of setup slack at the slow corner in revision A and
-0.592 ns in revision B, within their 4.0 and 5.0 ns budgets (run 012).
+The new logic lies on the range stream's input paths. In release 1.3 the
+range capture registers and two spare clusters stand beside the range pins
+(implementation plan, section 6.4), so that these paths stay short. At
+sign-off ``ccl_revb_metal_eco`` keeps +1.083 ns of setup at 100 MHz and
++0.083 ns at 125 MHz, within its 5.0 and 4.0 ns budgets, and
+``ccl_metal_eco`` keeps +2.083 and +0.405 ns, where the worst path is no
+longer on the range inputs (run 015). On release 1.2's base revision B's
+ECO would have missed the 125 MHz budget by about 0.41 ns.
 
 13 Clock tree and power
 =======================
 
 From release 1.2 the clock tree is planned for power (implementation plan,
-section 7.2) and 23 clock gates stop rarely loaded registers. Both are the
-same in all four levels, since revision B and the metal ECOs keep the tree
-of their base. The tree's figures are given in the following table (run
-012, scripts/check_clock.tcl and sign-off).
+section 7.2) and clock gates stop rarely loaded registers; release 1.3 adds
+the label store banks' own gate and the early macro clocks (section 14).
+The tree is the same in all four layouts, since revision B and the metal
+ECOs keep the tree of their base. Its figures are given in the following
+table (release 1.3 layouts, scripts/check_clock.tcl and sign-off, run 015).
 
 ========================================  ==================================
 Figure                                    ``clk`` (``hclk``)
 ========================================  ==================================
-sinks                                     2,472 registers and macro clock
-                                          pins (498)
-insertion at slow, first to last          1.52 to 1.81 ns (1.09 to 1.15 ns)
-skew at slow / typ / fast                 0.291 / 0.179 / 0.128 ns
-                                          (0.060 / 0.043 / 0.031 ns)
-port registers from the mean, slow        0.144 ns (0.049 ns)
-clock pin slew, largest at typ / slow     0.128 / 0.178 ns
-clock tree buffers, both clocks           696: 323 ``sg13g2_buf_2``,
-                                          173 ``buf_4``, 177 ``buf_8``,
-                                          23 ``buf_16``
-leaves                                    514, 5.8 sinks each on average,
-                                          288 of them with 7 or 8
-clock gates                               28 ``sg13g2_slgcp_1``
+sinks                                     2,478 registers (498), and 12
+                                          macro clock pins
+insertion at slow, first to last          1.80 to 2.31 ns (1.31 to 1.41 ns)
+skew at slow / typ / fast                 0.508 / 0.335 / 0.245 ns
+                                          (0.097 / 0.067 / 0.048 ns)
+port registers from the mean, slow        0.259 ns (0.066 ns)
+clock pin slew, largest at typ            0.108 ns (own check), 82 ps
+                                          (sign-off)
+clock tree buffers, both clocks           780: 489 ``sg13g2_buf_2``,
+                                          121 ``buf_4``, 145 ``buf_8``,
+                                          25 ``buf_16``; of them 578
+                                          leaves, 9 beside macro clock
+                                          pins, 7 repeaters of the early
+                                          taps and 5 beside clock gates
+clock gates                               29 ``sg13g2_slgcp_1``
 ========================================  ==================================
 
 The top should budget the block's power at the workload from the table
-below (sign-off power check of ``ccl``, typical corner, activity of the
-sustained workload at 100 MHz). The metal ECO levels differ by less than
-0.01 mW.
+below (sign-off power check of ``ccl`` and ``ccl_125mhz``, typical corner,
+activity of the sustained workload with ``clk`` at the grade's period). The
+metal ECO levels differ by less than 0.01 mW.
 
-========================================  ===========  ===========
-Group                                     Release 1.1  Release 1.2
-========================================  ===========  ===========
-whole block                               23.79 mW     11.61 mW
-clock tree                                11.13 mW     2.71 mW
-flops                                     8.56 mW      4.83 mW
-SRAM macros                               2.74 mW      2.74 mW
-other logic                               1.36 mW      1.33 mW
-energy of the workload (2.0 ms)           47,699 nJ    23,273 nJ
-========================================  ===========  ===========
+========================================  ===========  ===========  ===========
+Group                                     Release 1.2  1.3, 100     1.3, 125
+                                                       MHz          MHz
+========================================  ===========  ===========  ===========
+whole block                               11.61 mW     11.84 mW     14.73 mW
+clock tree                                2.71 mW      2.90 mW      3.59 mW
+flops                                     4.83 mW      4.86 mW      6.04 mW
+SRAM macros                               2.74 mW      2.74 mW      3.42 mW
+other logic                               1.33 mW      1.35 mW      1.68 mW
+energy of the workload                    23,273 nJ    23,750 nJ    23,630 nJ
+========================================  ===========  ===========  ===========
 
-With the bus idle the bus interface's gated registers draw nothing at their
-clock pins, so an idle block draws less than the workload figure; the range
-input and line buffers are not gated and draw their clock power whenever
-``clk`` runs.
+The workload takes 2.0 ms at 100 MHz and 1.6 ms at 125 MHz, so its energy
+is nearly the same at both grades. With the bus idle the bus interface's
+gated registers draw nothing at their clock pins, so an idle block draws
+less than the workload figure; the range input and line buffers are not
+gated and draw their clock power whenever ``clk`` runs.
+
+14 Speed grades
+===============
+
+From release 1.3 each layout is signed off at two grades, as the levels in
+the following table. A level at 125 MHz has the GDS, netlist, abstract,
+parasitics and pin order of its 100 MHz level, and constraints and timing
+views of its own (section 6).
+
+========================================  ==========================  ==========================
+Item                                      100 MHz grade               125 MHz grade
+========================================  ==========================  ==========================
+levels                                    ``ccl``, ``ccl_revb``,      ``ccl_125mhz``,
+                                          ``ccl_metal_eco``,          ``ccl_revb_125mhz``,
+                                          ``ccl_revb_metal_eco``      ``ccl_metal_eco_125mhz``,
+                                                                      ``ccl_revb_metal_eco_125mhz``
+``clk`` period, setup uncertainty         10 ns, 0.3 ns               8 ns, 0.3 ns
+stream budgets, revision A                4.0 ns each way             3.2 ns each way
+stream budgets, revision B                range 5.0, label 5.5 ns     range 4.0, label 4.4 ns
+``hclk``, bus budget, scan shift          20 ns, 9.0 ns, 40 ns        the same
+bounds of one core period (``rst_n``,     10 ns                       8 ns
+crossings, scan ports in ``func``)
+worst setup slack at slow                 +1.083 ns                   +0.083 ns
+                                          (``ccl_revb_metal_eco``)    (``ccl_revb_metal_eco``)
+power at the workload                     11.84 mW                    14.73 mW
+frame (33,862 cycles)                     0.34 ms                     0.27 ms
+========================================  ==========================  ==========================
+
+Two macros take their clock ahead of the registers, by a skew that the
+layout schedules (implementation plan, section 7.5): the equivalence table,
+whose port A read takes most of the 8 ns cycle, and the six label store
+banks, through a clock gate of their own. Their clock pins lead the mean
+register arrival by the following amounts on the final layout
+(scripts/check_clock.tcl). Insertion and skew at the top count the
+registers; these leads are inside the block and need nothing from the top.
+
+==========================  ==========  ==========  ==========
+Macro clock, lead over the  slow        typical     fast
+register mean
+==========================  ==========  ==========  ==========
+equivalence table           1.090 ns    0.701 ns    0.458 ns
+label store banks           0.363 to    0.229 to    0.147 to
+                            0.388 ns    0.254 ns    0.174 ns
+==========================  ==========  ==========  ==========

@@ -153,7 +153,8 @@ Revision B's streams at 125 MHz: range inputs +2.075 ns, range output
 +1.857 ns, label input +0.531 ns, label outputs +2.226 ns. Hold repair made
 16 of the range port buffers ``sg13g2_dlygate4sd3_1`` and 3
 ``sg13g2_dlygate4sd2_1``, since the capture registers now stand by the pins,
-and the design holds 609 delay gates against 201 in release 1.2. The metal
+and the design holds about 600 delay gates (by a count of the netlist's
+lines) against 201 in release 1.2. The metal
 ECO had taken only a buffer as a port's input cell and stopped::
 
     Error: metal_eco.tcl, 79 bits: rng_data[0] has no single input buffer
