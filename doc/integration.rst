@@ -378,8 +378,8 @@ insertion at slow, first to last          1.80 to 2.31 ns (1.31 to 1.41 ns)
 skew at slow / typ / fast                 0.508 / 0.335 / 0.245 ns
                                           (0.097 / 0.067 / 0.048 ns)
 port registers from the mean, slow        0.259 ns (0.066 ns)
-clock pin slew, largest at typ            0.108 ns (own check), 82 ps
-                                          (sign-off)
+clock pin slew, largest at typ / slow     0.108 / 0.164 ns (own check),
+                                          82 ps (sign-off)
 clock tree buffers, both clocks           780: 489 ``sg13g2_buf_2``,
                                           121 ``buf_4``, 145 ``buf_8``,
                                           25 ``buf_16``; of them 578
@@ -403,7 +403,7 @@ clock tree                                2.71 mW      2.90 mW      3.59 mW
 flops                                     4.83 mW      4.86 mW      6.04 mW
 SRAM macros                               2.74 mW      2.74 mW      3.42 mW
 other logic                               1.33 mW      1.35 mW      1.68 mW
-energy of the workload                    23,273 nJ    23,750 nJ    23,630 nJ
+energy of the workload                    23,273 nJ    23,746 nJ    23,629 nJ
 ========================================  ===========  ===========  ===========
 
 The workload takes 2.0 ms at 100 MHz and 1.6 ms at 125 MHz, so its energy

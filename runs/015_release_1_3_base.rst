@@ -51,7 +51,7 @@ hold slack at fast (ns)         +0.082    +0.082    +0.082    +0.082    +0.082  
 power at the workload (mW)      11.84     11.84     11.85     11.85     14.73     14.73     14.73     14.73
 clock tree power (mW)           2.90      2.90      2.90      2.90      3.59      3.59      3.59      3.59
 sequential power (mW)           4.86      4.86      4.86      4.86      6.04      6.04      6.04      6.04
-workload energy (nJ)            23,750    23,750    23,760    23,760    23,630    23,630    23,640    23,640
+workload energy (nJ)            23,746    23,746    23,756    23,757    23,629    23,630    23,640    23,640
 static drop (%)                 0.061     0.061     0.061     0.061     0.076     0.076     0.076     0.076
 ==============================  ========  ========  ========  ========  ========  ========  ========  ========
 

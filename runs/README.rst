@@ -44,6 +44,13 @@ No.   Record                              Result
                                           sign-off of each under the release bars
 013   ``013_earlier_releases.rst``        releases 1.1 and 1.0 built again from fresh clones with the
                                           release 1.2 tools; every layout equal to its release run's
+014   ``014_125mhz_trials.rst``           layout trials at 125 MHz: early macro clocks, capture flops
+                                          under their pins, registers by their pins, the edge unit
+                                          balanced, the tree around the early clocks, metal ECO attempts
+015   ``015_release_1_3_base.rst``        sign-off figures of the eight levels on the 1.3 base,
+                                          recorded; a first attempt stopped
+016   ``016_release_1_3.rst``             release 1.3: the four layouts rebuilt from a fresh clone,
+                                          whole sign-off of the eight levels under the release bars
 101   ``101_revb_eco.rst``                revision B ECO: label pins moved to the north edge and 20
                                           port buffers under them; ccl_revb signed off
 102   ``102_revb_signoff.rst``            whole sign-off of revision B fed at the strap crossings
@@ -79,9 +86,19 @@ Run    Stage reached        WNS (ns)     TNS (ns)  Hold (ns)   Overflow    DRC  
 010    register gates, A    +1.305       0         +0.105      0           0 (router)   --
 011    1.2 base, 4 levels   +0.592       0         +0.095      1 track     0            495,496
 012    release, 4 levels    +0.592       0         +0.095      1 track     0            495,496
+014    t0, 8 ns at the tree -0.674       -25.6     +0.021      --          --           --
+014    t1, routed at 8 ns   -0.363       --        --          --          --           --
+014    t5, routed at 8 ns   +0.381       0         +0.091      --          0 (router)   --
+014    t12, routed at 8 ns  +0.354       0         +0.087      --          0 (router)   --
+015    8 levels, 125 MHz    +0.083       0         +0.082      1 track     0            511,240
+015    8 levels, 100 MHz    +1.083       0         +0.082      1 track     0            511,240
+016    release, 125 MHz     +0.083       0         +0.082      1 track     0            511,240
+016    release, 100 MHz     +1.083       0         +0.082      1 track     0            511,240
 =====  ===================  ===========  ========  ==========  ==========  ===========  ============
 
-From run 009 on, the overflow column gives the global router's last
+Run 014's slacks are the flow's own at 8 ns; runs 015 and 016 give
+sign-off's worst over the levels of each grade. From run 009 on, the
+overflow column gives the global router's last
 report before detailed routing (GRT-9038), with no gcell edge short of
 tracks. Global-route overflow before the fix of run 001 reached 1,970 to 3,032
 edges at the label store; run 001's record gives those attempts.
