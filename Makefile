@@ -22,7 +22,7 @@ include eco/allones.mk
 include eco/metal_eco.mk
 include handoff/handoff.mk
 
-.PHONY: all synth floorplan place cts route eco final ci-flow ci check-floorplan check-layout \
+.PHONY: all synth floorplan place cts route eco final ci-flow ci check-floorplan check-layout floorplan-faults \
         equivalence early early-125mhz signoff check-clock-slew power-summary picture floorplan-picture spare-map bench bench-allones bench-srams bench-store mult6 density scan-shift reset-x FORCE
 all: final
 
@@ -91,11 +91,19 @@ $(BUILD)/final/ccl.gds: $(STAMPS)/final.sum
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
+# The placed DEF has no clock tree yet, so its check leaves out the clock trunk.
 check-floorplan: $(BUILD)/5_place.odb
-	python3 scripts/check_floorplan.py --def $(BUILD)/5_place.def
+	python3 scripts/check_floorplan.py --def $(BUILD)/5_place.def --netlist $(NETLIST) --stage placed
+
+# Each rule of the trunk, scan enable and SRAM tie groups on an edited copy
+# of the final DEF. A fault that the DEF cannot host fails the target.
+FLOORPLAN_FAULTS := build/checks/floorplan_faults
+floorplan-faults: $(BUILD)/final/ccl.gds
+	python3 scripts/floorplan_faults.py --def $(BUILD)/final/ccl.def --netlist $(NETLIST) \
+	    --out $(FLOORPLAN_FAULTS) --check
 
 check-layout: $(BUILD)/final/ccl.gds
-	python3 scripts/check_floorplan.py --def $(BUILD)/final/ccl.def
+	python3 scripts/check_floorplan.py --def $(BUILD)/final/ccl.def --netlist $(NETLIST)
 	klayout -zz -r scripts/check_gds.py -rd gds=$(BUILD)/final/ccl.gds -rd top=ccl
 	STAGE=8_eco $(call layout,scripts/check_clock.tcl,$(LOGS)/check_clock.log)
 	@grep -E "^(clk|hclk|FAIL|check_clock)" $(LOGS)/check_clock.log
@@ -222,7 +230,7 @@ density: $(BUILD)/final/ccl.gds
 
 # Revision B: label pins on the north edge's macro-free span, nothing on TopMetal2
 check-revb: $(REVB)/ccl.gds
-	python3 scripts/check_floorplan.py --def $(REVB)/ccl.def --label-side north
+	python3 scripts/check_floorplan.py --def $(REVB)/ccl.def --netlist $(NETLIST) --label-side north
 	klayout -zz -r scripts/check_gds.py -rd gds=$(REVB)/ccl.gds -rd top=ccl
 
 OWN_CHECKS := check-layout check-clock-slew scan-shift reset-x check-revb equivalence-revb \

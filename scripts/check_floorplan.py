@@ -30,6 +30,10 @@ RESET_REACH = 60.0       # reset synchronizer flops from rst_n, um
 CAPTURE_REACH = 120.0    # range capture registers from the range pins' centre, um
 SPARE_WEST_REACH = 60.0  # nearest spare cluster cell from the range pins' centre, um
 CAPTURE_REGISTERS = 20
+REGIONS = ("range", "edge", "store", "core", "pass", "bus", "reset")
+REGION_REACH = 150.0     # region root from the centroid of its sinks, Manhattan, cell centres, um
+TIE_PINS = 8
+TIE_REACH = 60.0         # tie cell from its macro's pin edge, um
 
 
 class Lef:
@@ -71,6 +75,8 @@ class Def:
         self.signal_layers = set()
         self.die = None
         self.dbu = 1000
+        self.sections = set()
+        self.unread = []
         self.read(path)
 
     def read(self, path):
@@ -87,9 +93,13 @@ class Def:
                         self.die = [n / self.dbu for n in numbers]
                     elif stripped.split(" ")[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
                         section = stripped.split(" ")[0]
+                        self.sections.add(section)
                     continue
                 if stripped.startswith("END " + section):
+                    if statement.strip():
+                        self.unread.append(statement.strip())
                     section = None
+                    statement = ""
                     continue
                 statement += " " + stripped
                 if not stripped.endswith(";"):
@@ -98,10 +108,15 @@ class Def:
                 statement = ""
 
     def parse(self, section, text):
+        if not re.match(r"- \S+", text):
+            self.unread.append(text)
+            return
         if section == "COMPONENTS":
             match = re.match(r"- (\S+) (\S+)", text)
             place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", text)
-            if match:
+            if not match:
+                self.unread.append(text)
+            else:
                 location = None
                 if place:
                     location = (int(place[2]) / self.dbu, int(place[3]) / self.dbu, place[4])
@@ -135,12 +150,23 @@ def main():
     parser.add_argument("--setup", default="flow/setup.tcl")
     parser.add_argument("--label-side", choices=("east", "north"), default="east",
                         help="east for revision A, north for revision B")
+    parser.add_argument("--netlist", default="build/flow/synth/ccl.v",
+                        help="synthesized netlist, for the constants of the macro pins")
+    parser.add_argument("--stage", choices=("placed", "final"), default="final",
+                        help="placed skips the clock trunk, which the tree stage builds")
     arguments = parser.parse_args()
 
     lef = Lef([CELL_LEF] + MACRO_LEFS)
     design = Def(arguments.def_file)
     faults = []
     report = []
+    for section in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
+        if section not in design.sections:
+            faults.append(f"def: no {section} section in {arguments.def_file}")
+    for statement in design.unread[:5]:
+        faults.append(f"def: cannot read '{statement[:80]}'")
+    if len(design.unread) > 5:
+        faults.append(f"def: {len(design.unread)} statements in all cannot be read")
 
     # ------------------------------------------------------------------------
     # Outline and utilization
@@ -324,6 +350,25 @@ def main():
     # Spare cells
     # ------------------------------------------------------------------------
     faults += check_spares(design, lef, report)
+
+    # ------------------------------------------------------------------------
+    # Clock trunk
+    # ------------------------------------------------------------------------
+    wiring = Wiring(design)
+    if arguments.stage == "final":
+        faults += check_trunk(design, lef, wiring, sides, report)
+    else:
+        report.append("not checked at placement: clock trunk")
+
+    # ------------------------------------------------------------------------
+    # Scan enable tree
+    # ------------------------------------------------------------------------
+    faults += check_enable(design, wiring, report)
+
+    # ------------------------------------------------------------------------
+    # SRAM ties
+    # ------------------------------------------------------------------------
+    faults += check_ties(design, lef, wiring, macros, boxes, arguments.netlist, report)
 
     for line in report:
         print(line)
@@ -626,6 +671,448 @@ def clock_of(instance, pin_net, drivers):
             return None
         net = pin_net.get((source[0], "CLK")) or pin_net.get((source[0], "A"))
     return None
+
+
+# ----------------------------------------------------------------------------
+# Wiring of the clock trunk, scan enable tree and SRAM ties
+# ----------------------------------------------------------------------------
+OUTPUTS = ("Q", "Q_N", "X", "Y", "GCLK", "L_HI", "L_LO")
+TRUNK = ("clkbuf_trunk_", "clkbuf_pad_")
+TRUNK_LOADS = ("clkbuf_trunk_", "clkbuf_pad_", "clkbuf_region_", "clkbuf_early")
+UNIT_REGIONS = [
+    ("u_range_input", "range"), ("u_range_line", "range"), ("u_edge_unit", "edge"),
+    ("u_label_store", "store"), ("u_label_core", "core"), ("u_pass_two", "pass"),
+    ("u_bus", "bus"), ("u_frame_control", "bus"), ("u_reset_sync", "reset"),
+]
+
+
+class Wiring:
+    def __init__(self, design):
+        self.components = design.components
+        self.pin_net = {}
+        self.drivers = {}
+        self.loads = {}
+        self.ports = {}
+        for net, pins in design.nets.items():
+            for instance, pin in pins:
+                self.pin_net[(instance, pin)] = net
+                if instance == "PIN":
+                    self.ports[pin] = net
+                elif pin in OUTPUTS:
+                    self.drivers.setdefault(net, []).append((instance, pin))
+                    continue
+                self.loads.setdefault(net, []).append((instance, pin))
+
+    def kind(self, instance):
+        master = self.components.get(instance, ("", None))[0]
+        if master.startswith(("sg13g2_buf_", "sg13g2_dlygate")):
+            return "buffer"
+        if master.startswith("sg13g2_inv_"):
+            return "inverter"
+        if "lgcp" in master:
+            return "gate"
+        if re.match(r"sg13g2_s?df", master):
+            return "register"
+        return "logic"
+
+    def output(self, instance):
+        return self.pin_net.get((instance, "X")) or self.pin_net.get((instance, "Y"))
+
+    def source(self, net):
+        found = self.drivers.get(net, [])
+        return found[0][0] if len(found) == 1 else None
+
+    def climb(self, net, stops, through_gates):
+        """Cells from a net up through buffers, inverters and, if asked, clock
+        gates, and the net where the climb ends: a stop, "open" or "logic"."""
+        cells = []
+        for _ in range(256):
+            if net is None:
+                return cells, "open"
+            if net in stops:
+                return cells, net
+            instance = self.source(net)
+            if instance is None:
+                return cells, "open"
+            cells.append(instance)
+            kind = self.kind(instance)
+            if kind in ("buffer", "inverter"):
+                net = self.pin_net.get((instance, "A"))
+            elif kind == "gate" and through_gates:
+                net = self.pin_net.get((instance, "CLK"))
+            else:
+                return cells, "logic"
+        return cells, "open"
+
+
+def centre(design, lef, instance):
+    master, location = design.components[instance]
+    width, height = lef.size.get(master, (0.0, 0.0))
+    return location[0] + width / 2, location[1] + height / 2
+
+
+def capped(faults, label, lines):
+    faults += [f"{label}: {line}" for line in lines[:5]]
+    if len(lines) > 5:
+        faults.append(f"{label}: {len(lines)} faults of this rule in all")
+
+
+def region_sinks(wiring, root):
+    """Register and gate clock pins and macro clock buffers that a region
+    root reaches through clock buffers, without passing a gate."""
+    sinks, nets, seen = [], [wiring.output(root)], set()
+    while nets:
+        net = nets.pop()
+        if net is None or net in seen:
+            continue
+        seen.add(net)
+        for instance, pin in wiring.loads.get(net, []):
+            if instance == "PIN":
+                continue
+            kind = wiring.kind(instance)
+            if (kind in ("register", "gate") and pin == "CLK") or instance.startswith("clkbuf_macro"):
+                sinks.append(instance)
+            elif instance.startswith("clkbuf") and not instance.startswith(TRUNK + ("clkbuf_region_",)) \
+                    and kind in ("buffer", "inverter"):
+                nets.append(wiring.output(instance))
+    return sinks
+
+
+def check_trunk(design, lef, wiring, sides, report):
+    """Rules T1 to T3 of the clk trunk and its region roots."""
+    faults = []
+    components = design.components
+    clock = wiring.ports.get("clk")
+    trunk = {net for net in wiring.drivers if (wiring.source(net) or "").startswith(TRUNK)}
+
+    # T1 trunk loads
+    if "clkbuf_trunk_root" not in components:
+        faults.append("trunk T1: no clkbuf_trunk_root")
+    if not trunk:
+        faults.append("trunk T1: no net is driven by a clkbuf_trunk_ or clkbuf_pad_ cell")
+    strays = []
+    for net in sorted(trunk):
+        for instance, pin in wiring.loads.get(net, []):
+            if instance == "PIN" or pin != "A" or not instance.startswith(TRUNK_LOADS):
+                master = components.get(instance, ("port",))[0]
+                strays.append(f"{instance}/{pin} ({master}) on trunk net {net}")
+    capped(faults, "trunk T1", strays)
+    if "clkbuf_trunk_root" in components and "clk" in sides:
+        x, y = centre(design, lef, "clkbuf_trunk_root")
+        gap = abs(x - sides["clk"][1]) + abs(y - sides["clk"][2])
+        report.append(f"trunk: {len(trunk)} trunk nets, clkbuf_trunk_root {gap:.1f} um from the clk pin")
+
+    # T2 port, region roots by their sinks
+    entry = [load for load in wiring.loads.get(clock, []) if load != ("PIN", "clk")]
+    if entry != [("clkbuf_trunk_root", "A")]:
+        port_buffer = entry[0][0] if len(entry) == 1 and wiring.kind(entry[0][0]) == "buffer" \
+            and not entry[0][0].startswith("clkbuf") else None
+        beyond = wiring.loads.get(wiring.output(port_buffer), []) if port_buffer else entry
+        if port_buffer and beyond == [("clkbuf_trunk_root", "A")]:
+            report.append(f"trunk: clk enters through the port buffer {port_buffer}")
+        else:
+            source = f"port buffer {port_buffer}" if port_buffer else "port"
+            faults.append(f"trunk T2: the clk {source} drives {', '.join(f'{i}/{p}' for i, p in beyond[:4]) or 'nothing'}"
+                          f"{' and more' if len(beyond) > 4 else ''}, not clkbuf_trunk_root alone")
+    missing = [region for region in REGIONS if f"clkbuf_region_{region}" not in components]
+    if missing:
+        faults.append(f"trunk T2: no region root for {', '.join(missing)}")
+    distances = []
+    for region in REGIONS:
+        root = f"clkbuf_region_{region}"
+        if root not in components:
+            continue
+        sinks = [sink for sink in region_sinks(wiring, root) if components[sink][1]]
+        if components[root][1] is None or not sinks:
+            faults.append(f"trunk T2: {root} is not placed or reaches no sink")
+            continue
+        points = [centre(design, lef, sink) for sink in sinks]
+        x, y = centre(design, lef, root)
+        middle = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+        gap = abs(x - middle[0]) + abs(y - middle[1])
+        distances.append(f"{region} {gap:.1f} ({len(sinks)})")
+        if gap > REGION_REACH:
+            faults.append(f"trunk T2: {root} lies {gap:.1f} um from the centroid of its {len(sinks)} sinks "
+                          f"at ({middle[0]:.1f}, {middle[1]:.1f}), limit {REGION_REACH:.0f}")
+    if distances:
+        report.append(f"trunk: region roots from their sinks' centroid, um (sinks): {', '.join(distances)}")
+
+    # T3 one region root above every clk sink
+    second = wiring.ports.get("hclk")
+    stops = trunk | {clock, second}
+    judged, early, left, wrong = 0, [], 0, []
+    for instance in sorted(components):
+        kind = wiring.kind(instance)
+        if kind not in ("register", "gate") and not instance.startswith("clkbuf_macro"):
+            continue
+        pin = "A" if instance.startswith("clkbuf_macro") else "CLK"
+        cells, end = wiring.climb(wiring.pin_net.get((instance, pin)), stops, True)
+        roots = [cell for cell in cells if cell.startswith("clkbuf_region_")]
+        if any(cell.startswith("clkbuf_early") for cell in cells):
+            if pin == "CLK" or not any(wiring.kind(cell) == "gate" for cell in cells):
+                early.append(f"{instance}/{pin}")
+            continue
+        if pin == "A" or (end == second and not roots):
+            continue
+        if end not in stops:
+            wrong.append(f"{instance}/CLK reaches no clock port, stopped at {cells[-1] if cells else 'an open net'}")
+        elif end == second:
+            wrong.append(f"{instance}/CLK lies below {roots[0]} on the hclk tree")
+        elif len(roots) > 1:
+            wrong.append(f"{instance}/CLK lies below {len(roots)} region roots, {', '.join(roots)}")
+        elif not roots:
+            left += 1
+        else:
+            judged += 1
+    if missing == list(REGIONS):
+        faults.append("trunk T3: no region root, so no clock pin can be judged")
+    capped(faults, "trunk T3", wrong)
+    report.append(f"trunk: {judged} register and gate clock pins below one region root each"
+                  + (f", {left} reach the trunk or port through cells of T1 or T2" if left else ""))
+    report.append(f"trunk: early macro clocks, not judged: {', '.join(early) or 'none'}")
+    return faults
+
+
+def unit_region(instance):
+    for prefix, region in UNIT_REGIONS:
+        if instance.startswith(prefix):
+            return region
+    return None
+
+
+def check_enable(design, wiring, report):
+    """Rules S1 and S2 of the scan enable tree."""
+    faults = []
+    components = design.components
+    port = wiring.ports.get("scan_en")
+    if port is None:
+        return ["enable S1: no scan_en port"]
+    roots = sorted(name for name in components if name.startswith("scanen_root_"))
+    branches = {f"scanen_branch_{region}": region for region in REGIONS if f"scanen_branch_{region}" in components}
+
+    # S1 one branch root above every pin, the root chain above every branch
+    if not roots:
+        faults.append("enable S1: no scanen_root_ delay cell")
+    missing = [region for region in REGIONS if f"scanen_branch_{region}" not in components]
+    if missing:
+        faults.append(f"enable S1: no branch root for {', '.join(missing)}")
+    wrong, branch_of = [], {}
+    for branch in branches:
+        cells, end = wiring.climb(wiring.pin_net.get((branch, "A")), {port}, False)
+        passed = [cell for cell in cells if cell.startswith("scanen_root_")]
+        if end != port or sorted(passed) != roots:
+            wrong.append(f"{branch} is not fed from scan_en through the root chain ({len(passed)} of {len(roots)} roots)")
+    for instance, (master, _) in sorted(components.items()):
+        if not (master.startswith("sg13g2_sdf") or "lgcp" in master):
+            continue
+        cells, end = wiring.climb(wiring.pin_net.get((instance, "SCE")), {port}, False)
+        above = [cell for cell in cells if cell in branches]
+        inversions = sum(1 for cell in cells if wiring.kind(cell) == "inverter")
+        if end != port:
+            wrong.append(f"{instance}/SCE is not fed from scan_en through buffers, stopped at "
+                         f"{cells[-1] if cells else 'an open net'}")
+        elif len(above) != 1:
+            wrong.append(f"{instance}/SCE lies below {len(above)} branch roots")
+        elif inversions % 2:
+            wrong.append(f"{instance}/SCE is inverted")
+        else:
+            branch_of[instance] = above[0]
+    capped(faults, "enable S1", wrong)
+
+    # S2 pins by region
+    if not branch_of:
+        faults.append("enable S2: no pin lies below a branch root, so no region can be judged")
+    strays = []
+    for instance, branch in sorted(branch_of.items()):
+        region = unit_region(instance)
+        if instance.startswith("spare_"):
+            continue
+        if region is None:
+            strays.append(f"{instance} belongs to no region, on {branch}")
+        elif region != branches[branch]:
+            strays.append(f"{instance} of region {region} is on {branch}")
+    capped(faults, "enable S2", strays)
+    if branches:
+        counts = [f"{region} {sum(1 for b in branch_of.values() if b == branch)}" for branch, region in branches.items()]
+        delays, nets, seen = 0, [wiring.output(branch) for branch in branches], set()
+        while nets:
+            net = nets.pop()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            for instance, pin in wiring.loads.get(net, []):
+                if pin == "A" and wiring.kind(instance) in ("buffer", "inverter"):
+                    delays += components[instance][0].startswith("sg13g2_dlygate")
+                    nets.append(wiring.output(instance))
+        report.append(f"enable: pins by branch: {', '.join(counts)}; {delays} delay cells below the branch roots")
+    return faults
+
+
+# ----------------------------------------------------------------------------
+# SRAM ties
+# ----------------------------------------------------------------------------
+TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d*'[sS]?[bBoOdDhH][0-9a-fA-F_]+|\d+|\S")
+LITERAL = re.compile(r"(\d*)'[sS]?([bBoOdDhH])([0-9a-fA-F_]+)")
+
+
+def read_constants(path, lef):
+    """{(macro, pin): 0, 1 or None} for every macro pin of the netlist, from
+    its tie cells and literals."""
+    if not os.path.isfile(path):
+        return None, [f"no netlist {path}"]
+    text = open(path).read()
+    errors = []
+    values = {}
+    for kind, net in re.findall(r"\bsg13g2_tie(hi|lo)\s+\S+\s*\(\s*\.L_(?:HI|LO)\s*\(\s*(\\\S+|[\w\[\]]+)\s*\)\s*\)", text):
+        values[net.lstrip("\\")] = 1 if kind == "hi" else 0
+    for net, bit in re.findall(r"\bassign\s+(\\\S+|[\w\[\]]+)\s*=\s*1'b([01])\s*;", text):
+        values[net.lstrip("\\")] = int(bit)
+    widths = {}
+    for high, low, names in re.findall(r"\b(?:wire|input|output)\s*\[(\d+):(\d+)\]\s*([^;]+);", text):
+        for name in names.split(","):
+            widths[name.strip().lstrip("\\")] = (int(high), int(low))
+
+    pins = {}
+    for match in re.finditer(r"^\s*(RM_IHPSG13_\w+)\s+(\\\S+|\w+)\s*\(", text, re.M):
+        master, instance = match[1], match[2].lstrip("\\")
+        if master not in lef.pins:
+            errors.append(f"no LEF for {master}")
+            continue
+        tokens = TOKEN.findall(text[match.end():text.index(";", match.end())])
+        for port, expression in connections(tokens):
+            bits = connection_bits(expression, widths, values)
+            bus = f"{port}[0]" in lef.pins[master]
+            names = [f"{port}[{bit}]" for bit in reversed(range(len(bits or [])))] if bus else [port]
+            if bits is None or len(bits) != len(names) or any(name not in lef.pins[master] for name in names):
+                errors.append(f"cannot read {instance}.{port} in the netlist")
+                continue
+            pins.update(((instance, name), value) for name, value in zip(names, bits))
+    if not pins:
+        errors.append(f"no macro in {path}")
+    return pins, errors
+
+
+def connections(tokens):
+    """(port, tokens of its expression) for each .PORT(...) of an instance."""
+    position = 0
+    while position < len(tokens):
+        if tokens[position] != "." or position + 2 >= len(tokens) or tokens[position + 2] != "(":
+            position += 1
+            continue
+        port, depth, expression = tokens[position + 1], 1, []
+        position += 3
+        while position < len(tokens):
+            depth += (tokens[position] == "(") - (tokens[position] == ")")
+            if depth == 0:
+                break
+            expression.append(tokens[position])
+            position += 1
+        yield port, expression
+
+
+def connection_bits(tokens, widths, values):
+    """Constant or None for each bit of a connection, most significant first;
+    None where the connection cannot be read."""
+    if tokens[:1] == ["{"] and tokens[-1:] == ["}"]:
+        tokens = tokens[1:-1]
+    if "{" in tokens or "}" in tokens or not tokens:
+        return None
+    elements, element = [], []
+    for token in tokens + [","]:
+        if token == ",":
+            elements.append(element)
+            element = []
+        else:
+            element.append(token)
+    bits = []
+    for element in elements:
+        literal = LITERAL.fullmatch(element[0]) if len(element) == 1 else None
+        name = element[0].lstrip("\\")
+        if literal:
+            base = {"b": 2, "o": 8, "d": 10, "h": 16}[literal[2].lower()]
+            number = int(literal[3].replace("_", ""), base)
+            width = int(literal[1]) if literal[1] else max(1, number.bit_length())
+            bits += [(number >> bit) & 1 for bit in reversed(range(width))]
+        elif len(element) == 1 and name in widths:
+            high, low = widths[name]
+            step = 1 if high >= low else -1
+            bits += [values.get(f"{name}[{bit}]") for bit in range(high, low - step, -step)]
+        elif len(element) == 1 or (len(element) == 4 and element[1] == "[" and element[3] == "]"):
+            bits.append(values.get(name + "".join(element[1:])))
+        else:
+            return None
+    return bits
+
+
+def check_ties(design, lef, wiring, macros, boxes, netlist, report):
+    """Rules Y1 to Y3 of the tie cells on SRAM pins."""
+    faults = []
+    components = design.components
+    constants, errors = read_constants(netlist, lef)
+    faults += [f"ties Y2: {error}" for error in errors[:5]]
+    constants = constants or {}
+
+    crowded, values, edges = [], [], []
+    by_macro, farthest = {name: 0 for name in macros}, {name: 0.0 for name in macros}
+    ties = set()
+    for net, pins in sorted(design.nets.items()):
+        sources = wiring.drivers.get(net, [])
+        on_macros = [(instance, pin) for instance, pin in pins if instance in macros]
+        tie_cells = [instance for instance, _ in sources if components[instance][0] in ("sg13g2_tiehi", "sg13g2_tielo")]
+        if not tie_cells or not on_macros:
+            continue
+        ties.update(tie_cells)
+        for macro in {instance for instance, _ in on_macros}:
+            by_macro[macro] += len(tie_cells)
+
+        # Y1 pins a net
+        loads = wiring.loads.get(net, [])
+        if len(loads) > TIE_PINS:
+            crowded.append(f"{net} of {tie_cells[0]} has {len(loads)} pins")
+
+        # Y2 one driver, the netlist's value
+        if len(sources) != 1:
+            values.append(f"{net} has {len(sources)} drivers, {', '.join(i for i, _ in sources[:3])}")
+        else:
+            value = 1 if components[tie_cells[0]][0] == "sg13g2_tiehi" else 0
+            for instance, pin in on_macros:
+                wanted = constants.get((instance, pin))
+                if wanted != value and constants:
+                    values.append(f"{instance}/{pin} on {tie_cells[0]} is tied to {value}, the netlist gives "
+                                  f"{'a signal' if wanted is None else wanted}")
+
+        # Y3 one macro, tie by its pin edge
+        served = sorted({instance for instance, _ in on_macros})
+        if len(served) > 1:
+            edges.append(f"{net} of {tie_cells[0]} reaches {len(served)} macros, {', '.join(served)}")
+            continue
+        macro = served[0]
+        master, location = macros[macro]
+        edge = pin_edge(lef, master)
+        orient = location[2] if location else None
+        if macro not in boxes or edge not in ("bottom", "top") or orient not in ("N", "FN", "S", "FS"):
+            edges.append(f"{macro} has no pin edge to judge, {edge} in orientation {orient}")
+            continue
+        box = boxes[macro]
+        south = (edge == "bottom") != (orient in ("S", "FS"))
+        for tie in tie_cells:
+            x, y, _ = components[tie][1]
+            width, height = lef.size[components[tie][0]]
+            reach = box[1] - y if south else y + height - box[3]
+            outside = y + height <= box[1] + 0.005 if south else y >= box[3] - 0.005
+            farthest[macro] = max(farthest[macro], reach)
+            if not outside or reach > TIE_REACH or not box[0] <= x + width / 2 <= box[2]:
+                edges.append(f"{tie} at ({x:.2f}, {y:.2f}) lies off the {'south' if south else 'north'} pin edge "
+                             f"of {macro}, {reach:.1f} um out")
+    if not ties:
+        faults.append("ties Y1: no tie cell reaches an SRAM pin")
+    capped(faults, "ties Y1", crowded)
+    capped(faults, "ties Y2", values)
+    capped(faults, "ties Y3", edges)
+    for macro in sorted(by_macro):
+        report.append(f"ties: {macro} {by_macro[macro]}, farthest {farthest[macro]:.1f} um from its pin edge")
+    report.append(f"ties: {len(ties)} on the SRAMs")
+    return faults
 
 
 if __name__ == "__main__":
