@@ -51,6 +51,9 @@ No.   Record                              Result
                                           recorded; a first attempt stopped
 016   ``016_release_1_3.rst``             release 1.3: the four layouts rebuilt from a fresh clone,
                                           whole sign-off of the eight levels under the release bars
+018   ``018_floorplan_tie_rules.rst``     floorplan rules of release 1.4 (clock trunk, scan enable
+                                          tree, SRAM ties) on the release 1.3 layouts; the three tie
+                                          faults each fail their own rule
 101   ``101_revb_eco.rst``                revision B ECO: label pins moved to the north edge and 20
                                           port buffers under them; ccl_revb signed off
 102   ``102_revb_signoff.rst``            whole sign-off of revision B fed at the strap crossings
@@ -94,6 +97,7 @@ Run    Stage reached        WNS (ns)     TNS (ns)  Hold (ns)   Overflow    DRC  
 015    8 levels, 100 MHz    +1.083       0         +0.082      1 track     0            511,240
 016    release, 125 MHz     +0.083       0         +0.082      1 track     0            511,240
 016    release, 100 MHz     +1.083       0         +0.082      1 track     0            511,240
+018    tie rule faults      --           --        --          --          --           --
 =====  ===================  ===========  ========  ==========  ==========  ===========  ============
 
 Run 014's slacks are the flow's own at 8 ns; runs 015 and 016 give
