@@ -415,6 +415,27 @@ foreach net [$block getNets] {
     }
     if {$near && $low} { dict set freed [$net getName] $net }
 }
+
+# A tie net that loses a pin is freed too. Its kept wire can end closer to
+# the lost pin than the spacing rule allows once that pin is on another
+# net, and held wire there leaves a fault that no new wire can avoid.
+foreach name [dict keys $lost] {
+    if {![regexp {^spare_\d+_(hi|lo)_\d+$} $name]} continue
+    set net [dict get $changed $name]
+    set low 1
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} { set via [$shape getVia] }
+            set layer [[$via getTopLayer] getName]
+        } else {
+            set layer [[$shape getTechLayer] getName]
+        }
+        if {$layer ni $routing_layers} { set low 0 }
+    }
+    if {$low} { dict set freed $name $net }
+}
 set changed [dict merge $changed $freed]
 if {[dict size $changed] > 100} { error "connections: [dict size $changed] nets changed, over 100" }
 puts "metal_eco: [llength $used] spare gates, [dict size $changed] nets changed, [dict size $freed] of them\
