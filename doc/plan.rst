@@ -857,6 +857,15 @@ chains are stitched after the clusters are placed, so every spare flop is on
 a chain, and its output feeds only the next scan input. The tree gives it a
 leaf like any other register on ``clk``.
 
+A tie net runs from its tie cell along the cluster's rows and often passes
+through the access point of one gate's pin on its way to the next. In a
+metal ECO, the wire that a taken gate leaves on such a net would stay
+within spacing of the pin that left it. The metal ECO therefore lets the
+router move the wire of every tie net that loses a pin, on Metal1 to Metal3,
+and the cluster keeps its order and its five ties. Reordering the cluster
+so that each tie served only its two neighbours cost four tie cells a
+cluster and moved the faults to other pins.
+
 14.3 Count and placement
 ------------------------
 

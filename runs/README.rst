@@ -54,6 +54,8 @@ No.   Record                              Result
 018   ``018_floorplan_tie_rules.rst``     floorplan rules of release 1.4 (clock trunk, scan enable
                                           tree, SRAM ties) on the release 1.3 layouts; the three tie
                                           faults each fail their own rule
+019   ``019_spare_cluster_ties.rst``      metal ECO frees the tie nets that lose a pin; both revisions
+                                          route at the first attempt with no avoid list
 101   ``101_revb_eco.rst``                revision B ECO: label pins moved to the north edge and 20
                                           port buffers under them; ccl_revb signed off
 102   ``102_revb_signoff.rst``            whole sign-off of revision B fed at the strap crossings
@@ -98,9 +100,12 @@ Run    Stage reached        WNS (ns)     TNS (ns)  Hold (ns)   Overflow    DRC  
 016    release, 125 MHz     +0.083       0         +0.082      1 track     0            511,240
 016    release, 100 MHz     +1.083       0         +0.082      1 track     0            511,240
 018    tie rule faults      --           --        --          --          --           --
+019    metal ECO, A         +0.354       0         +0.087      --          0 (router)   --
+019    metal ECO, B         +0.354       0         +0.087      --          0 (router)   --
 =====  ===================  ===========  ========  ==========  ==========  ===========  ============
 
-Run 014's slacks are the flow's own at 8 ns; runs 015 and 016 give
+Run 014's slacks are the flow's own at 8 ns, and run 019's the metal ECO's
+own report at 125 MHz; runs 015 and 016 give
 sign-off's worst over the levels of each grade. From run 009 on, the
 overflow column gives the global router's last
 report before detailed routing (GRT-9038), with no gcell edge short of
