@@ -462,9 +462,9 @@ that each coverage exclusion matches its own ``if`` alone.
 ------------------
 
 ``signoff run signoff/ccl.toml --only lock,design,bench,coverage,mutants -j
-6`` on the release 1.3 RTL (run 014)
-passed bench, coverage and mutants; the lock was not compared in that copy,
-which had no ``../shared`` beside it. The figures:
+6`` on the release 1.3 RTL (run 014) passed bench, coverage and mutants. The
+lock was not compared, because that copy of the tree had no locked limits
+beside it. The figures are given in the following table.
 
 =========================  ============  ============  ==========
 Figure                     Release 1.2   Release 1.3   Bar

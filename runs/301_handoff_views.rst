@@ -55,7 +55,7 @@ the library's ``comment``.
 
 Both levels took 31 s on 4 threads. From a clean clone, ``make handoff``
 ran synthesis, the layout, the revision B ECO and the views in 2 min 17 s,
-and its LEF, Liberty, SPEF and pin files equalled those of the shared
+and its LEF, Liberty, SPEF and pin files equalled those of the earlier
 build. The GDS files differ in 2,724 bytes of their headers, and KLayout's
 layout comparison found their content the same.
 
