@@ -18,8 +18,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # on Metal5 and TopMetal1. The TopMetal1 straps are the block's supply pins:
 # the chip top joins them from its TopMetal2 straps, and the block has
 # nothing on TopMetal2. Metal5 straps over the cells would stop the rails'
-# via stacks to TopMetal1 (PDN-0179), so Metal5 carries supply only over the
-# macros and in the ring.
+# via stacks to TopMetal1, and the grid generator then fails on channels it
+# cannot repair, so Metal5 carries supply only over the macros and in the
+# ring.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_ring    -grid core -layers {Metal5 TopMetal1} -widths {5.0 5.0} -spacings {2.0 2.0} \
                 -core_offsets {4.5 4.5}
@@ -35,7 +36,8 @@ add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 # them and join the core's TopMetal1 straps, which pass over the macros. The
 # straps stand closer than the macros' shortest supply pin (39 um), so every
 # pin is crossed. TopMetal1 straps of the macro grid itself would cut those
-# of the core and leave the macros apart (PDN-0259).
+# of the core and leave the macros cut off from the rest of the grid, which
+# the grid generator only warns about.
 define_pdn_grid -name sram -macro -grid_over_boundary -voltage_domains CORE \
                 -cells {RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
                         RM_IHPSG13_2P_1024x32_c2_bm_bist}

@@ -145,9 +145,10 @@ revision A and 345.4 pF for revision B.
 5 Open items
 ============
 
-- The timing model leaves out exceptions with ``-to`` (LPN-0006), which
-  are the bounds on ``scan_out`` and the hold exceptions between the
-  clocks, so those arcs may be tighter than the block's own timing.
+- The timing model leaves out exceptions with ``-to``, as the warning
+  printed when the model is written says. These are the bounds on
+  ``scan_out`` and the hold exceptions between the clocks, so those arcs may
+  be tighter than the block's own timing.
 - The check of fast against slow clock-to-output catches only a gross
   mix-up of corners, since a three-corner session gave the same delays.
 - The views were not timed flat against the block, and no top has read

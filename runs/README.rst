@@ -107,10 +107,10 @@ Run    Stage reached        WNS (ns)     TNS (ns)  Hold (ns)   Overflow    DRC  
 Run 014's slacks are the flow's own at 8 ns, and run 019's the metal ECO's
 own report at 125 MHz; runs 015 and 016 give
 sign-off's worst over the levels of each grade. From run 009 on, the
-overflow column gives the global router's last
-report before detailed routing (GRT-9038), with no gcell edge short of
-tracks. Global-route overflow before the fix of run 001 reached 1,970 to 3,032
-edges at the label store; run 001's record gives those attempts.
+overflow column gives the global router's last overflow report before
+detailed routing, with no gcell edge short of tracks. Global-route overflow
+before the fix of run 001 reached 1,970 to 3,032 edges at the label store;
+run 001's record gives those attempts.
 
 3 Reproducing a run
 ===================
