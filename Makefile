@@ -191,10 +191,23 @@ bench-srams:
 	tb/run.sh --period 8 > $(LOGS)/bench_srams_125mhz.log 2>&1 || { cat $(LOGS)/bench_srams_125mhz.log; exit 1; }
 	@tail -12 $(LOGS)/bench_srams_125mhz.log
 
-# Label store words by macro, which the sign-off bench cannot see
+# Label store words by macro, which the sign-off bench cannot see.
+# STORE_MUTANT=N runs the check on a copy of the sources patched from
+# tests/store/mutant_N instead, and passes only if a run fails there.
+STORE_MUTANT ?=
+STORE_MUTANT_OUT := build/tests/store_mutant_$(STORE_MUTANT)
+STORE_MUTANT_LOG := $(LOGS)/bench_store_mutant_$(STORE_MUTANT).log
 bench-store:
+ifeq ($(STORE_MUTANT),)
 	THREADS=$(BENCH_THREADS) tests/store/run.sh > $(LOGS)/bench_store.log 2>&1 || { cat $(LOGS)/bench_store.log; exit 1; }
 	@tail -4 $(LOGS)/bench_store.log
+else
+	python3 scripts/eco_sources.py --design $(DESIGN) --patches tests/store/mutant_$(STORE_MUTANT) --out $(STORE_MUTANT_OUT)
+	THREADS=$(BENCH_THREADS) tests/store/run.sh --design $(STORE_MUTANT_OUT)/design.json --out $(STORE_MUTANT_OUT)/runs \
+	    > $(STORE_MUTANT_LOG) 2>&1; test $$? -ne 0 && grep -Eq "^[0-9]+ passed, [1-9][0-9]* failed$$" $(STORE_MUTANT_LOG) \
+	    || { cat $(STORE_MUTANT_LOG); echo "mutant $(STORE_MUTANT) not caught"; exit 1; }
+	@tail -4 $(STORE_MUTANT_LOG)
+endif
 
 BENCH_THREADS ?= 8
 $(shell mkdir -p $(LOGS))

@@ -485,9 +485,34 @@ comment is not part of it.
 The survivors are 2, 13, 24 and 34 of all modules and 91, 105 and 106 of
 control logic. Survivor 13 is release 1.2's survivor 12 (``pass1_done``
 stuck at 0 in ``labelled | pass1_done``) under a new number; the others
-keep their numbers and their mutants. ``make bench-store`` was not run
-with mutant 34 on the release 1.3 RTL; it was seen to catch it on release
-1.2's (section 6.1).
+keep their numbers and their mutants.
+
+``make bench-store STORE_MUTANT=34`` applies the patch in
+tests/store/mutant_34 to a copy of the sources under build/ and runs the
+store check on that copy. The patch inverts bit 0 of ``memory_bank`` at the
+output of its flops, which is mutant 34 as the sign-off command's mutant
+list gives it. The target passes only if a run fails on the copy. On the
+release 1.3 RTL the store check catches mutant 34 (run 017). Every run
+passes the bench and fails the store check, with the shares of banks 4 and
+5 swapped, as the following table gives. The same three runs pass on the
+unpatched RTL. Banks 0 to 3 are swapped in pairs as well, but their shares
+are equal, so the check cannot see that part of the change.
+
+===========  ===============  ===============  ========================
+Run          Bank 4           Bank 5           Verdict
+===========  ===============  ===============  ========================
+workload     2,052 (6,144)    6,144 (2,052)    BENCH PASS, STORE FAIL
+random1      2,736 (8,192)    8,192 (2,736)    BENCH PASS, STORE FAIL
+forwarding   2,736 (8,192)    8,192 (2,736)    BENCH PASS, STORE FAIL
+===========  ===============  ===============  ========================
+
+The accesses expected from the order of words are given in parentheses.
+The runs had the plusargs ``+test=workload``, ``+test=random +seed=1
++hclk_ns=19.7`` and ``+test=forwarding +seed=9``, each followed by
+``+verilator+rand+reset+2 +verilator+seed+7 +period_ns=10``. The check ran
+on the patched RTL, not on the mutants' netlist of the sign-off command as
+in release 1.2. Mutant 34 still survives the sign-off bench, and the store
+check does not count at a release.
 
 7.2 Other runs
 --------------

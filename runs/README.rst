@@ -51,6 +51,8 @@ No.   Record                              Result
                                           recorded; a first attempt stopped
 016   ``016_release_1_3.rst``             release 1.3: the four layouts rebuilt from a fresh clone,
                                           whole sign-off of the eight levels under the release bars
+017   ``017_store_bench_mutant_34.rst``   label store check on the release 1.3 RTL with mutant 34
+                                          applied: caught, banks 4 and 5 swapped
 018   ``018_floorplan_tie_rules.rst``     floorplan rules of release 1.4 (clock trunk, scan enable
                                           tree, SRAM ties) on the release 1.3 layouts; the three tie
                                           faults each fail their own rule
@@ -99,6 +101,7 @@ Run    Stage reached        WNS (ns)     TNS (ns)  Hold (ns)   Overflow    DRC  
 015    8 levels, 100 MHz    +1.083       0         +0.082      1 track     0            511,240
 016    release, 125 MHz     +0.083       0         +0.082      1 track     0            511,240
 016    release, 100 MHz     +1.083       0         +0.082      1 track     0            511,240
+017    RTL, mutant 34       --           --        --          --          --           --
 018    tie rule faults      --           --        --          --          --           --
 019    metal ECO, A         +0.354       0         +0.087      --          0 (router)   --
 019    metal ECO, B         +0.354       0         +0.087      --          0 (router)   --

@@ -6,8 +6,19 @@ set -u
 
 ROOT="$(cd "$(dirname "$0")/../.." && pwd)"
 cd "$ROOT"
+DESIGN=design.json
 OUT=build/tests/store
 THREADS="${THREADS:-4}"
+
+# Patched copies of the sources come with their own design description
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --design) DESIGN="$2"; shift 2 ;;
+    --out)    OUT="$2"; shift 2 ;;
+    *)        echo "usage: $0 [--design FILE] [--out FOLDER]"; exit 2 ;;
+  esac
+done
+[ -f "$DESIGN" ] || { echo "no design description $DESIGN"; exit 1; }
 RUNS=("+test=workload" "+test=random +seed=1 +hclk_ns=19.7" "+test=forwarding +seed=9")
 mkdir -p "$OUT"
 
@@ -15,10 +26,10 @@ mkdir -p "$OUT"
 CELLS="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog"
 SRAMS="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
 
-# Sources: the design and bench of design.json, the kit models and the watch
+# Sources: the design and bench of the description, the kit models and the watch
 {
-  python3 scripts/design_files.py design.json files | tr ' ' '\n'
-  python3 -c "import json; d = json.load(open('design.json')); print('\n'.join(d['bench']['files']))"
+  python3 scripts/design_files.py "$DESIGN" files | tr ' ' '\n'
+  python3 -c "import json, sys; d = json.load(open(sys.argv[1])); print('\n'.join(d['bench']['files']))" "$DESIGN"
   echo tests/store/ccl_store_watch.sv
   echo "$CELLS/sg13g2_udp.v"
   echo "$CELLS/sg13g2_stdcell.v"
