@@ -93,10 +93,10 @@ set store_height [[[lindex $store_macros 0] getMaster] getHeight]
 # ----------------------------------------------------------------------------
 # Ties
 # ----------------------------------------------------------------------------
-# Each constant macro pin gets its own tie cell beside it, so that the
-# channels hold them and no tie net spans the die.
-repair_tie_fanout -separation 1 sg13g2_tielo/L_LO
-repair_tie_fanout -separation 1 sg13g2_tiehi/L_HI
+# Constant macro pins share ties along their edge, so that the channels
+# hold them and no tie net leaves its macro's edge.
+source flow/ties.tcl
+share_macro_ties [um 60.0]
 
 # ----------------------------------------------------------------------------
 # Shared channel width
