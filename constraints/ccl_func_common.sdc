@@ -29,6 +29,10 @@ set_clock_uncertainty -hold  0.05 [get_clocks clk]
 set_clock_uncertainty -setup 0.60 [get_clocks hclk]
 set_clock_uncertainty -hold  0.05 [get_clocks hclk]
 
+# Every pin of both trees, buffers and gates included, switches within
+# 0.25 ns, which the slow corner binds.
+set_max_transition -clock_path 0.25 [get_clocks {clk hclk}]
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
@@ -108,15 +112,20 @@ set_output_delay {*}$bus_clock  0.0 [get_ports {scan_out[7]}]
 set_max_delay $ccl_core_period -from [get_ports {scan_in[*]}]
 set_max_delay $ccl_core_period -to   [get_ports {scan_out[*]}]
 
-# The layout flow frees the scan enable on clk, so that its paths get setup
-# and hold repair. Its paths to the hclk chain are then crossings, bounded
-# below. A 2 ns delay outside leaves its buffer tree the rest of the core
-# period to both chains (6 ns at 8 ns, 8 ns at 10 ns), which shift mode's
-# 30 of 40 ns never tightens. The -add_delay lets the
-# file be read again after the clock tree.
+# The layout flow frees the scan enable on clk, so that its paths get hold
+# repair. Its paths to the hclk chain are then crossings, bounded below.
+# The enable only changes in shift, whose 40 ns period is timed at
+# sign-off by the shift mode, so its setup here is given the cycles of one
+# shift period. The hold delay at the root of its tree would otherwise not
+# fit a core period. The -add_delay lets the file be read again after the
+# clock tree.
 if {$scan_en_free} {
+    set shift_cycles [expr {int(40.0 / $ccl_core_period)}]
     set_input_delay {*}$core_clock -max 2.0 -add_delay [get_ports scan_en]
     set_input_delay {*}$core_clock -min 0.0 -add_delay [get_ports scan_en]
+    set_multicycle_path -setup $shift_cycles -from [get_ports scan_en]
+    set_multicycle_path -hold [expr {$shift_cycles - 1}] -from [get_ports scan_en]
+    set_max_delay 40.0 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks hclk]
 }
 
 # ----------------------------------------------------------------------------

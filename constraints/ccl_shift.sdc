@@ -13,6 +13,10 @@ set_clock_uncertainty -hold  0.05 [get_clocks clk]
 set_clock_uncertainty -setup 0.60 [get_clocks hclk]
 set_clock_uncertainty -hold  0.05 [get_clocks hclk]
 
+# Every pin of both trees, buffers and gates included, switches within
+# 0.25 ns, which the slow corner binds.
+set_max_transition -clock_path 0.25 [get_clocks {clk hclk}]
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }

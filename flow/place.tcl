@@ -26,10 +26,16 @@ align_capture_flops
 source flow/spares.tcl
 place_spare_clusters
 
+# The rest of the constant pins share ties by place.
+source flow/ties.tcl
+share_logic_ties [um 60.0]
+puts "ties: [remove_idle_ties] ties of synthesis removed"
+
 # The fixed clusters took places that global placement had filled. A second
 # pass spreads those cells again, so that legalization moves none far.
 global_placement -incremental -density $place_density -skip_io
 anchor_capture_cones
+place_macro_ties [um 12.0]
 
 # ----------------------------------------------------------------------------
 # Scan chains
@@ -46,9 +52,10 @@ check_constraints $build/reports/place_check_setup.txt
 # so slew and load are repaired with a margin of 15 %.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+source flow/trunk.tcl
+source flow/scan_enable.tcl
+build_scan_enable_tree
 repair_design -slew_margin 15 -cap_margin 15
-repair_tie_fanout -separation 1 sg13g2_tielo/L_LO
-repair_tie_fanout -separation 1 sg13g2_tiehi/L_HI
 update_channel_group 1
 detailed_placement
 estimate_parasitics -placement
