@@ -39,11 +39,11 @@ FLOW_COMMON := flow/setup.tcl $(FLOW_SDC) constraints/ccl_func_common.sdc
 
 $(STAMPS)/synth.sum:     $(RTL_FILES) tools/synth.tcl tools/tools.mk $(FLOW_SDC) constraints/ccl_func_common.sdc
 $(STAMPS)/floorplan.sum: $(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/scan.tcl
-$(STAMPS)/macros.sum:    $(BUILD)/1_floorplan.odb $(FLOW_COMMON) flow/macros.tcl flow/channel.tcl
+$(STAMPS)/macros.sum:    $(BUILD)/1_floorplan.odb $(FLOW_COMMON) flow/macros.tcl flow/channel.tcl flow/ties.tcl
 $(STAMPS)/pins.sum:      $(BUILD)/2_macros.odb $(FLOW_COMMON) flow/pins.tcl
 $(STAMPS)/pdn.sum:       $(BUILD)/3_pins.odb $(FLOW_COMMON) flow/pdn.tcl
-$(STAMPS)/place.sum:     $(BUILD)/4_pdn.odb $(FLOW_COMMON) flow/place.tcl flow/anchors.tcl flow/spares.tcl flow/scan.tcl flow/channel.tcl flow/checks.tcl
-$(STAMPS)/cts.sum:       $(BUILD)/5_place.odb $(FLOW_COMMON) flow/cts.tcl flow/clock.tcl flow/channel.tcl flow/checks.tcl
+$(STAMPS)/place.sum:     $(BUILD)/4_pdn.odb $(FLOW_COMMON) flow/place.tcl flow/anchors.tcl flow/spares.tcl flow/ties.tcl flow/trunk.tcl flow/scan_enable.tcl flow/scan.tcl flow/channel.tcl flow/checks.tcl
+$(STAMPS)/cts.sum:       $(BUILD)/5_place.odb $(FLOW_COMMON) flow/cts.tcl flow/clock.tcl flow/trunk.tcl flow/scan_enable.tcl flow/channel.tcl flow/checks.tcl
 $(STAMPS)/route.sum:     $(BUILD)/6_cts.odb $(FLOW_COMMON) flow/route.tcl flow/channel.tcl flow/checks.tcl
 $(STAMPS)/eco.sum:       $(BUILD)/7_route.odb $(FLOW_COMMON) flow/eco.tcl flow/channel.tcl flow/checks.tcl
 $(STAMPS)/final.sum:     $(BUILD)/8_eco.odb $(FLOW_COMMON) flow/finish.tcl flow/checks.tcl scripts/merge_gds.py
@@ -246,7 +246,7 @@ check-revb: $(REVB)/ccl.gds
 	python3 scripts/check_floorplan.py --def $(REVB)/ccl.def --netlist $(NETLIST) --label-side north
 	klayout -zz -r scripts/check_gds.py -rd gds=$(REVB)/ccl.gds -rd top=ccl
 
-OWN_CHECKS := check-layout check-clock-slew scan-shift reset-x check-revb equivalence-revb \
+OWN_CHECKS := check-layout floorplan-faults check-clock-slew scan-shift reset-x check-revb equivalence-revb \
               check-metal-eco check-revb-metal-eco equivalence-metal-eco equivalence-revb-metal-eco
 
 # The whole sign-off applies the release bars, under which nothing may be

@@ -8,7 +8,8 @@
 # its driver, an early one gets a delay buffer, until every branch is within
 # the tolerance of the mean of all registers. A move up takes 0.15 to 0.45
 # ns off a branch and a delay buffer adds about 0.1 ns, so a branch that
-# turns back is settled after that step.
+# turns back is settled after that step. The spare flops, whose region
+# spans the core, are balanced the same way, each flop a branch of its own.
 
 proc is_clock_gate {inst} { string match sg13g2_*lgcp* [[$inst getMaster] getName] }
 proc is_clock_buffer {inst} { string match clkbuf* [$inst getName] }
@@ -56,10 +57,15 @@ proc balance_gated_branches {clock tolerance rounds {skip {}}} {
         set gates {}
         foreach inst [$block getInsts] {
             if {[is_clock_gate $inst] && [$inst getName] ni $skip} { lappend gates $inst }
+            if {$clock eq "clk" && [string match spare_*_flop [$inst getName]]} { lappend gates $inst }
         }
         set changed 0
         foreach gate $gates {
-            set registers [branch_registers [[$gate findITerm GCLK] getNet]]
+            if {[is_clock_gate $gate]} {
+                set registers [branch_registers [[$gate findITerm GCLK] getNet]]
+            } else {
+                set registers [list "[$gate getName]/CLK"]
+            }
             set times [lsearch -all -inline -not [lmap pin $registers {slow_latency $clock $pin}] {}]
             if {![llength $times]} continue
             set offset [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]
@@ -78,9 +84,18 @@ proc balance_gated_branches {clock tolerance rounds {skip {}}} {
                 foreach iterm [$input_net getITerms] {
                     if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
                 }
-                if {$driver eq "" || ![is_clock_buffer $driver]} continue
+                if {$driver eq "" || ![is_clock_buffer $driver] || [is_trunk_buffer $driver]} continue
                 set parent_net [[$driver findITerm A] getNet]
                 if {[llength [net_sinks $parent_net]] >= 8} continue
+                if {![is_clock_gate $gate]} {
+                    # a spare flop moves up only onto a driver near it, since no
+                    # buffer is put beside a far flop later
+                    set parent [clock_driver $parent_net]
+                    if {$parent eq ""} continue
+                    lassign [[$parent getFirstOutput] getAvgXY] found parent_x parent_y
+                    lassign [$input getAvgXY] found pin_x pin_y
+                    if {abs($parent_x - $pin_x) + abs($parent_y - $pin_y) > [um 350.0]} continue
+                }
                 $input disconnect
                 $input connect $parent_net
                 if {![llength [net_sinks $input_net]]} {
@@ -89,9 +104,12 @@ proc balance_gated_branches {clock tolerance rounds {skip {}}} {
                 }
             } else {
                 lassign [$input getAvgXY] found_xy x y
-                insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins "[$gate getName]/CLK"] \
-                    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-                    -buffer_name clkbuf_delay -net_name clknet_delay
+                set count [expr {max(1, int(-$offset / 0.12))}]
+                for {set step 0} {$step < $count} {incr step} {
+                    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins "[$gate getName]/CLK"] \
+                        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+                        -buffer_name clkbuf_delay -net_name clknet_delay
+                }
             }
             dict set history $name [expr {$previous eq $step ? $step : "settled"}]
             incr changed
@@ -168,7 +186,7 @@ proc repeat_clock_wire {input} {
     lassign [[$driver getFirstOutput] getAvgXY] found driver_x driver_y
     lassign [$input getAvgXY] found pin_x pin_y
     set distance [expr {(abs($driver_x - $pin_x) + abs($driver_y - $pin_y)) / 1000.0}]
-    set count [expr {int($distance / $::repeat_spacing)}]
+    set count [expr {max(1, int($distance / $::repeat_spacing))}]
     set mover [$input getInst]
     set kept [$mover isDoNotTouch]
     $mover setDoNotTouch 0
@@ -197,58 +215,83 @@ proc worst_slack_to {pins} {
     expr {$path eq "" ? 1e9 : [get_property $path slack]}
 }
 
+proc mean_arrival {corner pins} {
+    set times {}
+    foreach pin $pins {
+        with_output_to_variable text { report_arrival -scene $corner -digits 6 $pin }
+        if {[regexp {\(clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} { lappend times [expr {($early + $late) / 2}] }
+    }
+    if {![llength $times]} { error "mean_arrival: no arrival at $corner" }
+    expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
 # mover: the input pin to move, as INSTANCE/PIN; macros: the macros that it
-# clocks; to_pins: the inputs whose setup the early clock takes time from
-proc advance_macro_clock {mover macros target to_pins} {
+# clocks; target: the read's slack at slow; lead: the least lead of the
+# macro clock pins over the capture registers at slow; captures: the
+# capture registers' clock pins; to_pins: the inputs whose setup the early
+# clock takes time from
+proc advance_macro_clock {mover macros target lead captures to_pins} {
     set block [ord::get_db_block]
     lassign [split $mover /] mover_name mover_pin
     set input [[$block findInst $mover_name] findITerm $mover_pin]
+    set macro_pins [get_pins -of_objects $macros -filter "name == A_CLK || name == B_CLK"]
     estimate_parasitics -placement
     set read [worst_path -from $macros]
     set slack [get_property $read slack]
     set to_slack [worst_slack_to $to_pins]
-    puts [format "advance: %s, read slack %.3f ns, input slack %.3f ns at the start" $mover_name $slack $to_slack]
-    if {$slack >= $target} { return }
+    set gap [expr {[mean_arrival slow $captures] - [mean_arrival slow $macro_pins]}]
+    puts [format "advance: %s, read slack %.3f ns, lead %.3f ns, input slack %.3f ns at the start" \
+              $mover_name $slack $gap $to_slack]
 
-    # the capture register of the worst read, and its clock path
+    # the trunk nets above the capture register of the worst read, from the
+    # lowest up
     set endpoint [get_property $read endpoint]
     set register [$block findInst [get_full_name [$endpoint instance]]]
     set clock_pin [$register findITerm CLK]
     if {$clock_pin eq "NULL"} { error "advance: [$register getName] has no CLK pin" }
-    set branch [clock_path_nets $clock_pin]
-    puts "advance: capture register [$register getName], [llength $branch] nets up to the root"
-
-    # the taps: nets of the branch, from the lowest up, that the clock
-    # reaches before the mover's own input and that have room for one more
-    # load under the fanout limit
-    set mover_arrival [slow_latency clk $mover]
-    foreach net $branch {
-        if {$net eq [$input getNet]} continue
-        if {[llength [net_sinks $net]] >= 8} continue
+    set taps {}
+    foreach net [clock_path_nets $clock_pin] {
         set driver [clock_driver $net]
-        if {$driver ne ""} {
-            set tap_arrival [slow_latency clk "[$driver getName]/[[[$driver getFirstOutput] getMTerm] getName]"]
-            if {$tap_arrival ne "" && $mover_arrival ne "" && $tap_arrival >= $mover_arrival} continue
-        }
-        set previous [$input getNet]
-        set mover_inst [$input getInst]
-        set kept [$mover_inst isDoNotTouch]
-        $mover_inst setDoNotTouch 0
-        $input disconnect
-        $input connect $net
-        $mover_inst setDoNotTouch $kept
-        prune_clock_net $previous
-        repeat_clock_wire $input
+        if {$driver ne "" && [regexp {^clkbuf_(trunk|pad)_} [$driver getName]]} { lappend taps $net }
+    }
+    puts "advance: capture register [$register getName], [llength $taps] trunk nets above it"
+
+    set best_slack $slack
+    set best_net ""
+    foreach net $taps {
+        if {[llength [net_sinks $net]] >= 8} continue
+        move_macro_clock $input $net
         estimate_parasitics -placement
         set slack [get_property [worst_path -from $macros] slack]
         set to_slack [worst_slack_to $to_pins]
-        puts [format "advance: %s on %s, read slack %.3f ns, input slack %.3f ns" \
-                  $mover_name [$net getName] $slack $to_slack]
-        if {$slack >= $target} break
+        set gap [expr {[mean_arrival slow $captures] - [mean_arrival slow $macro_pins]}]
+        puts [format "advance: %s on %s, read slack %.3f ns, lead %.3f ns, input slack %.3f ns" \
+                  $mover_name [$net getName] $slack $gap $to_slack]
+        if {$slack > $best_slack} {
+            set best_slack $slack
+            set best_net $net
+        }
+        if {$slack >= $target && $gap >= $lead} break
     }
-    if {$slack < $target} {
-        puts [format "advance: %s stops at the root %.3f ns short of its target" $mover_name [expr {$target - $slack}]]
+    if {$slack < $target || $gap < $lead} {
+        puts [format "advance: %s meets neither its slack nor its lead on the trunk; it takes the tap of the best read slack, %.3f ns" \
+                  $mover_name $best_slack]
+        if {$best_net ne "" && $best_net ne [$input getNet]} { move_macro_clock $input $best_net }
     }
+}
+
+# Moves a macro clock's input onto a tap net, prunes what it leaves and
+# repeats the new wire
+proc move_macro_clock {input net} {
+    set previous [$input getNet]
+    set mover_inst [$input getInst]
+    set kept [$mover_inst isDoNotTouch]
+    $mover_inst setDoNotTouch 0
+    $input disconnect
+    $input connect $net
+    $mover_inst setDoNotTouch $kept
+    prune_clock_net $previous
+    repeat_clock_wire $input
 }
 
 # Clock arrivals of the macros' clock pins and of their capture registers,
@@ -304,15 +347,16 @@ proc buffer_far_gate_clocks {reach} {
     puts "gate clocks: $count gates more than $reach um from their driver got a buffer beside their input"
 }
 
-# A clock net whose clock gates see too much slew gets a stronger driver.
-# The tree builder left some upper nets with few sinks spread over a
-# millimetre (a buffer driving seven sinks from y = 185 to 1,281 um in run
-# 014), and the label store's capture gates on them read up to 0.19 ns at
-# typical, over the plan's 0.15 ns at any clock pin. A stronger driver
-# takes slew and delay off every sink of such a net alike. Only nets with a
-# slow gate are changed: upsizing every net with a slow sink of any kind
-# moved the balanced branches by up to 0.2 ns (run 014).
-proc upsize_slow_clock_drivers {limit} {
+# A clock net whose clock gates see too much slew at typical, or any of
+# whose pins sees more than the tree's limit at slow, gets a stronger
+# driver. The tree builder left some upper nets with few sinks spread over
+# a millimetre (a buffer driving seven sinks from y = 185 to 1,281 um in
+# run 014), and the label store's capture gates on them read up to 0.19 ns
+# at typical, over the plan's 0.15 ns at any clock pin. A stronger driver
+# takes slew and delay off every sink of such a net alike. Only nets over
+# one of these limits are changed: upsizing every net with a slow sink of
+# any kind moved the balanced branches by up to 0.2 ns (run 014).
+proc upsize_slow_clock_drivers {limit slow_limit} {
     set db [ord::get_db]
     set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
     estimate_parasitics -placement
@@ -321,20 +365,27 @@ proc upsize_slow_clock_drivers {limit} {
         if {[$net getSigType] ne "CLOCK"} continue
         set driver [clock_driver $net]
         if {$driver eq "" || ![is_clock_buffer $driver] || [$driver isDoNotTouch]} continue
-        set worst 0.0
+        set over 0
         foreach iterm [net_sinks $net] {
-            if {![is_clock_gate [$iterm getInst]]} continue
             set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-            with_output_to_variable text { report_slews -corner typ -digits 4 $pin }
-            foreach value [regexp -all -inline {[0-9]+\.[0-9]+:([0-9]+\.[0-9]+)} $text] {
-                if {[string is double -strict $value] && $value > $worst} { set worst $value }
-            }
+            if {[is_clock_gate [$iterm getInst]] && [pin_slew $pin typ] > $limit} { set over 1 }
+            if {[pin_slew $pin slow] > $slow_limit} { set over 1 }
         }
-        if {$worst <= $limit} continue
+        if {!$over} continue
         set size [lsearch -exact $sizes [[$driver getMaster] getName]]
         if {$size < 0 || $size == [llength $sizes] - 1} continue
         $driver swapMaster [$db findMaster [lindex $sizes end]]
         incr count
     }
-    puts "clock drivers: $count upsized for more than $limit ns of slew at typical at a clock gate"
+    puts "clock drivers: $count upsized for more than $limit ns of slew at typical at a clock gate or $slow_limit ns at slow at any pin"
+}
+
+# The greater of the rising and falling slew at a pin and corner
+proc pin_slew {pin corner} {
+    with_output_to_variable text { report_slews -corner $corner -digits 4 $pin }
+    set worst 0.0
+    foreach value [regexp -all -inline {[0-9]+\.[0-9]+:([0-9]+\.[0-9]+)} $text] {
+        if {[string is double -strict $value] && $value > $worst} { set worst $value }
+    }
+    return $worst
 }

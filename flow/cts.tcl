@@ -7,6 +7,8 @@ source flow/setup.tcl
 source flow/checks.tcl
 source flow/channel.tcl
 source flow/clock.tcl
+source flow/trunk.tcl
+source flow/scan_enable.tcl
 read_constraints
 
 # ----------------------------------------------------------------------------
@@ -63,6 +65,14 @@ foreach inst [$block getInsts] {
 detailed_placement
 
 # ----------------------------------------------------------------------------
+# Trunk
+# ----------------------------------------------------------------------------
+# The trunk and the region roots are placed by query before the subtrees
+# are built below the roots.
+build_clock_trunk
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
 # IHP's fanout limit of 8 binds the clocks too, so leaves take eight sinks
@@ -74,7 +84,8 @@ detailed_placement
 # gated branches are balanced by the timer below and the routed trial of
 # this tree read 0.36 ns at slow against the limit of 0.6.
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
-    -sink_clustering_size 8 -sink_clustering_max_diameter 80 -max_skew 0.25 -max_slew 0.13
+    -sink_clustering_size 8 -sink_clustering_max_diameter 80 -max_skew 0.25 -max_slew 0.13 \
+    -clk_nets [region_clock_nets]
 set_propagated_clock [all_clocks]
 
 set region [odb::dbRegion_create $block store_channel]
@@ -97,13 +108,26 @@ update_channel_group
 detailed_placement
 
 # ----------------------------------------------------------------------------
+# Region roots
+# ----------------------------------------------------------------------------
+set ::clock_tree_built 1
+read_constraints
+report_region_arrivals $build/reports/cts_regions_built.txt
+pad_ungated_roots clk 0.06 8
+pad_ungated_roots hclk 0.06 8
+update_channel_group
+detailed_placement
+report_region_arrivals $build/reports/cts_regions_padded.txt
+
+# ----------------------------------------------------------------------------
 # Gated branches
 # ----------------------------------------------------------------------------
 # The label store banks' own gate clocks macros only, and is left to the
 # early clocks below.
 set memory_gate u_label_store.u_memory_gate.u_gate
 set ::clock_tree_built 1
-balance_gated_branches clk 0.08 6 [list $memory_gate]
+balance_gated_branches clk 0.08 10 [list $memory_gate]
+balance_gated_branches hclk 0.08 6
 update_channel_group
 detailed_placement
 
@@ -137,13 +161,22 @@ proc macro_clock_buffer {macro_name} {
 }
 set table_macro u_label_core.u_table.u_sram.u_macro
 set table_buffer [macro_clock_buffer $table_macro]
-advance_macro_clock "[$table_buffer getName]/A" [get_cells $table_macro] 0.25 \
+advance_macro_clock "[$table_buffer getName]/A" [get_cells $table_macro] 0.25 1.09 \
+    [get_pins u_label_core.u_table.entry_*/CLK] \
     [get_pins -of_objects [get_cells $table_macro] -filter "direction == input"]
 set bank_macros [get_cells u_label_store.g_bank*.u_memory.u_macro]
-advance_macro_clock "$memory_gate/CLK" $bank_macros 0.35 \
+advance_macro_clock "$memory_gate/CLK" $bank_macros 0.35 0.36 \
+    [get_pins u_label_store.bank_capture*/CLK] \
     [concat [get_pins -of_objects $bank_macros -filter "direction == input"] [get_pins $memory_gate/GATE]]
 buffer_far_gate_clocks 300.0
-upsize_slow_clock_drivers 0.12
+upsize_slow_clock_drivers 0.12 0.22
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Scan enable hold
+# ----------------------------------------------------------------------------
+pad_scan_enable 0.12 8
+update_channel_group
 detailed_placement
 
 # ----------------------------------------------------------------------------
@@ -167,6 +200,7 @@ check_supplies
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
 report_clock_skew > $build/reports/cts_skew.txt
+report_region_arrivals $build/reports/cts_regions.txt
 report_macro_clocks $build/reports/cts_macro_clocks.txt [list \
     "equivalence table" "$table_macro/A_CLK" u_label_core.u_table.entry_* \
     "label store banks" "u_label_store.g_bank*.u_memory.u_macro/A_CLK" u_label_store.bank_capture*]

@@ -19,8 +19,9 @@ if {[file exists $build/$stage_input.spef]} {
 # Targets
 # ----------------------------------------------------------------------------
 set max_insertion   2.7
-set max_skew        0.6
-set max_port_offset 0.3
+set max_mean        2.2
+set max_skew        0.40
+set max_port_offset 0.20
 set port_patterns   {rng_* lbl_* h*}
 
 # The flow schedules two macro clocks early, for reads that take most of
@@ -116,6 +117,9 @@ foreach clock {clk hclk} {
                   $clock $corner [llength $times] $low $high $mean [expr {$high - $low}] $checked $worst_offset $worst_pin]
         if {$corner eq "slow" && $high > $max_insertion} {
             lappend faults "$clock $corner: insertion $high ns over $max_insertion"
+        }
+        if {$clock eq "clk" && $corner eq "slow" && $mean > $max_mean} {
+            lappend faults "$clock $corner: mean insertion $mean ns over $max_mean"
         }
         if {$corner eq "slow" && $high - $low > $max_skew} {
             lappend faults "$clock $corner: skew [expr {$high - $low}] ns over $max_skew"

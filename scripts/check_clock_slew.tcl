@@ -3,11 +3,11 @@
 # ============================================================================
 # Run in the layout tool like check_clock.tcl, with STAGE naming the
 # database and MODE the constraints (func or shift; MODE_SDC may name a
-# revision's functional constraints). Every input pin on a
-# clock net is read at every corner: clock buffers, clock gates, register
-# and macro clock pins. The plan holds the clock pins of registers, gates
-# and macros to 150 ps at typical. Buffer inputs and the other corners are
-# reported; the SDC sets no clock path limit, so Liberty's limits hold there.
+# revision's functional constraints). Every pin of the clk and hclk trees
+# is read at every corner, from the ports through buffers and clock gates:
+# their inputs and outputs and the register and macro clock pins. Every
+# one stays within the SDC's clock path limit of 0.25 ns, and the clock
+# pins of registers, gates and macros within 150 ps at typical.
 
 set stage_input $::env(STAGE)
 set mode        $::env(MODE)
@@ -33,16 +33,35 @@ foreach corner {slow fast typ} { read_spef -corner $corner $build/$stage_input.s
 # Limits
 # ----------------------------------------------------------------------------
 set typical_limit 0.150
+set tree_limit    0.250
 
 # ----------------------------------------------------------------------------
 # Clock tree pins
 # ----------------------------------------------------------------------------
+proc passes_clock {inst} {
+    regexp {^sg13g2_(buf|inv|dlygate|slgcp|lgcp)} [[$inst getMaster] getName]
+}
+
 set pins {}
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
+set sinks [dict create]
+set nets [list [[ord::get_db_block] findNet clk] [[ord::get_db_block] findNet hclk]]
+set seen [dict create]
+while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
     foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set name "[$inst getName]/[[$iterm getMTerm] getName]"
+        lappend pins [get_pins $name]
         if {[$iterm isOutputSignal]} continue
-        lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {[passes_clock $inst] && [[$iterm getMTerm] getName] in {A CLK}} {
+            set output [$inst getFirstOutput]
+            if {[[$output getMTerm] getName] in {X Y GCLK}} { lappend nets [$output getNet] }
+        } else {
+            dict set sinks $name 1
+        }
     }
 }
 if {[llength $pins] < 1000} {
@@ -60,12 +79,13 @@ proc pin_slew {pin corner} {
 
 set faults {}
 foreach corner {slow fast typ} {
-    set worst [dict create sink 0.0 buffer 0.0]
-    set worst_pin [dict create sink "" buffer ""]
-    set over 0
+    set worst [dict create sink 0.0 tree 0.0]
+    set worst_pin [dict create sink "" tree ""]
+    set over_typical 0
+    set over_tree 0
     foreach pin $pins {
         set name [get_full_name $pin]
-        set kind [expr {[string match clkbuf* $name] ? "buffer" : "sink"}]
+        set kind [expr {[dict exists $sinks $name] ? "sink" : "tree"}]
         set slew [pin_slew $pin $corner]
         if {$slew eq ""} {
             lappend faults "$mode $corner: no slew read at $name"
@@ -75,16 +95,21 @@ foreach corner {slow fast typ} {
             dict set worst $kind $slew
             dict set worst_pin $kind $name
         }
+        if {$slew > $tree_limit} {
+            incr over_tree
+            if {$over_tree <= 10} { lappend faults [format "%s %s: %.3f ns at %s over %.3f" $mode $corner $slew $name $tree_limit] }
+        }
         if {$kind eq "sink" && $corner eq "typ" && $slew > $typical_limit} {
-            incr over
-            if {$over <= 10} { lappend faults [format "%s typ: %.3f ns at %s over %.3f" $mode $slew $name $typical_limit] }
+            incr over_typical
+            if {$over_typical <= 10} { lappend faults [format "%s typ: %.3f ns at %s over %.3f" $mode $slew $name $typical_limit] }
         }
     }
-    foreach kind {sink buffer} {
-        puts [format "%-5s %-5s largest slew at a %-6s pin %.3f ns (%s)" $mode $corner $kind \
+    foreach kind {sink tree} {
+        puts [format "%-5s %-5s largest slew at a %-4s pin %.3f ns (%s)" $mode $corner $kind \
                   [dict get $worst $kind] [dict get $worst_pin $kind]]
     }
-    if {$over > 10} { lappend faults "$mode typ: [expr {$over - 10}] more clock pins over $typical_limit" }
+    if {$over_tree > 10} { lappend faults "$mode $corner: [expr {$over_tree - 10}] more clock tree pins over $tree_limit" }
+    if {$over_typical > 10} { lappend faults "$mode typ: [expr {$over_typical - 10}] more clock pins over $typical_limit" }
 }
 
 foreach fault $faults { puts "FAIL $fault" }

@@ -30,7 +30,11 @@ RESET_REACH = 60.0       # reset synchronizer flops from rst_n, um
 CAPTURE_REACH = 120.0    # range capture registers from the range pins' centre, um
 SPARE_WEST_REACH = 60.0  # nearest spare cluster cell from the range pins' centre, um
 CAPTURE_REGISTERS = 20
-REGIONS = ("range", "edge", "store", "core", "pass", "bus", "reset")
+REGIONS = ("range", "edge", "store_west", "store_east", "core", "pass", "bus", "reset", "spare")
+STORE_COLUMNS = {
+    "store_west": [f"u_label_store.g_bank[{bank}].u_memory.u_macro" for bank in (0, 1, 2)],
+    "store_east": [f"u_label_store.g_bank[{bank}].u_memory.u_macro" for bank in (3, 4, 5)],
+}
 REGION_REACH = 150.0     # region root from the centroid of its sinks, Manhattan, cell centres, um
 TIE_PINS = 8
 TIE_REACH = 60.0         # tie cell from its macro's pin edge, um
@@ -681,7 +685,10 @@ TRUNK = ("clkbuf_trunk_", "clkbuf_pad_")
 TRUNK_LOADS = ("clkbuf_trunk_", "clkbuf_pad_", "clkbuf_region_", "clkbuf_early")
 UNIT_REGIONS = [
     ("u_range_input", "range"), ("u_range_line", "range"), ("u_edge_unit", "edge"),
-    ("u_label_store", "store"), ("u_label_core", "core"), ("u_pass_two", "pass"),
+    ("u_label_store.g_bank[0]", "store_west"), ("u_label_store.g_bank[1]", "store_west"),
+    ("u_label_store.g_bank[2]", "store_west"), ("u_label_store.g_bank[3]", "store_east"),
+    ("u_label_store.g_bank[4]", "store_east"), ("u_label_store.g_bank[5]", "store_east"),
+    ("u_label_store", "edge"), ("u_label_core", "core"), ("u_pass_two", "pass"),
     ("u_bus", "bus"), ("u_frame_control", "bus"), ("u_reset_sync", "reset"),
 ]
 
@@ -829,13 +836,22 @@ def check_trunk(design, lef, wiring, sides, report):
         points = [centre(design, lef, sink) for sink in sinks]
         x, y = centre(design, lef, root)
         middle = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+        if region in STORE_COLUMNS:
+            # a column's centre lies on its macros, so its root stands
+            # under it, below the column's lower macro
+            lows = [components[macro][1][1] for macro in STORE_COLUMNS[region]
+                    if macro in components and components[macro][1]]
+            if len(lows) != len(STORE_COLUMNS[region]):
+                faults.append(f"trunk T2: the macros of {region} are not all placed")
+                continue
+            middle = (middle[0], min(lows) - MACRO_HALO)
         gap = abs(x - middle[0]) + abs(y - middle[1])
         distances.append(f"{region} {gap:.1f} ({len(sinks)})")
         if gap > REGION_REACH:
             faults.append(f"trunk T2: {root} lies {gap:.1f} um from the centroid of its {len(sinks)} sinks "
                           f"at ({middle[0]:.1f}, {middle[1]:.1f}), limit {REGION_REACH:.0f}")
     if distances:
-        report.append(f"trunk: region roots from their sinks' centroid, um (sinks): {', '.join(distances)}")
+        report.append(f"trunk: region roots from their planned places, um (sinks): {', '.join(distances)}")
 
     # T3 one region root above every clk sink
     second = wiring.ports.get("hclk")
