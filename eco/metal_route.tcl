@@ -263,7 +263,13 @@ foreach {name net} $routed {
         }
         if {[llength $best]} break
     }
-    if {![llength $best]} { error "route: net $name keeps no segment long enough for a tap" }
+    if {![llength $best]} {
+        # A short net, such as a hold cell's at the port buffer it feeds,
+        # keeps no segment to tap. Its wire, already taken off, is not held,
+        # so the net is routed whole.
+        puts "route: net $name keeps no segment long enough for a tap and is routed whole"
+        continue
+    }
     lassign $best rank distance segment cut
     puts "route: tap of $name on [[lindex $cut 0] getName] at [lrange $cut 1 end],\
           [lindex {{an open end} {the driver's part} {the nearest segment}} $rank]"
