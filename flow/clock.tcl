@@ -174,11 +174,13 @@ proc prune_clock_net {net} {
 # macro clock. A tap high in the tree lies far from the pin: in the last
 # trials of run 014 one wire of 1.4 mm from a second-level buffer loaded
 # half the tree, raised its insertion by 0.5 ns and put 0.30 ns of slew at
-# typical on the gate at its end. Buffers every 350 um at most, on the
-# straight line from the pin towards the driver, keep the tap's net short
-# and the slew low. The balancing does not repeat its moves: there a
-# repeater undid what a move up gained, and the branches swung.
-set repeat_spacing 350.0
+# typical on the gate at its end. sg13g2_buf_16 repeaters every 600 um at
+# most, on the straight line from the pin towards the driver, keep the
+# tap's net short and the slew low; with sg13g2_buf_8 every 350 um the
+# table's early clock lost 0.45 ns of its lead to routing in run 020. The
+# balancing does not repeat its moves: there a repeater undid what a move
+# up gained, and the branches swung.
+set repeat_spacing 600.0
 proc repeat_clock_wire {input} {
     set net [$input getNet]
     set driver [clock_driver $net]
@@ -195,7 +197,7 @@ proc repeat_clock_wire {input} {
         set fraction [expr {double($step) / ($count + 1)}]
         set x [expr {($pin_x + ($driver_x - $pin_x) * $fraction) / 1000.0}]
         set y [expr {($pin_y + ($driver_y - $pin_y) * $fraction) / 1000.0}]
-        insert_buffer -buffer_cell sg13g2_buf_8 \
+        insert_buffer -buffer_cell sg13g2_buf_16 \
             -load_pins [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"] \
             -location [list $x $y] -buffer_name clkbuf_early -net_name clknet_early
         set load [[clock_driver [$load getNet]] findITerm A]
