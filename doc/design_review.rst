@@ -484,3 +484,93 @@ opened the release.
      - Each open item has its own line.
      - The README.
      - --
+
+6 Release 1.4 plan review
+=========================
+
+The plan of release 1.4 (a designed clock trunk, a designed scan enable
+tree, shared SRAM ties and spare clusters that the metal ECO router can
+reach, on the shared base of both grades) was reviewed once against the
+requirements, the release 1.3 layouts and runs 014 and 016. Its findings
+are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 20 9
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Run name
+   * - L1
+     - high
+     - A trunk matched at the region roots, with a subtree built per
+       region, puts the range input's 20 capture registers two buffer
+       levels below their root while a region of several hundred registers
+       has four. At 0.15 to 0.45 ns a level at slow, the range port
+       registers land 0.15 to 0.9 ns ahead of the mean, and the range input
+       is ungated, so the gated-branch balancing cannot correct them.
+     - The subtrees are built first and measured. Ungated registers get a
+       root of their own (the range input's region root, and a root for
+       the ungated registers of each gated region), padded until their
+       mean meets the gated registers' mean at slow (implementation plan,
+       section 7.2).
+     - Region root and register arrivals by region at every corner in the
+       run records; the clock check and sign-off's skew and port register
+       figures.
+     - runs 020, 021 and 022
+   * - L2
+     - high
+     - Making the gated-branch balancing the last step undoes run 014
+       (gates moved up to 470 um from their drivers, 0.181 to 0.196 ns of
+       clock pin slew at typical in t5; upsizing before it gave 0.601 ns
+       of skew and 0.323 ns of port offset in t11), and on a trunk a gate
+       moved up lands on a matched trunk net.
+     - The order after the tree is kept. The balancing's moves stop at the
+       region roots and at the buffers placed beside far gates when the
+       regions are built, so no gate is moved onto a trunk net and the
+       buffers beside far gates, added after it, find none.
+     - The clock pin slew check and rule T1 of the floorplan check (no
+       gate, register or macro pin on a trunk net).
+     - runs 020, 021 and 022
+   * - L3
+     - medium
+     - Shared ties routed on Metal2 along the edge cross the other pins of
+       each bit, so a tie serves one or two pins and the cell and area
+       targets fail (about 37,500 cells and 500,400 um2).
+     - The tie count is derived from the pin edges first (implementation
+       plan, section 3.1). Each tie serves up to eight pins of one value
+       within 60 um along one edge, stands in the first row off the halo
+       under its group, and is kept from repair; Metal2 is vertical on
+       this kit, so the router runs the tie along the edge on Metal3 and
+       drops to each pin on Metal2.
+     - Ties by macro and the global route overflow at the macro edges in
+       the run record, router DRC, rules Y1 to Y3 of the floorplan check.
+     - runs 020 and 021
+   * - L4
+     - medium
+     - A table lead of about 1.0 ns against the register mean leaves the
+       table read about +0.30 ns before routing, which costs it 0.1 to
+       0.2 ns, and the read depends on its capture registers, which may
+       sit 0.20 ns from the mean.
+     - The early macro clocks take their tap on the trunk and are judged
+       against their own capture registers, for both the read's slack and
+       the lead; where no tap meets both, the tap of the best read slack
+       is kept and the shortfall is listed.
+     - The table and label store read classes at 125 MHz after routing
+       and the macro leads by corner from the clock check.
+     - runs 020, 021 and 022
+   * - L5
+     - low
+     - One tie a pin passes every shared tie rule, so those rules cannot be
+       seen failing on the release 1.3 layout.
+     - scripts/floorplan_faults.py writes edited copies of a DEF, one
+       fault each (a tie joined across a channel, a tie with nine pins, a
+       tie serving two values, and faults of the trunk and scan enable
+       rules), and ``make floorplan-faults`` requires each copy to fail
+       with exactly its rule.
+     - Run 018 on the release 1.3 DEF; ``make floorplan-faults`` on the
+       release 1.4 layout in ``make signoff``.
+     - runs 018 and 022

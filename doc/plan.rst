@@ -170,6 +170,36 @@ Total                                                             about 600
 Hold repair runs with the slow and fast corners loaded together, so that a
 repair made for one corner is checked against the other.
 
+3.4 Tie cells
+-------------
+
+Synthesis leaves one tie-low and one tie-high cell for the whole block.
+Release 1.3 gave each constant pin a tie cell of its own, 3,371 cells.
+From release 1.4 the ties are shared (flow/ties.tcl). The constant macro
+pins come first. Along each macro's pin edge, pins of one value are taken
+in order and grouped by eight at most, the kit's fanout limit, closing a
+group where the next pin lies more than 60 um from its first. Each tie
+stands in the first row off the halo, under the middle of its group, so
+the tie net runs along the edge on Metal3 (horizontal) and drops to each
+pin on Metal2 (vertical) without crossing the other pins of a bit, and no
+tie net leaves its macro's edge. The counts derived from the pin edges are
+given in the following table.
+
+=================  ======  =====================  ===================
+Macro              Count   Constant pins, 0 / 1   Ties, 0 / 1
+=================  ======  =====================  ===================
+Label store bank   6       146 / 65               19 / 12
+Equivalence table  1       203 / 66               26 / 10
+Label line         1       114 / 34               15 / 6
+Range line         1       108 / 34               14 / 6
+Total                      1,825                  263
+=================  ======  =====================  ===================
+
+The remaining 1,562 constant pins, nearly all the reset pins of flops
+without a reset, are grouped by placement in squares of 60 um, eight to a
+tie at most, which gives 292 ties. The ties and their nets are kept from
+repair, which would split them again.
+
 4 Frame time
 ============
 
@@ -409,42 +439,89 @@ Clock     Functional   Shift       Uncertainty setup  Uncertainty hold
 --------------
 
 The ``clk`` tree has one root at the south-west corner and balances flops,
-clock gate inputs and macro clock pins. Its targets are given in the
-following table. Insertion delay and skew are taken at the slow corner.
+clock gate inputs and macro clock pins. Its limits are given in the
+following table, with the tighter targets that release 1.4 holds. Insertion
+delay and skew are taken at the slow corner.
 
-============================================  ==============================
-Target                                        Limit
-============================================  ==============================
-insertion delay                               at most 2.7 ns
-skew                                          at most 0.6 ns
-registers on port paths, every corner         within 0.3 ns of the mean
-macro clock pins                              within 0.6 ns of the register
-                                              mean, buffered beside the pins
-clock pin slew                                at most 150 ps at typical
-fanout of a clock buffer                      at most 8
-============================================  ==============================
+============================================  ============================  ==========================
+Quantity                                      Limit                         Release 1.4 target
+============================================  ============================  ==========================
+insertion delay, largest                      at most 2.7 ns                --
+insertion delay, register mean                --                            at most 2.2 ns
+skew                                          at most 0.6 ns                at most 0.40 ns
+registers on port paths, every corner         within 0.3 ns of the mean     within 0.20 ns
+macro clock pins                              within 0.6 ns of the register --
+                                              mean, buffered beside the
+                                              pins
+clock pin slew at sinks                       at most 150 ps at typical     --
+slew at every pin of the tree, slow corner    --                            at most 0.25 ns
+fanout of a clock buffer                      at most 8                     --
+============================================  ============================  ==========================
 
-The plan expected the farthest sinks, the label port flops in the north-east
-corner, about 3.8 mm of wire from the root. As built they stay with pass two
-(section 6.1). The range stream's flops lie near the root and would arrive
-early. A tree with 0.6 ns of skew could put them 0.54 ns ahead of the mean,
-so both groups are checked against the 0.3 ns rule. The ``hclk`` tree starts
-at its pin on the south edge and serves the bus interface beside it.
+The 0.25 ns limit stands in both SDC files as a clock path transition
+limit, so that sign-off holds it in every mode and corner.
 
-Port budgets count from the mean clock arrival at the registers. The chip top
-balances its clock to that mean, which the block's Liberty view reports.
+From release 1.4 the top of the tree is a trunk placed by query
+(flow/trunk.tcl), and the tree builder only builds the subtrees below it.
+The clock sinks are first sorted into the regions of the following table,
+by the unit that each register or gate belongs to. Each region gets a root
+buffer at the centre of its sinks, and a root that drives eight sinks or
+fewer drives them itself.
 
-From release 1.2 the tree is planned for power. The release 1.1 tree spent
-11.1 mW of 23.8 mW at the workload in 1,284 buffers, with leaves of about
-three sinks, and it was built for 0.1 ns of skew although the limit is 0.6
-ns. Its sizes are derived below, and the trial trees of run 009 chose among
-them on routed layouts.
+==============  ===============================================  ==============================
+Region          Sinks                                            Subtree below the root
+==============  ===============================================  ==============================
+``range``       range input and range line buffer                built, ungated
+``edge``        edge unit, and the label store's logic outside   gates on the root, a root for
+                the banks                                        the ungated registers
+``store_west``  capture gates of banks 0 to 2                    gates on the root
+``store_east``  capture gates of banks 3 to 5                    gates on the root
+``core``        labeler, resolve, label line and table logic     gates on the root, a root for
+                                                                 the ungated registers
+``pass``        pass two and the label port registers            as ``core``
+``bus``         bus side of ``clk`` and the frame control        as ``core``
+``reset``       reset synchronizer                               ungated
+``spare``       the 60 spare flops                               built, ungated
+==============  ===============================================  ==============================
+
+The label store's banks form a region a column because their capture
+gates stand in the channels and at the lower macros' pin edges, 500 to
+1,000 um from the rest of the unit. The spare flops are spread over the
+whole core, so they form a region of their own. Placed with the nearest
+region, they made that region's subtree span the core and arrive 0.5 ns
+late.
+
+The trunk's spine runs on the straight line from a root buffer at the
+``clk`` pin to a hub at the centre of the eastern region roots (edge, both
+store columns, core, pass, bus). Each of these branches off at the spine
+repeater nearest to its root, and the range input, the reset synchronizer
+and the spare flops branch off at the root. The trunk's sizes are derived
+in the following table.
+
+===========================================  ===========================================
+Quantity                                     Value
+===========================================  ===========================================
+trunk buffer                                 ``sg13g2_buf_16`` only
+repeater spacing                             at most 650 um of straight line
+clock wire of 650 um                         about 94 fF and 1.7 kOhm at slow
+stage delay of a 650 um segment, slow        0.16 to 0.20 ns
+spine from the pin (39.7, 0) to the hub      root and three segments
+branches to the eastern region roots         one or two segments
+region root                                  ``sg13g2_buf_16``
+===========================================  ===========================================
+
+A 500 um spacing gave four spine segments and a mean register insertion
+about 0.07 ns later, with no trunk pin slew above 0.2 ns at slow in either
+case (run 020).
+
+The subtrees below the roots are sized for power as in release 1.2, when
+the release 1.1 tree spent 11.1 mW of 23.8 mW at the workload in 1,284
+buffers with leaves of about three sinks. The builder's settings are
+derived in the following table.
 
 ================================  =========================================
 Quantity                          Value
 ================================  =========================================
-sinks of ``clk`` and ``hclk``     2,998 (flops, gate clock inputs and the
-                                  buffers of the macro clock pins)
 sinks a leaf, at most             8, the kit's fanout limit
 clock pin of a flop               2.9 fF at typical
 leaf of 8 flops, 80 um across     23 fF of pins and about 250 um of wire
@@ -459,39 +536,45 @@ skew bound given to the builder   0.25 ns; the gated branches are then
                                   balanced by the timer
 ================================  =========================================
 
-Three steps surround the builder, because run 009 showed that it could not
-reach the targets alone. The label store's channel is a fence in which the
-builder places no cell, so the fence is taken down while the tree is built
-and put up again with the same members. With the fence up the capture
-branches were built south of the macros and legalized into the channel
-afterwards, which gave 250 mm of clock wire and left them 1.1 ns off their
-planned latency. A buffer is placed beside each macro's clock pins before
-the tree, since the builder drove the channel macros from the far side of
-their column and their clock pins read 0.16 ns of slew at typical. After the
-tree, flow/clock.tcl measures every gated branch by the timer at the slow
-corner and moves a late gate's clock input to the net above its driver, or
-puts a delay buffer before an early one, until each branch lies within 0.08
-ns of the mean of all registers or has turned back once. The builder's own model had left the label
-store's capture branches 0.15 to 0.4 ns late, and without this step the
-trial tree routed to 0.614 ns of skew.
+The subtrees are built first, then measured by the timer. The registers
+below the gates set the target, since a gate can at most hang on its
+region's root. Every ungated root (the range input's and the reset
+synchronizer's region roots, the spare flops' region root and the root of
+the ungated registers in the gated regions) gets ``sg13g2_buf_1`` or
+``sg13g2_buf_2`` buffers above it until the mean arrival of its registers
+lies within 0.06 ns below that target at slow. The range input sits near
+the pin and is ungated, so it takes its delay at its root. The gated-branch
+balancing then moves late gates up their region's subtree, never above the
+region root or the buffer beside a far gate, and puts delay buffers before
+early ones. The spare flops are balanced the same way, one flop a branch,
+and a spare flop moves up only onto a driver within 350 um, since no
+buffer is put beside a far flop later.
 
-The top of the tree is the builder's own, from a ``sg13g2_buf_16`` at the
-south-west corner: no trunk was placed by hand. In the release layout its
-182 upper buffers draw 1.03 mW and its 514 leaves 1.62 mW of the tree's 2.71
-mW, and the upper nets span 41 mm of the 78 mm of clock net bounding boxes,
-so a hand-placed trunk to the unit regions could save only part of the
-first figure. The ``hclk`` tree is built by the same call with the same
-sizes, for 498 sinks, most of them behind the bus interface's gates.
+A region root that drives its gates itself feeds every gate more than 150
+um away through a ``sg13g2_buf_16`` beside it, one for gates within 500 um
+of each other, such as the two capture gates of a channel. The root's net
+then stays short, and the buffers beside far gates that the flow adds after
+the balancing find none.
 
-Until release 1.1 the table's capture flops shared the macro's own clock
-leaf. The macro clock pins now have a buffer of their own and the capture
-flops take ordinary leaves, so the table read is held by its setup slack at
-sign-off rather than by the tree's structure.
+A tree with the limits' 0.6 ns of skew could put the range stream's
+flops, which lie near the root, 0.54 ns ahead of the mean, so the port
+registers of both streams are checked against the 0.20 ns target at every
+corner. The ``hclk`` tree starts at its pin on the south edge and serves
+the bus interface beside it. Its ungated registers get a root of their own
+too, padded to its gated registers in the same way.
 
-The spare flops stay on the ungated ``clk`` (section 14.2). They take leaves
-of their own where no ungated register is near. The spare cells draw 0.25
-mW at the workload, nearly all at the spare flops' clock pins, but every
-spare flop stays on the tree that a later metal ECO retimes against.
+Port budgets count from the mean clock arrival at the registers. The chip top
+balances its clock to that mean, which the block's Liberty view reports.
+
+The label store's channel is a fence in which the builder places no cell,
+so the fence is taken down while the subtrees are built and put up again
+with the same members. A buffer is placed beside each macro's clock pins
+before the tree, since the builder drove the channel macros from the far
+side of their column and their clock pins read 0.16 ns of slew at typical.
+
+The spare flops stay on the ungated ``clk`` (section 14.2) and draw nearly
+all of the spare cells' 0.25 mW at the workload, but every spare flop stays
+on the tree that a later metal ECO retimes against.
 
 7.3 Clock gates
 ---------------
@@ -558,15 +641,16 @@ look-ahead is open there. Both macros get their clock early instead, by a
 skew that the flow schedules after the tree (flow/clock.tcl,
 ``advance_macro_clock``):
 
-- The input of the table's own clock buffer is moved up the tree, onto the
-  clock path of the register that captures its worst read, one level at a
-  time, until that read has 0.25 ns of slack at slow with the placement's
-  wires (0.35 ns for the banks, whose reads lost 0.1 to 0.2 ns more to
-  routing in the trials of run 014). The tap stays as low on the capture register's own branch as that
-  allows, so that the two clock paths share as much as they can and little
-  common-path credit is lost. Only nets that the clock reaches before the
-  buffer's own input, and that have room for one more load under the fanout
-  limit, are taken.
+- From release 1.4 the input of the table's own clock buffer is moved onto
+  the trunk (section 7.2), onto the trunk nets above the register that
+  captures its worst read, from the lowest up, until that read has 0.25 ns
+  of slack at slow with the placement's wires and the macro's clock leads
+  the mean arrival of its own capture registers by at least 1.09 ns, the
+  lead of release 1.3 (0.35 ns of slack and 0.36 ns of lead for the banks,
+  whose reads lost 0.1 to 0.2 ns more to routing in the trials of run 014).
+  Where no tap meets both, the tap of the best read slack is kept and the
+  flow reports the shortfall. A buffer always stands between the trunk net
+  and the moved pin, so no gate hangs on a trunk net.
 - The six banks are clocked by the label store's gated clock, so their
   buffers cannot simply move up the tree: above the unit's gate they would
   lose their gating, and moving the gate itself would drag its 105 registers
@@ -575,18 +659,24 @@ skew that the flow schedules after the tree (flow/clock.tcl,
   gate's enable, which clocks the six macros alone. Its clock input moves up
   the tree in the same way, and the gated-branch balancing leaves it out by
   name. Both gates open in the same cycles, so the banks see the clock
-  edges that they saw before; ``make bench-srams`` counts them.
+  edges that they saw before; ``make bench-srams`` counts them. From
+  release 1.4 the gate stands between the two store columns' region roots
+  and drives the six macro clock buffers through one line a column, a
+  ``sg13g2_buf_8`` beside the gate and a ``sg13g2_buf_16`` halfway to the
+  column's buffers. A built subtree below the gate zigzagged over both
+  columns in four levels and left the banks no lead (run 020).
 
 A tap high in the tree lies far from the macro: the first such tap, a wire
 of 1.4 mm from a buffer of the second level, loaded half the tree, raised
 its insertion by 0.5 ns and put 0.30 ns of slew at typical on the banks'
 gate (run 014). The wire from a tap's driver to the moved pin is therefore
 repeated by ``sg13g2_buf_8`` cells every 350 um at most, on the straight
-line between them. After the early clocks, a clock net whose sinks read
-more than 0.11 ns of slew at typical with the placement's wires gets a
-``sg13g2_buf_16`` driver, and a clock gate more than 300 um from its
-driver gets a buffer beside its clock input: the gated-branch balancing
-had left the label store's capture gates at the ends of such nets.
+line between them, and at least one buffer stands there. After the early
+clocks, a clock gate more than 300 um from its driver gets a buffer beside
+its clock input, and a clock net whose gates read more than 0.12 ns of
+slew at typical, or any of whose pins reads more than 0.22 ns at slow,
+with the placement's wires gets a ``sg13g2_buf_16`` driver. The 0.22 ns
+leaves a margin to the tree's 0.25 ns limit for routing.
 
 An early macro clock takes from the macro's inputs what it gives the read:
 the table's port A address and enables and its port B writes, and the
@@ -671,10 +761,28 @@ flops and chain 7 holds ``hclk`` flops, so no chain mixes clocks and no lockup
 latch is needed. The flops are swapped for scan flops after the floorplan and
 the chains are stitched by location after global placement, with the ``clk``
 chains balanced to within a few flops of each other. No chain ends on the
-first stage of a synchronizer. ``scan_en`` is buffered as a tree. The RTL
-declares the scan ports and ties ``scan_out`` to 0, and the chain lengths are
-handed over in the integration notes. A scan shift simulation passes a pattern
-through every chain.
+first stage of a synchronizer. The RTL declares the scan ports and ties
+``scan_out`` to 0, and the chain lengths are handed over in the integration
+notes. A scan shift simulation passes a pattern through every chain.
+
+From release 1.4 ``scan_en`` has a designed tree (flow/scan_enable.tcl).
+After the chains are stitched, the enable pins (``SCE`` of every scan flop
+and clock gate) are sorted into the clock regions of section 7.2, and each
+region gets a branch root (``sg13g2_buf_8``) at the centre of its pins. A
+root buffer beside the port's input buffer drives the branch roots, and
+repair buffers each branch below its root. After the clock tree, hold at
+the fast corner is read on every branch. ``sg13g2_dlygate4sd3_1`` cells go
+in front of the root until the branch that needs least has 0.12 ns, and in
+front of a branch root for what that branch needs more. The tree's own
+cells are kept from repair, which had resized the delay cells and removed
+the root in the first trial. In release 1.3, hold repair put a delay cell
+at 291 enable pins of flops on late branches.
+
+The enable only changes in shift, whose 40 ns period the shift mode times
+at sign-off. The flow's functional constraints free it for hold repair and
+give its setup the cycles of one shift period (four at 10 ns, five at
+8 ns), and bound its paths to the ``hclk`` flops by that period, since the
+delay at the root does not fit a core period.
 
 11 Power grid
 =============

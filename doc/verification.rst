@@ -521,3 +521,40 @@ check does not count at a release.
 ns and, from this release, again at 8 ns. The monitors count each macro
 port's clock edges and enabled edges, so a bank clock that opened in other
 cycles than before would show there.
+
+8 Release 1.4 layout checks
+===========================
+
+Release 1.4 changes the layout only: the RTL, the bench and every limit
+file stay as in release 1.3. The project's own layout checks grow with the
+new structures, as the following table gives. Each runs in ``make
+signoff`` and fails the run when it fails.
+
+==================================  ==============================================================
+Check                               Rules added in release 1.4
+==================================  ==============================================================
+scripts/check_floorplan.py          T1 only trunk, pad, region root and early clock buffers on a
+                                    trunk net; T2 the clk pin feeds the trunk's root and every
+                                    region root lies within 150 um of its planned place; T3 every
+                                    register and gate clock pin lies below exactly one region
+                                    root; S1 every scan enable pin lies below exactly one branch
+                                    root, and every branch below the root chain; S2 each pin's
+                                    unit matches its branch; Y1 at most eight pins a shared SRAM
+                                    tie; Y2 one driver whose value is the netlist's constant at
+                                    every pin; Y3 one macro, and the tie within 60 um of its pin
+                                    edge and inside its span
+``make floorplan-faults``           each of eight edited copies of the final DEF fails with
+                                    exactly its rule, and the unedited DEF passes those rules
+scripts/check_clock.tcl             register mean at most 2.2 ns and skew at most 0.40 ns at
+                                    slow, port registers within 0.20 ns of the mean at every
+                                    corner
+scripts/check_clock_slew.tcl        every pin of the clk and hclk trees, buffer and gate inputs
+                                    and outputs included, within 0.25 ns at every corner and in
+                                    both modes
+==================================  ==============================================================
+
+The tie rules were seen failing on edited copies of the release 1.3 DEF
+(run 018), and the trunk and enable rules on edited copies of the release
+1.4 DEF in ``make floorplan-faults``. The clock check and the clock slew
+check were seen failing on the release 1.3 layout, whose tree misses the
+new targets (run 020).
