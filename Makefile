@@ -45,7 +45,7 @@ $(STAMPS)/pdn.sum:       $(BUILD)/3_pins.odb $(FLOW_COMMON) flow/pdn.tcl
 $(STAMPS)/place.sum:     $(BUILD)/4_pdn.odb $(FLOW_COMMON) flow/place.tcl flow/anchors.tcl flow/spares.tcl flow/ties.tcl flow/trunk.tcl flow/scan_enable.tcl flow/scan.tcl flow/channel.tcl flow/checks.tcl
 $(STAMPS)/cts.sum:       $(BUILD)/5_place.odb $(FLOW_COMMON) flow/cts.tcl flow/clock.tcl flow/trunk.tcl flow/scan_enable.tcl flow/channel.tcl flow/checks.tcl
 $(STAMPS)/route.sum:     $(BUILD)/6_cts.odb $(FLOW_COMMON) flow/route.tcl flow/channel.tcl flow/checks.tcl
-$(STAMPS)/eco.sum:       $(BUILD)/7_route.odb $(FLOW_COMMON) flow/eco.tcl flow/channel.tcl flow/checks.tcl
+$(STAMPS)/eco.sum:       $(BUILD)/7_route.odb $(FLOW_COMMON) flow/eco.tcl flow/clock.tcl flow/channel.tcl flow/checks.tcl
 $(STAMPS)/final.sum:     $(BUILD)/8_eco.odb $(FLOW_COMMON) flow/finish.tcl flow/checks.tcl scripts/merge_gds.py
 
 # ----------------------------------------------------------------------------

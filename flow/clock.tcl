@@ -391,3 +391,46 @@ proc pin_slew {pin corner} {
     }
     return $worst
 }
+
+# Clock buffers of the built subtrees, and the region roots and the buffers
+# beside their gates, take the smallest size that keeps every pin that they
+# drive within the limits: the leaf slew aim at typical and the tree's
+# margin at slow. Built below the trunk's region roots, the subtrees came
+# out with 227 sg13g2_buf_8 leaves and 46 sg13g2_buf_16 roots, and the clock
+# drew 5.65 mW at 125 MHz against 3.59 mW in release 1.3 (run 021).
+proc downsize_clock_buffers {typ_limit slow_limit} {
+    set db [ord::get_db]
+    set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    estimate_parasitics -placement
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![string match clkbuf_* $name] || [regexp {^clkbuf_(trunk|pad|early|bank|macro|delay)} $name]} continue
+        if {[$inst isDoNotTouch]} continue
+        set size [lsearch -exact $sizes [[$inst getMaster] getName]]
+        if {$size <= 0} continue
+        set pins {}
+        foreach iterm [net_sinks [[$inst getFirstOutput] getNet]] {
+            lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+        if {![llength $pins]} continue
+        set chosen $size
+        for {set smaller 0} {$smaller < $size} {incr smaller} {
+            $inst swapMaster [$db findMaster [lindex $sizes $smaller]]
+            set fits 1
+            foreach pin $pins {
+                if {[pin_slew $pin typ] > $typ_limit || [pin_slew $pin slow] > $slow_limit} {
+                    set fits 0
+                    break
+                }
+            }
+            if {$fits} {
+                set chosen $smaller
+                break
+            }
+        }
+        $inst swapMaster [$db findMaster [lindex $sizes $chosen]]
+        if {$chosen != $size} { incr count }
+    }
+    puts "clock buffers: $count downsized within $typ_limit ns at typical and $slow_limit ns at slow"
+}

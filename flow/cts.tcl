@@ -108,13 +108,23 @@ update_channel_group
 detailed_placement
 
 # ----------------------------------------------------------------------------
+# Buffer sizes
+# ----------------------------------------------------------------------------
+# The built subtrees are sized down for power before they are measured,
+# so that the padding and the balancing below see their final delays.
+set ::clock_tree_built 1
+read_constraints
+downsize_clock_buffers 0.13 0.22
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Region roots
 # ----------------------------------------------------------------------------
 set ::clock_tree_built 1
 read_constraints
 report_region_arrivals $build/reports/cts_regions_built.txt
-pad_ungated_roots clk 0.06 8
-pad_ungated_roots hclk 0.06 8
+pad_ungated_roots clk 0.04 8
+pad_ungated_roots hclk 0.04 8
 update_channel_group
 detailed_placement
 report_region_arrivals $build/reports/cts_regions_padded.txt
@@ -126,8 +136,8 @@ report_region_arrivals $build/reports/cts_regions_padded.txt
 # early clocks below.
 set memory_gate u_label_store.u_memory_gate.u_gate
 set ::clock_tree_built 1
-balance_gated_branches clk 0.08 10 [list $memory_gate]
-balance_gated_branches hclk 0.08 6
+balance_gated_branches clk 0.05 10 [list $memory_gate]
+balance_gated_branches hclk 0.05 6
 update_channel_group
 detailed_placement
 

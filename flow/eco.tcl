@@ -6,6 +6,7 @@ set stage_input 7_route
 source flow/setup.tcl
 source flow/checks.tcl
 source flow/channel.tcl
+source flow/clock.tcl
 set ::clock_tree_built 1
 read_constraints
 
@@ -19,9 +20,20 @@ read_constraints
 # causes, so a pin whose extracted slew is over its limit gets a buffer of
 # its own beside it in the next round. Rounds go on while the extracted
 # layout misses setup or hold or leaves such violations, four at most.
-proc repair_round {slow_pins} {
+proc repair_round {slow_pins {early_pins {}}} {
     remove_fillers
     global_route -start_incremental
+    foreach {pin count} $early_pins {
+        set iterm [[ord::get_db_block] findITerm $pin]
+        lassign [$iterm getAvgXY] found x y
+        # above a region root the delay belongs to the trunk's padding
+        set kind [expr {[string match clkbuf_region_* $pin] ? "pad_late" : "late"}]
+        for {set step 0} {$step < $count} {incr step} {
+            insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $pin] \
+                -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+                -buffer_name clkbuf_$kind -net_name clknet_$kind
+        }
+    }
     foreach pin $slow_pins {
         set iterm [[ord::get_db_block] findITerm $pin]
         lassign [$iterm getAvgXY] found x y
@@ -82,12 +94,77 @@ proc electrical_violations {} {
           + [sta::max_fanout_violation_count]}
 }
 
+# ----------------------------------------------------------------------------
+# Early clock branches
+# ----------------------------------------------------------------------------
+# Routing shortens the tree's wire delays more than the placement estimate
+# foresaw, and most where wire dominates, so some branches land early on
+# the extracted layout: in run 020's r6 the spare flops and a bus gate's
+# branch lay 0.24 ns under the register mean at slow, while sign-off holds
+# every register within 0.20 ns of it in shift mode. Each gated branch,
+# spare flop and ungated root whose registers lie more than the margin
+# under the mean gets sg13g2_buf_2 delay before its clock input, about 0.1
+# ns each at slow, in the first round.
+proc early_clock_pins {margin step} {
+    set block [ord::get_db_block]
+    set times [dict create]
+    foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+        set name [get_full_name $pin]
+        if {[[[$block findInst [lindex [split $name /] 0]] getMaster] isBlock]} continue
+        with_output_to_variable text { report_arrival -scene slow -digits 6 $pin }
+        if {![regexp {\(clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} {
+            error "eco: no clock arrival at $name"
+        }
+        set time [expr {($early + $late) / 2}]
+        set inst [$block findInst [lindex [split $name /] 0]]
+        if {$inst eq "NULL"} { error "eco: no instance for the clock pin $name" }
+        if {[[$inst getMaster] isBlock]} continue
+        set handle ""
+        if {[string match spare_*_flop [$inst getName]]} {
+            set handle $name
+        } else {
+            set iterm [$inst findITerm [lindex [split $name /] end]]
+            if {$iterm eq "NULL"} { error "eco: no clock pin $name" }
+            foreach net [clock_path_nets $iterm] {
+                set driver [clock_driver $net]
+                if {$driver eq ""} break
+                if {[is_clock_gate $driver]} {
+                    set handle "[$driver getName]/CLK"
+                    break
+                }
+                if {[regexp {^clkbuf_(flops|region)_} [$driver getName]]} {
+                    set handle "[$driver getName]/A"
+                    break
+                }
+            }
+        }
+        dict lappend times $handle $time
+    }
+    set all [concat {*}[dict values $times]]
+    set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+    set found {}
+    dict for {handle values} $times {
+        if {$handle eq "" || [string match *u_memory_gate* $handle]} continue
+        set group [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        set gap [expr {$mean - $margin - [tcl::mathfunc::min {*}$values]}]
+        if {$gap <= 0} continue
+        set count [expr {max(1, int(round(min($gap, $mean - $group) / $step)))}]
+        if {$mean - $group < $step / 2} continue
+        lappend found $handle $count
+        puts [format "eco: %s, %d registers %.3f ns under the mean at worst, %d delay buffers" \
+                  $handle [llength $values] [expr {$mean - [tcl::mathfunc::min {*}$values]}] $count]
+    }
+    return $found
+}
+
 read_extracted 7_route
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 set slow_pins {}
+set early_pins [early_clock_pins 0.13 0.1]
 for {set round 1} {$round <= 4} {incr round} {
-    repair_round $slow_pins
+    repair_round $slow_pins $early_pins
+    set early_pins {}
     read_extracted 8_eco
     set macro_pins [slow_macro_pins]
     set slow_pins [lsort -unique [concat [lmap {line pin} [slew_violators] {set pin}] $macro_pins]]
