@@ -450,9 +450,9 @@ insertion delay, largest                      at most 2.7 ns                --
 insertion delay, register mean                --                            at most 2.2 ns
 skew                                          at most 0.6 ns                at most 0.40 ns
 registers on port paths, every corner         within 0.3 ns of the mean     within 0.20 ns
-macro clock pins                              within 0.6 ns of the register --
-                                              mean, buffered beside the
-                                              pins
+macro clock pins                              within 0.6 ns of the          --
+                                              register mean, buffered
+                                              beside the pins
 clock pin slew at sinks                       at most 150 ps at typical     --
 slew at every pin of the tree, slow corner    --                            at most 0.25 ns
 fanout of a clock buffer                      at most 8                     --
@@ -536,22 +536,45 @@ skew bound given to the builder   0.25 ns; the gated branches are then
                                   balanced by the timer
 ================================  =========================================
 
-The subtrees are built first, then measured by the timer. The registers
-below the gates set the target, since a gate can at most hang on its
-region's root. Every ungated root (the range input's and the reset
-synchronizer's region roots, the spare flops' region root and the root of
-the ungated registers in the gated regions) gets ``sg13g2_buf_1`` or
-``sg13g2_buf_2`` buffers above it until the mean arrival of its registers
-lies within 0.06 ns below that target at slow. The range input sits near
-the pin and is ungated, so it takes its delay at its root. The gated-branch
-balancing then moves late gates up their region's subtree, never above the
-region root or the buffer beside a far gate, and puts delay buffers before
-early ones. The spare flops are balanced the same way, one flop a branch,
+The subtrees are built first. Each of their buffers, the region roots and
+the buffers beside far gates then take the smallest size that keeps every
+pin they drive within 0.13 ns at typical, the leaf aim above, and 0.22 ns
+at slow. The builder, working below the region roots, had chosen 227
+``sg13g2_buf_8`` leaves and 46 ``sg13g2_buf_16`` roots, and the clock drew
+5.65 mW at 125 MHz against 3.59 mW in release 1.3 (run 021); sized down,
+4.10 mW.
+
+The sized subtrees are then measured by the timer. The registers below
+the gates set the target, since a gate can at most hang on its region's
+root. Every ungated root (the range input's and the reset synchronizer's
+region roots, the spare flops' region root and the root of the ungated
+registers in the gated regions) gets ``sg13g2_buf_1`` or ``sg13g2_buf_2``
+buffers above it until the mean arrival of its registers lies within 0.04
+ns below that target at slow, widened by 13 ps for each pad buffer already
+added: routing shortens the estimated wire delays of the tree but not a
+pad buffer's cell delay (run 020). The range input sits near the pin and
+is ungated, so it takes its delay at its root. The gated-branch balancing
+then moves late gates up their region's subtree, never above the region
+root or the buffer beside a far gate, and puts delay buffers before early
+ones, until each branch lies within 0.05 ns of the register mean. The spare flops are balanced the same way, one flop a branch,
 and a spare flop moves up only onto a driver within 350 um, since no
 buffer is put beside a far flop later.
 
+Routing shortens the tree's wire delays more than the placement estimate
+foresees, and most where wire dominates, so after routing some branches
+land early: in the r6 trial of run 020 the spare flops and a bus gate's
+branch lay 0.24 ns under the register mean, where sign-off holds every
+register within 0.20 ns of it in shift mode. The ECO stage on the routed
+database (flow/eco.tcl) therefore reads the extracted arrivals at slow,
+and each gated branch, spare flop and ungated root whose earliest register
+lies more than 0.13 ns under the mean gets ``sg13g2_buf_2`` delay before
+its clock input, about 0.1 ns each, no more than brings its mean to the
+register mean; a delay above a region root is named as the trunk's
+padding. The repair round that follows routes the changed clock nets
+again.
+
 A region root that drives its gates itself feeds every gate more than 150
-um away through a ``sg13g2_buf_16`` beside it, one for gates within 500 um
+um away through a buffer beside it, one for gates within 500 um
 of each other, such as the two capture gates of a channel. The root's net
 then stays short, and the buffers beside far gates that the flow adds after
 the balancing find none.

@@ -58,6 +58,8 @@ No.   Record                              Result
                                           faults each fail their own rule
 019   ``019_spare_cluster_ties.rst``      metal ECO frees the tie nets that lose a pin; both revisions
                                           route at the first attempt with no avoid list
+020   ``020_release_1_4_trials.rst``      layout trials of release 1.4: the clock trunk and its
+                                          regions, the scan enable tree, shared ties, routed trials
 101   ``101_revb_eco.rst``                revision B ECO: label pins moved to the north edge and 20
                                           port buffers under them; ccl_revb signed off
 102   ``102_revb_signoff.rst``            whole sign-off of revision B fed at the strap crossings
@@ -93,7 +95,7 @@ Run    Stage reached        WNS (ns)     TNS (ns)  Hold (ns)   Overflow    DRC  
 010    register gates, A    +1.305       0         +0.105      0           0 (router)   --
 011    1.2 base, 4 levels   +0.592       0         +0.095      1 track     0            495,496
 012    release, 4 levels    +0.592       0         +0.095      1 track     0            495,496
-014    t0, 8 ns at the tree -0.674       -25.6     +0.021      --          --           --
+014    t0, tree at 8 ns     -0.674       -25.6     +0.021      --          --           --
 014    t1, routed at 8 ns   -0.363       --        --          --          --           --
 014    t5, routed at 8 ns   +0.381       0         +0.091      --          0 (router)   --
 014    t12, routed at 8 ns  +0.354       0         +0.087      --          0 (router)   --
@@ -105,10 +107,14 @@ Run    Stage reached        WNS (ns)     TNS (ns)  Hold (ns)   Overflow    DRC  
 018    tie rule faults      --           --        --          --          --           --
 019    metal ECO, A         +0.354       0         +0.087      --          0 (router)   --
 019    metal ECO, B         +0.354       0         +0.087      --          0 (router)   --
+020    r1, routed at 8 ns   +0.412       0         +0.100      --          0 (router)   --
+020    r2, routed at 8 ns   +0.233       0         +0.104      --          0 (router)   --
+020    r3, routed at 8 ns   +0.238       0         +0.101      --          0 (router)   --
+020    r4, routed at 8 ns   +0.459       0         +0.089      --          0 (router)   --
 =====  ===================  ===========  ========  ==========  ==========  ===========  ============
 
-Run 014's slacks are the flow's own at 8 ns, and run 019's the metal ECO's
-own report at 125 MHz; runs 015 and 016 give
+The slacks of runs 014 and 020 are the flow's own at 8 ns, and run 019's
+the metal ECO's own report at 125 MHz; runs 015 and 016 give
 sign-off's worst over the levels of each grade. From run 009 on, the
 overflow column gives the global router's last overflow report before
 detailed routing, with no gcell edge short of tracks. Global-route overflow
