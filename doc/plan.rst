@@ -536,13 +536,14 @@ skew bound given to the builder   0.25 ns; the gated branches are then
                                   balanced by the timer
 ================================  =========================================
 
-The subtrees are built first. Each of their buffers, the region roots and
-the buffers beside far gates then take the smallest size that keeps every
-pin they drive within 0.13 ns at typical, the leaf aim above, and 0.22 ns
-at slow. The builder, working below the region roots, had chosen 227
-``sg13g2_buf_8`` leaves and 46 ``sg13g2_buf_16`` roots, and the clock drew
-5.65 mW at 125 MHz against 3.59 mW in release 1.3 (run 021); sized down,
-4.10 mW.
+The subtrees are built first. Their leaves, the region roots and the
+buffers beside far gates then take the smallest size that keeps every pin
+they drive within 0.13 ns at typical, the leaf aim above, and 0.22 ns at
+slow. The builder, working below the region roots, had chosen 227
+``sg13g2_buf_8`` leaves, and the clock drew 5.65 mW at 125 MHz against
+3.59 mW in release 1.3 (run 021); with the leaves and roots sized down it
+draws 4.69 mW. Sizing the upper levels down too saved 0.5 mW more but made
+the mean latency 0.23 ns later (run 020).
 
 The sized subtrees are then measured by the timer. The registers below
 the gates set the target, since a gate can at most hang on its region's

@@ -392,12 +392,13 @@ proc pin_slew {pin corner} {
     return $worst
 }
 
-# Clock buffers of the built subtrees, and the region roots and the buffers
-# beside their gates, take the smallest size that keeps every pin that they
-# drive within the limits: the leaf slew aim at typical and the tree's
-# margin at slow. Built below the trunk's region roots, the subtrees came
-# out with 227 sg13g2_buf_8 leaves and 46 sg13g2_buf_16 roots, and the clock
-# drew 5.65 mW at 125 MHz against 3.59 mW in release 1.3 (run 021).
+# The leaves of the built subtrees, the region roots and the buffers beside
+# their gates take the smallest size that keeps every pin that they drive
+# within the limits: the leaf slew aim at typical and the tree's margin at
+# slow. Built below the trunk's region roots, the subtrees came out with
+# 227 sg13g2_buf_8 leaves, and the clock drew 5.65 mW at 125 MHz against
+# 3.59 mW in release 1.3 (run 021). Sizing down the upper levels as well
+# saved 0.5 mW more but made the mean latency 0.23 ns later (run 020).
 proc downsize_clock_buffers {typ_limit slow_limit} {
     set db [ord::get_db]
     set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -405,7 +406,7 @@ proc downsize_clock_buffers {typ_limit slow_limit} {
     set count 0
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
-        if {![string match clkbuf_* $name] || [regexp {^clkbuf_(trunk|pad|early|bank|macro|delay)} $name]} continue
+        if {![regexp {^clkbuf_(leaf|region|flops|feed)} $name]} continue
         if {[$inst isDoNotTouch]} continue
         set size [lsearch -exact $sizes [[$inst getMaster] getName]]
         if {$size <= 0} continue

@@ -111,6 +111,7 @@ r6     balancing within 0.05 ns, padding within    2.146   0.388   0.187   0.189
 r7     early branches delayed after routing        2.177   0.268   0.121   0.189   +0.579    +0.091
 r8     r7 with the delay above the range root      2.177   0.268   0.121   0.189   +0.579    +0.091
        named as the trunk's padding
+r9     only leaves and roots sized down            1.960   0.249   0.124   --      +0.584    +0.085
 =====  ==========================================  ======  ======  ======  ======  ========  =======
 
 r1's metal ECO stopped: a hold cell's net at the port buffer that it
@@ -146,7 +147,11 @@ failed rule T1 of the floorplan check, which r8 fixed by naming it as the
 trunk's padding. Sign-off's power and clock checks on r7's ``ccl_125mhz``
 read 15.336 mW (clock 4.203 mW), latency 2.280 ns, skew 0.313 ns and port
 registers 0.171 ns. Sign-off's latency is the late arrival, with the 5 %
-derate, where the clock check takes the midpoint (2.177 ns).
+derate, where the clock check takes the midpoint (2.177 ns), so r7 missed
+the 2.2 ns target by sign-off's figure. In r9 only the subtrees' leaves,
+the region roots and the buffers beside far gates are sized down, and the
+same checks read 15.799 mW (clock 4.686 mW), latency 2.051 ns, skew 0.296
+ns and port registers 0.157 ns. r9 is the layout of the release.
 
 5 The other changes in r4
 =========================

@@ -67,13 +67,16 @@ roots 0.28 mW and the balancing's 92 delay buffers 0.29 mW
 4 Fix
 =====
 
-After the subtrees are built, each of their buffers, the region roots and
-the buffers beside far gates take the smallest size that keeps every pin
-they drive within 0.13 ns at typical and 0.22 ns at slow
+After the subtrees are built, their buffers, the region roots and the
+buffers beside far gates take the smallest size that keeps every pin they
+drive within 0.13 ns at typical and 0.22 ns at slow
 (``downsize_clock_buffers`` in flow/clock.tcl), before the padding and the
 balancing measure them. It downsized 572 buffers, and ``signoff run
 --only power`` on the rebuilt ``ccl_125mhz`` read 15.192 mW, of which the
 clock 4.100 mW. The slower subtrees raised the register mean to 2.138 ns
 and the skew to 0.413 ns in the clock check (r5 of run 020), so the
 balancing's tolerance went from 0.08 to 0.05 ns and the padding's from 0.06
-to 0.04 ns (r6).
+to 0.04 ns (r6), and the ECO stage delays branches that routing left early
+(r7). Sign-off's latency then read 2.280 ns, over the 2.2 ns target, so
+only the leaves, the region roots and the buffers beside far gates are
+sized down (r9): 15.799 mW, latency 2.051 ns.
