@@ -1,125 +1,125 @@
 name,figure,value
 ccl,bench_drain_cycles,17362
 ccl,bench_frame_cycles,33862
-ccl,cell_area_um2,511240
+ccl,cell_area_um2,481204
 ccl,core_area_um2,3.22637e+06
 ccl,die_area_um2,3.45178e+06
-ccl,excepted_endpoints,780
+ccl,excepted_endpoints,779
 ccl,exceptions,17
-ccl,hold_slack_ns,0.081631
+ccl,hold_slack_ns,0.091242
 ccl,max_delays_ns,70
 ccl,period_ns,10
-ccl,power_mw,11.8426
-ccl,setup_slack_ns,2.40523
+ccl,power_mw,12.6902
+ccl,setup_slack_ns,2.6029
 ccl,synth_cells,28184
-ccl,timed_endpoints,17784
-ccl,wire_length_um,2.14767e+06
+ccl,timed_endpoints,17783
+ccl,wire_length_um,2.0975e+06
 ccl_125mhz,bench_drain_cycles,17362
 ccl_125mhz,bench_frame_cycles,33862
-ccl_125mhz,cell_area_um2,511240
+ccl_125mhz,cell_area_um2,481204
 ccl_125mhz,core_area_um2,3.22637e+06
 ccl_125mhz,die_area_um2,3.45178e+06
-ccl_125mhz,excepted_endpoints,780
+ccl_125mhz,excepted_endpoints,779
 ccl_125mhz,exceptions,17
-ccl_125mhz,hold_slack_ns,0.081631
+ccl_125mhz,hold_slack_ns,0.091242
 ccl_125mhz,max_delays_ns,68
 ccl_125mhz,period_ns,8
-ccl_125mhz,power_mw,14.7269
-ccl_125mhz,setup_slack_ns,0.405229
+ccl_125mhz,power_mw,15.7989
+ccl_125mhz,setup_slack_ns,0.602896
 ccl_125mhz,synth_cells,28184
-ccl_125mhz,timed_endpoints,17784
-ccl_125mhz,wire_length_um,2.14767e+06
+ccl_125mhz,timed_endpoints,17783
+ccl_125mhz,wire_length_um,2.0975e+06
 ccl_metal_eco,bench_drain_cycles,17362
 ccl_metal_eco,bench_frame_cycles,33862
-ccl_metal_eco,cell_area_um2,511240
+ccl_metal_eco,cell_area_um2,481204
 ccl_metal_eco,core_area_um2,3.22637e+06
 ccl_metal_eco,die_area_um2,3.45178e+06
-ccl_metal_eco,excepted_endpoints,780
+ccl_metal_eco,excepted_endpoints,779
 ccl_metal_eco,exceptions,17
-ccl_metal_eco,hold_slack_ns,0.081599
+ccl_metal_eco,hold_slack_ns,0.091242
 ccl_metal_eco,max_delays_ns,70
 ccl_metal_eco,period_ns,10
-ccl_metal_eco,power_mw,11.8479
-ccl_metal_eco,setup_slack_ns,2.08342
+ccl_metal_eco,power_mw,12.6933
+ccl_metal_eco,setup_slack_ns,2.59875
 ccl_metal_eco,synth_cells,28153
-ccl_metal_eco,timed_endpoints,17784
-ccl_metal_eco,wire_length_um,2.15092e+06
+ccl_metal_eco,timed_endpoints,17783
+ccl_metal_eco,wire_length_um,2.1008e+06
 ccl_metal_eco_125mhz,bench_drain_cycles,17362
 ccl_metal_eco_125mhz,bench_frame_cycles,33862
-ccl_metal_eco_125mhz,cell_area_um2,511240
+ccl_metal_eco_125mhz,cell_area_um2,481204
 ccl_metal_eco_125mhz,core_area_um2,3.22637e+06
 ccl_metal_eco_125mhz,die_area_um2,3.45178e+06
-ccl_metal_eco_125mhz,excepted_endpoints,780
+ccl_metal_eco_125mhz,excepted_endpoints,779
 ccl_metal_eco_125mhz,exceptions,17
-ccl_metal_eco_125mhz,hold_slack_ns,0.081599
+ccl_metal_eco_125mhz,hold_slack_ns,0.091242
 ccl_metal_eco_125mhz,max_delays_ns,68
 ccl_metal_eco_125mhz,period_ns,8
-ccl_metal_eco_125mhz,power_mw,14.7335
-ccl_metal_eco_125mhz,setup_slack_ns,0.405248
+ccl_metal_eco_125mhz,power_mw,15.8029
+ccl_metal_eco_125mhz,setup_slack_ns,0.602896
 ccl_metal_eco_125mhz,synth_cells,28153
-ccl_metal_eco_125mhz,timed_endpoints,17784
-ccl_metal_eco_125mhz,wire_length_um,2.15092e+06
+ccl_metal_eco_125mhz,timed_endpoints,17783
+ccl_metal_eco_125mhz,wire_length_um,2.1008e+06
 ccl_revb,bench_drain_cycles,17362
 ccl_revb,bench_frame_cycles,33862
-ccl_revb,cell_area_um2,511240
+ccl_revb,cell_area_um2,481204
 ccl_revb,core_area_um2,3.22637e+06
 ccl_revb,die_area_um2,3.45178e+06
 ccl_revb,eco_cells_touched,20
-ccl_revb,excepted_endpoints,780
+ccl_revb,excepted_endpoints,779
 ccl_revb,exceptions,17
-ccl_revb,hold_slack_ns,0.081631
+ccl_revb,hold_slack_ns,0.092258
 ccl_revb,max_delays_ns,70
 ccl_revb,period_ns,10
-ccl_revb,power_mw,11.843
-ccl_revb,setup_slack_ns,1.46335
+ccl_revb,power_mw,12.6894
+ccl_revb,setup_slack_ns,1.56653
 ccl_revb,synth_cells,28184
-ccl_revb,timed_endpoints,17784
-ccl_revb,wire_length_um,2.14753e+06
+ccl_revb,timed_endpoints,17783
+ccl_revb,wire_length_um,2.09752e+06
 ccl_revb_125mhz,bench_drain_cycles,17362
 ccl_revb_125mhz,bench_frame_cycles,33862
-ccl_revb_125mhz,cell_area_um2,511240
+ccl_revb_125mhz,cell_area_um2,481204
 ccl_revb_125mhz,core_area_um2,3.22637e+06
 ccl_revb_125mhz,die_area_um2,3.45178e+06
 ccl_revb_125mhz,eco_cells_touched,20
-ccl_revb_125mhz,excepted_endpoints,780
+ccl_revb_125mhz,excepted_endpoints,779
 ccl_revb_125mhz,exceptions,17
-ccl_revb_125mhz,hold_slack_ns,0.081631
+ccl_revb_125mhz,hold_slack_ns,0.092258
 ccl_revb_125mhz,max_delays_ns,68
 ccl_revb_125mhz,period_ns,8
-ccl_revb_125mhz,power_mw,14.7274
-ccl_revb_125mhz,setup_slack_ns,0.405229
+ccl_revb_125mhz,power_mw,15.7979
+ccl_revb_125mhz,setup_slack_ns,0.602896
 ccl_revb_125mhz,synth_cells,28184
-ccl_revb_125mhz,timed_endpoints,17784
-ccl_revb_125mhz,wire_length_um,2.14753e+06
+ccl_revb_125mhz,timed_endpoints,17783
+ccl_revb_125mhz,wire_length_um,2.09752e+06
 ccl_revb_metal_eco,bench_drain_cycles,17362
 ccl_revb_metal_eco,bench_frame_cycles,33862
-ccl_revb_metal_eco,cell_area_um2,511240
+ccl_revb_metal_eco,cell_area_um2,481204
 ccl_revb_metal_eco,core_area_um2,3.22637e+06
 ccl_revb_metal_eco,die_area_um2,3.45178e+06
 ccl_revb_metal_eco,eco_cells_touched,0
-ccl_revb_metal_eco,excepted_endpoints,780
+ccl_revb_metal_eco,excepted_endpoints,779
 ccl_revb_metal_eco,exceptions,17
-ccl_revb_metal_eco,hold_slack_ns,0.081599
+ccl_revb_metal_eco,hold_slack_ns,0.092258
 ccl_revb_metal_eco,max_delays_ns,70
 ccl_revb_metal_eco,period_ns,10
-ccl_revb_metal_eco,power_mw,11.8482
-ccl_revb_metal_eco,setup_slack_ns,1.08345
+ccl_revb_metal_eco,power_mw,12.6925
+ccl_revb_metal_eco,setup_slack_ns,1.56653
 ccl_revb_metal_eco,synth_cells,28153
-ccl_revb_metal_eco,timed_endpoints,17784
-ccl_revb_metal_eco,wire_length_um,2.15078e+06
+ccl_revb_metal_eco,timed_endpoints,17783
+ccl_revb_metal_eco,wire_length_um,2.10082e+06
 ccl_revb_metal_eco_125mhz,bench_drain_cycles,17362
 ccl_revb_metal_eco_125mhz,bench_frame_cycles,33862
-ccl_revb_metal_eco_125mhz,cell_area_um2,511240
+ccl_revb_metal_eco_125mhz,cell_area_um2,481204
 ccl_revb_metal_eco_125mhz,core_area_um2,3.22637e+06
 ccl_revb_metal_eco_125mhz,die_area_um2,3.45178e+06
 ccl_revb_metal_eco_125mhz,eco_cells_touched,0
-ccl_revb_metal_eco_125mhz,excepted_endpoints,780
+ccl_revb_metal_eco_125mhz,excepted_endpoints,779
 ccl_revb_metal_eco_125mhz,exceptions,17
-ccl_revb_metal_eco_125mhz,hold_slack_ns,0.081599
+ccl_revb_metal_eco_125mhz,hold_slack_ns,0.092258
 ccl_revb_metal_eco_125mhz,max_delays_ns,68
 ccl_revb_metal_eco_125mhz,period_ns,8
-ccl_revb_metal_eco_125mhz,power_mw,14.7339
-ccl_revb_metal_eco_125mhz,setup_slack_ns,0.083447
+ccl_revb_metal_eco_125mhz,power_mw,15.8019
+ccl_revb_metal_eco_125mhz,setup_slack_ns,0.598745
 ccl_revb_metal_eco_125mhz,synth_cells,28153
-ccl_revb_metal_eco_125mhz,timed_endpoints,17784
-ccl_revb_metal_eco_125mhz,wire_length_um,2.15078e+06
+ccl_revb_metal_eco_125mhz,timed_endpoints,17783
+ccl_revb_metal_eco_125mhz,wire_length_um,2.10082e+06
