@@ -515,12 +515,13 @@ are given in the following table.
      - The subtrees are built first and measured. Ungated registers get a
        root of their own (the range input's region root, and a root for
        the ungated registers of each gated region), padded until their
-       mean meets the gated registers' mean at slow (implementation plan,
-       section 7.2).
+       mean meets the gated registers' mean at slow, and the ECO stage
+       delays what routing leaves early (implementation plan, section
+       7.2).
      - Region root and register arrivals by region at every corner in the
        run records; the clock check and sign-off's skew and port register
        figures.
-     - runs 020, 021 and 022
+     - runs 020, 022 and 023
    * - L2
      - high
      - Making the gated-branch balancing the last step undoes run 014
@@ -534,7 +535,7 @@ are given in the following table.
        buffers beside far gates, added after it, find none.
      - The clock pin slew check and rule T1 of the floorplan check (no
        gate, register or macro pin on a trunk net).
-     - runs 020, 021 and 022
+     - runs 020, 022 and 023
    * - L3
      - medium
      - Shared ties routed on Metal2 along the edge cross the other pins of
@@ -548,7 +549,7 @@ are given in the following table.
        drops to each pin on Metal2.
      - Ties by macro and the global route overflow at the macro edges in
        the run record, router DRC, rules Y1 to Y3 of the floorplan check.
-     - runs 020 and 021
+     - runs 020 and 022
    * - L4
      - medium
      - A table lead of about 1.0 ns against the register mean leaves the
@@ -561,7 +562,7 @@ are given in the following table.
        is kept and the shortfall is listed.
      - The table and label store read classes at 125 MHz after routing
        and the macro leads by corner from the clock check.
-     - runs 020, 021 and 022
+     - runs 020, 022 and 023
    * - L5
      - low
      - One tie a pin passes every shared tie rule, so those rules cannot be
@@ -573,4 +574,4 @@ are given in the following table.
        with exactly its rule.
      - Run 018 on the release 1.3 DEF; ``make floorplan-faults`` on the
        release 1.4 layout in ``make signoff``.
-     - runs 018 and 022
+     - runs 018 and 023

@@ -49,8 +49,8 @@ Port         Requirement at the boundary
 Port budgets count from the mean arrival of the port's clock at the block's
 registers. The chip top balances each clock to the block's mean insertion
 delay, which the block's Liberty view reports for each corner. Inside the
-block every register on a port path arrives within 0.3 ns of that mean at
-every corner. During scan shift ``test_mode`` is 1 and both resets are held
+block every register arrives within 0.20 ns of that mean at every corner
+from release 1.4 (within 0.3 ns before). During scan shift ``test_mode`` is 1 and both resets are held
 inactive.
 
 3 Port budgets, drive and load
@@ -219,7 +219,7 @@ cells touched         --                                 at most 400 added, resi
 ==================
 
 The figures of the following table come from the sign-off of the eight
-levels on the release 1.3 layouts (run 015 in runs/; the release run 016
+levels on the release 1.4 layouts (run 022 in runs/; the release run 023
 built the same layouts). The metal ECO levels share their base's figures
 but where the table gives them apart. Insertion delays are the mean arrival
 at the registers. Figures that depend on the period are given for each
@@ -229,17 +229,17 @@ grade.
 Figure                                      Revision A                  Revision B
 ==========================================  ==========================  ==========================
 die size                                    2,260.32 x 1,527.12 um      2,260.32 x 1,527.12 um
-mean ``clk`` insertion, slow / typ / fast   2.197 / 1.367 / 0.898 ns    2.197 / 1.367 / 0.898 ns
-mean ``hclk`` insertion, slow / typ / fast  1.431 / 0.898 / 0.595 ns    1.431 / 0.898 / 0.595 ns
+mean ``clk`` insertion, slow / typ / fast   2.051 / 1.316 / 0.900 ns    2.051 / 1.316 / 0.900 ns
+mean ``hclk`` insertion, slow / typ / fast  1.554 / 0.970 / 0.632 ns    1.554 / 0.970 / 0.632 ns
 scan chain lengths                          354 (x7), 498               354 (x7), 498
-setup slack at slow, 100 MHz,               +2.405 / +2.083 ns          +1.463 / +1.083 ns
+setup slack at slow, 100 MHz,               +2.603 / +2.599 ns          +1.567 / +1.567 ns
 base / metal ECO
-setup slack at slow, 125 MHz,               +0.405 / +0.405 ns          +0.405 / +0.083 ns
+setup slack at slow, 125 MHz,               +0.603 / +0.603 ns          +0.603 / +0.599 ns
 base / metal ECO
-hold slack at fast                          +0.082 ns                   +0.082 ns
-power at the workload (typical),            11.84 / 14.73 mW            11.84 / 14.73 mW
+hold slack at fast                          +0.091 ns                   +0.092 ns
+power at the workload (typical),            12.69 / 15.80 mW            12.69 / 15.80 mW
 100 / 125 MHz
-static drop, worst rail, 100 / 125 MHz      0.061 / 0.076 %             0.061 / 0.076 %
+static drop, worst rail, 100 / 125 MHz      0.058 / 0.073 %             0.058 / 0.072 %
 cells touched by the I/O ECO                --                          20 moved (the label ports'
                                                                         buffers and antenna diodes),
                                                                         none added or resized
@@ -338,13 +338,14 @@ change is given in the following table (runs/007_metal_eco.rst).
 ==============================  ===============================================================
 Item                            Both revisions
 ==============================  ===============================================================
-spare gates used (release 1.3)  ``spare_1_nand4``, ``spare_0_nand4``, ``spare_26_nand4``,
-                                ``spare_36_nand4``, ``spare_1_nor4``, ``spare_1_inv_1``,
-                                ``spare_38_and2``; clusters 0 and 1 stand beside the range
-                                pins
+spare gates used (release 1.4)  ``spare_1_nand4``, ``spare_0_nand4``, ``spare_26_nand4``,
+                                ``spare_16_nand4``, ``spare_26_nor4``, ``spare_26_inv_0``,
+                                ``spare_16_and2``; clusters 0 and 1 stand beside the range
+                                pins, cluster 16 about 250 um south of them on the west
+                                edge
 new nets                        ``metal_eco_nand_0`` to ``_3``, ``metal_eco_ones``,
                                 ``metal_eco_ones_n``, ``metal_eco_return``
-nets rerouted                   33 in each revision
+nets rerouted                   31 in each revision, at the first attempt
 load moved                      the capture enable gate's ``rng_data[16]`` input, to
                                 ``metal_eco_return``
 masks changed                   Metal1, Via1, Metal2, Via2, Metal3
@@ -353,11 +354,13 @@ masks changed                   Metal1, Via1, Metal2, Via2, Metal3
 The new logic lies on the range stream's input paths. In release 1.3 the
 range capture registers and two spare clusters stand beside the range pins
 (implementation plan, section 6.4), so that these paths stay short. At
-sign-off ``ccl_revb_metal_eco`` keeps +1.083 ns of setup at 100 MHz and
-+0.083 ns at 125 MHz, within its 5.0 and 4.0 ns budgets, and
-``ccl_metal_eco`` keeps +2.083 and +0.405 ns, where the worst path is no
-longer on the range inputs (run 015). On release 1.2's base revision B's
-ECO would have missed the 125 MHz budget by about 0.41 ns.
+sign-off ``ccl_revb_metal_eco`` keeps +1.567 ns of setup at 100 MHz and
++0.599 ns at 125 MHz, within its 5.0 and 4.0 ns budgets, and
+``ccl_metal_eco`` keeps +2.599 and +0.603 ns (run 022). On release 1.2's
+base revision B's ECO would have missed the 125 MHz budget by about 0.41
+ns. From release 1.4 the ECO frees the spare tie nets that lose a pin, so
+that the router may move their wire, and both revisions route at the first
+attempt.
 
 13 Clock tree and power
 =======================
@@ -365,46 +368,59 @@ ECO would have missed the 125 MHz budget by about 0.41 ns.
 From release 1.2 the clock tree is planned for power (implementation plan,
 section 7.2) and clock gates stop rarely loaded registers; release 1.3 adds
 the label store banks' own gate and the early macro clocks (section 14).
-The tree is the same in all four layouts, since revision B and the metal
-ECOs keep the tree of their base. Its figures are given in the following
-table (release 1.3 layouts, scripts/check_clock.tcl and sign-off, run 015).
+From release 1.4 a trunk of ``sg13g2_buf_16`` repeaters, placed by query,
+carries ``clk`` from its pin to nine region roots, each padded so that the
+regions meet at slow. The tree is the same in all four layouts, since
+revision B and the metal ECOs keep the tree of their base. Its figures are
+given in the following table (release 1.4 layouts, scripts/check_clock.tcl
+and sign-off, runs 020 and 022).
 
 ========================================  ==================================
 Figure                                    ``clk`` (``hclk``)
 ========================================  ==================================
 sinks                                     2,478 registers (498), and 12
                                           macro clock pins
-insertion at slow, first to last          1.80 to 2.31 ns (1.31 to 1.41 ns)
-skew at slow / typ / fast                 0.508 / 0.335 / 0.245 ns
-                                          (0.097 / 0.067 / 0.048 ns)
-port registers from the mean, slow        0.259 ns (0.066 ns)
-clock pin slew, largest at typ / slow     0.108 / 0.164 ns (own check),
-                                          82 ps (sign-off)
-clock tree buffers, both clocks           780: 489 ``sg13g2_buf_2``,
-                                          121 ``buf_4``, 145 ``buf_8``,
-                                          25 ``buf_16``; of them 578
-                                          leaves, 9 beside macro clock
-                                          pins, 7 repeaters of the early
-                                          taps and 5 beside clock gates
+insertion at slow, first to last          1.82 to 2.07 ns (1.45 to 1.61 ns)
+skew at slow / typ / fast                 0.249 / 0.180 / 0.137 ns
+                                          (0.157 / 0.096 / 0.063 ns)
+registers from the mean, slow             0.157 ns, every register (sign-off)
+clock pin slew, largest at typ            94 ps (sign-off)
+slew at a tree pin, largest at slow       0.207 ns (own check)
+clock tree buffers, both clocks           898: 639 ``sg13g2_buf_2``, 32
+                                          ``buf_4``, 133 ``buf_8``, 69
+                                          ``buf_16``, 25 ``buf_1``; of them
+                                          527 leaves, 200 upper levels, 17
+                                          trunk repeaters, 9 region roots,
+                                          23 pads, 90 balancing delays and 7
+                                          delays placed after routing
 clock gates                               29 ``sg13g2_slgcp_1``
 ========================================  ==================================
 
+The scan enable has a designed tree too (implementation plan, section 10):
+a root chain of four ``sg13g2_dlygate4sd3_1`` cells beside the port's
+input buffer and one branch root a clock region. In shift mode the top
+must drive ``scan_en`` within 0 and 10 ns of the ``clk`` edge at the
+block's mean insertion, as the shift constraints of the hand-off give;
+the block then keeps +7.464 ns of setup at slow and its hold at fast.
+
 The top should budget the block's power at the workload from the table
 below (sign-off power check of ``ccl`` and ``ccl_125mhz``, typical corner,
-activity of the sustained workload with ``clk`` at the grade's period). The
-metal ECO levels differ by less than 0.01 mW.
+activity of the sustained workload with ``clk`` at the grade's period; runs
+016 and 022). The metal ECO levels differ by less than 0.01 mW. The clock
+tree of release 1.4 draws 0.9 to 1.1 mW more than release 1.3's, in its
+trunk, its padding and the balancing's delays.
 
-========================================  ===========  ===========  ===========
-Group                                     Release 1.2  1.3, 100     1.3, 125
-                                                       MHz          MHz
-========================================  ===========  ===========  ===========
-whole block                               11.61 mW     11.84 mW     14.73 mW
-clock tree                                2.71 mW      2.90 mW      3.59 mW
-flops                                     4.83 mW      4.86 mW      6.04 mW
-SRAM macros                               2.74 mW      2.74 mW      3.42 mW
-other logic                               1.33 mW      1.35 mW      1.68 mW
-energy of the workload                    23,273 nJ    23,746 nJ    23,629 nJ
-========================================  ===========  ===========  ===========
+========================================  ===========  ===========  ===========  ===========
+Group                                     1.3, 100     1.3, 125     1.4, 100     1.4, 125
+                                          MHz          MHz          MHz          MHz
+========================================  ===========  ===========  ===========  ===========
+whole block                               11.84 mW     14.73 mW     12.69 mW     15.80 mW
+clock tree                                2.90 mW      3.59 mW      3.77 mW      4.69 mW
+flops                                     4.86 mW      6.04 mW      4.86 mW      6.05 mW
+SRAM macros                               2.74 mW      3.42 mW      2.74 mW      3.42 mW
+other logic                               1.35 mW      1.68 mW      1.32 mW      1.65 mW
+energy of the workload                    23,746 nJ    23,629 nJ    25,445 nJ    25,349 nJ
+========================================  ===========  ===========  ===========  ===========
 
 The workload takes 2.0 ms at 100 MHz and 1.6 ms at 125 MHz, so its energy
 is nearly the same at both grades. With the bus idle the bus interface's
@@ -433,9 +449,9 @@ stream budgets, revision B                range 5.0, label 5.5 ns     range 4.0,
 ``hclk``, bus budget, scan shift          20 ns, 9.0 ns, 40 ns        the same
 bounds of one core period (``rst_n``,     10 ns                       8 ns
 crossings, scan ports in ``func``)
-worst setup slack at slow                 +1.083 ns                   +0.083 ns
-                                          (``ccl_revb_metal_eco``)    (``ccl_revb_metal_eco``)
-power at the workload                     11.84 mW                    14.73 mW
+worst setup slack at slow                 +1.567 ns                   +0.599 ns
+                                          (``ccl_revb``)              (``ccl_revb_metal_eco``)
+power at the workload                     12.69 mW                    15.80 mW
 frame (33,862 cycles)                     0.34 ms                     0.27 ms
 ========================================  ==========================  ==========================
 
@@ -451,7 +467,7 @@ registers; these leads are inside the block and need nothing from the top.
 Macro clock, lead over the  slow        typical     fast
 register mean
 ==========================  ==========  ==========  ==========
-equivalence table           1.090 ns    0.701 ns    0.458 ns
-label store banks           0.363 to    0.229 to    0.147 to
-                            0.388 ns    0.254 ns    0.174 ns
+equivalence table           1.210 ns    0.772 ns    0.517 ns
+label store banks           0.467 to    0.273 to    0.165 to
+                            0.572 ns    0.369 ns    0.251 ns
 ==========================  ==========  ==========  ==========

@@ -60,6 +60,12 @@ No.   Record                              Result
                                           route at the first attempt with no avoid list
 020   ``020_release_1_4_trials.rst``      layout trials of release 1.4: the clock trunk and its
                                           regions, the scan enable tree, shared ties, routed trials
+021   ``021_release_1_4_attempt.rst``     first release run of 1.4: figures not yet recorded, and
+                                          16.84 mW at 125 MHz over the 16.0 mW goal
+022   ``022_release_1_4_base.rst``        sign-off figures of the eight levels on the 1.4 base,
+                                          recorded
+023   ``023_release_1_4.rst``             release 1.4: the four layouts rebuilt from a fresh clone,
+                                          whole sign-off of the eight levels under the release bars
 101   ``101_revb_eco.rst``                revision B ECO: label pins moved to the north edge and 20
                                           port buffers under them; ccl_revb signed off
 102   ``102_revb_signoff.rst``            whole sign-off of revision B fed at the strap crossings
@@ -111,13 +117,22 @@ Run    Stage reached        WNS (ns)     TNS (ns)  Hold (ns)   Overflow    DRC  
 020    r2, routed at 8 ns   +0.233       0         +0.104      --          0 (router)   --
 020    r3, routed at 8 ns   +0.238       0         +0.101      --          0 (router)   --
 020    r4, routed at 8 ns   +0.459       0         +0.089      --          0 (router)   --
+020    r9, routed at 8 ns   +0.584       0         +0.085      --          0 (router)   --
+021    release, 125 MHz     +0.489       0         +0.094      1 track     0            486,678
+021    release, 100 MHz     +1.637       0         +0.094      1 track     0            486,678
+022    8 levels, 125 MHz    +0.599       0         +0.091      1 track     0            481,204
+022    8 levels, 100 MHz    +1.567       0         +0.091      1 track     0            481,204
+023    release, 125 MHz     +0.599       0         +0.091      1 track     0            481,204
+023    release, 100 MHz     +1.567       0         +0.091      1 track     0            481,204
 =====  ===================  ===========  ========  ==========  ==========  ===========  ============
 
 The slacks of runs 014 and 020 are the flow's own at 8 ns, and run 019's
-the metal ECO's own report at 125 MHz; runs 015 and 016 give
+the metal ECO's own report at 125 MHz; runs 015, 016 and 021 to 023 give
 sign-off's worst over the levels of each grade. From run 009 on, the
 overflow column gives the global router's last overflow report before
-detailed routing, with no gcell edge short of tracks. Global-route overflow
+detailed routing, with no gcell edge short of tracks but in runs 022 and
+023, where one edge was one track short; the detailed router then left no
+violation. Global-route overflow
 before the fix of run 001 reached 1,970 to 3,032 edges at the label store;
 run 001's record gives those attempts.
 

@@ -1,5 +1,5 @@
 .. ============================================================================
-.. 021_release_1_4_first_attempt.rst : first release run of release 1.4
+.. 021_release_1_4_attempt.rst : first release run of release 1.4
 .. ============================================================================
 
 =====================================
