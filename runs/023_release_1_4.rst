@@ -29,7 +29,8 @@ check:
 
 The other seven levels passed. ``make signoff SIGNOFF_LEVELS=ccl_metal_eco``
 then ran that level alone in the same clone, on the same layouts, with the
-own checks again beside it: METAL_RESULT
+own checks again beside it, in 40 minutes and 18 s; the level passed and
+``make`` ended with status 0.
 
 2 Verdicts
 ==========
@@ -38,7 +39,7 @@ Each level's last line::
 
     SIGNOFF PASS ccl: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS ccl_revb: 32 passed; not applicable: rebuilt, levels
-    METAL_LINE
+    SIGNOFF PASS ccl_metal_eco: 32 passed; not applicable: rebuilt, levels
     SIGNOFF PASS ccl_revb_metal_eco: 31 passed; not applicable: rebuilt, levels, faults
     SIGNOFF PASS ccl_125mhz: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS ccl_revb_125mhz: 32 passed; not applicable: rebuilt, levels
@@ -91,3 +92,52 @@ metal ECO attempts, each revision       6               1               1
 metal ECO nets rerouted                 33              31              100
 power at 125 MHz                        14.73 mW        15.80 mW        16.0 mW
 ======================================  ==============  ==============  ==============
+
+4 The tree by region
+====================
+
+The arrivals at the region roots and the mean arrivals of each region's
+registers on the release layout are given in the following table (the
+flow's timer on its extraction of the base, midway between early and late,
+in ns; the trunk reaches the reset synchronizer's root last because that
+root carries most of the padding).
+
+============  ======  ======  ======  ======  ======  ======  =========
+Region        Root,   Regs,   Root,   Regs,   Root,   Regs,   Registers
+              slow    slow    typ     typ     fast    fast
+============  ======  ======  ======  ======  ======  ======  =========
+range         0.924   1.920   0.595   1.230   0.417   0.845   260
+edge          0.773   1.984   0.504   1.279   0.353   0.871   712
+store_west    0.568   1.888   0.372   1.221   0.264   0.843   180
+store_east    0.781   1.997   0.510   1.290   0.359   0.883   180
+core          0.800   1.998   0.533   1.295   0.383   0.894   657
+pass          0.794   1.847   0.527   1.196   0.376   0.827   122
+bus           0.788   1.922   0.520   1.239   0.369   0.850   309
+reset         1.883   1.993   1.179   1.248   0.799   0.846   2
+spare         0.563   1.937   0.372   1.245   0.267   0.846   60
+============  ======  ======  ======  ======  ======  ======  =========
+
+5 Worst paths and hold cells
+============================
+
+By class, in the flow's timer on the release layout at 8 ns (its
+extraction, slow corner), the worst setup paths are those of the following
+table; at 100 MHz each has 2 ns more. The last column is release 1.3's
+(run 016), where ``u_left.depth_weak_2`` was not among the worst classes.
+
+=====================================  ==========  ==========
+Class                                  125 MHz     Release 1.3
+=====================================  ==========  ==========
+label store read, ``bank_capture``     +0.58 ns    +0.354 ns
+edge unit, ``u_left.depth_weak_2``     +0.58 ns    --
+table read, ``entry_final``            +0.62 ns    +0.393 ns
+table read, ``entry_parent``           +0.63 ns    +0.388 ns
+edge unit, ``u_left.rhs_weak_3``       +0.66 ns    +0.430 ns
+edge unit, ``u_left.depth_strong_2``   +0.66 ns    +0.440 ns
+edge unit, ``u_up.near_cos_2``         +0.69 ns    +0.435 ns
+=====================================  ==========  ==========
+
+The 198 delay cells of the layout drive 116 logic inputs, 81 SRAM inputs,
+10 further delay cells and no scan enable pin; four of them form the scan
+enable's root chain. Release 1.3 had 452, of which 291 drove scan enable
+pins.
