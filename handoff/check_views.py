@@ -313,7 +313,8 @@ def main():
     for name, pin in signals.items():
         if name not in lef_pins:
             continue
-        expected = [(layer, tuple(v / units for v in rect)) for layer, *rect in pin.rects()]
+        expected = [(layer, ((x1 - die[0]) / units, (y1 - die[1]) / units, (x2 - die[0]) / units, (y2 - die[1]) / units))
+                    for layer, x1, y1, x2, y2 in pin.rects()]
         found = lef_pins[name][1]
         if len(found) != len(expected) or any(
                 a[0] != b[0] or any(abs(x - y) > 1e-6 for x, y in zip(a[1], b[1])) for a, b in zip(found, expected)):

@@ -13,27 +13,32 @@ HANDOFF_WORK := $(HANDOFF)/work
 # Levels and corners
 # ----------------------------------------------------------------------------
 HANDOFF_LEVELS  := ccl ccl_revb ccl_metal_eco ccl_revb_metal_eco \
-                   ccl_125mhz ccl_revb_125mhz ccl_metal_eco_125mhz ccl_revb_metal_eco_125mhz
+                   ccl_125mhz ccl_revb_125mhz ccl_metal_eco_125mhz ccl_revb_metal_eco_125mhz \
+                   ccl_square ccl_square_125mhz
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
-# The 125 MHz levels hand off the same four layouts with the constraints
+# The 125 MHz levels hand off the same five layouts with the constraints
 # and timing views of their grade.
 layout_ccl                := $(BUILD)/final
 layout_ccl_revb           := $(REVB)
 layout_ccl_metal_eco      := build/metal_eco
 layout_ccl_revb_metal_eco := build/revb_metal_eco
+layout_ccl_square         := build/square/final
 layout_ccl_125mhz                := $(layout_ccl)
 layout_ccl_revb_125mhz           := $(layout_ccl_revb)
 layout_ccl_metal_eco_125mhz      := $(layout_ccl_metal_eco)
 layout_ccl_revb_metal_eco_125mhz := $(layout_ccl_revb_metal_eco)
+layout_ccl_square_125mhz         := $(layout_ccl_square)
 func_sdc_ccl                := constraints/ccl_func.sdc
 func_sdc_ccl_revb           := constraints/ccl_revb_func.sdc
 func_sdc_ccl_metal_eco      := constraints/ccl_func.sdc
 func_sdc_ccl_revb_metal_eco := constraints/ccl_revb_func.sdc
+func_sdc_ccl_square         := constraints/ccl_revb_func.sdc
 func_sdc_ccl_125mhz                := constraints/ccl_func_125mhz.sdc
 func_sdc_ccl_revb_125mhz           := constraints/ccl_revb_func_125mhz.sdc
 func_sdc_ccl_metal_eco_125mhz      := constraints/ccl_func_125mhz.sdc
 func_sdc_ccl_revb_metal_eco_125mhz := constraints/ccl_revb_func_125mhz.sdc
+func_sdc_ccl_square_125mhz         := constraints/ccl_revb_func_125mhz.sdc
 $(foreach level,$(HANDOFF_LEVELS),$(eval shift_sdc_$(level) := constraints/ccl_shift.sdc))
 FUNC_SDC_COMMON := constraints/ccl_func_common.sdc
 

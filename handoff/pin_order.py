@@ -103,7 +103,8 @@ def signal_pins(units, die, pins):
         if edge is None:
             sys.exit(f"pin_order.py: pin {pin.name} is not on exactly one edge of the die")
         layer, x1, y1, x2, y2 = rects[0]
-        rows.append((edge, pin.name, pin.direction, layer, (x1 + x2) / 2 / units, (y1 + y2) / 2 / units))
+        rows.append((edge, pin.name, pin.direction, layer,
+                     ((x1 + x2) / 2 - die[0]) / units, ((y1 + y2) / 2 - die[1]) / units))
     rows.sort(key=lambda row: (EDGES.index(row[0]), row[4] if row[0] in ("south", "north") else row[5]))
     return rows
 
@@ -121,7 +122,8 @@ def main():
 
     lines = [
         f"# {args.level}: pin order, edge by edge",
-        f"# die {die[2] / units:.2f} x {die[3] / units:.2f} um, origin at the south-west corner",
+        f"# die {(die[2] - die[0]) / units:.2f} x {(die[3] - die[1]) / units:.2f} um, "
+        "origin at the south-west corner",
         "# South and north run west to east, east and west run south to north.",
         "# x and y give the centre of each pin shape in um.",
         "",
