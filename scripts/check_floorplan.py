@@ -6,6 +6,7 @@ import argparse
 import os
 import re
 import sys
+import tomllib
 
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
 CELL_LEF = os.path.join(KIT, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")
@@ -30,14 +31,75 @@ RESET_REACH = 60.0       # reset synchronizer flops from rst_n, um
 CAPTURE_REACH = 120.0    # range capture registers from the range pins' centre, um
 SPARE_WEST_REACH = 60.0  # nearest spare cluster cell from the range pins' centre, um
 CAPTURE_REGISTERS = 20
-REGIONS = ("range", "edge", "store_west", "store_east", "core", "pass", "bus", "reset", "spare")
-STORE_COLUMNS = {
-    "store_west": [f"u_label_store.g_bank[{bank}].u_memory.u_macro" for bank in (0, 1, 2)],
-    "store_east": [f"u_label_store.g_bank[{bank}].u_memory.u_macro" for bank in (3, 4, 5)],
-}
 REGION_REACH = 150.0     # region root from the centroid of its sinks, Manhattan, cell centres, um
 TIE_PINS = 8
 TIE_REACH = 60.0         # tie cell from its macro's pin edge, um
+
+# ----------------------------------------------------------------------------
+# Square derivative
+# ----------------------------------------------------------------------------
+SITE = 0.48                # die width against height, um
+SQUARE_UTILIZATION = (0.595, 0.605)
+SCAN_TWINS = {
+    "sg13g2_dfrbp_1":  "sg13g2_sdfrbp_1",
+    "sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1",
+    "sg13g2_dfrbpq_2": "sg13g2_sdfrbpq_2",
+}
+STORE_PAIRS = 3
+PAIR_GAP = 2 * MACRO_HALO
+LABEL_REGISTERS = 21
+LABEL_REACH = 100.0        # label port registers from the label pins' centre, um
+SPARE_NORTH_REACH = 90.0   # nearest spare cluster cell from the label pins' centre, um
+STORE_ROOT_OFFSET = 10.0   # store region root beyond the column's east halo, um
+
+
+# ----------------------------------------------------------------------------
+# Layouts
+# ----------------------------------------------------------------------------
+def bank(number):
+    return f"u_label_store.g_bank[{number}].u_memory.u_macro"
+
+
+class Layout:
+    def __init__(self, name, regions, columns, units, netlist, limits=None):
+        self.name = name
+        self.regions = regions
+        self.columns = columns
+        self.units = units
+        self.netlist = netlist
+        self.limits = limits
+
+    def unit_region(self, instance):
+        for prefix, region in self.units:
+            if instance.startswith(prefix):
+                return region
+        return None
+
+
+BASE_UNITS = [
+    ("u_range_input", "range"), ("u_range_line", "range"), ("u_edge_unit", "edge"),
+    ("u_label_store.g_bank[0]", "store_west"), ("u_label_store.g_bank[1]", "store_west"),
+    ("u_label_store.g_bank[2]", "store_west"), ("u_label_store.g_bank[3]", "store_east"),
+    ("u_label_store.g_bank[4]", "store_east"), ("u_label_store.g_bank[5]", "store_east"),
+    ("u_label_store", "edge"), ("u_label_core", "core"), ("u_pass_two", "pass"),
+    ("u_bus", "bus"), ("u_frame_control", "bus"), ("u_reset_sync", "reset"),
+]
+SQUARE_UNITS = [
+    ("u_range_input", "range"), ("u_range_line", "range"), ("u_edge_unit", "edge"),
+    ("u_label_store.g_bank[", "store"), ("u_label_store", "edge"), ("u_label_core", "core"),
+    ("u_pass_two.lbl_", "label"), ("u_pass_two.frame_sent", "label"), ("u_pass_two", "pass"),
+    ("u_bus", "bus"), ("u_frame_control", "bus"), ("u_reset_sync", "reset"),
+]
+LAYOUTS = {
+    "base": Layout("base",
+                   ("range", "edge", "store_west", "store_east", "core", "pass", "bus", "reset", "spare"),
+                   {"store_west": [bank(n) for n in (0, 1, 2)], "store_east": [bank(n) for n in (3, 4, 5)]},
+                   BASE_UNITS, "build/flow/synth/ccl.v"),
+    "square": Layout("square",
+                     ("range", "edge", "store", "core", "pass", "label", "bus", "reset", "spare"),
+                     {"store": [bank(n) for n in range(6)]},
+                     SQUARE_UNITS, "build/square/synth/ccl.v", "signoff/ccl_square.limits.toml"),
+}
 
 
 class Lef:
@@ -75,6 +137,7 @@ class Def:
         self.status = {}
         self.pins = {}
         self.nets = {}
+        self.regions = {}
         self.special_layers = set()
         self.signal_layers = set()
         self.die = None
@@ -95,7 +158,7 @@ class Def:
                     elif stripped.startswith("DIEAREA"):
                         numbers = [int(n) for n in re.findall(r"-?\d+", stripped)]
                         self.die = [n / self.dbu for n in numbers]
-                    elif stripped.split(" ")[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
+                    elif stripped.split(" ")[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "REGIONS"):
                         section = stripped.split(" ")[0]
                         self.sections.add(section)
                     continue
@@ -142,6 +205,12 @@ class Def:
             self.signal_layers.update(re.findall(r"(?:ROUTED|NEW)\s+(\S+)", text))
         elif section == "SPECIALNETS":
             self.special_layers.update(re.findall(r"(?:ROUTED|NEW|FIXED)\s+(\S+)", text))
+        elif section == "REGIONS":
+            name = re.match(r"- (\S+)", text)[1]
+            corners = [(int(x) / self.dbu, int(y) / self.dbu) for x, y in re.findall(r"\( (-?\d+) (-?\d+) \)", text)]
+            if len(corners) % 2:
+                self.unread.append(text)
+            self.regions[unescape(name)] = [corners[i] + corners[i + 1] for i in range(0, len(corners) - 1, 2)]
 
 
 def unescape(name):
@@ -151,14 +220,23 @@ def unescape(name):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--layout", choices=sorted(LAYOUTS), default="base",
+                        help="base for the 3:2 core, square for the derivative")
     parser.add_argument("--setup", default="flow/setup.tcl")
-    parser.add_argument("--label-side", choices=("east", "north"), default="east",
-                        help="east for revision A, north for revision B")
-    parser.add_argument("--netlist", default="build/flow/synth/ccl.v",
-                        help="synthesized netlist, for the constants of the macro pins")
+    parser.add_argument("--label-side", choices=("east", "north"),
+                        help="east for revision A (default), north for revision B; north on the square")
+    parser.add_argument("--netlist",
+                        help="synthesized netlist, for the constants of the macro pins and the square's "
+                             "utilization (default: the layout's)")
+    parser.add_argument("--limits", help="sign-off limits with the square's die area goal (default: the layout's)")
     parser.add_argument("--stage", choices=("placed", "final"), default="final",
                         help="placed skips the clock trunk, which the tree stage builds")
     arguments = parser.parse_args()
+    layout = LAYOUTS[arguments.layout]
+    netlist = arguments.netlist or layout.netlist
+    label_side = arguments.label_side or ("north" if layout.name == "square" else "east")
+    if layout.name == "square" and label_side != "north":
+        parser.error("the square has its label pins on the north edge")
 
     lef = Lef([CELL_LEF] + MACRO_LEFS)
     design = Def(arguments.def_file)
@@ -181,10 +259,16 @@ def main():
     die_width, die_height = max(xs) - min(xs), max(ys) - min(ys)
     rows = core_box(arguments.def_file, design.dbu)
     core_width, core_height = rows[2] - rows[0], rows[3] - rows[1]
-    aspect = core_width / core_height
-    report.append(f"core {core_width:.2f} x {core_height:.2f} um, aspect {aspect:.3f}")
-    if abs(aspect - ASPECT) > ASPECT_TOLERANCE:
-        faults.append(f"outline: core aspect {aspect:.3f}, wanted {ASPECT} +- {ASPECT_TOLERANCE}")
+    if layout.name == "base":
+        aspect = core_width / core_height
+        report.append(f"core {core_width:.2f} x {core_height:.2f} um, aspect {aspect:.3f}")
+        if abs(aspect - ASPECT) > ASPECT_TOLERANCE:
+            faults.append(f"outline: core aspect {aspect:.3f}, wanted {ASPECT} +- {ASPECT_TOLERANCE}")
+    else:
+        report.append(f"die {die_width:.2f} x {die_height:.2f} um, core {core_width:.2f} x {core_height:.2f} um")
+        if abs(die_width - die_height) > SITE + 1e-6:
+            faults.append(f"outline: die {die_width:.2f} x {die_height:.2f} um is not square within one {SITE} um site")
+        faults += check_die_area(die_width * die_height, arguments.limits or layout.limits, report)
 
     cell_area = macro_area = 0.0
     macros = {}
@@ -200,10 +284,13 @@ def main():
             macros[name] = (master, location)
         else:
             cell_area += width * height
-    utilization = (cell_area + macro_area) / (core_width * core_height)
-    report.append(f"utilization {100 * utilization:.1f} % ({cell_area:.0f} um2 cells, {macro_area:.0f} um2 macros)")
-    if not UTILIZATION[0] <= utilization <= UTILIZATION[1]:
-        faults.append(f"outline: utilization {100 * utilization:.1f} %, wanted {100 * UTILIZATION[0]:.0f} to {100 * UTILIZATION[1]:.0f} %")
+    if layout.name == "base":
+        utilization = (cell_area + macro_area) / (core_width * core_height)
+        report.append(f"utilization {100 * utilization:.1f} % ({cell_area:.0f} um2 cells, {macro_area:.0f} um2 macros)")
+        if not UTILIZATION[0] <= utilization <= UTILIZATION[1]:
+            faults.append(f"outline: utilization {100 * utilization:.1f} %, wanted {100 * UTILIZATION[0]:.0f} to {100 * UTILIZATION[1]:.0f} %")
+    else:
+        faults += check_swap_utilization(netlist, lef, core_width * core_height, report)
 
     # ------------------------------------------------------------------------
     # Macros: count, place, orientation
@@ -221,48 +308,12 @@ def main():
     counts = {master: sum(1 for m, _ in macros.values() if m == master) for master in (STORE, TABLE, LINE)}
     if counts != {STORE: 6, TABLE: 1, LINE: 2}:
         faults.append(f"macros: expected 6, 1 and 2 of the three masters, found {counts}")
-
-    def facing(name):
-        master, (_, _, orient) = macros[name]
-        edge = pin_edge(lef, master)
-        flipped = orient in ("FS", "S")
-        if edge == "bottom":
-            return "north" if flipped else "south"
-        if edge == "top":
-            return "south" if flipped else "north"
-        return "sideways"
-
-    for name, (master, _) in macros.items():
-        if master in (TABLE, LINE) and name in boxes and facing(name) != "north":
-            faults.append(f"macros: {name} faces {facing(name)}, its pins must face north")
-    stores = sorted((n for n, (m, _) in macros.items() if m == STORE and n in boxes), key=lambda n: (boxes[n][0], -boxes[n][1]))
-    columns = {}
-    for name in stores:
-        columns.setdefault(round(boxes[name][0], 1), []).append(name)
-    if len(columns) != 2:
-        faults.append(f"macros: the label store stands in {len(columns)} columns, not two")
-    for left, column in columns.items():
-        column.sort(key=lambda n: -boxes[n][1])
-        wanted = ["south", "north", "south"]
-        for name, direction in zip(column, wanted):
-            if facing(name) != direction:
-                faults.append(f"macros: {name} faces {facing(name)}, wanted {direction}")
-        if len(column) >= 2:
-            channel = boxes[column[0]][1] - boxes[column[1]][3]
-            report.append(f"label store channel at x {left}: {channel:.2f} um")
-            if not STORE_CHANNEL[0] <= channel <= STORE_CHANNEL[1]:
-                faults.append(f"macros: shared channel of {channel:.1f} um at x {left}")
-        if abs(boxes[column[0]][3] - rows[3]) > 0.01:
-            faults.append(f"macros: label store column at x {left} does not reach the north edge")
-    table = [n for n, (m, _) in macros.items() if m == TABLE and n in boxes]
-    if table and (abs(boxes[table[0]][2] - rows[2]) > 0.01 or abs(boxes[table[0]][1] - rows[1]) > 0.01):
-        faults.append("macros: the table is not in the south-east corner")
-    if table and any(boxes[n][2] > boxes[table[0]][0] for n, (m, _) in macros.items() if m == LINE and n in boxes):
-        faults.append("macros: a line buffer lies east of the table's west edge")
-    north_east = (rows[2] - 300.0, rows[3] - 300.0)
-    for name, box in boxes.items():
-        if box[2] > north_east[0] and box[3] > north_east[1]:
-            faults.append(f"macros: {name} lies in the north-east corner")
+    if layout.name == "base":
+        faults += check_columns(lef, macros, boxes, rows, report)
+    else:
+        faults += check_store_column(lef, macros, boxes, rows, report)
+        faults += check_square_buffers(design, lef, macros, boxes, rows, report)
+        faults += check_channels(design, macros, boxes, report)
 
     # ------------------------------------------------------------------------
     # Halos
@@ -300,7 +351,7 @@ def main():
         if base in ("rng_valid", "rng_ready", "rng_data"):
             wanted = "west"
         elif base.startswith("lbl_"):
-            wanted = arguments.label_side
+            wanted = label_side
         else:
             wanted = "south"
         if side != wanted:
@@ -311,23 +362,36 @@ def main():
     if south and south[0][1] != "clk":
         faults.append(f"pins: the westmost south pin is {south[0][1]}, not clk")
     east = sorted((y, n) for n, (s, _, y, _) in sides.items() if s == "east")
-    if arguments.label_side == "east" and east and east[-1][1] != "lbl_valid":
+    if label_side == "east" and east and east[-1][1] != "lbl_valid":
         faults.append(f"pins: the northmost east pin is {east[-1][1]}, not lbl_valid")
 
-    # Revision B's label pins stay on the macro-free span of the north edge
-    if arguments.label_side == "north":
-        span = max((box[2] for box in boxes.values() if box[3] > die_height / 2), default=0.0)
-        for name, (side, x, _, _) in sides.items():
-            if name.startswith("lbl_") and side == "north" and x <= span:
-                faults.append(f"pins: {name} at x {x:.2f} lies over the macros, west of {span:.2f}")
-        report.append(f"north pins east of x {span:.2f} um")
-    if "rng_valid" in sides and not (0.3 * die_height <= sides["rng_valid"][2] <= 0.7 * die_height):
-        faults.append("pins: the range pins are not in the middle of the west edge")
+    if layout.name == "square":
+        column = [boxes[name] for name, (master, _) in macros.items() if master == STORE and name in boxes]
+        column_east = max((box[2] for box in column), default=0.0)
+        column_bottom = min((box[1] for box in column), default=die_height)
+        for name, (side, x, y, _) in sorted(sides.items()):
+            if name.startswith("lbl_") and side == "north" and x <= column_east:
+                faults.append(f"pins: {name} at x {x:.2f} lies over the label store, west of {column_east:.2f}")
+            if name.split("[")[0] in ("rng_valid", "rng_ready", "rng_data") and side == "west" and y >= column_bottom:
+                faults.append(f"pins: {name} at y {y:.2f} lies beside the label store, above {column_bottom:.2f}")
+        report.append(f"label pins east of x {column_east:.2f} um, range pins below y {column_bottom:.2f} um")
+    else:
+        # Revision B's label pins stay on the macro-free span of the north edge
+        if label_side == "north":
+            span = max((box[2] for box in boxes.values() if box[3] > die_height / 2), default=0.0)
+            for name, (side, x, _, _) in sides.items():
+                if name.startswith("lbl_") and side == "north" and x <= span:
+                    faults.append(f"pins: {name} at x {x:.2f} lies over the macros, west of {span:.2f}")
+            report.append(f"north pins east of x {span:.2f} um")
+        if "rng_valid" in sides and not (0.3 * die_height <= sides["rng_valid"][2] <= 0.7 * die_height):
+            faults.append("pins: the range pins are not in the middle of the west edge")
 
     # ------------------------------------------------------------------------
     # Registers placed by their pins
     # ------------------------------------------------------------------------
     faults += check_anchors(design, sides, report)
+    if layout.name == "square":
+        faults += check_label_anchors(design, sides, report)
 
     # ------------------------------------------------------------------------
     # Layers
@@ -360,19 +424,21 @@ def main():
     # ------------------------------------------------------------------------
     wiring = Wiring(design)
     if arguments.stage == "final":
-        faults += check_trunk(design, lef, wiring, sides, report)
+        faults += check_trunk(design, lef, wiring, sides, layout, report)
     else:
         report.append("not checked at placement: clock trunk")
 
     # ------------------------------------------------------------------------
     # Scan enable tree
     # ------------------------------------------------------------------------
-    faults += check_enable(design, wiring, report)
+    faults += check_enable(design, wiring, layout, report)
 
     # ------------------------------------------------------------------------
     # SRAM ties
     # ------------------------------------------------------------------------
-    faults += check_ties(design, lef, wiring, macros, boxes, arguments.netlist, report)
+    faults += check_ties(design, lef, wiring, macros, boxes, netlist, report)
+    if layout.name == "square":
+        faults += check_channel_ties(design, wiring, macros, boxes, report)
 
     for line in report:
         print(line)
@@ -380,6 +446,235 @@ def main():
         print("FAIL", fault)
     print(f"check_floorplan: {len(faults)} faults")
     return 1 if faults else 0
+
+
+# ----------------------------------------------------------------------------
+# Outline of the square
+# ----------------------------------------------------------------------------
+def check_die_area(area, path, report):
+    if not os.path.isfile(path):
+        return [f"outline: no {path}, so the die area has no goal"]
+    try:
+        with open(path, "rb") as handle:
+            limits = tomllib.load(handle)
+    except tomllib.TOMLDecodeError as error:
+        return [f"outline: cannot read {path}, {error}"]
+    goals = [goal.get("max") for goal in limits.get("goal", []) if goal.get("figure") == "die_area_um2"]
+    if len(goals) != 1 or not isinstance(goals[0], (int, float)):
+        return [f"outline: {path} holds {len(goals)} die_area_um2 goals, wanted one with a max"]
+    report.append(f"die area {area:.0f} um2, goal {goals[0]:.0f} um2")
+    if area > goals[0]:
+        return [f"outline: die area {area:.0f} um2 exceeds the goal of {goals[0]:.0f} um2 in {path}"]
+    return []
+
+
+INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
+KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "reg", "endmodule"}
+
+
+def check_swap_utilization(path, lef, core_area, report):
+    """Utilization at the scan swap, from the synthesized netlist."""
+    if not os.path.isfile(path):
+        return [f"outline: no netlist {path}, so the utilization cannot be judged"]
+    text = open(path).read()
+    modules = re.findall(r"^\s*module\s+(\w+)", text, re.M)
+    if len(modules) != 1:
+        return [f"outline: {path} holds {len(modules)} modules, wanted one flat module"]
+    cell_area = macro_area = 0.0
+    swapped, unknown = 0, set()
+    for master, _ in INSTANCE.findall(text):
+        if master in KEYWORDS:
+            continue
+        if master in SCAN_TWINS:
+            master = SCAN_TWINS[master]
+            swapped += 1
+        if master not in lef.size:
+            unknown.add(master)
+            continue
+        width, height = lef.size[master]
+        if master in (STORE, TABLE, LINE):
+            macro_area += width * height
+        elif not PHYSICAL.match(master):
+            cell_area += width * height
+    if unknown:
+        return [f"outline: no LEF for {', '.join(sorted(unknown)[:5])} of {path}"]
+    if not cell_area or not macro_area:
+        return [f"outline: no cells or no macros in {path}"]
+    utilization = (cell_area + macro_area) / core_area
+    low, high = SQUARE_UTILIZATION
+    report.append(f"utilization {100 * utilization:.2f} % at the scan swap ({cell_area:.0f} um2 cells with "
+                  f"{swapped} flops as scan twins, {macro_area:.0f} um2 macros)")
+    if not low <= utilization <= high:
+        return [f"outline: utilization {100 * utilization:.2f} % at the scan swap, wanted {100 * low:.1f} to {100 * high:.1f} %"]
+    return []
+
+
+# ----------------------------------------------------------------------------
+# Macro arrangement
+# ----------------------------------------------------------------------------
+def facing(lef, macros, name):
+    master, (_, _, orient) = macros[name]
+    edge = pin_edge(lef, master)
+    flipped = orient in ("FS", "S")
+    if edge == "bottom":
+        return "north" if flipped else "south"
+    if edge == "top":
+        return "south" if flipped else "north"
+    return "sideways"
+
+
+def check_columns(lef, macros, boxes, rows, report):
+    """Base: two label store columns along the north edge, table and line
+    buffers on the south edge."""
+    faults = []
+    for name, (master, _) in macros.items():
+        if master in (TABLE, LINE) and name in boxes and facing(lef, macros, name) != "north":
+            faults.append(f"macros: {name} faces {facing(lef, macros, name)}, its pins must face north")
+    stores = sorted((n for n, (m, _) in macros.items() if m == STORE and n in boxes), key=lambda n: (boxes[n][0], -boxes[n][1]))
+    columns = {}
+    for name in stores:
+        columns.setdefault(round(boxes[name][0], 1), []).append(name)
+    if len(columns) != 2:
+        faults.append(f"macros: the label store stands in {len(columns)} columns, not two")
+    for left, column in columns.items():
+        column.sort(key=lambda n: -boxes[n][1])
+        wanted = ["south", "north", "south"]
+        for name, direction in zip(column, wanted):
+            if facing(lef, macros, name) != direction:
+                faults.append(f"macros: {name} faces {facing(lef, macros, name)}, wanted {direction}")
+        if len(column) >= 2:
+            channel = boxes[column[0]][1] - boxes[column[1]][3]
+            report.append(f"label store channel at x {left}: {channel:.2f} um")
+            if not STORE_CHANNEL[0] <= channel <= STORE_CHANNEL[1]:
+                faults.append(f"macros: shared channel of {channel:.1f} um at x {left}")
+        if abs(boxes[column[0]][3] - rows[3]) > 0.01:
+            faults.append(f"macros: label store column at x {left} does not reach the north edge")
+    table = [n for n, (m, _) in macros.items() if m == TABLE and n in boxes]
+    if table and (abs(boxes[table[0]][2] - rows[2]) > 0.01 or abs(boxes[table[0]][1] - rows[1]) > 0.01):
+        faults.append("macros: the table is not in the south-east corner")
+    if table and any(boxes[n][2] > boxes[table[0]][0] for n, (m, _) in macros.items() if m == LINE and n in boxes):
+        faults.append("macros: a line buffer lies east of the table's west edge")
+    north_east = (rows[2] - 300.0, rows[3] - 300.0)
+    for name, box in boxes.items():
+        if box[2] > north_east[0] and box[3] > north_east[1]:
+            faults.append(f"macros: {name} lies in the north-east corner")
+    return faults
+
+
+def store_pairs(macros, boxes):
+    """Label store macros from the north, two by two."""
+    stores = sorted((n for n, (m, _) in macros.items() if m == STORE and n in boxes), key=lambda n: -boxes[n][3])
+    return [tuple(stores[index:index + 2]) for index in range(0, len(stores) - 1, 2)]
+
+
+def bank_of(name):
+    match = re.search(r"g_bank\[(\d+)\]", name)
+    return int(match[1]) if match else None
+
+
+def check_store_column(lef, macros, boxes, rows, report):
+    """Square: one column of three pairs, flush west, from the north edge."""
+    faults = []
+    stores = sorted((n for n, (m, _) in macros.items() if m == STORE and n in boxes), key=lambda n: -boxes[n][3])
+    lefts = sorted({round(boxes[name][0], 2) for name in stores})
+    if len(stores) != 2 * STORE_PAIRS or len(lefts) != 1:
+        return [f"macros: the label store stands as {len(stores)} macros in {len(lefts)} columns, "
+                f"not one column of {2 * STORE_PAIRS}"]
+    if abs(lefts[0] - rows[0]) > 0.01:
+        faults.append(f"macros: the label store column at x {lefts[0]:.2f} is not flush with the west core edge "
+                      f"at {rows[0]:.2f}")
+    if abs(boxes[stores[0]][3] - rows[3]) > 0.01:
+        faults.append("macros: the label store column does not reach the north edge")
+
+    pairs = store_pairs(macros, boxes)
+    channels, gaps = [], []
+    for number, (upper, lower) in enumerate(pairs):
+        for name, direction in ((upper, "south"), (lower, "north")):
+            if facing(lef, macros, name) != direction:
+                faults.append(f"macros: {name} faces {facing(lef, macros, name)}, wanted {direction}")
+        if {bank_of(upper), bank_of(lower)} != {2 * number, 2 * number + 1}:
+            faults.append(f"macros: pair {number} from the north holds banks {bank_of(upper)} and {bank_of(lower)}, "
+                          f"wanted {2 * number} and {2 * number + 1}")
+        channel = boxes[upper][1] - boxes[lower][3]
+        channels.append(f"{channel:.2f} (banks {bank_of(upper)}/{bank_of(lower)})")
+        if not STORE_CHANNEL[0] <= channel <= STORE_CHANNEL[1]:
+            faults.append(f"macros: shared channel of {channel:.1f} um between {upper} and {lower}, "
+                          f"wanted {STORE_CHANNEL[0]:.0f} to {STORE_CHANNEL[1]:.0f}")
+        if number:
+            gap = boxes[pairs[number - 1][1]][1] - boxes[upper][3]
+            gaps.append(f"{gap:.2f}")
+            if gap < PAIR_GAP - 0.01:
+                faults.append(f"macros: pairs {number - 1} and {number} stand {gap:.2f} um apart, "
+                              f"wanted at least {PAIR_GAP:.0f}")
+    report.append(f"label store channels, um: {', '.join(channels)}; pairs apart, um: {', '.join(gaps)}")
+    return faults
+
+
+def check_square_buffers(design, lef, macros, boxes, rows, report):
+    """Square: table in the south-east corner facing north, range line
+    buffer on the south edge east of the south pins facing north, label
+    line buffer on the east edge above the table facing south."""
+    faults = []
+    table = [n for n, (m, _) in macros.items() if m == TABLE and n in boxes]
+    lines = [n for n, (m, _) in macros.items() if m == LINE and n in boxes]
+    range_line = [n for n in lines if "range" in n]
+    label_line = [n for n in lines if "range" not in n]
+    if len(table) != 1 or len(range_line) != 1 or len(label_line) != 1:
+        return [f"macros: {len(table)} table, {len(range_line)} range and {len(label_line)} label line buffers placed, "
+                f"wanted one each"]
+    table_name, range_line, label_line = table[0], range_line[0], label_line[0]
+    table = boxes[table_name]
+    for name, direction in ((table_name, "north"), (range_line, "north"), (label_line, "south")):
+        if facing(lef, macros, name) != direction:
+            faults.append(f"macros: {name} faces {facing(lef, macros, name)}, wanted {direction}")
+    if abs(table[2] - rows[2]) > 0.01 or abs(table[1] - rows[1]) > 0.01:
+        faults.append("macros: the table is not in the south-east corner")
+
+    xs, ys = design.die[0::2], design.die[1::2]
+    south = [place[0] for _, place, special in design.pins.values()
+             if not special and place and min(xs) + 1 < place[0] < max(xs) - 1 and place[1] <= min(ys) + 1]
+    box = boxes[range_line]
+    if abs(box[1] - rows[1]) > 0.01:
+        faults.append(f"macros: {range_line} is not on the south edge")
+    if south and box[0] <= max(south):
+        faults.append(f"macros: {range_line} at x {box[0]:.2f} lies within the south pins' span, "
+                      f"which ends at x {max(south):.2f}")
+    if box[2] > table[0]:
+        faults.append(f"macros: {range_line} lies east of the table's west edge")
+    box = boxes[label_line]
+    if abs(box[2] - rows[2]) > 0.01:
+        faults.append(f"macros: {label_line} is not on the east edge")
+    if box[1] < table[3]:
+        faults.append(f"macros: {label_line} at y {box[1]:.2f} is not above the table, which ends at y {table[3]:.2f}")
+    report.append(f"range line buffer from x {boxes[range_line][0]:.2f} um, south pins to x {max(south, default=0.0):.2f} um; "
+                  f"label line buffer from y {box[1]:.2f} um, table to y {table[3]:.2f} um")
+    return faults
+
+
+def check_channels(design, macros, boxes, report):
+    """Square: one box of the store_channel fence between the macros of
+    each pair."""
+    fence = design.regions.get("store_channel", [])
+    pairs = store_pairs(macros, boxes)
+    if len(fence) != STORE_PAIRS:
+        return [f"channels: store_channel has {len(fence)} boxes, wanted {STORE_PAIRS}"]
+    faults, held = [], {}
+    for x0, y0, x1, y1 in fence:
+        owners = [number for number, (upper, lower) in enumerate(pairs)
+                  if boxes[upper][0] - 0.01 <= x0 and x1 <= boxes[upper][2] + 0.01
+                  and boxes[lower][3] - 0.01 <= y0 and y1 <= boxes[upper][1] + 0.01]
+        if len(owners) != 1:
+            faults.append(f"channels: store_channel box ({x0:.2f}, {y0:.2f}) ({x1:.2f}, {y1:.2f}) lies in no pair's channel")
+            continue
+        held.setdefault(owners[0], []).append(y1 - y0)
+    for number, (upper, lower) in enumerate(pairs):
+        if len(held.get(number, [])) != 1:
+            faults.append(f"channels: the channel of banks {bank_of(upper)}/{bank_of(lower)} holds "
+                          f"{len(held.get(number, []))} store_channel boxes, wanted one")
+    report.append(f"store_channel: {len(fence)} boxes, "
+                  + ", ".join(f"{held[number][0]:.2f} um high (banks {bank_of(upper)}/{bank_of(lower)})"
+                              for number, (upper, lower) in enumerate(pairs) if len(held.get(number, [])) == 1))
+    return faults
 
 
 def core_box(path, dbu):
@@ -495,6 +790,10 @@ SPARE_COVER = 150.0
 SPARE_OUTPUTS = {"X", "Y"}
 
 
+def distance(location, point):
+    return ((location[0] - point[0]) ** 2 + (location[1] - point[1]) ** 2) ** 0.5
+
+
 def check_anchors(design, sides, report):
     """Reset synchronizer by rst_n; range capture registers and a spare
     cluster by the range pins (plan section 6.4)."""
@@ -503,9 +802,6 @@ def check_anchors(design, sides, report):
     def flops(pattern):
         return {name: location for name, (master, location) in design.components.items()
                 if re.fullmatch(pattern, name) and re.match(r"sg13g2_s?df", master)}
-
-    def distance(location, point):
-        return ((location[0] - point[0]) ** 2 + (location[1] - point[1]) ** 2) ** 0.5
 
     if "rst_n" not in sides:
         return ["anchors: rst_n is not placed"]
@@ -546,6 +842,37 @@ def check_anchors(design, sides, report):
     if gap > SPARE_WEST_REACH:
         faults.append(f"anchors: the nearest spare cell lies {gap:.1f} um from the range pins' centre, "
                       f"limit {SPARE_WEST_REACH:.0f}")
+    return faults
+
+
+def check_label_anchors(design, sides, report):
+    """Square: label port registers and a spare cluster under the label pins."""
+    faults = []
+    xs = [x for name, (side, x, _, _) in sides.items() if side == "north" and name.startswith("lbl_")]
+    if not xs:
+        return ["anchors: no label pin on the north edge"]
+    centre = ((min(xs) + max(xs)) / 2, max(y for _, _, y, _ in sides.values()))
+    ports = {name: location for name, (master, location) in design.components.items()
+             if re.fullmatch(r"u_pass_two\.(lbl_|frame_sent).*", name) and re.match(r"sg13g2_s?df", master)}
+    if len(ports) != LABEL_REGISTERS or None in ports.values():
+        faults.append(f"anchors: {len(ports)} placed label port registers, wanted {LABEL_REGISTERS}")
+    placed = [(distance(location, centre), name) for name, location in ports.items() if location]
+    if placed:
+        gap, name = max(placed)
+        report.append(f"anchors: {len(placed)} label port registers, the farthest {gap:.1f} um "
+                      f"from the label pins' centre ({name})")
+        if gap > LABEL_REACH:
+            faults.append(f"anchors: {name} lies {gap:.1f} um from the label pins' centre, limit {LABEL_REACH:.0f}")
+
+    spares = [(distance(location, centre), name) for name, (master, location) in design.components.items()
+              if name.startswith("spare_") and location]
+    if not spares:
+        return faults + ["anchors: no spare cell"]
+    gap, name = min(spares)
+    report.append(f"anchors: nearest spare cell {gap:.1f} um from the label pins' centre ({name})")
+    if gap > SPARE_NORTH_REACH:
+        faults.append(f"anchors: the nearest spare cell lies {gap:.1f} um from the label pins' centre, "
+                      f"limit {SPARE_NORTH_REACH:.0f}")
     return faults
 
 
@@ -683,14 +1010,6 @@ def clock_of(instance, pin_net, drivers):
 OUTPUTS = ("Q", "Q_N", "X", "Y", "GCLK", "L_HI", "L_LO")
 TRUNK = ("clkbuf_trunk_", "clkbuf_pad_")
 TRUNK_LOADS = ("clkbuf_trunk_", "clkbuf_pad_", "clkbuf_region_", "clkbuf_early")
-UNIT_REGIONS = [
-    ("u_range_input", "range"), ("u_range_line", "range"), ("u_edge_unit", "edge"),
-    ("u_label_store.g_bank[0]", "store_west"), ("u_label_store.g_bank[1]", "store_west"),
-    ("u_label_store.g_bank[2]", "store_west"), ("u_label_store.g_bank[3]", "store_east"),
-    ("u_label_store.g_bank[4]", "store_east"), ("u_label_store.g_bank[5]", "store_east"),
-    ("u_label_store", "edge"), ("u_label_core", "core"), ("u_pass_two", "pass"),
-    ("u_bus", "bus"), ("u_frame_control", "bus"), ("u_reset_sync", "reset"),
-]
 
 
 class Wiring:
@@ -785,7 +1104,7 @@ def region_sinks(wiring, root):
     return sinks
 
 
-def check_trunk(design, lef, wiring, sides, report):
+def check_trunk(design, lef, wiring, sides, layout, report):
     """Rules T1 to T3 of the clk trunk and its region roots."""
     faults = []
     components = design.components
@@ -821,11 +1140,11 @@ def check_trunk(design, lef, wiring, sides, report):
             source = f"port buffer {port_buffer}" if port_buffer else "port"
             faults.append(f"trunk T2: the clk {source} drives {', '.join(f'{i}/{p}' for i, p in beyond[:4]) or 'nothing'}"
                           f"{' and more' if len(beyond) > 4 else ''}, not clkbuf_trunk_root alone")
-    missing = [region for region in REGIONS if f"clkbuf_region_{region}" not in components]
+    missing = [region for region in layout.regions if f"clkbuf_region_{region}" not in components]
     if missing:
         faults.append(f"trunk T2: no region root for {', '.join(missing)}")
     distances = []
-    for region in REGIONS:
+    for region in layout.regions:
         root = f"clkbuf_region_{region}"
         if root not in components:
             continue
@@ -836,15 +1155,20 @@ def check_trunk(design, lef, wiring, sides, report):
         points = [centre(design, lef, sink) for sink in sinks]
         x, y = centre(design, lef, root)
         middle = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
-        if region in STORE_COLUMNS:
+        if region in layout.columns:
             # a column's centre lies on its macros, so its root stands
-            # under it, below the column's lower macro
-            lows = [components[macro][1][1] for macro in STORE_COLUMNS[region]
-                    if macro in components and components[macro][1]]
-            if len(lows) != len(STORE_COLUMNS[region]):
+            # under it, below the column's lower macro, or on the square
+            # off its east edge, where the channels open
+            places = [components[macro][1] for macro in layout.columns[region]
+                      if macro in components and components[macro][1]]
+            if len(places) != len(layout.columns[region]):
                 faults.append(f"trunk T2: the macros of {region} are not all placed")
                 continue
-            middle = (middle[0], min(lows) - MACRO_HALO)
+            if layout.name == "square":
+                east = max(place[0] for place in places) + lef.size[STORE][0]
+                middle = (east + MACRO_HALO + STORE_ROOT_OFFSET, middle[1])
+            else:
+                middle = (middle[0], min(place[1] for place in places) - MACRO_HALO)
         gap = abs(x - middle[0]) + abs(y - middle[1])
         distances.append(f"{region} {gap:.1f} ({len(sinks)})")
         if gap > REGION_REACH:
@@ -880,7 +1204,7 @@ def check_trunk(design, lef, wiring, sides, report):
             left += 1
         else:
             judged += 1
-    if missing == list(REGIONS):
+    if missing == list(layout.regions):
         faults.append("trunk T3: no region root, so no clock pin can be judged")
     capped(faults, "trunk T3", wrong)
     report.append(f"trunk: {judged} register and gate clock pins below one region root each"
@@ -889,14 +1213,7 @@ def check_trunk(design, lef, wiring, sides, report):
     return faults
 
 
-def unit_region(instance):
-    for prefix, region in UNIT_REGIONS:
-        if instance.startswith(prefix):
-            return region
-    return None
-
-
-def check_enable(design, wiring, report):
+def check_enable(design, wiring, layout, report):
     """Rules S1 and S2 of the scan enable tree."""
     faults = []
     components = design.components
@@ -904,12 +1221,12 @@ def check_enable(design, wiring, report):
     if port is None:
         return ["enable S1: no scan_en port"]
     roots = sorted(name for name in components if name.startswith("scanen_root_"))
-    branches = {f"scanen_branch_{region}": region for region in REGIONS if f"scanen_branch_{region}" in components}
+    branches = {f"scanen_branch_{region}": region for region in layout.regions if f"scanen_branch_{region}" in components}
 
     # S1 one branch root above every pin, the root chain above every branch
     if not roots:
         faults.append("enable S1: no scanen_root_ delay cell")
-    missing = [region for region in REGIONS if f"scanen_branch_{region}" not in components]
+    missing = [region for region in layout.regions if f"scanen_branch_{region}" not in components]
     if missing:
         faults.append(f"enable S1: no branch root for {', '.join(missing)}")
     wrong, branch_of = [], {}
@@ -940,7 +1257,7 @@ def check_enable(design, wiring, report):
         faults.append("enable S2: no pin lies below a branch root, so no region can be judged")
     strays = []
     for instance, branch in sorted(branch_of.items()):
-        region = unit_region(instance)
+        region = layout.unit_region(instance)
         if instance.startswith("spare_"):
             continue
         if region is None:
@@ -1128,6 +1445,40 @@ def check_ties(design, lef, wiring, macros, boxes, netlist, report):
     for macro in sorted(by_macro):
         report.append(f"ties: {macro} {by_macro[macro]}, farthest {farthest[macro]:.1f} um from its pin edge")
     report.append(f"ties: {len(ties)} on the SRAMs")
+    return faults
+
+
+
+def check_channel_ties(design, wiring, macros, boxes, report):
+    """Square: rule Y3 at each store channel, whose ties serve only the two
+    macros of its pair and never join them across it."""
+    components = design.components
+    ties = {}
+    for net, pins in design.nets.items():
+        cells = [instance for instance, _ in wiring.drivers.get(net, [])
+                 if components[instance][0] in ("sg13g2_tiehi", "sg13g2_tielo")]
+        served = {instance for instance, _ in pins if instance in macros}
+        if cells and served:
+            ties[net] = (cells, served)
+    wrong, counts = [], []
+    for upper, lower in store_pairs(macros, boxes):
+        label = f"banks {bank_of(upper)}/{bank_of(lower)}"
+        box = (boxes[upper][0], boxes[lower][3], boxes[upper][2], boxes[upper][1])
+        inside = 0
+        for net, (cells, served) in sorted(ties.items()):
+            if {upper, lower} <= served:
+                wrong.append(f"{net} of {cells[0]} crosses the channel of {label}")
+            for tie in cells:
+                location = components[tie][1]
+                if location is None or not (box[0] <= location[0] <= box[2] and box[1] <= location[1] <= box[3]):
+                    continue
+                inside += 1
+                if served - {upper, lower}:
+                    wrong.append(f"{tie} in the channel of {label} serves {', '.join(sorted(served - {upper, lower}))}")
+        counts.append(f"{label} {inside}")
+    faults = []
+    capped(faults, "ties Y3", wrong)
+    report.append(f"ties: in the store channels, {', '.join(counts)}")
     return faults
 
 
