@@ -451,20 +451,28 @@ def main():
 # ----------------------------------------------------------------------------
 # Outline of the square
 # ----------------------------------------------------------------------------
-def check_die_area(area, path, report):
+def die_area_goal(path):
+    """The die_area_um2 goal of a limits file, or None and the reason."""
     if not os.path.isfile(path):
-        return [f"outline: no {path}, so the die area has no goal"]
+        return None, f"no {path}, so the die area has no goal"
     try:
         with open(path, "rb") as handle:
             limits = tomllib.load(handle)
     except tomllib.TOMLDecodeError as error:
-        return [f"outline: cannot read {path}, {error}"]
+        return None, f"cannot read {path}, {error}"
     goals = [goal.get("max") for goal in limits.get("goal", []) if goal.get("figure") == "die_area_um2"]
     if len(goals) != 1 or not isinstance(goals[0], (int, float)):
-        return [f"outline: {path} holds {len(goals)} die_area_um2 goals, wanted one with a max"]
-    report.append(f"die area {area:.0f} um2, goal {goals[0]:.0f} um2")
-    if area > goals[0]:
-        return [f"outline: die area {area:.0f} um2 exceeds the goal of {goals[0]:.0f} um2 in {path}"]
+        return None, f"{path} holds {len(goals)} die_area_um2 goals, wanted one with a max"
+    return goals[0], None
+
+
+def check_die_area(area, path, report):
+    goal, error = die_area_goal(path)
+    if error:
+        return [f"outline: {error}"]
+    report.append(f"die area {area:.0f} um2, goal {goal:.0f} um2")
+    if area > goal:
+        return [f"outline: die area {area:.0f} um2 exceeds the goal of {goal:.0f} um2 in {path}"]
     return []
 
 
@@ -851,7 +859,7 @@ def check_label_anchors(design, sides, report):
     xs = [x for name, (side, x, _, _) in sides.items() if side == "north" and name.startswith("lbl_")]
     if not xs:
         return ["anchors: no label pin on the north edge"]
-    centre = ((min(xs) + max(xs)) / 2, max(y for _, _, y, _ in sides.values()))
+    centre = (sum(xs) / len(xs), max(y for _, _, y, _ in sides.values()))
     ports = {name: location for name, (master, location) in design.components.items()
              if re.fullmatch(r"u_pass_two\.(lbl_|frame_sent).*", name) and re.match(r"sg13g2_s?df", master)}
     if len(ports) != LABEL_REGISTERS or None in ports.values():

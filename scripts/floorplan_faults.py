@@ -10,18 +10,51 @@ import sys
 
 import check_floorplan as floorplan
 
+
+class Fault:
+    def __init__(self, function, title, expected, pattern=None, argument=None, tree=False):
+        self.function = function
+        self.title = title
+        self.expected = expected
+        self.pattern = pattern
+        self.argument = argument
+        self.tree = tree
+
+
 FAULTS = {
-    "a": ("tie_across_channel", "tie net joined across a channel", {"Y3"}),
-    "b": ("tie_nine_pins", "tie net with nine pins", {"Y1"}),
-    "c": ("tie_two_values", "tie serving two values", {"Y2"}),
-    "d": ("gate_on_trunk", "clock gate moved onto a trunk net", {"T1"}),
-    "e": ("region_root_moved", "region root moved 500 um", {"T2"}),
-    "f": ("enable_bypass", "scan enable pin joined to the port net", {"S1"}),
-    "g": ("enable_other_branch", "scan enable pin moved to another region's branch", {"S2"}),
-    "h": ("region_below_region", "region root fed from another region root", {"T3"}),
+    "a": Fault("tie_across_channel", "tie net joined across a channel", {"Y3"}),
+    "b": Fault("tie_nine_pins", "tie net with nine pins", {"Y1"}),
+    "c": Fault("tie_two_values", "tie serving two values", {"Y2"}),
+    "d": Fault("gate_on_trunk", "clock gate moved onto a trunk net", {"T1"}, tree=True),
+    "e": Fault("region_root_moved", "region root moved 500 um", {"T2"}, tree=True),
+    "f": Fault("enable_bypass", "scan enable pin joined to the port net", {"S1"}),
+    "g": Fault("enable_other_branch", "scan enable pin moved to another region's branch", {"S2"}),
+    "h": Fault("region_below_region", "region root fed from another region root", {"T3"}, tree=True),
+}
+
+# The square keeps b to h and has its own faults for the rules that it
+# changed, one for each of its store channels.
+SQUARE_FAULTS = {
+    "a": Fault("pair_tie_crossed", "tie net joined across the channel of banks 0/1", {"Y3"}, "crosses the channel", 0),
+    **{letter: FAULTS[letter] for letter in "bcdefgh"},
+    "i": Fault("pair_tie_crossed", "tie net joined across the channel of banks 2/3", {"Y3"}, "crosses the channel", 1),
+    "j": Fault("pair_tie_crossed", "tie net joined across the channel of banks 4/5", {"Y3"}, "crosses the channel", 2),
+    "k": Fault("die_not_square", "die 0.96 um wider and 0.96 um lower", {"outline"}, "not square"),
+    "l": Fault("die_over_goal", "die grown past the die area goal", {"outline"}, "exceeds the goal"),
+    "m": Fault("netlist_grown", "netlist copy with one more line buffer macro", {"outline"}, "utilization"),
+    "n": Fault("label_line_flipped", "label line buffer turned to face north, its ties with it", {"macros"},
+               "faces north, wanted south"),
+    "o": Fault("channel_box_dropped", "store_channel fence without its southern box", {"channels"}),
+    "p": Fault("label_pin_over_store", "label pin moved over the label store", {"pins"}, "lies over the label store"),
+    "q": Fault("label_register_moved", "label port register moved 500 um", {"anchors"}, "label pins' centre"),
+    "r": Fault("label_spares_moved", "spare cells by the label pins moved 200 um south", {"anchors"},
+               "nearest spare cell lies"),
+    "s": Fault("region_root_moved", "label region root moved 500 um", {"T2"}, "clkbuf_region_label", "label", True),
+    "t": Fault("region_root_moved", "store region root moved 500 um", {"T2"}, "clkbuf_region_store", "store", True),
 }
 MOVE = 500.0         # um
-SPARE_NEAR = 100.0   # um, so that a moved region root keeps the spare cover
+SPARE_NEAR = 100.0   # um, so that a moved cell keeps the spare cover
+SPARE_DROP = 200.0   # um
 
 
 class CannotMake(Exception):
@@ -37,11 +70,17 @@ class Text:
             self.lines = handle.readlines()
         self.nets = {}
         self.components = {}
+        self.pins = {}
+        self.regions = {}
+        self.die = None
+        sections = {"COMPONENTS": self.components, "NETS": self.nets, "PINS": self.pins, "REGIONS": self.regions}
         section, start = None, None
         for index, line in enumerate(self.lines):
             stripped = line.strip()
             if section is None:
-                if stripped.split(" ")[0] in ("COMPONENTS", "NETS"):
+                if stripped.startswith("DIEAREA"):
+                    self.die = index
+                if stripped.split(" ")[0] in sections:
                     section = stripped.split(" ")[0]
                 continue
             if stripped.startswith("END " + section):
@@ -51,7 +90,7 @@ class Text:
                 start = index
             if stripped.endswith(";") and start is not None:
                 name = floorplan.unescape(self.lines[start].split()[1])
-                (self.nets if section == "NETS" else self.components)[name] = (start, index)
+                sections[section][name] = (start, index)
                 start = None
 
 
@@ -59,6 +98,7 @@ class Copy:
     def __init__(self, text):
         self.text = text
         self.edits = {}
+        self.netlist = None
 
     def line(self, index):
         return self.edits.get(index, self.text.lines[index])
@@ -83,10 +123,28 @@ class Copy:
     def move_pin(self, instance, pin, old, new):
         self.add(new, self.remove(old, instance, pin), pin)
 
-    def place(self, instance, x, y, dbu):
+    def place(self, instance, x, y, dbu, orient=None):
         start, _ = self.text.components[instance]
         line = self.line(start)
-        self.edits[start] = re.sub(r"\( -?\d+ -?\d+ \)", f"( {round(x * dbu)} {round(y * dbu)} )", line, count=1)
+        line = re.sub(r"\( -?\d+ -?\d+ \)", f"( {round(x * dbu)} {round(y * dbu)} )", line, count=1)
+        if orient:
+            line = re.sub(r"(\( -?\d+ -?\d+ \) )\w+", rf"\g<1>{orient}", line, count=1)
+        self.edits[start] = line
+
+    def place_port(self, port, x, y, dbu):
+        start, end = self.text.pins[port]
+        for index in range(start, end + 1):
+            line = self.line(index)
+            if re.search(r"\+ (PLACED|FIXED) \(", line):
+                self.edits[index] = re.sub(r"\+ (PLACED|FIXED) \( -?\d+ -?\d+ \)",
+                                           rf"+ \1 ( {round(x * dbu)} {round(y * dbu)} )", line, count=1)
+                return
+        raise CannotMake(f"{port} has no place")
+
+    def die(self, width, height, dbu):
+        line = self.line(self.text.die)
+        self.edits[self.text.die] = re.sub(r"\) \( -?\d+ -?\d+ \)", f") ( {round(width * dbu)} {round(height * dbu)} )",
+                                           line, count=1)
 
     def write(self, path):
         with open(path, "w") as handle:
@@ -98,7 +156,12 @@ class Copy:
 # Layout facts
 # ----------------------------------------------------------------------------
 class Layout:
-    def __init__(self, def_file, netlist):
+    def __init__(self, def_file, netlist, plan, limits, out):
+        self.netlist = netlist
+        self.plan = plan
+        self.limits = limits
+        self.out = out
+        self.text = Text(def_file)
         self.lef = floorplan.Lef([floorplan.CELL_LEF] + floorplan.MACRO_LEFS)
         self.design = floorplan.Def(def_file)
         self.wiring = floorplan.Wiring(self.design)
@@ -111,6 +174,7 @@ class Layout:
             if master in (floorplan.STORE, floorplan.TABLE, floorplan.LINE) and location:
                 width, height = self.lef.size[master]
                 self.macros[name] = (master, (location[0], location[1], location[0] + width, location[1] + height))
+        self.boxes = {name: box for name, (_, box) in self.macros.items()}
 
         # tie nets on one macro, each pin at the netlist's value: net -> (tie, value, macro, pins)
         self.ties = {}
@@ -190,7 +254,7 @@ def gate_on_trunk(layout, copy):
     trunk = sorted(net for net in wiring.drivers if (wiring.source(net) or "").startswith(floorplan.TRUNK))
     if not trunk:
         raise CannotMake("no trunk net")
-    roots = [f"clkbuf_region_{region}" for region in floorplan.REGIONS if f"clkbuf_region_{region}" in components]
+    roots = [f"clkbuf_region_{region}" for region in layout.plan.regions if f"clkbuf_region_{region}" in components]
     sinks = sorted(((len(found), root, found) for root in roots for found in [floorplan.region_sinks(wiring, root)]),
                    reverse=True)
     for _, root, found in sinks:
@@ -203,26 +267,38 @@ def gate_on_trunk(layout, copy):
     raise CannotMake("no clock gate below a region root")
 
 
-def region_root_moved(layout, copy):
+def moved_place(layout, instance):
+    """A place 500 um off in the core, clear of the halos and near a spare
+    cluster, or None."""
     components = layout.design.components
-    roots = [f"clkbuf_region_{region}" for region in floorplan.REGIONS if f"clkbuf_region_{region}" in components]
-    if not roots:
-        raise CannotMake("no region root")
     spares = [location for name, (_, location) in components.items() if name.startswith("spare_") and location]
     halo = floorplan.MACRO_HALO
+    master, (x, y, _) = components[instance]
+    width, height = layout.lef.size[master]
+    for dx, dy in ((MOVE, 0), (-MOVE, 0), (0, MOVE), (0, -MOVE)):
+        nx, ny = x + dx, y + dy
+        inside = layout.core[0] <= nx and nx + width <= layout.core[2] and layout.core[1] <= ny \
+            and ny + height <= layout.core[3]
+        clear = all(nx + width <= box[0] - halo or nx >= box[2] + halo or ny + height <= box[1] - halo
+                    or ny >= box[3] + halo for _, box in layout.macros.values())
+        near = any(abs(sx - nx) + abs(sy - ny) <= SPARE_NEAR for sx, sy, _ in spares)
+        if inside and clear and near:
+            return nx, ny
+    return None
+
+
+def region_root_moved(layout, copy, region=None):
+    components = layout.design.components
+    regions = [region] if region else layout.plan.regions
+    roots = [f"clkbuf_region_{name}" for name in regions if f"clkbuf_region_{name}" in components]
+    if not roots:
+        raise CannotMake(f"no region root{' for ' + region if region else ''}")
     for root in roots:
-        master, (x, y, _) = components[root]
-        width, height = layout.lef.size[master]
-        for dx, dy in ((MOVE, 0), (-MOVE, 0), (0, MOVE), (0, -MOVE)):
-            nx, ny = x + dx, y + dy
-            inside = layout.core[0] <= nx and nx + width <= layout.core[2] and layout.core[1] <= ny \
-                and ny + height <= layout.core[3]
-            clear = all(nx + width <= box[0] - halo or nx >= box[2] + halo or ny + height <= box[1] - halo
-                        or ny >= box[3] + halo for _, box in layout.macros.values())
-            near = any(abs(sx - nx) + abs(sy - ny) <= SPARE_NEAR for sx, sy, _ in spares)
-            if inside and clear and near:
-                copy.place(root, nx, ny, layout.design.dbu)
-                return f"{root} moved from ({x:.1f}, {y:.1f}) to ({nx:.1f}, {ny:.1f})"
+        x, y, _ = components[root][1]
+        place = moved_place(layout, root)
+        if place:
+            copy.place(root, *place, layout.design.dbu)
+            return f"{root} moved from ({x:.1f}, {y:.1f}) to ({place[0]:.1f}, {place[1]:.1f})"
     raise CannotMake("no free place 500 um from a region root")
 
 
@@ -251,7 +327,7 @@ def enable_other_branch(layout, copy):
         raise CannotMake("a single scan enable branch")
     port = wiring.ports.get("scan_en")
     for instance, (master, _) in sorted(components.items()):
-        region = floorplan.unit_region(instance)
+        region = layout.plan.unit_region(instance)
         if not master.startswith("sg13g2_sdf") or region is None:
             continue
         cells, end = wiring.climb(wiring.pin_net.get((instance, "SCE")), {port}, False)
@@ -265,7 +341,7 @@ def enable_other_branch(layout, copy):
 
 def region_below_region(layout, copy):
     wiring, components = layout.wiring, layout.design.components
-    roots = [f"clkbuf_region_{region}" for region in floorplan.REGIONS if f"clkbuf_region_{region}" in components]
+    roots = [f"clkbuf_region_{region}" for region in layout.plan.regions if f"clkbuf_region_{region}" in components]
     if not roots:
         raise CannotMake("no region root")
     if len(roots) < 2 or not all(wiring.output(root) and wiring.pin_net.get((root, "A")) for root in roots):
@@ -276,11 +352,159 @@ def region_below_region(layout, copy):
 
 
 # ----------------------------------------------------------------------------
+# Faults of the square
+# ----------------------------------------------------------------------------
+def pair_tie_crossed(layout, copy, number):
+    pairs = floorplan.store_pairs(layout.macros, layout.boxes)
+    if number >= len(pairs):
+        raise CannotMake(f"the label store has {len(pairs)} pairs")
+    upper, lower = pairs[number]
+    channel = (layout.boxes[upper][0], layout.boxes[lower][3], layout.boxes[upper][2], layout.boxes[upper][1])
+    for net in layout.tie_nets(upper):
+        tie, value, _, pins = layout.ties[net]
+        x, y, _ = layout.design.components[tie][1]
+        if len(pins) >= floorplan.TIE_PINS or not (channel[0] <= x <= channel[2] and channel[1] <= y <= channel[3]):
+            continue
+        for other in layout.tie_nets(lower, value):
+            far_pins = layout.ties[other][3]
+            copy.move_pin(lower, far_pins[0], other, net)
+            return f"{lower}/{far_pins[0]} joined to {net} of {tie} at ({x:.1f}, {y:.1f}), over the channel"
+    raise CannotMake(f"no tie of {upper} in its channel with a partner of the same value across it")
+
+
+def die_not_square(layout, copy):
+    width, height = layout.design.die[2], layout.design.die[3]
+    copy.die(width + 2 * floorplan.SITE, height - 2 * floorplan.SITE, layout.design.dbu)
+    return f"die {width:.2f} x {height:.2f} um made {width + 2 * floorplan.SITE:.2f} x {height - 2 * floorplan.SITE:.2f} um"
+
+
+def die_over_goal(layout, copy):
+    goal, error = floorplan.die_area_goal(layout.limits or layout.plan.limits)
+    if error:
+        raise CannotMake(error)
+    width, height = layout.design.die[2], layout.design.die[3]
+    grow = floorplan.SITE
+    while (width + grow) * (height + grow) <= goal:
+        grow += floorplan.SITE
+
+    # The pins on the east and north edges stay within 1 um of the edge.
+    if grow > 2 * floorplan.SITE:
+        raise CannotMake(f"the goal of {goal:.0f} um2 leaves more than two sites of growth")
+    copy.die(width + grow, height + grow, layout.design.dbu)
+    return f"die grown by {grow:.2f} um each way to {(width + grow) * (height + grow):.0f} um2, goal {goal:.0f} um2"
+
+
+def netlist_grown(layout, copy):
+    text = open(layout.netlist).read()
+    end = text.rfind("endmodule")
+    if end < 0:
+        raise CannotMake(f"no endmodule in {layout.netlist}")
+    path = os.path.join(layout.out, "m_netlist_grown.v")
+    with open(path, "w") as handle:
+        handle.write(text[:end] + f"  {floorplan.LINE} extra_line_buffer ( );\n" + text[end:])
+    copy.netlist = path
+    width, height = layout.lef.size[floorplan.LINE]
+    return f"{floorplan.LINE} extra_line_buffer added to the netlist copy {path}, {width * height:.0f} um2"
+
+
+def label_line_flipped(layout, copy):
+    components, dbu = layout.design.components, layout.design.dbu
+    lines = [name for name, (master, _) in layout.macros.items() if master == floorplan.LINE and "range" not in name]
+    if len(lines) != 1:
+        raise CannotMake(f"{len(lines)} label line buffers")
+    macro = lines[0]
+    x, y, orient = components[macro][1]
+    flipped = {"N": "FS", "FS": "N", "S": "FN", "FN": "S"}.get(orient)
+    if flipped is None:
+        raise CannotMake(f"{macro} stands in orientation {orient}")
+    copy.place(macro, x, y, dbu, flipped)
+
+    # ties mirrored about the macro's middle, so that rule Y3 still holds
+    box = layout.boxes[macro]
+    middle = (box[1] + box[3]) / 2
+    count = 0
+    for net, (tie, _, served, _) in sorted(layout.ties.items()):
+        if served != macro:
+            continue
+        tie_x, tie_y, _ = components[tie][1]
+        height = layout.lef.size[components[tie][0]][1]
+        copy.place(tie, tie_x, 2 * middle - tie_y - height, dbu)
+        count += 1
+    return f"{macro} turned from {orient} to {flipped}, {count} ties mirrored to its new pin edge"
+
+
+def channel_box_dropped(layout, copy):
+    if "store_channel" not in layout.text.regions:
+        raise CannotMake("no store_channel region")
+    start, end = layout.text.regions["store_channel"]
+    boxes = layout.design.regions.get("store_channel", [])
+    if len(boxes) < 2 or start != end:
+        raise CannotMake("the store_channel region is not one line of several boxes")
+    x0, y0, x1, y1 = min(boxes, key=lambda box: box[1])
+    dbu = layout.design.dbu
+    written = f" ( {round(x0 * dbu)} {round(y0 * dbu)} ) ( {round(x1 * dbu)} {round(y1 * dbu)} )"
+    line = copy.line(start)
+    if written not in line:
+        raise CannotMake("the southern box is not written as expected")
+    copy.edits[start] = line.replace(written, "", 1)
+    return f"box ({x0:.2f}, {y0:.2f}) ({x1:.2f}, {y1:.2f}) taken off store_channel"
+
+
+def label_pin_over_store(layout, copy):
+    column = [box for master, box in layout.macros.values() if master == floorplan.STORE]
+    pins = sorted((place[0], name) for name, (_, place, special) in layout.design.pins.items()
+                  if name.startswith("lbl_") and place and not special)
+    if not column or not pins:
+        raise CannotMake("no label store or no label pin")
+    x, name = pins[0]
+    y = layout.design.pins[name][1][1]
+    east = max(box[2] for box in column)
+    target = round((east - 20.0) / floorplan.SITE) * floorplan.SITE
+    copy.place_port(name, target, y, layout.design.dbu)
+    return f"{name} moved from x {x:.2f} to x {target:.2f}, west of the label store's east edge at {east:.2f}"
+
+
+def label_register_moved(layout, copy):
+    components = layout.design.components
+    ports = sorted(name for name, (master, location) in components.items()
+                   if re.fullmatch(r"u_pass_two\.(lbl_|frame_sent).*", name) and master.startswith("sg13g2_sdf")
+                   and location)
+    for name in ports:
+        place = moved_place(layout, name)
+        if place:
+            x, y, _ = components[name][1]
+            copy.place(name, *place, layout.design.dbu)
+            return f"{name} moved from ({x:.1f}, {y:.1f}) to ({place[0]:.1f}, {place[1]:.1f})"
+    raise CannotMake("no label port register with a free place 500 um away")
+
+
+def label_spares_moved(layout, copy):
+    components = layout.design.components
+    pins = [place for name, (_, place, special) in layout.design.pins.items()
+            if name.startswith("lbl_") and place and not special]
+    if not pins:
+        raise CannotMake("no label pin")
+    centre = (sum(x for x, _ in pins) / len(pins), max(y for _, y in pins))
+    moved = []
+    for name, (_, location) in sorted(components.items()):
+        if name.startswith("spare_") and location and floorplan.distance(location, centre) <= floorplan.SPARE_NORTH_REACH:
+            copy.place(name, location[0], location[1] - SPARE_DROP, layout.design.dbu)
+            moved.append(name)
+    if not moved:
+        raise CannotMake("no spare cell near the label pins")
+    clusters = sorted({re.match(r"spare_(\d+)_", name)[1] for name in moved}, key=int)
+    return f"{len(moved)} spare cells of cluster{'s' if len(clusters) > 1 else ''} {', '.join(clusters)} moved " \
+           f"{SPARE_DROP:.0f} um south"
+
+
+# ----------------------------------------------------------------------------
 # Check runs
 # ----------------------------------------------------------------------------
-def failing_rules(def_file, netlist):
+def failing_rules(def_file, netlist, arguments):
     command = [sys.executable, os.path.join(os.path.dirname(os.path.abspath(__file__)), "check_floorplan.py"),
-               "--def", def_file, "--netlist", netlist]
+               "--def", def_file, "--netlist", netlist, "--layout", arguments.layout, "--stage", arguments.stage]
+    if arguments.limits:
+        command += ["--limits", arguments.limits]
     result = subprocess.run(command, capture_output=True, text=True)
     lines = [line for line in result.stdout.splitlines() if line.startswith("FAIL ")]
     if result.returncode not in (0, 1) or (result.returncode == 1) != bool(lines):
@@ -297,48 +521,65 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--out", required=True, help="folder for the faulty copies")
-    parser.add_argument("--faults", default="".join(FAULTS), help="letters of the faults to make, a to h")
+    parser.add_argument("--layout", choices=sorted(floorplan.LAYOUTS), default="base")
+    parser.add_argument("--stage", choices=("placed", "final"), default="final",
+                        help="placed leaves out the faults of the clock trunk")
+    parser.add_argument("--limits", help="sign-off limits for the check, with the square's die area goal")
+    parser.add_argument("--faults", help="letters of the faults to make, all of the layout's by default")
     parser.add_argument("--check", action="store_true", help="run the check on the DEF and on each copy")
     arguments = parser.parse_args()
-    if not arguments.faults or set(arguments.faults) - set(FAULTS):
-        parser.error(f"--faults takes letters of {''.join(FAULTS)}")
+    faults = SQUARE_FAULTS if arguments.layout == "square" else FAULTS
+    letters = arguments.faults if arguments.faults is not None else "".join(faults)
+    if not letters or set(letters) - set(faults):
+        parser.error(f"--faults takes letters of {''.join(faults)}")
     os.makedirs(arguments.out, exist_ok=True)
 
-    layout = Layout(arguments.def_file, arguments.netlist)
-    text = Text(arguments.def_file)
-    made, unmade, missed = {}, 0, 0
-    for letter in arguments.faults:
-        name, title, _ = FAULTS[letter]
-        copy = Copy(text)
+    layout = Layout(arguments.def_file, arguments.netlist, floorplan.LAYOUTS[arguments.layout], arguments.limits,
+                    arguments.out)
+    made, unmade, missed, skipped = {}, 0, 0, 0
+    for letter in letters:
+        fault = faults[letter]
+        if fault.tree and arguments.stage == "placed":
+            print(f"({letter}) {fault.title}: needs the clock tree, left out at placement")
+            skipped += 1
+            continue
+        copy = Copy(layout.text)
         try:
-            change = globals()[name](layout, copy)
+            if fault.argument is None:
+                change = globals()[fault.function](layout, copy)
+            else:
+                change = globals()[fault.function](layout, copy, fault.argument)
         except CannotMake as reason:
-            print(f"({letter}) {title}: cannot be made on this DEF, {reason}")
+            print(f"({letter}) {fault.title}: cannot be made on this DEF, {reason}")
             unmade += 1
             continue
-        path = os.path.join(arguments.out, f"{letter}_{name}.def")
+        path = os.path.join(arguments.out, f"{letter}_{fault.function}.def")
         copy.write(path)
-        made[letter] = path
-        print(f"({letter}) {title}: {change}")
+        made[letter] = (path, copy.netlist or arguments.netlist)
+        print(f"({letter}) {fault.title}: {change}")
     if not arguments.check:
         return 1 if unmade else 0
 
-    base = failing_rules(arguments.def_file, arguments.netlist)
+    base = failing_rules(arguments.def_file, arguments.netlist, arguments)
+    base_lines = {line for lines in base.values() for line in lines}
     print(f"unedited DEF fails: {', '.join(sorted(base)) or 'nothing'}")
-    for letter, path in made.items():
-        _, title, expected = FAULTS[letter]
-        rules = failing_rules(path, arguments.netlist)
-        added = set(rules) - set(base)
-        shown = added == expected and not expected & set(base)
+    for letter, (path, netlist) in made.items():
+        fault = faults[letter]
+        rules = failing_rules(path, netlist, arguments)
+        added = {rule: [line for line in lines if line not in base_lines] for rule, lines in rules.items()}
+        added = {rule: lines for rule, lines in added.items() if lines}
+        matched = fault.pattern is None or any(re.search(fault.pattern, line) for lines in added.values() for line in lines)
+        shown = set(added) == fault.expected and matched
         missed += not shown
         verdict = "fails as expected" if shown else "does not fail as expected"
-        print(f"({letter}) {title}: {verdict}, new failures {', '.join(sorted(added)) or 'none'}, "
-              f"wanted {', '.join(sorted(expected))}")
+        print(f"({letter}) {fault.title}: {verdict}, new failures {', '.join(sorted(added)) or 'none'}, "
+              f"wanted {', '.join(sorted(fault.expected))}")
         for rule in sorted(added):
-            for line in rules[rule]:
+            for line in added[rule]:
                 print(f"    {line}")
-    print(f"floorplan_faults: {len(made) - missed} of {len(arguments.faults)} faults shown, "
-          f"{missed} not as expected, {unmade} cannot be made on this DEF")
+    print(f"floorplan_faults: {len(made) - missed} of {len(letters)} faults shown, "
+          f"{missed} not as expected, {unmade} cannot be made on this DEF"
+          + (f", {skipped} left out at placement" if skipped else ""))
     return 1 if missed or unmade else 0
 
 
