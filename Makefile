@@ -5,6 +5,8 @@
 THREADS ?= 8
 DESIGN  ?= design.json
 BUILD   := build/flow
+LAYOUT  ?= base
+export FLOW_LAYOUT := $(LAYOUT)
 TOP     := $(shell python3 scripts/design_files.py $(DESIGN) top)
 RTL_FILES    := $(shell python3 scripts/design_files.py $(DESIGN) files)
 RTL_INCLUDES := $(shell python3 scripts/design_files.py $(DESIGN) inc)
@@ -21,6 +23,7 @@ include eco/revb.mk
 include eco/allones.mk
 include eco/metal_eco.mk
 include handoff/handoff.mk
+include flow/square.mk
 
 .PHONY: all synth floorplan place cts route eco final ci-flow ci check-floorplan check-layout floorplan-faults \
         equivalence early early-125mhz signoff check-clock-slew power-summary picture floorplan-picture spare-map bench bench-allones bench-srams bench-store mult6 density scan-shift reset-x FORCE
@@ -32,10 +35,11 @@ all: final
 # A stage runs again only when the content of one of its inputs changes.
 $(STAMPS)/%.sum: FORCE
 	@mkdir -p $(STAMPS) $(LOGS)
-	@python3 scripts/stamp.py $@ $(filter-out FORCE,$^) value="threads=$(THREADS)"
+	@python3 scripts/stamp.py $@ $(filter-out FORCE,$^) value="threads=$(THREADS)" value="layout=$(LAYOUT)"
 
-FLOW_SDC    := constraints/ccl_func_125mhz.sdc
-FLOW_COMMON := flow/setup.tcl $(FLOW_SDC) constraints/ccl_func_common.sdc
+FLOW_SDC    ?= constraints/ccl_func_125mhz.sdc
+export FLOW_CONSTRAINTS := $(FLOW_SDC)
+FLOW_COMMON := flow/setup.tcl flow/layouts/$(LAYOUT).tcl $(FLOW_SDC) constraints/ccl_func_common.sdc
 
 $(STAMPS)/synth.sum:     $(RTL_FILES) tools/synth.tcl tools/tools.mk $(FLOW_SDC) constraints/ccl_func_common.sdc
 $(STAMPS)/floorplan.sum: $(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/scan.tcl

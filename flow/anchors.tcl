@@ -12,7 +12,9 @@
 # - the range input's capture registers, beside the range pins on the west
 #   edge, so that the metal ECO's gates between rng_data and capture_return
 #   sit on a short path (the input budget at 125 MHz leaves revision B 4.0
-#   ns inside the block).
+#   ns inside the block);
+# - on the square, the label port registers under the label pins on the
+#   north edge, whose output budget is as tight.
 #
 # check_floorplan.py holds both places.
 
@@ -90,6 +92,21 @@ proc anchor_registers {} {
     set x [expr {[$core xMin] + [um 4.0]}]
     pack_cells $captures $x [expr {$centre - [um 8.0]}] [um 60.0]
     puts "anchors: [llength $captures] range capture registers at the west edge, centred on the range pins"
+
+    # Label port registers, north edge, centred under the label pins
+    if {$::label_side eq "north"} {
+        set ports [concat [flops_matching u_pass_two.lbl_*] [flops_matching u_pass_two.frame_sent*]]
+        if {[llength $ports] != 21} { error "anchors: expected 21 label port registers, found [llength $ports]" }
+        set west [lindex [port_centre lbl_ready] 0]
+        set east [lindex [port_centre lbl_valid] 0]
+        set width [um 120.0]
+        set area 0
+        foreach flop $ports { incr area [[$flop getMaster] getWidth] }
+        set rows [expr {int(ceil(double($area) / $width)) + 1}]
+        set height [[[row_at [$core yMin]] getSite] getHeight]
+        pack_cells $ports [expr {($west + $east) / 2 - $width / 2}] [expr {[$core yMax] - $rows * $height}] $width
+        puts "anchors: [llength $ports] label port registers at the north edge, under the label pins"
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -224,4 +241,42 @@ proc anchor_capture_cones {} {
         }
     }
     puts "anchors: $moved cells of the range capture cones set beside their registers"
+}
+
+# ----------------------------------------------------------------------------
+# Large clock gates at their registers
+# ----------------------------------------------------------------------------
+# Placement leaves a clock gate beside the logic of its enable, which on
+# the square put the edge unit's gate 350 um from the middle of its 472
+# registers and the label store's 650 um from its 105. The tree below such
+# a gate then starts with a long wire, and its registers came 0.4 to 0.6 ns
+# later than those of other gates, which the balancing could only match by
+# delaying the rest. A gate with at least the given number of registers is
+# set at their centroid; repair then takes up its enable path.
+proc centre_clock_gates {threshold} {
+    set block [ord::get_db_block]
+    set moved 0
+    foreach gate [$block getInsts] {
+        if {![string match sg13g2_*lgcp* [[$gate getMaster] getName]]} continue
+        set net [[$gate findITerm GCLK] getNet]
+        if {$net eq "NULL"} continue
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            lassign [$iterm getAvgXY] found x y
+            lappend xs $x
+            lappend ys $y
+        }
+        if {[llength $xs] < $threshold} continue
+        set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        lassign [$gate getLocation] old_x old_y
+        $gate setLocation [expr {$x - [[$gate getMaster] getWidth] / 2}] $y
+        $gate setPlacementStatus PLACED
+        puts [format "anchors: %s moved %.0f um to the centroid of its %d registers" [$gate getName] \
+                  [expr {(abs($x - $old_x) + abs($y - $old_y)) / 1000.0}] [llength $xs]]
+        incr moved
+    }
+    puts "anchors: $moved clock gates at their registers"
 }

@@ -58,22 +58,30 @@ proc channel_cells {macros} {
     dict values $cells
 }
 
-# The upper and middle macros of each column, by their place.
+# The macros on either side of each channel, by their place.
 proc channel_macros {} {
     set group [[ord::get_db_block] findGroup store_channel]
     set region [$group getRegion]
-    set box [lindex [$region getBoundaries] 0]
     set macros {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {![[$inst getMaster] isBlock]} continue
         set macro_box [$inst getBBox]
-        if {[$macro_box xMin] < [$box xMax] && [$macro_box xMax] > [$box xMin]
-            && ([$macro_box yMax] <= [$box yMin] + [um 20.0] && [$macro_box yMax] >= [$box yMin] - [um 20.0]
-                || [$macro_box yMin] >= [$box yMax] - [um 20.0] && [$macro_box yMin] <= [$box yMax] + [um 20.0])} {
-            lappend macros $inst
+        foreach box [$region getBoundaries] {
+            if {[$macro_box xMin] < [$box xMax] && [$macro_box xMax] > [$box xMin]
+                && ([$macro_box yMax] <= [$box yMin] + [um 20.0] && [$macro_box yMax] >= [$box yMin] - [um 20.0]
+                    || [$macro_box yMin] >= [$box yMax] - [um 20.0] && [$macro_box yMin] <= [$box yMax] + [um 20.0])} {
+                lappend macros $inst
+                break
+            }
         }
     }
     return $macros
+}
+
+# Boxes of the channel fence, each as {x_min y_min x_max y_max}
+proc channel_fence_boxes {} {
+    set region [[[ord::get_db_block] findGroup store_channel] getRegion]
+    lmap box [$region getBoundaries] { list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }
 }
 
 # A cell outside the channel whose output feeds only channel cells (a clock

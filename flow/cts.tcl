@@ -22,8 +22,7 @@ read_constraints
 set block  [ord::get_db_block]
 set group  [$block findGroup store_channel]
 set region [$group getRegion]
-set box    [lindex [$region getBoundaries] 0]
-set fence  [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+set fence  [channel_fence_boxes]
 set members [$group getInsts]
 foreach inst $members {
     $group removeInst $inst
@@ -90,7 +89,9 @@ set_propagated_clock [all_clocks]
 
 set region [odb::dbRegion_create $block store_channel]
 $region setRegionType EXCLUSIVE
-odb::dbBox_create $region {*}$fence
+foreach box $fence {
+    odb::dbBox_create $region {*}$box
+}
 set group [odb::dbGroup_create $region store_channel]
 foreach inst $members {
     $group addInst $inst
@@ -99,9 +100,12 @@ foreach inst $members {
 # The channel macros' buffers stay beside their pins, inside the fence.
 foreach inst $macro_buffers {
     lassign [$inst getLocation] x y
-    if {$x >= [lindex $fence 0] && $x <= [lindex $fence 2]
-        && $y >= [lindex $fence 1] - [um 20.0] && $y <= [lindex $fence 3] + [um 20.0]} {
-        $group addInst $inst
+    foreach box $fence {
+        if {$x >= [lindex $box 0] && $x <= [lindex $box 2]
+            && $y >= [lindex $box 1] - [um 20.0] && $y <= [lindex $box 3] + [um 20.0]} {
+            $group addInst $inst
+            break
+        }
     }
 }
 update_channel_group

@@ -10,20 +10,39 @@ read_constraints
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# The core is 3:2 wide and sized for 53 % utilization at the first
-# synthesis with scan flops (the run record of the first layout derives it).
-# The margin holds the Metal5 and TopMetal1 ring between die and core and
-# is a whole number of sites and rows.
-set core_width  2199.84
-set core_height 1466.64
+# The base's core is 3:2 wide and sized for 53 % utilization at the first
+# synthesis with scan flops (the run record of the first layout derives
+# it). A square core is sized here for its utilization, counting every
+# flop as its scan twin and the macros in. The margin holds the Metal5 and
+# TopMetal1 ring between die and core and is a whole number of sites and
+# rows.
 set core_margin 30.24
+set site_width  0.48
+set row_height  3.78
+source flow/scan.tcl
 
-set site_width 0.48
-set row_height 3.78
-set core_width  [expr {round($core_width / $site_width) * $site_width}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
-set die_width   [expr {$core_width + 2 * $core_margin}]
-set die_height  [expr {$core_height + 2 * $core_margin}]
+if {[info exists core_utilization]} {
+    set swap_area 0.0
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[dict exists $scan_twins [$master getName]]} {
+            set master [[ord::get_db] findMaster [dict get $scan_twins [$master getName]]]
+        }
+        set swap_area [expr {$swap_area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+    }
+    set side [expr {sqrt($swap_area / $core_utilization)}]
+    set core_height [expr {round($side / $row_height) * $row_height}]
+    set core_width  [expr {round($core_height / $site_width) * $site_width}]
+    puts [format "outline: %.0f um2 of cells and macros at the scan swap, core %.2f x %.2f um, %.2f %%" \
+              $swap_area $core_width $core_height [expr {100.0 * $swap_area / ($core_width * $core_height)}]]
+} else {
+    lassign $core_size core_width core_height
+    set core_width  [expr {round($core_width / $site_width) * $site_width}]
+    set core_height [expr {round($core_height / $row_height) * $row_height}]
+}
+set die_width  [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
 
 initialize_floorplan -site CoreSite \
     -die_area  [list 0 0 $die_width $die_height] \
@@ -44,7 +63,6 @@ set_layers
 # ----------------------------------------------------------------------------
 # Scan flops
 # ----------------------------------------------------------------------------
-source flow/scan.tcl
 swap_scan_flops
 
 # ----------------------------------------------------------------------------

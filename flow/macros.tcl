@@ -123,9 +123,16 @@ proc input_pins {macros} {
 
 source flow/channel.tcl
 
+# The base shares a channel between the upper and middle macros of each
+# column, the square between the two macros of each pair.
+if {$store_plan eq "columns"} {
+    set channel_pairs {{0 1} {3 4}}
+} else {
+    set channel_pairs {{0 1} {2 3} {4 5}}
+}
 set channel_macros {}
-foreach column {0 1} {
-    lappend channel_macros [lindex $store_macros [expr {3 * $column}]] [lindex $store_macros [expr {3 * $column + 1}]]
+foreach pair $channel_pairs {
+    foreach bank $pair { lappend channel_macros [lindex $store_macros $bank] }
 }
 set channel_members [channel_cells $channel_macros]
 set channel_area 0.0
@@ -136,29 +143,52 @@ foreach inst $channel_members {
 # A delay cell takes 14.5 um2.
 set delay_cells [input_pins $channel_macros]
 set channel_area [expr {$channel_area + 14.5 * $delay_cells}]
-set channel_length [expr {(2 * $store_width) / double($dbu)}]
+set channel_length [expr {([llength $channel_pairs] * $store_width) / double($dbu)}]
 set channel_um [expr {max(40.0, $channel_area / 0.5 / $channel_length)}]
 set row_height [um 3.78]
 set channel_height [expr {int(ceil([um $channel_um] / double($row_height))) * $row_height + 2 * $macro_halo}]
 puts "channel: [llength $channel_members] cells and $delay_cells delay cells, [format %.0f $channel_area] um2, [format %.1f $channel_um] um of cells, [expr {$channel_height / double($dbu)}] um with halos"
 
 # ----------------------------------------------------------------------------
-# Label store: two columns of three along the north edge
+# Label store
 # ----------------------------------------------------------------------------
-# Upper macros face down and middle ones up, into the shared channel. Bottom
-# macros face down, toward the labeler.
-set upper_y  [expr {$core_top - $store_height}]
-set middle_y [expr {$upper_y - $channel_height - $store_height}]
-set bottom_y [expr {$middle_y - $stack_gap - $store_height}]
-foreach column {0 1} {
-    set x [expr {$core_left + $west_gap + $column * ($store_width + $column_gap)}]
-    lassign [lrange $store_macros [expr {3 * $column}] [expr {3 * $column + 2}]] upper middle bottom
-    place_at $upper  $x $upper_y  south
-    place_at $middle $x $middle_y north
-    place_at $bottom $x $bottom_y south
+# Base: two columns of three along the north edge. Upper macros face down
+# and middle ones up, into the shared channel. Bottom macros face down,
+# toward the labeler.
+# Square: one column of three pairs on the west edge. The upper macro of a
+# pair faces down and the lower one up, into the pair's channel, which
+# opens east to the logic.
+set channel_boxes {}
+if {$store_plan eq "columns"} {
+    set upper_y  [expr {$core_top - $store_height}]
+    set middle_y [expr {$upper_y - $channel_height - $store_height}]
+    set bottom_y [expr {$middle_y - $stack_gap - $store_height}]
+    foreach column {0 1} {
+        set x [expr {$core_left + $west_gap + $column * ($store_width + $column_gap)}]
+        lassign [lrange $store_macros [expr {3 * $column}] [expr {3 * $column + 2}]] upper middle bottom
+        place_at $upper  $x $upper_y  south
+        place_at $middle $x $middle_y north
+        place_at $bottom $x $bottom_y south
+    }
+    set store_left  [expr {$core_left + $west_gap}]
+    set store_right [expr {$store_left + 2 * $store_width + $column_gap}]
+    lappend channel_boxes [list $store_left [expr {$middle_y + $store_height + $macro_halo}] \
+                               $store_right [expr {$upper_y - $macro_halo}]]
+} else {
+    set store_left  $core_left
+    set store_right [expr {$store_left + $store_width}]
+    set upper_y [expr {$core_top - $store_height}]
+    foreach pair $channel_pairs {
+        lassign $pair upper lower
+        set lower_y [expr {$upper_y - $channel_height - $store_height}]
+        place_at [lindex $store_macros $upper] $store_left $upper_y south
+        place_at [lindex $store_macros $lower] $store_left $lower_y north
+        lappend channel_boxes [list $store_left [expr {$lower_y + $store_height + $macro_halo}] \
+                                   $store_right [expr {$upper_y - $macro_halo}]]
+        set bottom_y $lower_y
+        set upper_y [expr {$lower_y - $stack_gap - $store_height}]
+    }
 }
-set store_left  [expr {$core_left + $west_gap}]
-set store_right [expr {$store_left + 2 * $store_width + $column_gap}]
 
 # ----------------------------------------------------------------------------
 # Equivalence table: south-east corner, pins up
@@ -169,10 +199,12 @@ set table_x [expr {$core_right - [$table_master getWidth]}]
 place_at $table $table_x $core_bottom north
 
 # ----------------------------------------------------------------------------
-# Line buffers: south centre, west of the table, pins up
+# Line buffers
 # ----------------------------------------------------------------------------
-# The range line sits west, toward the edge unit, and the label line east,
-# toward the labeler.
+# Base: both on the south edge west of the table, pins up, the range line
+# west toward the edge unit and the label line east toward the labeler.
+# Square: the range line on the south edge west of the table, the label
+# line on the east edge above the table, facing it across the labeler.
 set range_lines [lsearch -all -inline -glob -nocase [lmap inst $line_macros {$inst getName}] *range*]
 if {[llength $range_lines] != 1} {
     error "expected one line buffer on the range path, found [llength $range_lines]"
@@ -181,10 +213,17 @@ set line_macros [lsort -command {apply {{a b} {
     expr {[string match -nocase *range* [$b getName]] - [string match -nocase *range* [$a getName]]}
 }}} $line_macros]
 set line_width [[[lindex $line_macros 0] getMaster] getWidth]
-set x [expr {$table_x - $table_gap - 2 * $line_width - $line_gap}]
-foreach line $line_macros {
-    place_at $line $x $core_bottom north
-    set x [expr {$x + $line_width + $line_gap}]
+if {$store_plan eq "columns"} {
+    set x [expr {$table_x - $table_gap - 2 * $line_width - $line_gap}]
+    foreach line $line_macros {
+        place_at $line $x $core_bottom north
+        set x [expr {$x + $line_width + $line_gap}]
+    }
+} else {
+    lassign $line_macros range_line label_line
+    place_at $range_line [expr {$table_x - $table_gap - $line_width}] $core_bottom north
+    set label_y [expr {$core_bottom + [$table_master getHeight] + 2 * $macro_halo + [um $labeler_depth]}]
+    place_at $label_line [expr {$core_right - $line_width}] $label_y south
 }
 
 # ----------------------------------------------------------------------------
@@ -200,18 +239,21 @@ foreach inst [concat $store_macros $table_macros $line_macros] {
         [expr {min($core_right,  [$box xMax] + $macro_halo)}] [expr {min($core_top,    [$box yMax] + $macro_halo)}]
 }
 
-# The gaps beside the columns carry the wires that leave the channel, and
-# take no cells.
-odb::dbBlockage_create $block [expr {$store_left + $store_width}] [expr {$bottom_y - $macro_halo}] \
-    [expr {$store_left + $store_width + $column_gap}] $core_top
-odb::dbBlockage_create $block $core_left [expr {$bottom_y - $macro_halo}] $store_left $core_top
+# The base's gaps beside the columns carry the wires that leave the
+# channel, and take no cells.
+if {$store_plan eq "columns"} {
+    odb::dbBlockage_create $block [expr {$store_left + $store_width}] [expr {$bottom_y - $macro_halo}] \
+        [expr {$store_left + $store_width + $column_gap}] $core_top
+    odb::dbBlockage_create $block $core_left [expr {$bottom_y - $macro_halo}] $store_left $core_top
+}
 
-# The shared channel is a fence that only its own cells enter. Repair, hold
-# and clock buffers join its group before each later legalization.
+# The shared channels are a fence that only their own cells enter. Repair,
+# hold and clock buffers join its group before each later legalization.
 set region [odb::dbRegion_create $block store_channel]
 $region setRegionType EXCLUSIVE
-odb::dbBox_create $region $store_left [expr {$middle_y + $store_height + $macro_halo}] \
-    $store_right [expr {$upper_y - $macro_halo}]
+foreach box $channel_boxes {
+    odb::dbBox_create $region {*}$box
+}
 set group [odb::dbGroup_create $region store_channel]
 foreach inst $channel_members {
     $group addInst $inst

@@ -36,6 +36,9 @@ puts "ties: [remove_idle_ties] ties of synthesis removed"
 global_placement -incremental -density $place_density -skip_io
 anchor_capture_cones
 place_macro_ties [um 12.0]
+if {$gate_centre_registers > 0} {
+    centre_clock_gates $gate_centre_registers
+}
 
 # ----------------------------------------------------------------------------
 # Scan chains

@@ -8,6 +8,10 @@ set macros   {RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
               RM_IHPSG13_2P_1024x32_c2_bm_bist}
 set build    $::env(FLOW_BUILD)
 
+# Each outline of the block has its own settings.
+set layout [expr {[info exists ::env(FLOW_LAYOUT)] ? $::env(FLOW_LAYOUT) : "base"}]
+source flow/layouts/$layout.tcl
+
 set_thread_count $::env(THREADS)
 
 # ----------------------------------------------------------------------------
@@ -129,7 +133,7 @@ proc read_extracted {name} {
 # so it is built and repaired at the 125 MHz grade, whose period, stream
 # budgets and period-long bounds are each the tighter of the two; hold and
 # the bus side are the same in both.
-set flow_sdc constraints/ccl_func_125mhz.sdc
+set flow_sdc [expr {[info exists ::env(FLOW_CONSTRAINTS)] ? $::env(FLOW_CONSTRAINTS) : "constraints/ccl_func_125mhz.sdc"}]
 proc read_constraints {} {
     set ::ccl_scan_en_free 1
     with_output_to_variable messages { read_sdc $::flow_sdc }

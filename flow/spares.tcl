@@ -62,7 +62,9 @@ proc box_inside {a b} {
 proc spare_fit {x y width segments obstacles fence} {
     set height [expr {2 * $::spare_row_height}]
     set box [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
-    if {[boxes_overlap $box $fence] && ![box_inside $box $fence]} { return {} }
+    foreach fence_box $fence {
+        if {[boxes_overlap $box $fence_box] && ![box_inside $box $fence_box]} { return {} }
+    }
     foreach obstacle $obstacles {
         if {[boxes_overlap $box $obstacle]} { return {} }
     }
@@ -141,37 +143,52 @@ proc place_spare_clusters {} {
         set box [$inst getBBox]
         lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
-    set group [$block findGroup store_channel]
-    set fence_box [lindex [[$group getRegion] getBoundaries] 0]
-    set fence [list [$fence_box xMin] [$fence_box yMin] [$fence_box xMax] [$fence_box yMax]]
+    set fence [channel_fence_boxes]
 
-    # One grid row runs along the middle of the label store channel.
+    # One grid row runs along the middle of a label store channel. Where
+    # the channels repeat, the row pitch divides their pitch, so that a row
+    # runs along each of them.
     set core [$block getCoreArea]
     set pitch_x [um $::spare_pitch_x]
     set pitch_y [um $::spare_pitch_y]
+    set channel_ys [lsort -integer [lmap box $fence {expr {([lindex $box 1] + [lindex $box 3]) / 2}}]]
+    if {[llength $channel_ys] > 1} {
+        set channel_pitch [expr {[lindex $channel_ys 1] - [lindex $channel_ys 0]}]
+        set pitch_y [expr {$channel_pitch / int(ceil(double($channel_pitch) / $pitch_y))}]
+    }
     set columns [expr {int(ceil(double([$core dx]) / $pitch_x))}]
-    set channel_y [expr {([$fence_box yMin] + [$fence_box yMax]) / 2}]
+    set channel_y [lindex $channel_ys 0]
     set first_y [expr {$channel_y - int(($channel_y - [$core yMin]) / $pitch_y) * $pitch_y}]
     set reach [expr {max($pitch_x, $pitch_y) / 2}]
 
     set cluster 0
     set dropped 0
 
-    # Two clusters by query beside the range pins, just north and south of
-    # the range capture registers, so that the metal ECO's gates between
-    # rng_data and capture_return sit by the pins.
-    set pin_low  [lindex [port_centre rng_valid] 1]
-    set pin_high [lindex [port_centre {rng_data[31]}] 1]
-    set pin_y [expr {($pin_low + $pin_high) / 2}]
-    set west_x [expr {[$core xMin] + $width / 2 + [um 4.0]}]
-    foreach offset {24.0 -28.0} {
-        set best [spare_nearest_free $west_x [expr {$pin_y + [um $offset]}] [um 40.0]]
-        if {$best eq {}} { error "spares: no room for a cluster beside the range pins" }
-        lassign $best distance x y orients
-        lappend obstacles [list $x $y [expr {$x + $width}] [expr {$y + 2 * $::spare_row_height}]]
-        create_spare_cluster $cluster $x $y $orients [box_inside [list $x $y $x $y] $fence]
-        puts "spares: cluster $cluster beside the range pins at ([format %.2f [expr {$x / 1000.0}]], [format %.2f [expr {$y / 1000.0}]])"
-        incr cluster
+    # Clusters by query beside the stream pins: north and south of the
+    # range capture registers, so that the metal ECO's gates between
+    # rng_data and capture_return sit by the pins, and on the square south
+    # of the label port registers.
+    foreach {pins offsets} $::spare_pin_clusters {
+        if {$pins eq "range"} {
+            set pin_low  [lindex [port_centre rng_valid] 1]
+            set pin_high [lindex [port_centre {rng_data[31]}] 1]
+            set anchor_x [expr {[$core xMin] + $width / 2 + [um 4.0]}]
+            set anchor_y [expr {($pin_low + $pin_high) / 2}]
+        } else {
+            set pin_west [lindex [port_centre lbl_ready] 0]
+            set pin_east [lindex [port_centre lbl_valid] 0]
+            set anchor_x [expr {($pin_west + $pin_east) / 2}]
+            set anchor_y [expr {[$core yMax] - [um 20.0]}]
+        }
+        foreach offset $offsets {
+            set best [spare_nearest_free $anchor_x [expr {$anchor_y + [um $offset]}] [um 40.0]]
+            if {$best eq {}} { error "spares: no room for a cluster beside the $pins pins" }
+            lassign $best distance x y orients
+            lappend obstacles [list $x $y [expr {$x + $width}] [expr {$y + 2 * $::spare_row_height}]]
+            create_spare_cluster $cluster $x $y $orients [spare_in_fence $x $y $fence]
+            puts "spares: cluster $cluster beside the $pins pins at ([format %.2f [expr {$x / 1000.0}]], [format %.2f [expr {$y / 1000.0}]])"
+            incr cluster
+        }
     }
 
     for {set grid_y $first_y} {$grid_y < [$core yMax]} {incr grid_y $pitch_y} {
@@ -184,12 +201,19 @@ proc place_spare_clusters {} {
             }
             lassign $best distance x y orients
             lappend obstacles [list $x $y [expr {$x + $width}] [expr {$y + 2 * $::spare_row_height}]]
-            create_spare_cluster $cluster $x $y $orients [box_inside [list $x $y $x $y] $fence]
+            create_spare_cluster $cluster $x $y $orients [spare_in_fence $x $y $fence]
             incr cluster
         }
     }
     global_connect
-    puts "spares: $cluster clusters, two beside the range pins and the rest on a [format %.0f $::spare_pitch_x] x [format %.0f $::spare_pitch_y] um grid, $dropped grid points without room"
+    puts "spares: $cluster clusters, [expr {[llength [concat {*}[dict values $::spare_pin_clusters]]]}] beside the stream pins and the rest on a [format %.0f $::spare_pitch_x] x [format %.1f [expr {$pitch_y / 1000.0}]] um grid, $dropped grid points without room"
+}
+
+proc spare_in_fence {x y fence} {
+    foreach box $fence {
+        if {[box_inside [list $x $y $x $y] $box]} { return 1 }
+    }
+    return 0
 }
 
 proc create_spare_cluster {cluster x y orients in_fence} {

@@ -2,15 +2,19 @@
 # trunk.tcl : clock trunk and region roots of clk
 # ============================================================================
 
-set clock_regions {range edge store_west store_east core pass bus reset spare}
-set trunk_spacing 650.0
-
 # The label store's banks, whose capture gates stand in the channels and
 # at the lower macros' pin edges, form a region a column. The rest of the
-# label store lies beside the edge unit and shares its region.
+# label store lies beside the edge unit and shares its region. Where the
+# layout has a label region, the label port registers form it.
 proc unit_region {name} {
     if {[regexp {^u_label_store\.g_bank\\?\[([0-9]+)} $name -> bank]} {
-        return [expr {$bank < 3 ? "store_west" : "store_east"}]
+        dict for {region banks} $::store_regions {
+            if {$bank in $banks} { return $region }
+        }
+        return ""
+    }
+    if {$::label_region ne "" && [regexp {^u_pass_two\.(lbl_|frame_sent)} $name]} {
+        return $::label_region
     }
     switch -glob -- $name {
         u_range_input* - u_range_line* { return range }
@@ -136,18 +140,27 @@ proc build_clock_trunk {} {
         if {![dict exists $sinks $region]} { error "trunk: region $region has no sinks" }
     }
 
-    # A store column's centre lies on its macros, so its root stands under
-    # it, in the first row below the column's lower macro.
-    foreach {region banks} {store_west {0 1 2} store_east {3 4 5}} {
+    # A store column's centre lies on its macros, so its root stands beside
+    # it: in the first row below the column's lower macro where the column
+    # hangs from the north edge between logic, and off its east edge, where
+    # the channels open, when the column fills the west edge.
+    dict for {region banks} $::store_regions {
         set low ""
+        set east ""
         foreach bank $banks {
             set macro [$block findInst "u_label_store.g_bank\\\[$bank\\\].u_memory.u_macro"]
             if {$macro eq "NULL"} { error "trunk: no macro for bank $bank" }
             set bottom [[$macro getBBox] yMin]
             if {$low eq "" || $bottom < $low} { set low $bottom }
+            set right [[$macro getBBox] xMax]
+            if {$east eq "" || $right > $east} { set east $right }
         }
         lassign [dict get $centres $region] x y
-        dict set centres $region [list $x [expr {$low - [um 12.0] - [um 3.78] / 2}]]
+        if {$::store_plan eq "columns"} {
+            dict set centres $region [list $x [expr {$low - [um 12.0] - [um 3.78] / 2}]]
+        } else {
+            dict set centres $region [list [expr {$east + [um 12.0] + [um 10.0]}] $y]
+        }
     }
 
     set roots [dict create]
@@ -193,7 +206,7 @@ proc build_clock_trunk {} {
     trunk_buffer clkbuf_trunk_root sg13g2_buf_16 $pin $clock_net $root_net
 
     # hub
-    set east {edge store_west store_east core pass bus}
+    set east $::spine_regions
     set sum_x 0.0
     set sum_y 0.0
     foreach region $east {
@@ -247,23 +260,44 @@ proc fan_out_bank_clock {} {
     set gate [$block findInst $::bank_gate]
     set output [[$gate findITerm GCLK] getNet]
     set loads [net_sinks $output]
-    set columns [dict create west {} east {}]
+    set columns [dict create]
+    dict for {region banks} $::store_regions {
+        dict set columns [string map {store_ ""} $region] {}
+    }
     foreach iterm $loads {
         set macro [lindex [net_sinks [[[$iterm getInst] getFirstOutput] getNet]] 0]
-        dict lappend columns [expr {[unit_region [[$macro getInst] getName]] eq "store_west" ? "west" : "east"}] $iterm
+        dict lappend columns [string map {store_ ""} [unit_region [[$macro getInst] getName]]] $iterm
     }
+
+    # Base: each column's line ends at the middle of its top. Square: the
+    # line ends off the column's east edge, level with the middle of its
+    # macro buffers.
     set centres [dict create]
-    foreach column {west east} {
+    foreach column [dict keys $columns] {
         set points [lmap iterm [dict get $columns $column] {lrange [$iterm getAvgXY] 1 2}]
         set xs [lmap point $points {lindex $point 0}]
         set ys [lsort -integer [lmap point $points {lindex $point 1}]]
-        dict set centres $column [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [lindex $ys end]]
+        if {$::store_plan eq "columns"} {
+            dict set centres $column [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [lindex $ys end]]
+        } else {
+            set east 0
+            foreach iterm [dict get $columns $column] {
+                set macro [[lindex [net_sinks [[[$iterm getInst] getFirstOutput] getNet]] 0] getInst]
+                set east [expr {max($east, [[$macro getBBox] xMax])}]
+            }
+            dict set centres $column [list [expr {$east + [um 22.0]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+        }
     }
-    lassign [[[$block findInst clkbuf_region_store_west] findITerm A] getAvgXY] found west_x west_y
-    lassign [[[$block findInst clkbuf_region_store_east] findITerm A] getAvgXY] found east_x east_y
-    set gate_x [expr {($west_x + $east_x) / 2}]
-    set gate_y [expr {min($west_y, $east_y)}]
-    foreach column {west east} {
+    set root_xs {}
+    set root_ys {}
+    dict for {region banks} $::store_regions {
+        lassign [[[$block findInst clkbuf_region_$region] findITerm A] getAvgXY] found root_x root_y
+        lappend root_xs $root_x
+        lappend root_ys $root_y
+    }
+    set gate_x [expr {[tcl::mathop::+ {*}$root_xs] / [llength $root_xs]}]
+    set gate_y [tcl::mathfunc::min {*}$root_ys]
+    foreach column [dict keys $columns] {
         set lead [trunk_net clknet_bank_lead_$column]
         trunk_buffer clkbuf_bank_lead_$column sg13g2_buf_8 [list $gate_x $gate_y] $output $lead
         lassign [dict get $centres $column] centre_x centre_y

@@ -29,7 +29,8 @@ for macro in RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist \
              RM_IHPSG13_2P_1024x32_c2_bm_bist; do
   MODELS+=("$SRAMS/$macro.v")
 done
-RTL=$(python3 scripts/design_files.py design.json files) || fail "no RTL list in design.json"
+DESIGN_JSON="${DESIGN_JSON:-design.json}"
+RTL=$(python3 scripts/design_files.py "$DESIGN_JSON" files) || fail "no RTL list in $DESIGN_JSON"
 for file in "${MODELS[@]}" "$NETLIST" $RTL "$BENCH"; do
   [ -f "$file" ] || fail "missing $file"
 done
