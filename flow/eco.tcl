@@ -20,6 +20,11 @@ read_constraints
 # causes, so a pin whose extracted slew is over its limit gets a buffer of
 # its own beside it in the next round. Rounds go on while the extracted
 # layout misses setup or hold or leaves such violations, four at most.
+# The port delays count from the register nearest the mean arrival, which
+# the delays added to early branches move. A layout that asks for it reads
+# the constraints again after those delays and after each round's
+# extraction; the base keeps the reference of the stage's start, which put
+# its port paths within 0.03 ns of the final one.
 proc repair_round {slow_pins {early_pins {}}} {
     remove_fillers
     global_route -start_incremental
@@ -33,6 +38,9 @@ proc repair_round {slow_pins {early_pins {}}} {
                 -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
                 -buffer_name clkbuf_$kind -net_name clknet_$kind
         }
+    }
+    if {$::eco_port_reference eq "current"} {
+        read_constraints
     }
     foreach pin $slow_pins {
         set iterm [[ord::get_db_block] findITerm $pin]
@@ -166,6 +174,10 @@ for {set round 1} {$round <= 4} {incr round} {
     repair_round $slow_pins $early_pins
     set early_pins {}
     read_extracted 8_eco
+    if {$::eco_port_reference eq "current"} {
+        read_constraints
+        read_extracted 8_eco
+    }
     set macro_pins [slow_macro_pins]
     set slow_pins [lsort -unique [concat [lmap {line pin} [slew_violators] {set pin}] $macro_pins]]
     set violations [expr {[electrical_violations] + [llength $macro_pins]}]

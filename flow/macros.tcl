@@ -259,4 +259,35 @@ foreach inst $channel_members {
     $group addInst $inst
 }
 
+# ----------------------------------------------------------------------------
+# Pin columns
+# ----------------------------------------------------------------------------
+# The SRAM abstracts end each Metal2 signal pin 0.26 um inside the macro and
+# resume its column as an obstruction at 0.52 um, while the macros' GDS
+# carries the metal through. A router's access patch in that gap came
+# 0.045 um from the next pin's column at sign-off (M2.b) on the square,
+# whose last store pins are reached from the side. Where the layout asks
+# for it, the gap of each pin column is blocked on Metal2.
+if {$pin_column_guards} {
+    set guards 0
+    foreach inst [concat $store_macros $table_macros $line_macros] {
+        set transform [$inst getTransform]
+        foreach mterm [[$inst getMaster] getMTerms] {
+            if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+            foreach mpin [$mterm getMPins] {
+                foreach box [$mpin getGeometry] {
+                    if {[[$box getTechLayer] getName] ne "Metal2" || [$box yMin] != 0} continue
+                    set rect [odb::Rect]
+                    $rect init [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + [um 0.26]}]
+                    $transform apply $rect
+                    odb::dbObstruction_create $block [$box getTechLayer] \
+                        [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]
+                    incr guards
+                }
+            }
+        }
+    }
+    puts "macros: $guards Metal2 pin column gaps blocked"
+}
+
 save_stage 2_macros

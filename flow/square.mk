@@ -91,6 +91,7 @@ early-square-125mhz: square-place
 	@tail -3 $(SQUARE)/logs/early_125mhz.log
 
 # The square's flow through global placement, for continuous integration
-square-ci-flow: check-floorplan-square early-square early-square-125mhz
+SQUARE_FLOW_STEPS := check-floorplan-square early-square early-square-125mhz
+square-ci-flow: $(SQUARE_FLOW_STEPS)
 
 .DEFAULT_GOAL := $(SQUARE_GOAL)

@@ -260,18 +260,22 @@ proc fan_out_bank_clock {} {
     set gate [$block findInst $::bank_gate]
     set output [[$gate findITerm GCLK] getNet]
     set loads [net_sinks $output]
+    set lines [expr {[llength $::bank_lines] ? $::bank_lines : $::store_regions}]
     set columns [dict create]
-    dict for {region banks} $::store_regions {
-        dict set columns [string map {store_ ""} $region] {}
+    dict for {line banks} $lines {
+        dict set columns [string map {store_ ""} $line] {}
     }
     foreach iterm $loads {
         set macro [lindex [net_sinks [[[$iterm getInst] getFirstOutput] getNet]] 0]
-        dict lappend columns [string map {store_ ""} [unit_region [[$macro getInst] getName]]] $iterm
+        regexp {g_bank\\?\[([0-9]+)} [[$macro getInst] getName] -> bank
+        dict for {line banks} $lines {
+            if {$bank in $banks} { dict lappend columns [string map {store_ ""} $line] $iterm }
+        }
     }
 
-    # Base: each column's line ends at the middle of its top. Square: the
-    # line ends off the column's east edge, level with the middle of its
-    # macro buffers.
+    # Base: each column's line ends at the middle of its top. Square: each
+    # pair's line ends off the column's east edge, level with the middle of
+    # its macro buffers.
     set centres [dict create]
     foreach column [dict keys $columns] {
         set points [lmap iterm [dict get $columns $column] {lrange [$iterm getAvgXY] 1 2}]
