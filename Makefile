@@ -146,18 +146,22 @@ picture:
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/5_place.def PNG=$(BUILD)/5_place.png \
 	    openroad -no_init -exit scripts/picture.tcl > $(LOGS)/picture.log 2>&1
 
-# README pictures of both revisions and the placement by unit
+# README pictures of both revisions and the square, and their placement by unit
 FLOORPLAN_DEF      ?= $(BUILD)/final/ccl.def
 FLOORPLAN_REVB_DEF ?= $(REVB)/ccl.def
-FLOORPLAN_INPUTS   ?= $(BUILD)/final/ccl.gds $(REVB)/ccl.gds
+FLOORPLAN_SQUARE_DEF ?= $(SQUARE)/final/ccl.def
+FLOORPLAN_INPUTS   ?= $(BUILD)/final/ccl.gds $(REVB)/ccl.gds square
 PYTHON_EXE         ?= python3
 floorplan-picture: $(FLOORPLAN_INPUTS)
 	$(PYTHON_EXE) scripts/floorplan_picture.py --def $(FLOORPLAN_DEF) --png doc/ccl_layout.png \
 	    --title "revision A, label pins east"
 	$(PYTHON_EXE) scripts/floorplan_picture.py --def $(FLOORPLAN_REVB_DEF) --png doc/ccl_revb_layout.png \
 	    --title "revision B, label pins north"
+	$(PYTHON_EXE) scripts/floorplan_picture.py --def $(FLOORPLAN_SQUARE_DEF) --png doc/ccl_square_layout.png \
+	    --title "square derivative, label pins north"
 	python3 scripts/placement_by_unit.py --def $(FLOORPLAN_DEF) > $(BUILD)/placement_by_unit.txt
-	@cat $(BUILD)/placement_by_unit.txt
+	python3 scripts/placement_by_unit.py --def $(FLOORPLAN_SQUARE_DEF) > $(SQUARE)/placement_by_unit.txt
+	@cat $(BUILD)/placement_by_unit.txt $(SQUARE)/placement_by_unit.txt
 
 # Spare-cell map of the integration notes, with the gates that the metal
 # ECO of revision A uses
@@ -251,7 +255,9 @@ check-revb: $(REVB)/ccl.gds
 	klayout -zz -r scripts/check_gds.py -rd gds=$(REVB)/ccl.gds -rd top=ccl
 
 OWN_CHECKS := check-layout floorplan-faults check-clock-slew scan-shift reset-x check-revb equivalence-revb \
-              check-metal-eco check-revb-metal-eco equivalence-metal-eco equivalence-revb-metal-eco
+              check-metal-eco check-revb-metal-eco equivalence-metal-eco equivalence-revb-metal-eco \
+              check-layout-square floorplan-faults-square check-clock-slew-square scan-shift-square \
+              reset-x-square equivalence-square
 
 # The whole sign-off applies the release bars, under which nothing may be
 # open. SIGNOFF_FLAGS= gives a working run instead, which on IHP also keeps
@@ -293,7 +299,7 @@ power-summary:
 # Continuous integration
 # ----------------------------------------------------------------------------
 # Each step runs on its own, so that one failure leaves the rest to report.
-CI_STEPS := bench bench-allones bench-srams bench-store $(FLOW_STEPS)
+CI_STEPS := bench bench-allones bench-srams bench-store $(FLOW_STEPS) $(SQUARE_FLOW_STEPS)
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

@@ -123,3 +123,33 @@ ccl_revb_metal_eco_125mhz,setup_slack_ns,0.598745
 ccl_revb_metal_eco_125mhz,synth_cells,28153
 ccl_revb_metal_eco_125mhz,timed_endpoints,17783
 ccl_revb_metal_eco_125mhz,wire_length_um,2.10082e+06
+ccl_square,bench_drain_cycles,17362
+ccl_square,bench_frame_cycles,33862
+ccl_square,cell_area_um2,488910
+ccl_square,core_area_um2,2.82916e+06
+ccl_square,die_area_um2,3.03627e+06
+ccl_square,excepted_endpoints,778
+ccl_square,exceptions,17
+ccl_square,hold_slack_ns,0.09319
+ccl_square,max_delays_ns,70
+ccl_square,period_ns,10
+ccl_square,power_mw,12.8272
+ccl_square,setup_slack_ns,1.4493
+ccl_square,synth_cells,28171
+ccl_square,timed_endpoints,17806
+ccl_square,wire_length_um,2.32209e+06
+ccl_square_125mhz,bench_drain_cycles,17362
+ccl_square_125mhz,bench_frame_cycles,33862
+ccl_square_125mhz,cell_area_um2,488910
+ccl_square_125mhz,core_area_um2,2.82916e+06
+ccl_square_125mhz,die_area_um2,3.03627e+06
+ccl_square_125mhz,excepted_endpoints,778
+ccl_square_125mhz,exceptions,17
+ccl_square_125mhz,hold_slack_ns,0.09319
+ccl_square_125mhz,max_delays_ns,68
+ccl_square_125mhz,period_ns,8
+ccl_square_125mhz,power_mw,15.9608
+ccl_square_125mhz,setup_slack_ns,0.459069
+ccl_square_125mhz,synth_cells,28171
+ccl_square_125mhz,timed_endpoints,17806
+ccl_square_125mhz,wire_length_um,2.32209e+06
