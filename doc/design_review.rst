@@ -575,3 +575,64 @@ are given in the following table.
      - Run 018 on the release 1.3 DEF; ``make floorplan-faults`` on the
        release 1.4 layout in ``make signoff``.
      - runs 018 and 023
+
+7 Release 1.5 plan review
+=========================
+
+The plan of release 1.5 (a derivative layout in a square outline at 60 %
+utilization, label stream north, with the all-ones range code in its RTL,
+signed off as two new levels beside the eight of release 1.4) was reviewed
+once against the requirements, run 001 and the release 1.4 layouts. Its
+findings are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 20 9
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Run name
+   * - Q1
+     - high
+     - Two label store columns of 784.48 um in a 1,686 um core leave 117 um
+       for the west gap and the column gap, against the 200 um that run 001
+       needed for the wires leaving the shared channels. A 37 um column gap
+       (13 um of row after its halos) holds neither a label port register
+       nor a spare cluster, so the 150 um spare cover fails at about 210 um.
+     - One column of six on the west edge in three pairs, each pair sharing
+       a capture channel that opens east to the logic (implementation
+       plan, section 15.2). The fallback, two columns with the base's gaps
+       in a square derived from the floorplan and the 60 % target pending,
+       was not needed.
+     - Global route overflow after the tree and its tightest area in the
+       run records; the channel, gap and spare cover rules of the
+       floorplan check on the derivative (``make check-layout-square``,
+       ``make floorplan-faults-square``).
+     - runs 024, 025 and 027
+   * - Q2
+     - high
+     - With the label port registers at the north edge in the ``pass``
+       region, that region's root lands 81 to 95 % of the way to them, and
+       pass two's gate is fed through one buffer over 1,150 to 1,600 um
+       (0.45 to 0.85 ns of slew at slow against 0.25 ns), which leaves
+       about 100 gated registers 0.2 to 0.35 ns late.
+     - The label port registers form a clock region of their own on the
+       derivative, with its root at their centre, padded like the range
+       root. The region set is a setting of each layout, so that the base's
+       tree is unchanged (implementation plan, section 15.3).
+     - Region roots and arrivals by corner in the run records; the clock
+       tree slew check; sign-off's skew and port register figures; the
+       base's DEFs compared byte for byte.
+     - runs 025, 026 and 027
+   * - Q3
+     - medium
+     - Ten levels side by side need about 25 % more memory than the eight
+       that already lost one to the kernel in run 023.
+     - ``make signoff`` runs the levels in a pool sized from each level's
+       measured peak memory (scripts/signoff_pool.py, signoff/memory.csv).
+     - The release run: ten SIGNOFF PASS lines, exit status 0, no
+       out-of-memory line, the peak of each level recorded.
+     - runs 026 and 027

@@ -25,6 +25,10 @@ rarely loaded registers (section 13); ports, pins, outline and behaviour are
 those of release 1.1. Release 1.3 adds a 125 MHz speed grade (section 14):
 the same four layouts, one GDS each, are signed off with ``clk`` at 10 ns
 and at 8 ns, as eight levels, the 125 MHz ones named with ``_125mhz``.
+Release 1.5 adds a derivative layout in a square outline, with the label
+stream north and the all-ones range code in its RTL, as the levels
+``ccl_square`` and ``ccl_square_125mhz`` (section 15); the eight levels
+of release 1.4 are unchanged.
 
 2 Clocks and resets
 ===================
@@ -147,7 +151,8 @@ only the top's straps and rings.
 build/handoff/LEVEL/, for ``ccl``, ``ccl_revb`` and, from release 1.1, the
 metal ECO levels ``ccl_metal_eco`` and ``ccl_revb_metal_eco``, and from
 release 1.3 the same four at 125 MHz (``ccl_125mhz``, ``ccl_revb_125mhz``,
-``ccl_metal_eco_125mhz``, ``ccl_revb_metal_eco_125mhz``). A 125 MHz level's
+``ccl_metal_eco_125mhz``, ``ccl_revb_metal_eco_125mhz``), and from release
+1.5 the square derivative (``ccl_square``, ``ccl_square_125mhz``). A 125 MHz level's
 GDS, netlist, abstract, parasitics and pin order equal those of its 100 MHz
 level; its constraints and timing views are those of its grade. The files
 of each are given in the following table, named after the level.
@@ -471,3 +476,99 @@ equivalence table           1.210 ns    0.772 ns    0.517 ns
 label store banks           0.467 to    0.273 to    0.165 to
                             0.572 ns    0.369 ns    0.251 ns
 ==========================  ==========  ==========  ==========
+
+15 Square derivative
+====================
+
+Release 1.5 adds a derivative layout of the block for a square slot with
+the object tracker above it. It is a new full-mask layout with the all-ones
+range code of release 1.1 in its RTL (interface specification, section
+3.1), built by the same flow (implementation plan, section 15), and signed
+off as ``ccl_square`` at 100 MHz and ``ccl_square_125mhz`` at 125 MHz. The
+cell, module, ports, clocks and modes are those of the other levels, and
+the hand-off of each is built by ``make handoff`` as for the others
+(section 6), in build/handoff/ccl_square/ and
+build/handoff/ccl_square_125mhz/.
+
+The outline and the macros are given in the following table.
+
+========================================  ==========================================
+Item                                      Square derivative
+========================================  ==========================================
+die                                       1,742.40 x 1,742.58 um (3,036,271 um2)
+core                                      1,681.92 x 1,682.10 um, ring between
+label store                               one column of six on the west edge
+equivalence table                         south-east corner
+range and label line buffers              south edge west of the table; east edge
+                                          above the table
+supply pins                               TopMetal1 straps every 75.6 um from the
+                                          core's west edge, as in section 5
+========================================  ==========================================
+
+The pins are placed as in the following table (die coordinates). Each group
+runs at a fixed pitch, south and north from west to east, west from south to
+north, in the order of the table.
+
+====================================================  =======  ======================  =======
+Pins, in order                                        Edge     Span (um)               Layer
+====================================================  =======  ======================  =======
+``clk``                                               south    x 39.84                 Metal4
+``rst_n``, ``hclk``, ``hresetn``, AHB-Lite,           south    x 60.00 to 467.04,      Metal4
+``scan_en``, ``test_mode``, ``scan_in``,                       3.84 pitch
+``scan_out``, as on the base
+``rng_valid``, ``rng_ready``, ``rng_data[0..31]``     west     y 104.58 to 229.32,     Metal3
+                                                               3.78 pitch
+``lbl_ready``, ``lbl_data[0..15]``, ``lbl_row_end``,  north    x 1,231.20 to           Metal4
+``lbl_frame_start``, ``lbl_valid``                             1,304.16, 3.84 pitch
+====================================================  =======  ======================  =======
+
+The layout's pin order is written by its pin stage and by ``make handoff``
+(ccl_square_pins.txt). The port budgets are revision B's at each grade
+(section 3 and section 14): range 5.0, label 5.5 and AHB-Lite 9.0 ns each
+way at 100 MHz, and 4.0, 4.4 and 9.0 ns at 125 MHz.
+
+The clock tree and timing figures are given in the following table
+(sign-off, run 026, with the own checks' figures where stated).
+
+========================================  ==================================
+Figure                                    Square derivative
+========================================  ==================================
+``clk`` mean insertion at slow            2.102 ns (1.985 ns own check)
+``clk`` skew at slow                      0.335 ns (0.335 ns own check)
+registers from the mean                   0.170 ns, every register
+clock pin slew, largest at typ            96 ps
+slew at a tree pin, largest at slow       0.203 ns (own check)
+equivalence table's clock lead, slow      1.160 ns over the register mean
+label store banks' clock lead, slow       0.459 to 0.532 ns
+``hclk`` mean insertion at slow           1.680 ns
+setup at slow, 100 / 125 MHz              +1.449 / +0.459 ns
+hold at fast                              +0.093 ns
+scan shift setup at slow                  +7.413 ns
+========================================  ==================================
+
+As on the other layouts, the top must drive ``scan_en`` in shift mode
+within 0 and 10 ns of the ``clk`` edge at the block's mean insertion, as
+the shift constraints of the hand-off give; the block then keeps +7.413 ns
+of setup at slow and its hold at fast.
+
+The top should budget the derivative's power at the workload from the
+following table (sign-off, typical corner, run 026).
+
+========================================  ===========  ===========
+Group                                     100 MHz      125 MHz
+========================================  ===========  ===========
+whole block                               12.83 mW     15.96 mW
+clock tree                                3.76 mW      4.67 mW
+flops                                     4.90 mW      6.09 mW
+SRAM macros                               2.74 mW      3.42 mW
+other logic                               1.43 mW      1.79 mW
+energy of the workload                    25,720 nJ    25,610 nJ
+static drop, each rail                    0.064 %      0.080 %
+========================================  ===========  ===========
+
+The derivative's feed points for the drop analysis are the crossings of
+the top's TopMetal2 straps with its TopMetal1 straps
+(signoff/ccl_square.power.toml). It has 68 spare-cell clusters with the
+base's mix (section 11), one beside the range pins and one beside the
+label pins, and no logic cell lies farther than 113.8 um from one. It
+carries no metal ECO; the all-ones change is in its RTL.

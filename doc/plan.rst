@@ -1029,3 +1029,202 @@ floorplan check holds the mix, the ties, the open outputs, the spare flops'
 clock, enable and chain, and the 150 um cover, measured from the placed and
 the final DEF. The scan shift check flushes the chains with the spare flops
 on them.
+
+15 Square derivative
+====================
+
+15.1 Sources and outline
+------------------------
+
+A derivative chip places the block in a square slot with the object
+tracker above it, the arrangement that revision B was made for. The
+derivative is a new full-mask layout of the same block, built by the same
+flow scripts under the layout setting ``square`` (flow/layouts/square.tcl)
+in build/square/. Its RTL is the frozen RTL with the release 1.1 all-ones
+patch applied by make (build/allones/), as the metal ECO's reference is,
+since a new full-mask base takes that change in its RTL. Its bench is the
+patched bench of the metal ECO levels. It is built and repaired at 8.0 ns
+against revision B's port budgets at 125 MHz
+(constraints/ccl_revb_func_125mhz.sdc), and signed off as ``ccl_square``
+at 100 MHz and ``ccl_square_125mhz`` at 125 MHz. The base keeps its own
+settings (flow/layouts/base.tcl), and its four final DEFs rebuild from
+these scripts byte for byte.
+
+The floorplan stage sizes the core from the derivative's own synthesis for
+60 % utilization at the scan swap, by the definition of section 5
+(standard cells, with every flop counted as its scan twin, and macros,
+over the core). The figures of the following table are those of the
+first synthesis of the patched RTL (run 024). The estimate from the RTL
+freeze, (383,040 + 43,168 + 1,279,823) / 0.60, gave a core of about
+1,686 um a side.
+
+==========================================  =======================
+Item                                        Value
+==========================================  =======================
+standard cells after synthesis              375,693 um2
+scan swap                                   42,490 um2
+macros                                      1,279,823 um2
+cells and macros at the scan swap           1,698,006 um2
+core for 60 %, square                       2,830,010 um2, 1,682.3 um a side
+core, whole rows and sites                  1,681.92 x 1,682.10 um (445 rows)
+utilization at the scan swap                60.02 %
+margin from die to core                     30.24 um each side
+die                                         1,742.40 x 1,742.58 um
+die area                                    3,036,271 um2, 12.0 % under the base
+==========================================  =======================
+
+The core height is a whole number of rows and the width the nearest whole
+number of sites, so the die is square within 0.18 um. The die area, rounded
+up to 3,037,000 um2, is the ``die_area_um2`` goal of both derivative
+limits files.
+
+15.2 Floorplan
+--------------
+
+Two label store columns of 784.48 um need 80 + 1,568.96 + 120 um of core
+width, because the wires of the base's shared channels leave only through
+the gaps beside the columns (run 001). A 1,682 um core leaves 117 um for
+both gaps, and a 37 um column gap holds neither a port register nor a spare
+cluster. The derivative therefore stands the label store in one column of
+six on the west edge, in three pairs. The upper macro of each pair faces
+south and the lower one north, and the two share a capture channel that
+opens east to the logic. The channel is sized as in section 6.2: 1,253
+cells and 438 delay cells on 36,452 um2 over three channels of 784 um at
+half density give 31 um, so the 40 um minimum holds, 65.58 um with the
+halos. Pairs stand 24 um apart, two halos. The column is 1,392.78 um high
+and ends 289.32 um above the core's south edge.
+
+The macros and pins are placed as in the following table (die
+coordinates).
+
+===========================  ============================================  ========================
+Item                         Place                                         Pins face
+===========================  ============================================  ========================
+label store banks 0 to 5     x 30.24, from y 1,521.00 down to y 319.56,    pairs into their
+                             flush with the west and north core edges      channels
+equivalence table            south-east corner, x 1,026.67, y 30.24        north
+range line buffer            south edge, x 526.72, 80 um west of the       north
+                             table
+label line buffer            east edge, x 1,292.21, y 639.61, 200 um       south, across the
+                             above the table's halo                        labeler
+``clk``                      south edge, x 39.84                           --
+bus, resets, test, scan      south edge, x 60.00 to 467.04, 3.84 um        --
+                             pitch
+range stream                 west edge, y 104.58 to 229.32, centred        --
+                             below the column
+label stream                 north edge, x 1,231.20 to 1,304.16, centred   --
+                             on the span east of the column
+===========================  ============================================  ========================
+
+The south edge cannot also hold the label line buffer: the 108 south pins
+take 427 um from the corner, and the range line buffer, the table and the
+gaps between them take the rest. The label line buffer therefore stands
+beside the labeler, on the east edge with its pins facing the table's, and
+the labeler, the table logic and resolve are placed between the two. The
+pin script writes the pin order to reports/pin_order.txt, and the hand-off
+carries it.
+
+The placement by unit of the derivative's final DEF is given in the
+following table, measured as in section 6.1 (run 025, coordinates in um
+from the core's south-west corner).
+
+=============================  ======  ==========  ==============  ============  =============
+Unit                           Cells   Area (um2)  Box x (um)      Box y (um)    Centroid (um)
+=============================  ======  ==========  ==============  ============  =============
+``u_range_input``              944     20,020      85 to 1,525     149 to 833    905, 328
+``u_range_line``               138     3,456       801 to 943      236 to 769    889, 571
+``u_edge_unit``                15,769  176,556     871 to 1,305    792 to 1,363  1,091, 1,065
+``u_label_core.u_labeler``     4,090   63,284      920 to 1,229    437 to 679    1,075, 550
+``u_label_core.u_label_line``  22      706         768 to 1,458    266 to 588    1,109, 481
+``u_label_core.u_table``       112     2,230       911 to 1,516    403 to 505    1,270, 442
+``u_label_core.u_resolve``     382     11,959      1,264 to 1,658  425 to 531    1,403, 483
+``u_label_store``              2,470   53,968      78 to 833       236 to 1,469  515, 753
+``u_pass_two``                 465     10,727      853 to 1,452    421 to 1,669  1,197, 592
+``u_frame_control``            205     5,244       1,302 to 1,668  592 to 902    1,541, 833
+``u_bus``                      2,446   62,947      1,339 to 1,646  890 to 1,177  1,491, 1,030
+spare clusters                 1,496   16,533      --              --            --
+clock trees                    883     12,483      --              --            --
+repair and hold buffers        5,293   42,047      --              --            --
+=============================  ======  ==========  ==============  ============  =============
+
+The placer kept the pixel path from the range input beside its line buffer
+to the labeler between the table and the label line buffer, and put the
+edge unit north of them, east of the column's middle pairs. The label
+store's logic lines the column's east edge at the channels' mouths. Two
+units lie away from the plan. The bus interface stands in the east half
+of the core, beside the configuration it feeds, about 1.4 mm from its pins,
+which its 9.0 ns budgets in a 20 ns ``hclk`` cycle allow. Pass two stays
+beside resolve and the labeler, whose results it reads, and reaches the
+label port registers under the label pins through register-to-register
+paths of a whole cycle. The south-west corner below the column holds the
+range capture registers, the reset synchronizer and the spare clusters
+there, and is otherwise empty.
+
+The SRAM abstracts end each Metal2 signal pin 0.26 um inside the macro and
+resume its column as an obstruction at 0.52 um, while the macros' GDS
+carries the metal through. On the derivative, whose last store pins are
+reached from the side, a tie's strap in that gap came 0.045 um from the
+next pin's column (M2.b at sign-off, run 025). The macro stage therefore
+blocks Metal2 in the gap of each pin column (2,892 boxes).
+
+15.3 Clock
+----------
+
+The tree of section 7.2 is built on the derivative by query. The regions
+are set by each layout. The derivative's are range, edge, store (the six
+banks' capture gates, one column), core, pass, label, bus, reset and spare.
+The label port registers (``u_pass_two.lbl_*`` and ``u_pass_two.frame_sent``,
+21 flops on the ungated clock) are packed under the label pins and form the
+label region, whose root stands at their centre and is padded like the
+range root. With them in the pass region, its root would have landed most
+of the way to the north edge and fed pass two's gate through a single
+buffer over more than 1 mm.
+
+The differences from the base are the following.
+
+- The store root stands 22 um off the column's east edge, level with its
+  capture gates, where the channels open, rather than under the column.
+- The spine runs 1,973 um from the ``clk`` pin to the hub. At the base's
+  650 um spacing it needed a fourth repeater for 23 um, so the derivative
+  spaces its repeaters at up to 700 um. A repeater drives that length in
+  about 0.15 ns at slow with 0.08 to 0.12 ns of slew. The mean insertion
+  fell by 0.08 ns (run 025).
+- Clock gates of 100 registers or more stand at the centroid of their
+  registers. Placement had left the edge unit's gate 444 um and the label
+  store's 663 um from their registers, and the edge unit's branch was
+  0.585 ns late at the first balancing round, so the other branches were
+  delayed to meet it. With the gates at their registers the mean
+  insertion fell by another 0.14 ns and the skew by 0.08 ns (run 025).
+- The banks' gate drives one line for each pair of the column. One line for
+  all six left the bottom pair's clock buffer at 0.246 ns of slew at slow
+  against the 0.25 ns limit.
+
+The early macro clocks of section 7.5 are planned on the trunk in the same
+way. The table's clock buffer taps the spine and leads the register mean
+by 1.16 ns at slow, and the banks' gate taps the store branch and leads by
+0.46 to 0.53 ns, each within the clock check's 1.5 ns bound and each judged
+against its own capture registers.
+
+The ECO stage of the derivative reads the constraints again after it
+delays early branches and after each extraction, so that the port delays
+count from the tree as it stands. With the reference of the stage's start,
+the output hold of the label port registers was 0.027 ns short of the
+ECO's own figure. The base keeps the reference of the stage's start.
+
+15.4 Power grid, ties and spares
+--------------------------------
+
+The grid of section 11 is derived for the square by query: the ring between
+die and core, TopMetal1 straps every 75.6 um from the core's west edge, and
+Metal5 straps over the macros. The derivative's feed points for sign-off,
+in signoff/ccl_square.power.toml, are the crossings of the top's TopMetal2
+straps with the block's TopMetal1 straps, generated from its DEF by
+scripts/power_sources.py (408 for VDD and 425 for VSS).
+
+The SRAM ties are shared as in section 3.4 (263 ties on 1,825 pins, 62 in
+each channel, none across a channel), and the logic ties as in the base
+(303 ties on 1,562 pins). The spare clusters have the base's mix. One stands
+beside the range pins and one beside the label pins, and the rest lie on a
+grid of 220 um by 157.4 um, whose row pitch divides the channels' pitch of
+472.2 um so that a row runs along each channel; 66 of the 88 grid points
+hold a cluster.

@@ -558,3 +558,44 @@ The tie rules were seen failing on edited copies of the release 1.3 DEF
 1.4 DEF in ``make floorplan-faults``. The clock check and the clock slew
 check were seen failing on the release 1.3 layout, whose tree misses the
 new targets (run 020).
+
+9 Release 1.5 square derivative
+===============================
+
+The derivative's RTL and bench are the release 1.1 patched copies of
+build/allones/ (section 5), so its sign-off bench, coverage and mutants
+are those of the patched RTL; on the derivative's working sign-off (run
+026) they gave 100 % of lines, 99.1 % of branches, 26 of 30 mutants (all)
+and 17 of 20 (control), the same survivors as the metal ECO levels. The
+project's own checks run on the derivative in ``make signoff``, as the
+following table gives.
+
+==================================  ==============================================================
+Check                               On the square derivative
+==================================  ==============================================================
+scripts/check_floorplan.py          ``--layout square``: die square within one 0.48 um site;
+                                    59.5 to 60.5 % at the scan swap, counted from the synthesized
+                                    netlist with every flop as its scan twin; die area at most the
+                                    goal of signoff/ccl_square.limits.toml; one store column of
+                                    three south and north facing pairs, flush west and north,
+                                    with channels of 40 to 120 um, 24 um between pairs and one
+                                    fence box a channel; table, range line and label line buffer
+                                    places; label pins north and east of the column, range pins
+                                    west below it, clk westmost on the south edge; the label port
+                                    registers within 100 um of the label pins' centre and a spare
+                                    cell within 90 um; the regions of T2 with the label and the
+                                    single store region; Y3 for each channel
+``make floorplan-faults-square``    each of 20 edited copies of the final DEF, or of its netlist
+                                    for the utilization, fails its rule, and the unedited DEF
+                                    passes
+scripts/check_clock.tcl,            as in section 8, on the derivative's routed database and its
+scripts/check_clock_slew.tcl        own settings
+scripts/check_scan_shift.sh         every chain of the final netlist traced and flushed
+scripts/check_reset_x.sh            the final netlist and the patched RTL known after reset
+equivalence                         the placed and the final netlists proven equal to the patched
+                                    RTL, scan held off
+==================================  ==============================================================
+
+The base's floorplan check gives the same output on the release 1.4 DEFs
+as before the layout settings were added, and its eight faults are caught
+as before.

@@ -21,6 +21,10 @@ check_antennas -report_file $build/reports/final_antennas.txt
 # Timing on extracted wires
 # ----------------------------------------------------------------------------
 read_extracted 9_final
+
+# The port delays count from the register nearest the mean arrival, so the
+# constraints are read again on the extracted tree.
+read_constraints
 foreach corner {slow fast typ} {
     report_checks -corner $corner -path_delay max -group_path_count 10 > $build/reports/final_setup_$corner.txt
     report_checks -corner $corner -path_delay min -group_path_count 10 > $build/reports/final_hold_$corner.txt

@@ -66,6 +66,14 @@ No.   Record                              Result
                                           recorded
 023   ``023_release_1_4.rst``             release 1.4: the four layouts rebuilt from a fresh clone,
                                           whole sign-off of the eight levels under the release bars
+024   ``024_square_outline.rst``          square derivative: outline from its first synthesis, one
+                                          store column of three pairs, no overflow after the tree
+025   ``025_square_closure.rst``          square clock and closure trials r1 to r6: spine spacing,
+                                          gates at their registers, bank lines, pin column guards
+026   ``026_square_signoff.rst``          whole sign-off of the square at both grades, figures
+                                          recorded; peak memory of every level measured
+027   ``027_release_1_5.rst``             release 1.5: five layouts rebuilt from a fresh clone, whole
+                                          sign-off of the ten levels in a memory-sized pool
 101   ``101_revb_eco.rst``                revision B ECO: label pins moved to the north edge and 20
                                           port buffers under them; ccl_revb signed off
 102   ``102_revb_signoff.rst``            whole sign-off of revision B fed at the strap crossings
@@ -124,15 +132,22 @@ Run    Stage reached        WNS (ns)     TNS (ns)  Hold (ns)   Overflow    DRC  
 022    8 levels, 100 MHz    +1.567       0         +0.091      1 track     0            481,204
 023    release, 125 MHz     +0.599       0         +0.091      1 track     0            481,204
 023    release, 100 MHz     +1.567       0         +0.091      1 track     0            481,204
+024    square r1, 125 MHz   +0.569       0         +0.072      0           0 (router)   --
+025    square r3, 125 MHz   +0.495       0         +0.087      0           1 (M2.b)     485,560
+025    square r6, 125 MHz   +0.459       0         +0.093      0           0 (router)   --
+026    square, 125 MHz      +0.459       0         +0.093      0           0            488,910
+026    square, 100 MHz      +1.449       0         +0.093      0           0            488,910
 =====  ===================  ===========  ========  ==========  ==========  ===========  ============
 
 The slacks of runs 014 and 020 are the flow's own at 8 ns, and run 019's
 the metal ECO's own report at 125 MHz; runs 015, 016 and 021 to 023 give
-sign-off's worst over the levels of each grade. From run 009 on, the
+sign-off's worst over the levels of each grade, and runs 024 to 026
+sign-off's on the square derivative alone. From run 009 on, the
 overflow column gives the global router's last overflow report before
 detailed routing, with no gcell edge short of tracks but in runs 022 and
 023, where one edge was one track short; the detailed router then left no
-violation. Global-route overflow
+violation. The square's global routing after the tree ended with no
+overflow in every trial. Global-route overflow
 before the fix of run 001 reached 1,970 to 3,032 edges at the label store;
 run 001's record gives those attempts.
 
