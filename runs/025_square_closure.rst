@@ -120,3 +120,32 @@ label port registers, ``lbl_data``     +0.604 ns
 
 The 191 delay cells of r6 drive 158 logic inputs, 30 SRAM inputs, 7 further
 delay cells and no scan enable pin.
+
+6 Tree by region
+================
+
+The region roots and the mean register arrival below each, midway between
+early and late, on the extracted r6 layout are given in the following
+table (the flow's report_region_arrivals on the ECO stage's database). The
+label region is the 21 label port registers under the label pins.
+
+========  ====================  ====================  ====================  =========
+Region    Root / registers,     Root / registers,     Root / registers,     Registers
+          slow (ns)             typ (ns)              fast (ns)
+========  ====================  ====================  ====================  =========
+range     1.183 / 2.088         0.760 / 1.335         0.530 / 0.915         260
+edge      0.663 / 1.898         0.434 / 1.223         0.303 / 0.834         712
+store     0.680 / 1.985         0.450 / 1.283         0.318 / 0.879         360
+core      0.881 / 2.059         0.586 / 1.335         0.416 / 0.915         657
+pass      0.879 / 1.974         0.584 / 1.282         0.414 / 0.886         101
+label     1.546 / 1.958         1.006 / 1.268         0.704 / 0.882         21
+bus       0.877 / 1.942         0.582 / 1.258         0.411 / 0.866         309
+reset     1.949 / 2.063         1.220 / 1.292         0.828 / 0.876         2
+spare     0.788 / 1.995         0.516 / 1.278         0.368 / 0.872         68
+========  ====================  ====================  ====================  =========
+
+The label region's root stands 8.5 um from its planned place at the centre
+of its registers (floorplan check) and is padded to 1.546 ns at slow. Its
+registers lie 0.027 ns before the mean of all registers at slow (1.985 ns),
+0.014 ns before it at typical (1.282 ns) and 0.004 ns after it at fast
+(0.878 ns).
