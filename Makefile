@@ -261,30 +261,34 @@ OWN_CHECKS := check-layout floorplan-faults check-clock-slew scan-shift reset-x 
 
 # The whole sign-off applies the release bars, under which nothing may be
 # open. SIGNOFF_FLAGS= gives a working run instead, which on IHP also keeps
-# the kit's extra DRC rules. The four layouts are built once and judged as
-# eight levels, each layout at 100 MHz and at 125 MHz. The eight levels run
-# side by side, each on SIGNOFF_CORES cores (16 in all on a 15-core
-# machine, since no level keeps its cores busy throughout), with their logs
-# beside their report folders, and the own checks run beside them; nothing
-# is built once the levels have started.
-SIGNOFF_FLAGS  ?= --release
-SIGNOFF_LEVELS ?= ccl ccl_revb ccl_metal_eco ccl_revb_metal_eco \
-                  ccl_125mhz ccl_revb_125mhz ccl_metal_eco_125mhz ccl_revb_metal_eco_125mhz
-SIGNOFF_CORES  ?= 2
-signoff: final revb metal-eco revb-metal-eco allones-sources allones-synth
+# the kit's extra DRC rules. The four release 1.4 layouts and the square
+# derivative are judged as ten levels, each layout at 100 MHz and at
+# 125 MHz, with their logs and status files beside their report folders.
+# In the release 1.4 run the kernel stopped one of eight levels that ran
+# side by side for want of memory, so the levels now run as a pool. A level
+# starts only while the peaks in signoff/memory.csv of the running levels
+# and its own fit the memory less SIGNOFF_RESERVE_GB, which is kept for the
+# own checks beside them. The first line of a status file is the exit code.
+# Nothing is built once the levels have started.
+SIGNOFF_FLAGS      ?= --release
+SIGNOFF_LEVELS     ?= ccl ccl_revb ccl_metal_eco ccl_revb_metal_eco ccl_square \
+                      ccl_125mhz ccl_revb_125mhz ccl_metal_eco_125mhz ccl_revb_metal_eco_125mhz ccl_square_125mhz
+SIGNOFF_CORES      ?= 2
+SIGNOFF_RESERVE_GB ?= 8
+signoff: final revb metal-eco revb-metal-eco allones-sources allones-synth square
 	@failed=0; \
 	mkdir -p build/signoff; \
-	for level in $(SIGNOFF_LEVELS); do \
-	    ( signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff/$$level.log 2>&1; \
-	      echo $$? > build/signoff/$$level.status ) & \
-	done; \
+	python3 scripts/signoff_pool.py --table signoff/memory.csv --reserve-gb $(SIGNOFF_RESERVE_GB) $(SIGNOFF_LEVELS) \
+	    -- -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff/pool.log 2>&1 & \
+	pool=$$!; \
 	for step in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$step || { failed=1; echo "FAILED: $$step"; }; \
 	done; \
-	wait; \
+	wait $$pool || failed=1; \
+	cat build/signoff/pool.log; \
 	for level in $(SIGNOFF_LEVELS); do \
 	    tail -1 build/signoff/$$level.log; \
-	    test "$$(cat build/signoff/$$level.status)" = 0 || { failed=1; echo "FAILED: sign-off of $$level"; }; \
+	    test "$$(head -n 1 build/signoff/$$level.status)" = 0 || { failed=1; echo "FAILED: sign-off of $$level"; }; \
 	    python3 scripts/check_ir_share.py build/signoff/$$level/report.json || failed=1; \
 	done; \
 	test $$failed -eq 0
