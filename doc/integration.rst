@@ -402,8 +402,11 @@ clock gates                               29 ``sg13g2_slgcp_1``
 ========================================  ==================================
 
 The scan enable has a designed tree too (implementation plan, section 10):
-a root chain of four ``sg13g2_dlygate4sd3_1`` cells beside the port's
-input buffer and one branch root a clock region. In shift mode the top
+one branch root a clock region below the port's input buffer, with its
+hold delay above the branch roots, 12 ``sg13g2_dlygate4sd3_1`` cells on
+the base (four of them on the reset synchronizer's branch beside the port)
+and 13 on the square derivative; neither layout needed delay in the root
+chain between the port and the branches. In shift mode the top
 must drive ``scan_en`` within 0 and 10 ns of the ``clk`` edge at the
 block's mean insertion, as the shift constraints of the hand-off give;
 the block then keeps +7.464 ns of setup at slow and its hold at fast.

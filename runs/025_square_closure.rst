@@ -118,8 +118,31 @@ range input, ``capture_return``        +0.577 ns
 label port registers, ``lbl_data``     +0.604 ns
 =====================================  ==========
 
-The 191 delay cells of r6 drive 158 logic inputs, 30 SRAM inputs, 7 further
-delay cells and no scan enable pin.
+At 100 MHz each class has 2 ns more. The 191 delay cells of r6 drive 158
+logic inputs, 30 SRAM inputs, 7 further delay cells and no scan enable
+pin; 13 of them are the scan enable tree's delays above its branch roots
+(flow/scan_enable.tcl), which the base has 12 of.
+
+The SRAM ties of r6 by macro are given in the following table (floorplan
+check on the final DEF). Each serves at most eight pins of one value along
+one edge, and none crosses a channel.
+
+===========================  ======  ================================
+Macro                        Ties    Farthest from its pin edge (um)
+===========================  ======  ================================
+label store bank 0           31      24.1
+label store bank 1           31      30.1
+label store bank 2           31      24.4
+label store bank 3           31      22.3
+label store bank 4           31      28.4
+label store bank 5           31      25.9
+equivalence table            36      26.6
+label line buffer            21      23.5
+range line buffer            20      18.0
+all SRAMs                    263     --
+===========================  ======  ================================
+
+Each store channel holds 62 ties, those of its two macros.
 
 6 Tree by region
 ================
