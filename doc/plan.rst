@@ -1176,9 +1176,9 @@ banks' capture gates, one column), core, pass, label, bus, reset and spare.
 The label port registers (``u_pass_two.lbl_*`` and ``u_pass_two.frame_sent``,
 21 flops on the ungated clock) are packed under the label pins and form the
 label region, whose root stands at their centre and is padded like the
-range root. With them in the pass region, its root would have landed most
-of the way to the north edge and fed pass two's gate through a single
-buffer over more than 1 mm.
+range root. With them in the pass region, that region's root would land
+most of the way to the north edge and feed pass two's gate through a
+single buffer over more than 1 mm (design review, section 7, Q2).
 
 The differences from the base are the following.
 
