@@ -58,15 +58,16 @@ check-clock-slew-square: square
 	    grep -E "^(func|shift)" $$log | sed "s|^|$(SQUARE) |"; \
 	done
 
-# Scan shift and four-state reset of the final netlist, under a name of its own
+# Scan shift and four-state reset of the final netlist, under a name of its own.
+# The link holds an absolute path, since build/ may itself be a link.
 scan-shift-square: square
 	@mkdir -p build/checks
-	ln -sfn ../../$(SQUARE_FINAL)/ccl.v build/checks/ccl_square.v
+	ln -sfn $(abspath $(SQUARE_FINAL)/ccl.v) build/checks/ccl_square.v
 	scripts/check_scan_shift.sh build/checks/ccl_square.v $(SQUARE)/logs/5_place.log
 
 reset-x-square: square
 	@mkdir -p build/checks
-	ln -sfn ../../$(SQUARE_FINAL)/ccl.v build/checks/ccl_square.v
+	ln -sfn $(abspath $(SQUARE_FINAL)/ccl.v) build/checks/ccl_square.v
 	DESIGN_JSON=$(ALLONES_JSON) scripts/check_reset_x.sh build/checks/ccl_square.v
 
 # The placed and final netlists against the release 1.1 RTL, with scan held off
