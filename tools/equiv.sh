@@ -17,7 +17,8 @@ kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 stages=$(readlink -f "$(dirname "$netlist")/synth/stages" 2>/dev/null || true)
 
 libs="$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
-for macro in RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist; do
+for macro in RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist \
+             RM_IHPSG13_2P_1024x32_c2_bm_bist; do
     libs="$libs $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib"
 done
 

@@ -18,9 +18,10 @@ set kit       $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set_thread_count $::env(THREADS)
 
 # The standard cells come first, since the first Liberty sets the units.
+# The memories are the layout's macro set, which a derivative may change.
+set macros $::env(SYNTH_MACROS)
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach macro {RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
-               RM_IHPSG13_2P_1024x32_c2_bm_bist} {
+foreach macro $macros {
     read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
 }
 
@@ -29,8 +30,7 @@ foreach macro {RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-foreach macro {RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
-               RM_IHPSG13_2P_1024x32_c2_bm_bist} {
+foreach macro $macros {
     read_lef $kit/sg13g2_sram/lef/$macro.lef
 }
 

@@ -16,7 +16,7 @@ EQUIV_TOOL  := eqcheck
 # PARAMETERS as NAME=VALUE words for the top
 synthesize = SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL_FILES)" SYNTH_INCLUDES="$(RTL_INCLUDES)" \
              SYNTH_SDC=$(4) SYNTH_NETLIST=$(1) SYNTH_REPORTS=$(2) SYNTH_STAGES=$(3) THREADS=$(THREADS) \
-             SYNTH_PARAMS="$(6)" $(SYNTH_TOOL) tools/synth.tcl > $(5) 2>&1 || { tail -20 $(5); exit 1; }
+             SYNTH_PARAMS="$(6)" SYNTH_MACROS="$(MACROS)" $(SYNTH_TOOL) tools/synth.tcl > $(5) 2>&1 || { tail -20 $(5); exit 1; }
 
 # ----------------------------------------------------------------------------
 # Layout
