@@ -4,6 +4,7 @@
 
 THREADS ?= 8
 DESIGN  ?= design.json
+MACROS  ?= RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist
 BUILD   := build/flow
 LAYOUT  ?= base
 export FLOW_LAYOUT := $(LAYOUT)
@@ -24,6 +25,7 @@ include eco/allones.mk
 include eco/metal_eco.mk
 include handoff/handoff.mk
 include flow/square.mk
+include flow/store1024.mk
 
 .PHONY: all synth floorplan place cts route eco final ci-flow ci check-floorplan check-layout floorplan-faults \
         equivalence early early-125mhz signoff check-clock-slew power-summary picture floorplan-picture spare-map bench bench-allones bench-srams bench-store mult6 density scan-shift reset-x FORCE

@@ -16,7 +16,8 @@ import sys
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--design", required=True)
-parser.add_argument("--patches", required=True, help="folder of *.patch files for patch -p1")
+parser.add_argument("--patches", required=True, action="append",
+                    help="folder of *.patch files for patch -p1; folders apply in the order given")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
@@ -38,9 +39,12 @@ for path in sources:
         shutil.copy2(path, os.path.join(source_root, path))
 
 # Patches
-patches = sorted(glob.glob(os.path.join(args.patches, "*.patch")))
-if not patches:
-    sys.exit(f"eco_sources.py: no patch in {args.patches}")
+patches = []
+for folder in args.patches:
+    found = sorted(glob.glob(os.path.join(folder, "*.patch")))
+    if not found:
+        sys.exit(f"eco_sources.py: no patch in {folder}")
+    patches += found
 for patch in patches:
     result = subprocess.run(["patch", "-p1", "--forward", "--no-backup-if-mismatch", "--batch",
                              "-d", source_root, "-i", os.path.abspath(patch)],
@@ -62,9 +66,38 @@ design["model"] = moved(design["model"])
 bench["files"] = [moved(path) for path in bench["files"]]
 bench["inc"] = [moved(path) for path in bench["inc"]]
 
+# Files that a patch creates or leaves unused, listed in added.json beside
+# it, and entries of the description that the patches change
+for folder in args.patches:
+    added_file = os.path.join(folder, "added.json")
+    if not os.path.exists(added_file):
+        continue
+    with open(added_file) as handle:
+        added = json.load(handle)
+    if not isinstance(added, dict) or set(added) - {"files", "bench", "design", "dropped"}:
+        sys.exit(f"eco_sources.py: {added_file} may hold only 'files', 'bench', 'design' and 'dropped'")
+    for path in added.pop("dropped", []):
+        if moved(path) not in design["files"]:
+            sys.exit(f"eco_sources.py: {path} of {added_file} is not a design source")
+        design["files"].remove(moved(path))
+    for key, value in added.pop("design", {}).items():
+        if key not in design or key in ("files", "inc", "bench", "model"):
+            sys.exit(f"eco_sources.py: {added_file} can't replace '{key}' of the description")
+        design[key] = value
+    for key, paths in added.items():
+        listed = design["files"] if key == "files" else bench["files"]
+        for path in paths:
+            if not os.path.isfile(moved(path)):
+                sys.exit(f"eco_sources.py: {path} of {added_file} was not created by the patches")
+            if moved(path) in listed:
+                sys.exit(f"eco_sources.py: {path} of {added_file} is already a source")
+            listed.append(moved(path))
+
 # Added runs
-runs_file = os.path.join(args.patches, "runs.json")
-if os.path.exists(runs_file):
+for folder in args.patches:
+    runs_file = os.path.join(folder, "runs.json")
+    if not os.path.exists(runs_file):
+        continue
     with open(runs_file) as handle:
         runs = json.load(handle)
     if not isinstance(runs, list) or not all(isinstance(run, str) and run.startswith("+") for run in runs):

@@ -1,0 +1,21 @@
+# ============================================================================
+# ccl_store1024_func_125mhz.sdc : 1024-word label store derivative, 125 MHz
+# ============================================================================
+# Revision A's budgets, 3.2 ns each way. The layout is built and repaired
+# against this file.
+set ccl_core_period 8.0
+set ccl_range_share  0.40
+set ccl_label_share  0.40
+source constraints/ccl_func_common.sdc
+
+# ----------------------------------------------------------------------------
+# Label store read (clk)
+# ----------------------------------------------------------------------------
+# The label store captures a bank's output on the second clk edge after the
+# read and enables no bank in between, so the read has two cycles and its
+# hold stays on the launching edge. The SRAM port monitor of the derivative's
+# bench asserts both in every run.
+set store_banks [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_1024x64_c2_bm_bist"]
+set store_reads [get_pins -of_objects $store_banks -filter "direction == output"]
+set_multicycle_path -setup 2 -through $store_reads
+set_multicycle_path -hold 1 -through $store_reads
