@@ -14,7 +14,10 @@
 #   sit on a short path (the input budget at 125 MHz leaves revision B 4.0
 #   ns inside the block);
 # - on the square, the label port registers under the label pins on the
-#   north edge, whose output budget is as tight.
+#   north edge, whose output budget is as tight;
+# - on the 1024-word derivative, the label port registers beside the label
+#   pins on the east edge, and the AHB-Lite registers above the bus pins,
+#   which placement had left 0.7 to 0.9 mm east of them.
 #
 # check_floorplan.py holds both places.
 
@@ -49,8 +52,9 @@ proc row_at {y} {
 
 # Packs cells side by side from (x, y), the lower left corner, row by row
 # upward, each row at most width wide, on the site grid and in the orient of
-# its row. Every cell is fixed (FIRM), so legalization leaves it there.
-proc pack_cells {insts x y width} {
+# its row, every step-th row. Every cell is fixed (FIRM), so legalization
+# leaves it there.
+proc pack_cells {insts x y width {step 1}} {
     set block [ord::get_db_block]
     set row   [row_at $y]
     set site_width [[$row getSite] getWidth]
@@ -63,7 +67,7 @@ proc pack_cells {insts x y width} {
         set cell_width [[$inst getMaster] getWidth]
         if {$cell_x + $cell_width > $x0 + $width && $cell_x > $x0} {
             set cell_x $x0
-            incr cell_y $height
+            incr cell_y [expr {$step * $height}]
         }
         $inst setOrient [[row_at $cell_y] getOrient]
         $inst setLocation $cell_x $cell_y
@@ -106,6 +110,35 @@ proc anchor_registers {} {
         set height [[[row_at [$core yMin]] getSite] getHeight]
         pack_cells $ports [expr {($west + $east) / 2 - $width / 2}] [expr {[$core yMax] - $rows * $height}] $width
         puts "anchors: [llength $ports] label port registers at the north edge, under the label pins"
+    } elseif {$::anchor_label_registers} {
+        set ports [concat [flops_matching u_pass_two.lbl_*] [flops_matching u_pass_two.frame_sent*]]
+        if {[llength $ports] != 21} { error "anchors: expected 21 label port registers, found [llength $ports]" }
+        set low  [lindex [port_centre lbl_ready] 1]
+        set high [lindex [port_centre lbl_valid] 1]
+        set width [um 60.0]
+        set area 0
+        foreach flop $ports { incr area [[$flop getMaster] getWidth] }
+        set rows [expr {int(ceil(double($area) / $width)) + 1}]
+        set height [[[row_at [$core yMin]] getSite] getHeight]
+        pack_cells $ports [expr {[$core xMax] - $width}] [expr {($low + $high) / 2 - $rows * $height / 2}] $width
+        puts "anchors: [llength $ports] label port registers at the east edge, beside the label pins"
+    }
+
+    # Bus registers of the hclk side above the bus pins, on every second
+    # row so that their logic fits between them, and clear of the pins'
+    # wires below them
+    if {[llength $::bus_anchor_patterns]} {
+        set flops {}
+        foreach pattern $::bus_anchor_patterns {
+            set found [flops_matching $pattern]
+            if {![llength $found]} { error "anchors: no bus register matches $pattern" }
+            lappend flops {*}$found
+        }
+        set west [lindex [port_centre hsel] 0]
+        set east [lindex [port_centre {hrdata[31]}] 0]
+        set height [[[row_at [$core yMin]] getSite] getHeight]
+        pack_cells $flops $west [expr {[$core yMin] + 8 * $height}] [expr {$east - $west}] 2
+        puts "anchors: [llength $flops] bus registers above the bus pins"
     }
 }
 
@@ -146,7 +179,7 @@ proc align_capture_flops {} {
     set block [ord::get_db_block]
     set placed 0
     foreach macro [$block getInsts] {
-        if {[[$macro getMaster] getName] ne "RM_IHPSG13_1P_512x64_c2_bm_bist"} continue
+        if {[[$macro getMaster] getName] ne $::store_master} continue
         set box [$macro getBBox]
         set pins {}
         set pin_y 0

@@ -90,8 +90,14 @@ proc channel_fence_boxes {} {
 # the channel macros' inputs join too: an SRAM pin at the end of a wire that
 # ran around the macros exceeded its slew limit at sign-off, while the flow's
 # timer saw a third of that slew. Later stages leave them where they are,
-# since a late move of that length undoes routing and repair.
+# since a late move of that length undoes routing and repair. Where every
+# macro of a store region or a bank clock line faces one channel, the
+# layout can keep the region's root and the line's first buffer where the
+# trunk put them: drawn into the channel, the root left the 1024-word
+# derivative's region 375 um from its sinks, and the banks' gate could not
+# drive the wire to the line's buffer (0.49 ns of slew at slow).
 proc feeds_only_group {inst group macros} {
+    if {$::trunk_outside_channel && [regexp {^clkbuf_(bank_lead|region)_} [$inst getName]]} { return 0 }
     set output [$inst getFirstOutput]
     if {$output eq "NULL" || [set net [$output getNet]] eq "NULL" || [$net getBTermCount] > 0} { return 0 }
     set sinks 0

@@ -65,9 +65,15 @@ proc repair_round {slow_pins {early_pins {}}} {
         -top_routing_layer Metal5 -verbose 1
 }
 
+# Only an input can take a buffer of its own.
 proc slew_violators {} {
     with_output_to_variable text { report_check_types -max_slew -violators }
-    regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $text
+    set found {}
+    foreach {line pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $text] {
+        set iterm [[ord::get_db_block] findITerm $pin]
+        if {$iterm ne "NULL" && [$iterm isInputSignal]} { lappend found $line $pin }
+    }
+    return $found
 }
 
 # Sign-off extracts the slow corner with 12 % more capacitance than the

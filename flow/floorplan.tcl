@@ -12,8 +12,9 @@ read_constraints
 # ----------------------------------------------------------------------------
 # The base's core is 3:2 wide and sized for 53 % utilization at the first
 # synthesis with scan flops (the run record of the first layout derives
-# it). A square core is sized here for its utilization, counting every
-# flop as its scan twin and the macros in. The margin holds the Metal5 and
+# it). A derivative's core is sized here for its utilization and aspect
+# (width over height, square unless given), counting every flop as its
+# scan twin and the macros in. The margin holds the Metal5 and
 # TopMetal1 ring between die and core and is a whole number of sites and
 # rows.
 set core_margin 30.24
@@ -31,9 +32,10 @@ if {[info exists core_utilization]} {
         }
         set swap_area [expr {$swap_area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
     }
-    set side [expr {sqrt($swap_area / $core_utilization)}]
+    set aspect [expr {[info exists core_aspect] ? $core_aspect : 1.0}]
+    set side [expr {sqrt($swap_area / $core_utilization / $aspect)}]
     set core_height [expr {round($side / $row_height) * $row_height}]
-    set core_width  [expr {round($core_height / $site_width) * $site_width}]
+    set core_width  [expr {round($aspect * $core_height / $site_width) * $site_width}]
     puts [format "outline: %.0f um2 of cells and macros at the scan swap, core %.2f x %.2f um, %.2f %%" \
               $swap_area $core_width $core_height [expr {100.0 * $swap_area / ($core_width * $core_height)}]]
 } else {

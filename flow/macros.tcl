@@ -64,11 +64,11 @@ proc place_at {inst x y direction} {
     puts "macro [$inst getName] at ([expr {$x / double($::dbu)}], [expr {$y / double($::dbu)}]) $orient, pins face $direction"
 }
 
-set store_macros [macros_of RM_IHPSG13_1P_512x64_c2_bm_bist]
+set store_macros [macros_of $store_master]
 set table_macros [macros_of RM_IHPSG13_2P_1024x32_c2_bm_bist]
 set line_macros  [macros_of RM_IHPSG13_2P_256x16_c2_bm_bist]
-if {[llength $store_macros] != 6 || [llength $table_macros] != 1 || [llength $line_macros] != 2} {
-    error "expected six label store, one table and two line buffer macros"
+if {[llength $store_macros] != $store_banks || [llength $table_macros] != 1 || [llength $line_macros] != 2} {
+    error "expected $store_banks label store, one table and two line buffer macros"
 }
 
 # ----------------------------------------------------------------------------
@@ -124,9 +124,12 @@ proc input_pins {macros} {
 source flow/channel.tcl
 
 # The base shares a channel between the upper and middle macros of each
-# column, the square between the two macros of each pair.
+# column, the square between the two macros of each pair, the 1024-word
+# derivative between the two macros of its pair.
 if {$store_plan eq "columns"} {
     set channel_pairs {{0 1} {3 4}}
+} elseif {$store_plan eq "north_pair"} {
+    set channel_pairs {{0 1}}
 } else {
     set channel_pairs {{0 1} {2 3} {4 5}}
 }
@@ -158,6 +161,9 @@ puts "channel: [llength $channel_members] cells and $delay_cells delay cells, [f
 # Square: one column of three pairs on the west edge. The upper macro of a
 # pair faces down and the lower one up, into the pair's channel, which
 # opens east to the logic.
+# 1024-word derivative: a pair in the north-west corner as a base column
+# without its bottom macro, and the third bank on the north edge east of
+# it, facing down toward the labeler.
 set channel_boxes {}
 if {$store_plan eq "columns"} {
     set upper_y  [expr {$core_top - $store_height}]
@@ -174,6 +180,18 @@ if {$store_plan eq "columns"} {
     set store_right [expr {$store_left + 2 * $store_width + $column_gap}]
     lappend channel_boxes [list $store_left [expr {$middle_y + $store_height + $macro_halo}] \
                                $store_right [expr {$upper_y - $macro_halo}]]
+} elseif {$store_plan eq "north_pair"} {
+    set store_left [expr {$core_left + $west_gap}]
+    set upper_y    [expr {$core_top - $store_height}]
+    set bottom_y   [expr {$upper_y - $channel_height - $store_height}]
+    lassign $store_macros upper lower single
+    place_at $upper $store_left $upper_y  south
+    place_at $lower $store_left $bottom_y north
+    set single_x [expr {$store_left + $store_width + $column_gap}]
+    place_at $single $single_x $upper_y south
+    set store_right [expr {$single_x + $store_width}]
+    lappend channel_boxes [list $store_left [expr {$bottom_y + $store_height + $macro_halo}] \
+                               [expr {$store_left + $store_width}] [expr {$upper_y - $macro_halo}]]
 } else {
     set store_left  $core_left
     set store_right [expr {$store_left + $store_width}]
@@ -213,7 +231,7 @@ set line_macros [lsort -command {apply {{a b} {
     expr {[string match -nocase *range* [$b getName]] - [string match -nocase *range* [$a getName]]}
 }}} $line_macros]
 set line_width [[[lindex $line_macros 0] getMaster] getWidth]
-if {$store_plan eq "columns"} {
+if {$store_plan ne "west_column"} {
     set x [expr {$table_x - $table_gap - 2 * $line_width - $line_gap}]
     foreach line $line_macros {
         place_at $line $x $core_bottom north
@@ -239,12 +257,21 @@ foreach inst [concat $store_macros $table_macros $line_macros] {
         [expr {min($core_right,  [$box xMax] + $macro_halo)}] [expr {min($core_top,    [$box yMax] + $macro_halo)}]
 }
 
-# The base's gaps beside the columns carry the wires that leave the
-# channel, and take no cells.
-if {$store_plan eq "columns"} {
+# The gaps beside the base's columns and the derivative's pair carry the
+# wires that leave the channel, and take no cells.
+if {$store_plan in {columns north_pair}} {
     odb::dbBlockage_create $block [expr {$store_left + $store_width}] [expr {$bottom_y - $macro_halo}] \
         [expr {$store_left + $store_width + $column_gap}] $core_top
     odb::dbBlockage_create $block $core_left [expr {$bottom_y - $macro_halo}] $store_left $core_top
+}
+
+# A cell in the narrow gap between the line buffers lay 153 um from the
+# nearest spare cluster on the 1024-word derivative, so a layout can keep
+# the gap free of cells.
+if {$line_gap_blocked} {
+    lassign [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $line_macros] west_line east_line
+    odb::dbBlockage_create $block [[$west_line getBBox] xMax] $core_bottom \
+        [[$east_line getBBox] xMin] [expr {[[$west_line getBBox] yMax] + $macro_halo}]
 }
 
 # The shared channels are a fence that only their own cells enter. Repair,

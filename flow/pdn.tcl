@@ -39,8 +39,7 @@ add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 # of the core and leave the macros cut off from the rest of the grid, which
 # the grid generator only warns about.
 define_pdn_grid -name sram -macro -grid_over_boundary -voltage_domains CORE \
-                -cells {RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
-                        RM_IHPSG13_2P_1024x32_c2_bm_bist}
+                -cells $macros
 add_pdn_stripe  -grid sram -layer Metal5 -width 2.00 -pitch 25.2 -offset 6.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}

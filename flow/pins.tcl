@@ -36,7 +36,9 @@ set label_pins [concat lbl_ready [bus lbl_data 16] lbl_row_end lbl_frame_start l
 # base the range pins are centred on the west edge, and the label pins run
 # down the east edge from its north end. On the square the range pins are
 # centred below the label store column, and the label pins on the north
-# edge east of it.
+# edge east of it. The 1024-word derivative keeps the base's label pins and
+# centres its range pins below the label store, whose pair reaches below
+# the middle of the west edge.
 set south_start 40.0
 set south_first 60.0
 set south_pitch 3.84
@@ -62,25 +64,30 @@ proc place_side {pins layer side start pitch} {
 place_side [lrange $south_pins 0 0] Metal4 south $south_start $south_pitch
 place_side [lrange $south_pins 1 end] Metal4 south $south_first $south_pitch
 
+set core [$block getCoreArea]
+set column_bottom [$die yMax]
+set column_east 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $store_master} continue
+    set column_bottom [expr {min($column_bottom, [[$inst getBBox] yMin])}]
+    set column_east   [expr {max($column_east, [[$inst getBBox] xMax])}]
+}
+set low  [expr {[$core yMin] / double($dbu)}]
+set high [expr {$column_bottom / double($dbu) - 12.0}]
+set below_store [expr {($low + $high) / 2 - [llength $west_pins] * $side_pitch / 2}]
+
 if {$label_side eq "east"} {
-    set west_start [expr {$die_height / 2 - [llength $west_pins] * $side_pitch / 2}]
-    place_side $west_pins Metal3 west $west_start $side_pitch
+    if {$range_below_store} {
+        place_side $west_pins Metal3 west $below_store $side_pitch
+    } else {
+        set west_start [expr {$die_height / 2 - [llength $west_pins] * $side_pitch / 2}]
+        place_side $west_pins Metal3 west $west_start $side_pitch
+    }
 
     set east_start [expr {$die_height - $corner_gap - ([llength $label_pins] - 1) * $side_pitch}]
     place_side $label_pins Metal3 east $east_start $side_pitch
 } else {
-    set core [$block getCoreArea]
-    set column_bottom [$die yMax]
-    set column_east 0
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_512x64_c2_bm_bist"} continue
-        set column_bottom [expr {min($column_bottom, [[$inst getBBox] yMin])}]
-        set column_east   [expr {max($column_east, [[$inst getBBox] xMax])}]
-    }
-    set low  [expr {[$core yMin] / double($dbu)}]
-    set high [expr {$column_bottom / double($dbu) - 12.0}]
-    set west_start [expr {($low + $high) / 2 - [llength $west_pins] * $side_pitch / 2}]
-    place_side $west_pins Metal3 west $west_start $side_pitch
+    place_side $west_pins Metal3 west $below_store $side_pitch
 
     set east_span [expr {($column_east / double($dbu) + 12.0 + [$core xMax] / double($dbu)) / 2}]
     set north_start [expr {$east_span - [llength $label_pins] * $south_pitch / 2}]

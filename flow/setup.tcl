@@ -8,6 +8,16 @@ set macros   {RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
               RM_IHPSG13_2P_1024x32_c2_bm_bist}
 set build    $::env(FLOW_BUILD)
 
+# The label store's macro and bank count, unless a layout names others
+set store_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set store_banks  6
+set range_below_store 0
+set trunk_outside_channel 0
+set line_gap_blocked 0
+set anchor_label_registers 0
+set bus_anchor_patterns {}
+set place_density 0.62
+
 # Each outline of the block has its own settings.
 set layout [expr {[info exists ::env(FLOW_LAYOUT)] ? $::env(FLOW_LAYOUT) : "base"}]
 source flow/layouts/$layout.tcl

@@ -166,13 +166,19 @@ proc place_spare_clusters {} {
 
     # Clusters by query beside the stream pins: north and south of the
     # range capture registers, so that the metal ECO's gates between
-    # rng_data and capture_return sit by the pins, and on the square south
-    # of the label port registers.
+    # rng_data and capture_return sit by the pins, on the square south of
+    # the label port registers, and on the 1024-word derivative beside the
+    # label pins on the east edge.
     foreach {pins offsets} $::spare_pin_clusters {
         if {$pins eq "range"} {
             set pin_low  [lindex [port_centre rng_valid] 1]
             set pin_high [lindex [port_centre {rng_data[31]}] 1]
             set anchor_x [expr {[$core xMin] + $width / 2 + [um 4.0]}]
+            set anchor_y [expr {($pin_low + $pin_high) / 2}]
+        } elseif {$::label_side eq "east"} {
+            set pin_low  [lindex [port_centre lbl_ready] 1]
+            set pin_high [lindex [port_centre lbl_valid] 1]
+            set anchor_x [expr {[$core xMax] - $width / 2 - [um 4.0]}]
             set anchor_y [expr {($pin_low + $pin_high) / 2}]
         } else {
             set pin_west [lindex [port_centre lbl_ready] 0]

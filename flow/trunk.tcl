@@ -156,7 +156,7 @@ proc build_clock_trunk {} {
             if {$east eq "" || $right > $east} { set east $right }
         }
         lassign [dict get $centres $region] x y
-        if {$::store_plan eq "columns"} {
+        if {$::store_plan in {columns north_pair}} {
             dict set centres $region [list $x [expr {$low - [um 12.0] - [um 3.78] / 2}]]
         } else {
             dict set centres $region [list [expr {$east + [um 12.0] + [um 10.0]}] $y]
@@ -281,7 +281,7 @@ proc fan_out_bank_clock {} {
         set points [lmap iterm [dict get $columns $column] {lrange [$iterm getAvgXY] 1 2}]
         set xs [lmap point $points {lindex $point 0}]
         set ys [lsort -integer [lmap point $points {lindex $point 1}]]
-        if {$::store_plan eq "columns"} {
+        if {$::store_plan in {columns north_pair}} {
             dict set centres $column [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [lindex $ys end]]
         } else {
             set east 0

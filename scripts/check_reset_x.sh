@@ -26,7 +26,7 @@ MODELS=("$CELLS/sg13g2_udp.v" "$CELLS/sg13g2_stdcell.v"
         "$SRAMS/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
         "$SRAMS/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v")
 for macro in RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist \
-             RM_IHPSG13_2P_1024x32_c2_bm_bist; do
+             RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist; do
   MODELS+=("$SRAMS/$macro.v")
 done
 DESIGN_JSON="${DESIGN_JSON:-design.json}"

@@ -22,7 +22,8 @@ fail() {
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
 CELLS="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog"
 SRAMS="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
-MACROS=(RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist)
+MACROS=(RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist
+        RM_IHPSG13_2P_1024x32_c2_bm_bist)
 MODELS=("$CELLS/sg13g2_udp.v" "$CELLS/sg13g2_stdcell.v"
         "$SRAMS/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
         "$SRAMS/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v")

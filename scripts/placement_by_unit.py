@@ -11,7 +11,8 @@ from collections import Counter
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
 CELL_LEF = os.path.join(KIT, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")
 MACRO_LEFS = [os.path.join(KIT, "sg13g2_sram", "lef", name + ".lef")
-              for name in ("RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_2P_1024x32_c2_bm_bist",
+              for name in ("RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_1024x64_c2_bm_bist",
+                           "RM_IHPSG13_2P_1024x32_c2_bm_bist",
                            "RM_IHPSG13_2P_256x16_c2_bm_bist")]
 
 # ----------------------------------------------------------------------------
