@@ -259,13 +259,16 @@ check-revb: $(REVB)/ccl.gds
 OWN_CHECKS := check-layout floorplan-faults check-clock-slew scan-shift reset-x check-revb equivalence-revb \
               check-metal-eco check-revb-metal-eco equivalence-metal-eco equivalence-revb-metal-eco \
               check-layout-square floorplan-faults-square check-clock-slew-square scan-shift-square \
-              reset-x-square equivalence-square
+              reset-x-square equivalence-square \
+              check-layout-store1024 check-clock-slew-store1024 scan-shift-store1024 reset-x-store1024 \
+              equivalence-store1024
 
 # The whole sign-off applies the release bars, under which nothing may be
 # open. SIGNOFF_FLAGS= gives a working run instead, which on IHP also keeps
-# the kit's extra DRC rules. The four release 1.4 layouts and the square
-# derivative are judged as ten levels, each layout at 100 MHz and at
-# 125 MHz, with their logs and status files beside their report folders.
+# the kit's extra DRC rules. The four release 1.4 layouts and the two
+# derivatives (square, 1024-word store) are judged as twelve levels, each
+# layout at 100 MHz and at 125 MHz, with their logs and status files
+# beside their report folders.
 # In the release 1.4 run the kernel stopped one of eight levels that ran
 # side by side for want of memory, so the levels now run as a pool. A level
 # starts only while the peaks in signoff/memory.csv of the running levels
@@ -273,11 +276,12 @@ OWN_CHECKS := check-layout floorplan-faults check-clock-slew scan-shift reset-x 
 # own checks beside them. The first line of a status file is the exit code.
 # Nothing is built once the levels have started.
 SIGNOFF_FLAGS      ?= --release
-SIGNOFF_LEVELS     ?= ccl ccl_revb ccl_metal_eco ccl_revb_metal_eco ccl_square \
-                      ccl_125mhz ccl_revb_125mhz ccl_metal_eco_125mhz ccl_revb_metal_eco_125mhz ccl_square_125mhz
+SIGNOFF_LEVELS     ?= ccl ccl_revb ccl_metal_eco ccl_revb_metal_eco ccl_square ccl_store1024 \
+                      ccl_125mhz ccl_revb_125mhz ccl_metal_eco_125mhz ccl_revb_metal_eco_125mhz ccl_square_125mhz \
+                      ccl_store1024_125mhz
 SIGNOFF_CORES      ?= 2
 SIGNOFF_RESERVE_GB ?= 8
-signoff: final revb metal-eco revb-metal-eco allones-sources allones-synth square
+signoff: final revb metal-eco revb-metal-eco allones-sources allones-synth square store1024
 	@failed=0; \
 	mkdir -p build/signoff; \
 	python3 scripts/signoff_pool.py --table signoff/memory.csv --reserve-gb $(SIGNOFF_RESERVE_GB) $(SIGNOFF_LEVELS) \

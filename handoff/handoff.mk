@@ -14,7 +14,7 @@ HANDOFF_WORK := $(HANDOFF)/work
 # ----------------------------------------------------------------------------
 HANDOFF_LEVELS  := ccl ccl_revb ccl_metal_eco ccl_revb_metal_eco \
                    ccl_125mhz ccl_revb_125mhz ccl_metal_eco_125mhz ccl_revb_metal_eco_125mhz \
-                   ccl_square ccl_square_125mhz
+                   ccl_square ccl_square_125mhz ccl_store1024 ccl_store1024_125mhz
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 # The 125 MHz levels hand off the same five layouts with the constraints
@@ -24,22 +24,30 @@ layout_ccl_revb           := $(REVB)
 layout_ccl_metal_eco      := build/metal_eco
 layout_ccl_revb_metal_eco := build/revb_metal_eco
 layout_ccl_square         := build/square/final
+layout_ccl_store1024      := build/store1024/final
 layout_ccl_125mhz                := $(layout_ccl)
 layout_ccl_revb_125mhz           := $(layout_ccl_revb)
 layout_ccl_metal_eco_125mhz      := $(layout_ccl_metal_eco)
 layout_ccl_revb_metal_eco_125mhz := $(layout_ccl_revb_metal_eco)
 layout_ccl_square_125mhz         := $(layout_ccl_square)
+layout_ccl_store1024_125mhz      := $(layout_ccl_store1024)
 func_sdc_ccl                := constraints/ccl_func.sdc
 func_sdc_ccl_revb           := constraints/ccl_revb_func.sdc
 func_sdc_ccl_metal_eco      := constraints/ccl_func.sdc
 func_sdc_ccl_revb_metal_eco := constraints/ccl_revb_func.sdc
 func_sdc_ccl_square         := constraints/ccl_revb_func.sdc
+func_sdc_ccl_store1024      := constraints/ccl_store1024_func.sdc
 func_sdc_ccl_125mhz                := constraints/ccl_func_125mhz.sdc
 func_sdc_ccl_revb_125mhz           := constraints/ccl_revb_func_125mhz.sdc
 func_sdc_ccl_metal_eco_125mhz      := constraints/ccl_func_125mhz.sdc
 func_sdc_ccl_revb_metal_eco_125mhz := constraints/ccl_revb_func_125mhz.sdc
 func_sdc_ccl_square_125mhz         := constraints/ccl_revb_func_125mhz.sdc
+func_sdc_ccl_store1024_125mhz      := constraints/ccl_store1024_func_125mhz.sdc
 $(foreach level,$(HANDOFF_LEVELS),$(eval shift_sdc_$(level) := constraints/ccl_shift.sdc))
+
+# The derivative's layout settings name its macro set.
+flow_layout_ccl_store1024        := store1024
+flow_layout_ccl_store1024_125mhz := store1024
 FUNC_SDC_COMMON := constraints/ccl_func_common.sdc
 
 # Sign-off times the slow corner on 12 % more capacitance and the fast one
@@ -88,7 +96,7 @@ $$($(1)_folder)/$(1).lef $$($(1)_work)/$(1).spef: private BUILD := $$($(1)_layou
 $$($(1)_folder)/$(1).lef $$($(1)_work)/$(1).spef &: $$($(1)_layout)/ccl.gds handoff/abstract.tcl flow/setup.tcl
 	@mkdir -p $$($(1)_folder) $$($(1)_work)
 	HANDOFF_LEF=$$($(1)_folder)/$(1).lef HANDOFF_SPEF=$$($(1)_work)/$(1).spef \
-	    $$(call layout,handoff/abstract.tcl,$$($(1)_work)/abstract.log)
+	    FLOW_LAYOUT=$(or $(flow_layout_$(1)),$(LAYOUT)) $$(call layout,handoff/abstract.tcl,$$($(1)_work)/abstract.log)
 
 # Parasitics of each corner
 $$($(1)_folder)/$(1)_%.spef: $$($(1)_work)/$(1).spef handoff/scale_spef.py
