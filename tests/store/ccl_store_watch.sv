@@ -5,9 +5,9 @@
 
 package ccl_store_counts;
 
-  localparam int BANKS       = 6;
+  localparam int BANKS       = ccl_pkg::STORE_BANKS;
   localparam int FRAME_WORDS = 2731;
-  localparam int BANK_WORDS  = 512;
+  localparam int BANK_WORDS  = ccl_pkg::STORE_WORDS;
 
   longint accesses [BANKS];
   int     monitors = 0;
@@ -18,14 +18,15 @@ package ccl_store_counts;
   function automatic int bank_of(string where);
     for (int i = 0; i + 8 < where.len(); i++) begin
       if (where.substr(i, i + 6) == "g_bank[" && where[i + 8] == "]") begin
-        if (where[i + 7] >= "0" && where[i + 7] <= "5") return where[i + 7] - "0";
+        if (where[i + 7] >= "0" && where[i + 7] - "0" < BANKS) return where[i + 7] - "0";
       end
     end
     return -1;
   endfunction
 
-  // Words fill the macros in order, so bank b holds words 512b to 512b+511,
-  // and each word is written once and read once in a frame
+  // Words fill the macros in order, so bank b holds the BANK_WORDS words
+  // from BANK_WORDS * b on, and each word is written once and read once in a
+  // frame
   function automatic longint frame_accesses(int bank);
     int words = FRAME_WORDS - bank * BANK_WORDS;
     if (words > BANK_WORDS) words = BANK_WORDS;
@@ -89,5 +90,6 @@ module ccl_store_check;
 
 endmodule
 
-bind RM_IHPSG13_1P_512x64_c2_bm_bist ccl_store_watch store_watch (.clock(A_CLK), .enable(A_MEN));
+bind RM_IHPSG13_1P_512x64_c2_bm_bist  ccl_store_watch store_watch (.clock(A_CLK), .enable(A_MEN));
+bind RM_IHPSG13_1P_1024x64_c2_bm_bist ccl_store_watch store_watch (.clock(A_CLK), .enable(A_MEN));
 bind ccl_tb ccl_store_check store_check ();

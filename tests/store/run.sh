@@ -26,7 +26,8 @@ mkdir -p "$OUT"
 CELLS="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog"
 SRAMS="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
 
-# Sources: the design and bench of the description, the kit models and the watch
+# Sources: the design and bench of the description, the watch and the kit
+# models of the description's macros
 {
   python3 scripts/design_files.py "$DESIGN" files | tr ' ' '\n'
   python3 -c "import json, sys; d = json.load(open(sys.argv[1])); print('\n'.join(d['bench']['files']))" "$DESIGN"
@@ -35,10 +36,8 @@ SRAMS="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
   echo "$CELLS/sg13g2_stdcell.v"
   echo "$SRAMS/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
   echo "$SRAMS/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
-  for macro in RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist \
-               RM_IHPSG13_2P_1024x32_c2_bm_bist; do
-    echo "$SRAMS/$macro.v"
-  done
+  python3 -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1]))['macros']))" "$DESIGN" \
+    | sed "s|^\(.*\)$|$SRAMS/\1.v|"
 } | grep -v '^$' > "$OUT/bench.f"
 
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -DFUNCTIONAL \
