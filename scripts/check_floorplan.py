@@ -13,7 +13,8 @@ CELL_LEF = os.path.join(KIT, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")
 STORE = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 TABLE = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 LINE = "RM_IHPSG13_2P_256x16_c2_bm_bist"
-MACRO_LEFS = [os.path.join(KIT, "sg13g2_sram", "lef", name + ".lef") for name in (STORE, TABLE, LINE)]
+WIDE_STORE = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+MACRO_LEFS = [os.path.join(KIT, "sg13g2_sram", "lef", name + ".lef") for name in (STORE, TABLE, LINE, WIDE_STORE)]
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -52,6 +53,19 @@ LABEL_REACH = 100.0        # label port registers from the label pins' centre, u
 SPARE_NORTH_REACH = 90.0   # nearest spare cluster cell from the label pins' centre, um
 STORE_ROOT_OFFSET = 10.0   # store region root beyond the column's east halo, um
 
+# ----------------------------------------------------------------------------
+# 1024-word store derivative
+# ----------------------------------------------------------------------------
+ROW = 3.78
+STORE1024_UTILIZATION = (0.525, 0.535)
+WEST_GAP = 80.0            # store pair from the west core edge, um
+BANK_GAP = 120.0           # bank 2 east of the store pair, um
+GAP_TOLERANCE = SITE
+CAPTURE_FLOPS = 60         # per bank
+CAPTURE_LEVELS = 6         # cells from a bank output to its capture flop, the flop included
+CAPTURE_DEPTH = MACRO_HALO + 3 * ROW   # capture flop from its pin edge: halo, a row of grid, its two rows, um
+SPARE_EAST_REACH = 90.0    # nearest spare cluster cell from the label pins' centre, um
+
 
 # ----------------------------------------------------------------------------
 # Layouts
@@ -61,13 +75,18 @@ def bank(number):
 
 
 class Layout:
-    def __init__(self, name, regions, columns, units, netlist, limits=None):
+    def __init__(self, name, regions, columns, units, netlist, limits=None, store=STORE, banks=6,
+                 utilization=SQUARE_UTILIZATION):
         self.name = name
         self.regions = regions
         self.columns = columns
         self.units = units
         self.netlist = netlist
         self.limits = limits
+        self.store = store
+        self.banks = banks
+        self.masters = (store, TABLE, LINE)
+        self.utilization = utilization
 
     def unit_region(self, instance):
         for prefix, region in self.units:
@@ -90,6 +109,13 @@ SQUARE_UNITS = [
     ("u_pass_two.lbl_", "label"), ("u_pass_two.frame_sent", "label"), ("u_pass_two", "pass"),
     ("u_bus", "bus"), ("u_frame_control", "bus"), ("u_reset_sync", "reset"),
 ]
+STORE1024_UNITS = [
+    ("u_range_input", "range"), ("u_range_line", "range"), ("u_edge_unit", "edge"),
+    ("u_label_store.g_bank[0]", "store_west"), ("u_label_store.g_bank[1]", "store_west"),
+    ("u_label_store.g_bank[2]", "store_east"),
+    ("u_label_store", "edge"), ("u_label_core", "core"), ("u_pass_two", "pass"),
+    ("u_bus", "bus"), ("u_frame_control", "bus"), ("u_reset_sync", "reset"),
+]
 LAYOUTS = {
     "base": Layout("base",
                    ("range", "edge", "store_west", "store_east", "core", "pass", "bus", "reset", "spare"),
@@ -99,6 +125,11 @@ LAYOUTS = {
                      ("range", "edge", "store", "core", "pass", "label", "bus", "reset", "spare"),
                      {"store": [bank(n) for n in range(6)]},
                      SQUARE_UNITS, "build/square/synth/ccl.v", "signoff/ccl_square.limits.toml"),
+    "store1024": Layout("store1024",
+                        ("range", "edge", "store_west", "store_east", "core", "pass", "bus", "reset", "spare"),
+                        {"store_west": [bank(0), bank(1)], "store_east": [bank(2)]},
+                        STORE1024_UNITS, "build/store1024/synth/ccl.v", "signoff/ccl_store1024.limits.toml",
+                        WIDE_STORE, 3, STORE1024_UTILIZATION),
 }
 
 
@@ -221,14 +252,17 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--layout", choices=sorted(LAYOUTS), default="base",
-                        help="base for the 3:2 core, square for the derivative")
+                        help="base for the 3:2 core, square for the square derivative, store1024 for the "
+                             "derivative with 1024-word label store banks")
     parser.add_argument("--setup", default="flow/setup.tcl")
     parser.add_argument("--label-side", choices=("east", "north"),
-                        help="east for revision A (default), north for revision B; north on the square")
+                        help="east for revision A (default), north for revision B; north on the square, "
+                             "east on store1024")
     parser.add_argument("--netlist",
                         help="synthesized netlist, for the constants of the macro pins and the square's "
                              "utilization (default: the layout's)")
-    parser.add_argument("--limits", help="sign-off limits with the square's die area goal (default: the layout's)")
+    parser.add_argument("--limits", help="sign-off limits with the die area goal of the square or store1024 "
+                                         "(default: the layout's)")
     parser.add_argument("--stage", choices=("placed", "final"), default="final",
                         help="placed skips the clock trunk, which the tree stage builds")
     arguments = parser.parse_args()
@@ -237,6 +271,8 @@ def main():
     label_side = arguments.label_side or ("north" if layout.name == "square" else "east")
     if layout.name == "square" and label_side != "north":
         parser.error("the square has its label pins on the north edge")
+    if layout.name == "store1024" and label_side != "east":
+        parser.error("store1024 has its label pins on the east edge")
 
     lef = Lef([CELL_LEF] + MACRO_LEFS)
     design = Def(arguments.def_file)
@@ -264,10 +300,13 @@ def main():
         report.append(f"core {core_width:.2f} x {core_height:.2f} um, aspect {aspect:.3f}")
         if abs(aspect - ASPECT) > ASPECT_TOLERANCE:
             faults.append(f"outline: core aspect {aspect:.3f}, wanted {ASPECT} +- {ASPECT_TOLERANCE}")
-    else:
+    elif layout.name == "square":
         report.append(f"die {die_width:.2f} x {die_height:.2f} um, core {core_width:.2f} x {core_height:.2f} um")
         if abs(die_width - die_height) > SITE + 1e-6:
             faults.append(f"outline: die {die_width:.2f} x {die_height:.2f} um is not square within one {SITE} um site")
+        faults += check_die_area(die_width * die_height, arguments.limits or layout.limits, report)
+    else:
+        faults += check_core_aspect(core_width, core_height, die_width, die_height, report)
         faults += check_die_area(die_width * die_height, arguments.limits or layout.limits, report)
 
     cell_area = macro_area = 0.0
@@ -279,7 +318,7 @@ def main():
         width, height = lef.size[master]
         if PHYSICAL.match(master):
             continue
-        if master in (STORE, TABLE, LINE):
+        if master in layout.masters:
             macro_area += width * height
             macros[name] = (master, location)
         else:
@@ -290,7 +329,7 @@ def main():
         if not UTILIZATION[0] <= utilization <= UTILIZATION[1]:
             faults.append(f"outline: utilization {100 * utilization:.1f} %, wanted {100 * UTILIZATION[0]:.0f} to {100 * UTILIZATION[1]:.0f} %")
     else:
-        faults += check_swap_utilization(netlist, lef, core_width * core_height, report)
+        faults += check_swap_utilization(netlist, lef, core_width * core_height, layout, report)
 
     # ------------------------------------------------------------------------
     # Macros: count, place, orientation
@@ -305,15 +344,20 @@ def main():
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width
         boxes[name] = (x, y, x + width, y + height)
-    counts = {master: sum(1 for m, _ in macros.values() if m == master) for master in (STORE, TABLE, LINE)}
-    if counts != {STORE: 6, TABLE: 1, LINE: 2}:
-        faults.append(f"macros: expected 6, 1 and 2 of the three masters, found {counts}")
+    counts = {master: sum(1 for m, _ in macros.values() if m == master) for master in layout.masters}
+    if counts != {layout.store: layout.banks, TABLE: 1, LINE: 2}:
+        faults.append(f"macros: expected {layout.banks}, 1 and 2 of the three masters, found {counts}")
     if layout.name == "base":
         faults += check_columns(lef, macros, boxes, rows, report)
-    else:
+    elif layout.name == "square":
         faults += check_store_column(lef, macros, boxes, rows, report)
         faults += check_square_buffers(design, lef, macros, boxes, rows, report)
-        faults += check_channels(design, macros, boxes, report)
+        faults += check_channels(design, store_pairs(macros, boxes), STORE_PAIRS, boxes, report)
+    else:
+        faults += check_store_row(lef, macros, boxes, rows, report)
+        if all(bank(number) in boxes for number in (0, 1, 2)):
+            faults += check_channels(design, [(bank(0), bank(1))], 1, boxes, report)
+            faults += check_gaps(design, lef, macros, boxes, rows, report)
 
     # ------------------------------------------------------------------------
     # Halos
@@ -375,6 +419,13 @@ def main():
             if name.split("[")[0] in ("rng_valid", "rng_ready", "rng_data") and side == "west" and y >= column_bottom:
                 faults.append(f"pins: {name} at y {y:.2f} lies beside the label store, above {column_bottom:.2f}")
         report.append(f"label pins east of x {column_east:.2f} um, range pins below y {column_bottom:.2f} um")
+    elif layout.name == "store1024":
+        pair = [boxes[name] for name in layout.columns["store_west"] if name in boxes]
+        limit = min((box[1] for box in pair), default=die_height) - MACRO_HALO
+        for name, (side, x, y, _) in sorted(sides.items()):
+            if name.split("[")[0] in ("rng_valid", "rng_ready", "rng_data") and side == "west" and y >= limit:
+                faults.append(f"pins: {name} at y {y:.2f} lies beside the label store pair, above {limit:.2f}")
+        report.append(f"range pins below y {limit:.2f} um, the pair's lower edge less its halo")
     else:
         # Revision B's label pins stay on the macro-free span of the north edge
         if label_side == "north":
@@ -389,9 +440,13 @@ def main():
     # ------------------------------------------------------------------------
     # Registers placed by their pins
     # ------------------------------------------------------------------------
+    wiring = Wiring(design)
     faults += check_anchors(design, sides, report)
     if layout.name == "square":
         faults += check_label_anchors(design, sides, report)
+    elif layout.name == "store1024":
+        faults += check_capture_flops(design, lef, wiring, layout, macros, report)
+        faults += check_east_spares(design, sides, report)
 
     # ------------------------------------------------------------------------
     # Layers
@@ -422,7 +477,6 @@ def main():
     # ------------------------------------------------------------------------
     # Clock trunk
     # ------------------------------------------------------------------------
-    wiring = Wiring(design)
     if arguments.stage == "final":
         faults += check_trunk(design, lef, wiring, sides, layout, report)
     else:
@@ -449,7 +503,7 @@ def main():
 
 
 # ----------------------------------------------------------------------------
-# Outline of the square
+# Outline of the derivatives
 # ----------------------------------------------------------------------------
 def die_area_goal(path):
     """The die_area_um2 goal of a limits file, or None and the reason."""
@@ -476,18 +530,33 @@ def check_die_area(area, path, report):
     return []
 
 
+def check_core_aspect(core_width, core_height, die_width, die_height, report):
+    """Store1024: a 3:2 core on the site and row grid."""
+    wanted = ASPECT * core_height
+    report.append(f"die {die_width:.2f} x {die_height:.2f} um, core {core_width:.2f} x {core_height:.2f} um, "
+                  f"{core_width - wanted:+.2f} um from 3:2")
+
+    # Width and height each round to their own grid, so the core may stand
+    # one site and one row off an exact 3:2 rectangle.
+    if abs(core_width - wanted) > SITE + ASPECT * ROW + 1e-6:
+        return [f"outline: core {core_width:.2f} x {core_height:.2f} um is not 3:2 within one {SITE} um site "
+                f"and one {ROW} um row, width {core_width - wanted:+.2f} um off {wanted:.2f}"]
+    return []
+
+
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "reg", "endmodule"}
 
 
-def check_swap_utilization(path, lef, core_area, report):
-    """Utilization at the scan swap, from the synthesized netlist."""
+def swap_areas(path, lef, masters):
+    """Cell and macro area of the synthesized netlist with every flop as
+    its scan twin, the number of flops swapped, and an error or None."""
     if not os.path.isfile(path):
-        return [f"outline: no netlist {path}, so the utilization cannot be judged"]
+        return 0.0, 0.0, 0, f"no netlist {path}, so the utilization cannot be judged"
     text = open(path).read()
     modules = re.findall(r"^\s*module\s+(\w+)", text, re.M)
     if len(modules) != 1:
-        return [f"outline: {path} holds {len(modules)} modules, wanted one flat module"]
+        return 0.0, 0.0, 0, f"{path} holds {len(modules)} modules, wanted one flat module"
     cell_area = macro_area = 0.0
     swapped, unknown = 0, set()
     for master, _ in INSTANCE.findall(text):
@@ -500,16 +569,24 @@ def check_swap_utilization(path, lef, core_area, report):
             unknown.add(master)
             continue
         width, height = lef.size[master]
-        if master in (STORE, TABLE, LINE):
+        if master in masters:
             macro_area += width * height
         elif not PHYSICAL.match(master):
             cell_area += width * height
     if unknown:
-        return [f"outline: no LEF for {', '.join(sorted(unknown)[:5])} of {path}"]
+        return cell_area, macro_area, swapped, f"no LEF for {', '.join(sorted(unknown)[:5])} of {path}"
     if not cell_area or not macro_area:
-        return [f"outline: no cells or no macros in {path}"]
+        return cell_area, macro_area, swapped, f"no cells or no macros in {path}"
+    return cell_area, macro_area, swapped, None
+
+
+def check_swap_utilization(path, lef, core_area, layout, report):
+    """Utilization at the scan swap, from the synthesized netlist."""
+    cell_area, macro_area, swapped, error = swap_areas(path, lef, layout.masters)
+    if error:
+        return [f"outline: {error}"]
     utilization = (cell_area + macro_area) / core_area
-    low, high = SQUARE_UTILIZATION
+    low, high = layout.utilization
     report.append(f"utilization {100 * utilization:.2f} % at the scan swap ({cell_area:.0f} um2 cells with "
                   f"{swapped} flops as scan twins, {macro_area:.0f} um2 macros)")
     if not low <= utilization <= high:
@@ -659,13 +736,12 @@ def check_square_buffers(design, lef, macros, boxes, rows, report):
     return faults
 
 
-def check_channels(design, macros, boxes, report):
-    """Square: one box of the store_channel fence between the macros of
-    each pair."""
+def check_channels(design, pairs, wanted, boxes, report):
+    """One box of the store_channel fence between the macros of each pair,
+    upper macro first."""
     fence = design.regions.get("store_channel", [])
-    pairs = store_pairs(macros, boxes)
-    if len(fence) != STORE_PAIRS:
-        return [f"channels: store_channel has {len(fence)} boxes, wanted {STORE_PAIRS}"]
+    if len(fence) != wanted:
+        return [f"channels: store_channel has {len(fence)} boxes, wanted {wanted}"]
     faults, held = [], {}
     for x0, y0, x1, y1 in fence:
         owners = [number for number, (upper, lower) in enumerate(pairs)
@@ -682,6 +758,81 @@ def check_channels(design, macros, boxes, report):
     report.append(f"store_channel: {len(fence)} boxes, "
                   + ", ".join(f"{held[number][0]:.2f} um high (banks {bank_of(upper)}/{bank_of(lower)})"
                               for number, (upper, lower) in enumerate(pairs) if len(held.get(number, [])) == 1))
+    return faults
+
+
+def check_store_row(lef, macros, boxes, rows, report):
+    """Store1024: banks 0 and 1 as a pair off the west edge, bank 2 on the
+    north edge east of them; table and line buffers as on the base."""
+    faults = []
+    names = [bank(number) for number in (0, 1, 2)]
+    missing = [name for name in names if name not in boxes or macros[name][0] != WIDE_STORE]
+    if missing:
+        return [f"macros: {', '.join(missing)} not placed as {WIDE_STORE}"]
+    upper, lower, east = (boxes[name] for name in names)
+    for name, direction in zip(names, ("south", "north", "south")):
+        if facing(lef, macros, name) != direction:
+            faults.append(f"macros: {name} faces {facing(lef, macros, name)}, wanted {direction}")
+    for name in (names[0], names[2]):
+        if abs(boxes[name][3] - rows[3]) > 0.01:
+            faults.append(f"macros: {name} ends at y {boxes[name][3]:.2f}, not at the north edge {rows[3]:.2f}")
+    if abs(lower[0] - upper[0]) > 0.01 or lower[3] > upper[1]:
+        faults.append(f"macros: {names[1]} at ({lower[0]:.2f}, {lower[1]:.2f}) does not stand under {names[0]}")
+
+    west = upper[0] - rows[0]
+    if abs(west - WEST_GAP) > GAP_TOLERANCE:
+        faults.append(f"macros: the store pair stands {west:.2f} um off the west edge, wanted {WEST_GAP:.0f}")
+    gap = east[0] - max(upper[2], lower[2])
+    if abs(gap - BANK_GAP) > GAP_TOLERANCE:
+        faults.append(f"macros: {names[2]} stands {gap:.2f} um east of the store pair, wanted {BANK_GAP:.0f}")
+    channel = upper[1] - lower[3]
+    if not STORE_CHANNEL[0] <= channel <= STORE_CHANNEL[1]:
+        faults.append(f"macros: shared channel of {channel:.1f} um between {names[0]} and {names[1]}, "
+                      f"wanted {STORE_CHANNEL[0]:.0f} to {STORE_CHANNEL[1]:.0f}")
+    report.append(f"label store: pair {west:.2f} um off the west edge, channel {channel:.2f} um, "
+                  f"bank 2 {gap:.2f} um east of the pair")
+
+    # Table and line buffers
+    table = [n for n, (m, _) in macros.items() if m == TABLE and n in boxes]
+    lines = [n for n, (m, _) in macros.items() if m == LINE and n in boxes]
+    for name in table + lines:
+        if facing(lef, macros, name) != "north":
+            faults.append(f"macros: {name} faces {facing(lef, macros, name)}, its pins must face north")
+    if table and (abs(boxes[table[0]][2] - rows[2]) > 0.01 or abs(boxes[table[0]][1] - rows[1]) > 0.01):
+        faults.append("macros: the table is not in the south-east corner")
+    for name in lines:
+        if abs(boxes[name][1] - rows[1]) > 0.01:
+            faults.append(f"macros: {name} is not on the south edge")
+        if table and boxes[name][2] > boxes[table[0]][0]:
+            faults.append(f"macros: {name} lies east of the table's west edge")
+    north_east = (rows[2] - 300.0, rows[3] - 300.0)
+    for name, box in boxes.items():
+        if box[2] > north_east[0] and box[3] > north_east[1]:
+            faults.append(f"macros: {name} lies in the north-east corner")
+    return faults
+
+
+def check_gaps(design, lef, macros, boxes, rows, report):
+    """Store1024: no cell in the wiring gaps west of the store pair and
+    between the pair and bank 2."""
+    pair = [boxes[bank(0)], boxes[bank(1)]]
+    bottom = min(box[1] for box in pair) - MACRO_HALO
+    gaps = {
+        "west": (rows[0], bottom, min(box[0] for box in pair), rows[3]),
+        "middle": (max(box[2] for box in pair), bottom, boxes[bank(2)][0], rows[3]),
+    }
+    faults, found = [], []
+    for name, (master, location) in sorted(design.components.items()):
+        if name in macros or location is None or master not in lef.size:
+            continue
+        width, height = lef.size[master]
+        x, y, _ = location
+        for gap, (x0, y0, x1, y1) in gaps.items():
+            if x < x1 - 0.005 and x + width > x0 + 0.005 and y < y1 - 0.005 and y + height > y0 + 0.005:
+                found.append(f"{name} ({master}) at ({x:.2f}, {y:.2f}) lies in the {gap} gap")
+    capped(faults, "gaps", found)
+    report.append("gaps: " + ", ".join(f"{gap} {x1 - x0:.2f} x {y1 - y0:.2f} um" for gap, (x0, y0, x1, y1) in gaps.items())
+                  + f", {len(found)} cells")
     return faults
 
 
@@ -882,6 +1033,79 @@ def check_label_anchors(design, sides, report):
         faults.append(f"anchors: the nearest spare cell lies {gap:.1f} um from the label pins' centre, "
                       f"limit {SPARE_NORTH_REACH:.0f}")
     return faults
+
+
+def captured_by(wiring, macro, pin):
+    """The flop whose D pin a macro output reaches through single-load
+    cells, or None."""
+    net = wiring.pin_net.get((macro, pin))
+    for _ in range(CAPTURE_LEVELS):
+        loads = [load for load in wiring.loads.get(net, []) if load[0] != macro]
+        if net is None or len(loads) != 1 or loads[0][0] == "PIN":
+            return None
+        instance, load_pin = loads[0]
+        if wiring.kind(instance) == "register":
+            return instance if load_pin == "D" else None
+        net = wiring.output(instance)
+    return None
+
+
+def check_capture_flops(design, lef, wiring, layout, macros, report):
+    """Store1024: each bank's capture flops in the rows by its pin edge,
+    each under its own output pin."""
+    faults, wrong = [], []
+    for name in sorted(n for n, (m, _) in macros.items() if m == layout.store):
+        master, location = macros[name]
+        if location is None:
+            continue
+        x, y, orient = location
+        width, height = lef.size[master]
+        south = facing(lef, macros, name) == "south"
+        edge = y if south else y + height
+        count, farthest = 0, 0.0
+        for pin, rects in sorted(lef.pins[master].items()):
+            if not pin.startswith("A_DOUT"):
+                continue
+            flop = captured_by(wiring, name, pin)
+            if flop is None:
+                continue
+            count += 1
+            flop_master, place = design.components[flop]
+            if place is None:
+                wrong.append(f"{flop} is not placed")
+                continue
+            middle = (rects[0][0] + rects[0][2]) / 2
+            pin_x = x + middle if orient in ("N", "FS") else x + width - middle
+            flop_width, flop_height = lef.size[flop_master]
+            near = edge - place[1] - flop_height if south else place[1] - edge
+            depth = near + flop_height
+            farthest = max(farthest, depth)
+            if near < -0.005 or depth > CAPTURE_DEPTH or not place[0] <= pin_x <= place[0] + flop_width:
+                wrong.append(f"{flop} at ({place[0]:.2f}, {place[1]:.2f}) lies off {name}/{pin} at x {pin_x:.2f}, "
+                             f"{depth:.1f} um from the pin edge, limit {CAPTURE_DEPTH:.2f}")
+        report.append(f"anchors: {name} {count} capture flops, the farthest {farthest:.1f} um from its pin edge")
+        if count != CAPTURE_FLOPS:
+            faults.append(f"anchors: {name} has {count} captured outputs, wanted {CAPTURE_FLOPS}")
+    capped(faults, "anchors", wrong)
+    return faults
+
+
+def check_east_spares(design, sides, report):
+    """Store1024: a spare cluster beside the label pins on the east edge."""
+    ys = [y for name, (side, _, y, _) in sides.items() if side == "east" and name.startswith("lbl_")]
+    if not ys:
+        return ["anchors: no label pin on the east edge"]
+    centre = (max(x for _, x, _, _ in sides.values()), (min(ys) + max(ys)) / 2)
+    spares = [(distance(location, centre), name) for name, (master, location) in design.components.items()
+              if name.startswith("spare_") and location]
+    if not spares:
+        return ["anchors: no spare cell"]
+    gap, name = min(spares)
+    report.append(f"anchors: nearest spare cell {gap:.1f} um from the label pins' centre ({name})")
+    if gap > SPARE_EAST_REACH:
+        return [f"anchors: the nearest spare cell lies {gap:.1f} um from the label pins' centre, "
+                f"limit {SPARE_EAST_REACH:.0f}"]
+    return []
 
 
 def check_spares(design, lef, report):
