@@ -3,6 +3,7 @@
 # floorplan_faults.py : faulty DEF copies for the floorplan check
 # ============================================================================
 import argparse
+import math
 import os
 import re
 import subprocess
@@ -52,9 +53,43 @@ SQUARE_FAULTS = {
     "s": Fault("region_root_moved", "label region root moved 500 um", {"T2"}, "clkbuf_region_label", "label", True),
     "t": Fault("region_root_moved", "store region root moved 500 um", {"T2"}, "clkbuf_region_store", "store", True),
 }
+# The derivative with 1024-word banks keeps b to h as well and has its
+# own faults for the rules that it adds or changes.
+STORE1024_FAULTS = {
+    "a": Fault("pair_tie_crossed", "tie net joined across the channel of banks 0/1", {"Y3"}, "reaches 2 macros", 0),
+    **{letter: FAULTS[letter] for letter in "bcdefgh"},
+    "i": Fault("bank_turned", "bank 1 turned to face south, its capture flops and ties with it", {"macros"},
+               "faces south, wanted north"),
+    "j": Fault("bank_lowered", "bank 2 one row below the north edge, the cells under it with it", {"macros"},
+               "not at the north edge"),
+    "k": Fault("core_taller", "core two rows taller, the north banks moved up to its edge", {"outline"}, "not 3:2"),
+    "l": Fault("die_taller", "die grown north past the die area goal", {"outline"}, "exceeds the goal"),
+    "m": Fault("core_grown", "core grown at 3:2 until under the utilization band, macros kept on its edges",
+               {"outline"}, "utilization"),
+    "n": Fault("store_shifted", "label store moved 10 um west, the pair's channel with it", {"macros"},
+               "off the west edge"),
+    "o": Fault("bank_shifted", "bank 2 moved 10 um west into the gap", {"macros"}, "east of the store pair"),
+    "p": Fault("cell_in_gap", "logic cell moved into the west gap", {"gaps"}, "west gap"),
+    "q": Fault("range_pin_by_pair", "range pin moved beside the store pair", {"pins"}, "beside the label store pair"),
+    "r": Fault("capture_flop_moved", "capture flop of bank 2 moved 50 um along its row", {"anchors"}, "lies off"),
+    "s": Fault("east_spares_moved", "spare cells by the label pins moved south out of reach", {"anchors"},
+               "nearest spare cell lies"),
+    "t": Fault("channel_box_widened", "store_channel box widened into the gap east of the pair", {"channels"}),
+    "u": Fault("region_root_moved", "store_west region root moved 500 um", {"T2"}, "clkbuf_region_store_west",
+               "store_west", True),
+    "v": Fault("region_root_moved", "store_east region root moved 500 um", {"T2"}, "clkbuf_region_store_east",
+               "store_east", True),
+    "w": Fault("bank_enable_crossed", "scan enable of bank 2's capture gate moved to the store_west branch", {"S2"},
+               "of region store_east is on scanen_branch_store_west"),
+    "x": Fault("capture_flop_cut", "capture flop of bank 0 taken off its bank output", {"anchors"},
+               "59 captured outputs"),
+}
+LAYOUT_FAULTS = {"base": FAULTS, "square": SQUARE_FAULTS, "store1024": STORE1024_FAULTS}
 MOVE = 500.0         # um
 SPARE_NEAR = 100.0   # um, so that a moved cell keeps the spare cover
 SPARE_DROP = 200.0   # um
+SHIFT = 10.0         # um, macros off their planned gaps
+FLOP_SHIFT = 50.0    # um, capture flop along its row
 
 
 class CannotMake(Exception):
@@ -73,6 +108,7 @@ class Text:
         self.pins = {}
         self.regions = {}
         self.die = None
+        self.rows = [index for index, line in enumerate(self.lines) if line.startswith("ROW ")]
         sections = {"COMPONENTS": self.components, "NETS": self.nets, "PINS": self.pins, "REGIONS": self.regions}
         section, start = None, None
         for index, line in enumerate(self.lines):
@@ -146,6 +182,33 @@ class Copy:
         self.edits[self.text.die] = re.sub(r"\) \( -?\d+ -?\d+ \)", f") ( {round(width * dbu)} {round(height * dbu)} )",
                                            line, count=1)
 
+    def move(self, instance, dx, dy, dbu):
+        """Shifts an instance by (dx, dy) um from its place in this copy."""
+        x, y, _ = self.located(instance)
+        self.place(instance, x / dbu + dx, y / dbu + dy, dbu)
+
+    def located(self, instance):
+        start, _ = self.text.components[instance]
+        match = re.search(r"\( (-?\d+) (-?\d+) \) (\w+)", self.line(start))
+        if not match:
+            raise CannotMake(f"{instance} is not placed")
+        return int(match[1]), int(match[2]), match[3]
+
+    def append_row(self, line):
+        last = self.text.rows[-1]
+        self.edits[last] = self.line(last) + line
+
+    def region_box(self, name, old, new, dbu):
+        start, end = self.text.regions[name]
+        written = " ( {} {} ) ( {} {} )".format(*(round(value * dbu) for value in old))
+        for index in range(start, end + 1):
+            line = self.line(index)
+            if written in line:
+                self.edits[index] = line.replace(written, " ( {} {} ) ( {} {} )".format(
+                    *(round(value * dbu) for value in new)), 1)
+                return
+        raise CannotMake(f"the box {old} of {name} is not written as expected")
+
     def write(self, path):
         with open(path, "w") as handle:
             for index, line in enumerate(self.text.lines):
@@ -171,7 +234,7 @@ class Layout:
         self.core = floorplan.core_box(def_file, self.design.dbu)
         self.macros = {}
         for name, (master, location) in self.design.components.items():
-            if master in (floorplan.STORE, floorplan.TABLE, floorplan.LINE) and location:
+            if master in plan.masters and location:
                 width, height = self.lef.size[master]
                 self.macros[name] = (master, (location[0], location[1], location[0] + width, location[1] + height))
         self.boxes = {name: box for name, (_, box) in self.macros.items()}
@@ -191,6 +254,25 @@ class Layout:
             if master in ("sg13g2_tiehi", "sg13g2_tielo") \
                     and all(self.constants.get((macro, pin)) == value for _, pin in loads):
                 self.ties[net] = (tie, value, macro, sorted(pin for _, pin in loads))
+
+    def pairs(self):
+        """Label store macros that share a channel, upper one first."""
+        if self.plan.name == "store1024":
+            return [(floorplan.bank(0), floorplan.bank(1))]
+        return floorplan.store_pairs(self.macros, self.boxes)
+
+    def own_cells(self, macro):
+        """A macro's capture flops and the ties on its pins alone."""
+        master = self.macros[macro][0]
+        cells = {floorplan.captured_by(self.wiring, macro, pin) for pin in self.lef.pins[master]
+                 if pin.startswith("A_DOUT")}
+        for net, pins in self.design.nets.items():
+            sources = self.wiring.drivers.get(net, [])
+            if len(sources) == 1 and self.design.components[sources[0][0]][0] in ("sg13g2_tiehi", "sg13g2_tielo") \
+                    and {instance for instance, _ in self.wiring.loads.get(net, [])} == {macro}:
+                cells.add(sources[0][0])
+        cells.discard(None)
+        return sorted(cells)
 
     def tie_nets(self, macro=None, value=None):
         """Tie nets, fewest pins first."""
@@ -355,7 +437,7 @@ def region_below_region(layout, copy):
 # Faults of the square
 # ----------------------------------------------------------------------------
 def pair_tie_crossed(layout, copy, number):
-    pairs = floorplan.store_pairs(layout.macros, layout.boxes)
+    pairs = layout.pairs()
     if number >= len(pairs):
         raise CannotMake(f"the label store has {len(pairs)} pairs")
     upper, lower = pairs[number]
@@ -498,6 +580,336 @@ def label_spares_moved(layout, copy):
 
 
 # ----------------------------------------------------------------------------
+# Faults of the 1024-word store
+# ----------------------------------------------------------------------------
+def store_banks(layout):
+    names = [floorplan.bank(number) for number in (0, 1, 2)]
+    if any(name not in layout.macros for name in names):
+        raise CannotMake("the label store does not have banks 0 to 2")
+    return names
+
+
+def flip(orient):
+    flipped = {"N": "FS", "FS": "N", "S": "FN", "FN": "S"}.get(orient)
+    if flipped is None:
+        raise CannotMake(f"no flip of orientation {orient}")
+    return flipped
+
+
+def bank_turned(layout, copy):
+    components, dbu = layout.design.components, layout.design.dbu
+    macro = store_banks(layout)[1]
+    x, y, orient = components[macro][1]
+    copy.place(macro, x, y, dbu, flip(orient))
+
+    # capture flops and ties mirrored about the bank's middle, so that they
+    # stand by its new pin edge
+    box = layout.boxes[macro]
+    middle = (box[1] + box[3]) / 2
+    cells = layout.own_cells(macro)
+    for name in cells:
+        master, (cell_x, cell_y, cell_orient) = components[name]
+        height = layout.lef.size[master][1]
+        copy.place(name, cell_x, 2 * middle - cell_y - height, dbu, flip(cell_orient))
+    return f"{macro} turned from {orient} to {flip(orient)}, {len(cells)} capture flops and ties mirrored"
+
+
+def bank_lowered(layout, copy):
+    components, dbu = layout.design.components, layout.design.dbu
+    macro = store_banks(layout)[2]
+    box = layout.boxes[macro]
+    drop = floorplan.ROW
+    halo = floorplan.MACRO_HALO
+
+    # the bank, its own cells, and every cell that its halo would reach
+    moved = set(layout.own_cells(macro))
+    for name, (master, location) in components.items():
+        if name in layout.macros or location is None or master not in layout.lef.size:
+            continue
+        width, height = layout.lef.size[master]
+        x, y, _ = location
+        if x < box[2] + halo and x + width > box[0] - halo and box[1] - halo - drop < y + height <= box[1] + 0.005:
+            moved.add(name)
+    copy.move(macro, 0.0, -drop, dbu)
+    for name in moved:
+        copy.move(name, 0.0, -drop, dbu)
+    return f"{macro} and {len(moved)} cells under it moved {drop:.2f} um south"
+
+
+def north_banks(layout):
+    return [name for name in store_banks(layout) if abs(layout.boxes[name][3] - layout.core[3]) < 0.01]
+
+
+def grow_core(layout, copy, rows, sites):
+    """Rows added on the north edge and sites on the east, with the macros
+    on those edges moved out to them with their own cells."""
+    dbu = layout.design.dbu
+    up, east = rows * floorplan.ROW, sites * floorplan.SITE
+    top = [layout.text.lines[index] for index in layout.text.rows
+           if abs(int(layout.text.lines[index].split()[4]) / dbu + floorplan.ROW - layout.core[3]) < 0.005]
+    if not top:
+        raise CannotMake("no row at the north edge")
+    words = top[0].split()
+    orient = words[5]
+    count = round((layout.core[2] - layout.core[0] + east) / floorplan.SITE)
+    for row in range(rows):
+        orient = "FS" if orient == "N" else "N"
+        y = round((layout.core[3] + row * floorplan.ROW) * dbu)
+        copy.append_row(f"ROW ROW_grown_{row} {words[2]} {round(layout.core[0] * dbu)} {y} {orient} DO {count} "
+                        f"BY 1 STEP {round(floorplan.SITE * dbu)} 0 ;\n")
+
+    moved = []
+    for macro in north_banks(layout) if rows else []:
+        for name in [macro] + layout.own_cells(macro):
+            copy.move(name, 0.0, up, dbu)
+        moved.append(macro)
+    if sites:
+        for macro, box in sorted(layout.boxes.items()):
+            if abs(box[2] - layout.core[2]) < 0.01:
+                for name in [macro] + layout.own_cells(macro):
+                    copy.move(name, east, 0.0, dbu)
+                moved.append(macro)
+    return up, east, moved
+
+
+def core_taller(layout, copy):
+    up, _, moved = grow_core(layout, copy, 2, 0)
+    width, height = layout.core[2] - layout.core[0], layout.core[3] - layout.core[1]
+    return f"core {width:.2f} x {height:.2f} um made {width:.2f} x {height + up:.2f} um, {', '.join(moved)} moved up"
+
+
+def die_taller(layout, copy):
+    goal, error = floorplan.die_area_goal(layout.limits or layout.plan.limits)
+    if error:
+        raise CannotMake(error)
+    dbu = layout.design.dbu
+    width, height = layout.design.die[2], layout.design.die[3]
+    rows = 1
+    while width * (height + rows * floorplan.ROW) <= goal:
+        rows += 1
+    grow = rows * floorplan.ROW
+    copy.die(width, height + grow, dbu)
+
+    # pins on the north edge follow it
+    north = [name for name, (_, place, special) in layout.design.pins.items()
+             if place and not special and place[1] >= height - 1]
+    for name in north:
+        place = layout.design.pins[name][1]
+        copy.place_port(name, place[0], place[1] + grow, dbu)
+    return f"die {width:.2f} x {height:.2f} um made {width:.2f} x {height + grow:.2f} um, " \
+           f"{width * (height + grow):.0f} um2 against a goal of {goal:.0f} um2, {len(north)} north pins moved"
+
+
+def core_grown(layout, copy):
+    cells, macros, _, error = floorplan.swap_areas(layout.netlist, layout.lef, layout.plan.masters)
+    if error:
+        raise CannotMake(error)
+    width, height = layout.core[2] - layout.core[0], layout.core[3] - layout.core[1]
+    low = layout.plan.utilization[0]
+    for rows in range(1, 9):
+        sites = round(floorplan.ASPECT * rows * floorplan.ROW / floorplan.SITE)
+        area = (width + sites * floorplan.SITE) * (height + rows * floorplan.ROW)
+        if (cells + macros) / area < low - 0.0005:
+            break
+    else:
+        raise CannotMake("eight rows of growth keep the utilization in its band")
+    if sites * floorplan.SITE >= layout.design.die[2] - layout.core[2] or \
+            rows * floorplan.ROW >= layout.design.die[3] - layout.core[3]:
+        raise CannotMake(f"a core {rows} rows taller and {sites} sites wider leaves the die")
+    up, east, moved = grow_core(layout, copy, rows, sites)
+    return f"core grown {east:.2f} um east and {up:.2f} um north to {width + east:.2f} x {height + up:.2f} um, " \
+           f"{100 * (cells + macros) / area:.2f} % at the scan swap, {', '.join(moved)} moved with it"
+
+
+def channel_cells(layout, upper, lower):
+    """Cells in the channel between two macros of a pair."""
+    x0, x1 = layout.boxes[upper][0], layout.boxes[upper][2]
+    y0, y1 = layout.boxes[lower][3], layout.boxes[upper][1]
+    found = []
+    for name, (master, location) in layout.design.components.items():
+        if name in layout.macros or location is None or master not in layout.lef.size:
+            continue
+        width, height = layout.lef.size[master]
+        if x0 <= location[0] and location[0] + width <= x1 and y0 <= location[1] and location[1] + height <= y1:
+            found.append(name)
+    return found
+
+
+def store_shifted(layout, copy):
+    dbu = layout.design.dbu
+    upper, lower, east = store_banks(layout)
+    moved = set(channel_cells(layout, upper, lower))
+    for macro in (upper, lower, east):
+        moved.update([macro] + layout.own_cells(macro))
+    for name in moved:
+        copy.move(name, -SHIFT, 0.0, dbu)
+    boxes = layout.design.regions.get("store_channel", [])
+    for box in boxes:
+        copy.region_box("store_channel", box, (box[0] - SHIFT, box[1], box[2] - SHIFT, box[3]), dbu)
+    return f"banks 0 to 2 and {len(moved) - 3} cells of the channel and under the banks moved {SHIFT:.0f} um west, " \
+           f"{len(boxes)} store_channel box with them"
+
+
+def bank_shifted(layout, copy):
+    dbu = layout.design.dbu
+    macro = store_banks(layout)[2]
+    cells = layout.own_cells(macro)
+    for name in [macro] + cells:
+        copy.move(name, -SHIFT, 0.0, dbu)
+    return f"{macro} and its {len(cells)} capture flops and ties moved {SHIFT:.0f} um west"
+
+
+def cell_in_gap(layout, copy):
+    components, dbu = layout.design.components, layout.design.dbu
+    upper, lower, _ = store_banks(layout)
+    halo = floorplan.MACRO_HALO
+    bottom = min(layout.boxes[upper][1], layout.boxes[lower][1]) - halo
+    west = layout.boxes[upper][0] - halo
+
+    # Spare clusters by their boxes, so that the moved cell keeps its cover.
+    clusters = {}
+    for name, (master, location) in components.items():
+        match = re.match(r"spare_(\d+)_", name)
+        if match and location:
+            width, height = layout.lef.size[master]
+            box = clusters.setdefault(match[1], [location[0], location[1], location[0] + width, location[1] + height])
+            box[:] = [min(box[0], location[0]), min(box[1], location[1]),
+                      max(box[2], location[0] + width), max(box[3], location[1] + height)]
+    logic = sorted(name for name, (master, location) in components.items()
+                   if location and re.match(r"sg13g2_(nand|nor|and|or)\d_", master)
+                   and layout.design.status.get(name) == "PLACED" and not name.startswith(("spare_", "clkbuf", "scanen_")))
+    if not logic:
+        raise CannotMake("no plain logic cell")
+    cover = floorplan.SPARE_COVER - 20.0
+    for step in range(200):
+        y = bottom + floorplan.ROW + step * floorplan.ROW
+        x = layout.core[0] + 10 * floorplan.SITE
+        if y > layout.core[3] - 2 * floorplan.ROW:
+            break
+        reach = min((math.hypot(max(box[0] - x, 0.0, x - box[2]), max(box[1] - y, 0.0, y - box[3]))
+                     for box in clusters.values()), default=math.inf)
+        if reach > cover:
+            continue
+        name = min(logic, key=lambda cell: math.hypot(components[cell][1][0] - x, components[cell][1][1] - y))
+        width = layout.lef.size[components[name][0]][0]
+        if x + width > west:
+            raise CannotMake("the west gap is narrower than a cell")
+        old = components[name][1]
+        copy.place(name, x, y, dbu)
+        return f"{name} moved from ({old[0]:.1f}, {old[1]:.1f}) to ({x:.1f}, {y:.1f}) in the west gap"
+    raise CannotMake("no place in the west gap within reach of a spare cluster")
+
+
+def range_pin_by_pair(layout, copy):
+    dbu = layout.design.dbu
+    upper, lower, _ = store_banks(layout)
+    limit = min(layout.boxes[upper][1], layout.boxes[lower][1]) - floorplan.MACRO_HALO
+    pins = sorted((place[1], name) for name, (_, place, special) in layout.design.pins.items()
+                  if name.split("[")[0] in ("rng_valid", "rng_ready", "rng_data") and place and not special)
+    if len(pins) < 2:
+        raise CannotMake("fewer than two range pins")
+    (low, first), (high, last) = pins[0], pins[-1]
+    target = round((limit + floorplan.ROW) / 0.42) * 0.42
+    rise = target - high
+
+    # The lowest pin drops as far, so that the range pins' centre, which
+    # the capture registers and a spare cluster are held to, stays put.
+    if low - rise < 1.0:
+        raise CannotMake(f"no room to drop {first} by {rise:.2f} um")
+    x = layout.design.pins[last][1][0]
+    copy.place_port(last, x, target, dbu)
+    copy.place_port(first, layout.design.pins[first][1][0], low - rise, dbu)
+    return f"{last} moved from y {high:.2f} to {target:.2f}, above the pair's limit {limit:.2f}, " \
+           f"and {first} from y {low:.2f} to {low - rise:.2f}"
+
+
+def capture_flop_moved(layout, copy):
+    dbu = layout.design.dbu
+    macro = store_banks(layout)[2]
+    master = layout.macros[macro][0]
+    flops = sorted(flop for pin in layout.lef.pins[master] if pin.startswith("A_DOUT")
+                   for flop in [floorplan.captured_by(layout.wiring, macro, pin)] if flop)
+    box = layout.boxes[macro]
+    for flop in flops:
+        x, y, _ = layout.design.components[flop][1]
+        width = layout.lef.size[layout.design.components[flop][0]][0]
+        if x + FLOP_SHIFT + width <= box[2]:
+            copy.place(flop, x + FLOP_SHIFT, y, dbu)
+            return f"{flop} moved from x {x:.2f} to {x + FLOP_SHIFT:.2f} in its row under {macro}"
+    raise CannotMake(f"no capture flop of {macro} with room {FLOP_SHIFT:.0f} um east in its row")
+
+
+def capture_flop_cut(layout, copy):
+    macro = store_banks(layout)[0]
+    master = layout.macros[macro][0]
+    for pin in sorted(layout.lef.pins[master]):
+        flop = floorplan.captured_by(layout.wiring, macro, pin) if pin.startswith("A_DOUT") else None
+        if flop:
+            net = layout.wiring.pin_net[(flop, "D")]
+            copy.remove(net, flop, "D")
+            return f"{flop}/D, the capture of {macro}/{pin}, taken off {net}"
+    raise CannotMake(f"no capture flop of {macro}")
+
+
+def east_spares_moved(layout, copy):
+    components, dbu = layout.design.components, layout.design.dbu
+    places = [place for _, place, special in layout.design.pins.values() if place and not special]
+    ys = [place[1] for name, (_, place, special) in layout.design.pins.items()
+          if name.startswith("lbl_") and place and not special]
+    if not ys:
+        raise CannotMake("no label pin")
+    centre = (max(x for x, _ in places), (min(ys) + max(ys)) / 2)
+    near = sorted(name for name, (_, location) in components.items()
+                  if name.startswith("spare_") and location
+                  and floorplan.distance(location, centre) <= floorplan.SPARE_EAST_REACH)
+    if not near:
+        raise CannotMake("no spare cell near the label pins")
+
+    # A cluster moved far leaves the logic by the pins without a spare
+    # within the cover, so the cells go by pairs of rows only until they
+    # are out of reach.
+    step = 2 * floorplan.ROW
+    drop = step
+    while min(floorplan.distance((components[name][1][0], components[name][1][1] - drop), centre)
+              for name in near) <= floorplan.SPARE_EAST_REACH + step:
+        drop += step
+    for name in near:
+        location = components[name][1]
+        copy.place(name, location[0], location[1] - drop, dbu)
+    clusters = sorted({re.match(r"spare_(\d+)_", name)[1] for name in near}, key=int)
+    return f"{len(near)} spare cells of cluster{'s' if len(clusters) > 1 else ''} {', '.join(clusters)} moved " \
+           f"{drop:.2f} um south"
+
+
+def channel_box_widened(layout, copy):
+    upper, _, east = store_banks(layout)
+    boxes = layout.design.regions.get("store_channel", [])
+    if len(boxes) != 1:
+        raise CannotMake(f"store_channel has {len(boxes)} boxes")
+    box = boxes[0]
+    wider = (box[0], box[1], layout.boxes[east][0], box[3])
+    copy.region_box("store_channel", box, wider, layout.design.dbu)
+    return f"store_channel box ({box[0]:.2f}, {box[1]:.2f}) ({box[2]:.2f}, {box[3]:.2f}) widened to x {wider[2]:.2f}, " \
+           f"past the east edge of {upper}"
+
+
+def bank_enable_crossed(layout, copy):
+    wiring, components = layout.wiring, layout.design.components
+    port = wiring.ports.get("scan_en")
+    own, other = "scanen_branch_store_east", "scanen_branch_store_west"
+    if own not in components or other not in components or not wiring.output(other):
+        raise CannotMake("no store_east and store_west branches")
+    for instance, (master, _) in sorted(components.items()):
+        if not instance.startswith("u_label_store.g_bank[2].") or not (master.startswith("sg13g2_sdf") or "lgcp" in master):
+            continue
+        cells, end = wiring.climb(wiring.pin_net.get((instance, "SCE")), {port}, False)
+        if end == port and own in cells:
+            copy.move_pin(instance, "SCE", wiring.pin_net[(instance, "SCE")], wiring.output(other))
+            return f"{instance}/SCE moved onto the net of {other}"
+    raise CannotMake("no scan enable pin of bank 2 on the store_east branch")
+
+
+# ----------------------------------------------------------------------------
 # Check runs
 # ----------------------------------------------------------------------------
 def failing_rules(def_file, netlist, arguments):
@@ -524,11 +936,12 @@ def main():
     parser.add_argument("--layout", choices=sorted(floorplan.LAYOUTS), default="base")
     parser.add_argument("--stage", choices=("placed", "final"), default="final",
                         help="placed leaves out the faults of the clock trunk")
-    parser.add_argument("--limits", help="sign-off limits for the check, with the square's die area goal")
+    parser.add_argument("--limits", help="sign-off limits for the check, with the die area goal of the square "
+                                         "or store1024")
     parser.add_argument("--faults", help="letters of the faults to make, all of the layout's by default")
     parser.add_argument("--check", action="store_true", help="run the check on the DEF and on each copy")
     arguments = parser.parse_args()
-    faults = SQUARE_FAULTS if arguments.layout == "square" else FAULTS
+    faults = LAYOUT_FAULTS[arguments.layout]
     letters = arguments.faults if arguments.faults is not None else "".join(faults)
     if not letters or set(letters) - set(faults):
         parser.error(f"--faults takes letters of {''.join(faults)}")
