@@ -14,7 +14,7 @@ source constraints/ccl_func_common.sdc
 # read and enables no bank in between, so the read has two cycles and its
 # hold stays on the launching edge. The SRAM port monitor of the derivative's
 # bench asserts both in every run.
-set store_banks [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_1024x64_c2_bm_bist"]
-set store_reads [get_pins -of_objects $store_banks -filter "direction == output"]
-set_multicycle_path -setup 2 -through $store_reads
-set_multicycle_path -hold 1 -through $store_reads
+set label_store_macros [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_1024x64_c2_bm_bist"]
+set label_store_reads [get_pins -of_objects $label_store_macros -filter "direction == output"]
+set_multicycle_path -setup 2 -through $label_store_reads
+set_multicycle_path -hold 1 -through $label_store_reads
