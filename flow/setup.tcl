@@ -17,6 +17,7 @@ set line_gap_blocked 0
 set anchor_label_registers 0
 set bus_anchor_patterns {}
 set place_density 0.62
+set hub_by_registers 0
 
 # Each outline of the block has its own settings.
 set layout [expr {[info exists ::env(FLOW_LAYOUT)] ? $::env(FLOW_LAYOUT) : "base"}]

@@ -205,16 +205,37 @@ proc build_clock_trunk {} {
     set root_net [trunk_net clknet_trunk_root]
     trunk_buffer clkbuf_trunk_root sg13g2_buf_16 $pin $clock_net $root_net
 
-    # hub
+    # hub, where a layout asks for it weighted by the registers below each
+    # region root
     set east $::spine_regions
     set sum_x 0.0
     set sum_y 0.0
-    foreach region $east {
-        lassign [dict get $centres $region] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
+    if {$::hub_by_registers} {
+        set total 0
+        foreach region $east {
+            set count 0
+            foreach iterm [dict get $sinks $region] {
+                set inst [$iterm getInst]
+                if {[is_clock_gate $inst]} {
+                    incr count [llength [branch_registers [[$inst findITerm GCLK] getNet]]]
+                } else {
+                    incr count
+                }
+            }
+            lassign [dict get $centres $region] x y
+            set sum_x [expr {$sum_x + $count * $x}]
+            set sum_y [expr {$sum_y + $count * $y}]
+            incr total $count
+        }
+        set hub [list [expr {$sum_x / $total}] [expr {$sum_y / $total}]]
+    } else {
+        foreach region $east {
+            lassign [dict get $centres $region] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set hub [list [expr {$sum_x / [llength $east]}] [expr {$sum_y / [llength $east]}]]
     }
-    set hub [list [expr {$sum_x / [llength $east]}] [expr {$sum_y / [llength $east]}]]
     set spine [trunk_line $root_net $pin $hub spine]
     puts [format "trunk: hub at (%.0f, %.0f)" [expr {[lindex $hub 0] / 1000.0}] [expr {[lindex $hub 1] / 1000.0}]]
 

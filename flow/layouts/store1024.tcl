@@ -43,13 +43,22 @@ set bus_anchor_patterns    {u_bus.u_ahb_regs.* u_bus.u_config_cdc.holding* u_bus
 # ----------------------------------------------------------------------------
 # Clock
 # ----------------------------------------------------------------------------
-set clock_regions {range edge store_west store_east core pass bus reset spare}
+# The label port registers beside their pins in the north-east corner form
+# a region of their own: in the pass region they drew its root 1.3 mm from
+# the spine, and pass two's registers arrived 0.4 ns after the base's.
+set clock_regions {range edge store_west store_east core pass label bus reset spare}
 set store_regions {store_west {0 1} store_east {2}}
-set spine_regions {edge store_west store_east core pass bus}
-set label_region  ""
+set spine_regions {edge store_west store_east core pass label bus}
+set label_region  label
 set bank_lines    {}
 set trunk_outside_channel 1
-set trunk_spacing 650.0
+
+# The hub stands at the register-weighted centre of the spine's region
+# roots. At their plain centre, drawn north-east by the small store, pass
+# and label regions, the spine ran 2,170 um with four repeaters and the
+# registers' mean arrival at slow was 0.28 ns over the base's (trial 9).
+set hub_by_registers 1
+set trunk_spacing 1000.0
 
 # Port delays in the ECO stage count from the tree as it stands, since the
 # registers by their pins left the final hold 0.017 ns short of the ECO's
