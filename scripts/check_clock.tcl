@@ -28,6 +28,7 @@ set port_patterns   {rng_* lbl_* h*}
 # the 125 MHz cycle (plan section 7.5): the equivalence table and the label
 # store banks. Their clock pins must lead the register mean, by at most
 # max_macro_lead; every other macro clock pin stays within max_skew of it.
+# The layout's settings give the bank count.
 set early_macros    {u_label_core.u_table.u_sram.u_macro u_label_store.g_bank*}
 set max_macro_lead  1.5
 
@@ -165,8 +166,8 @@ foreach clock {clk hclk} {
             if {$macro_offset > $max_skew} {
                 lappend faults "$clock $corner: a balanced macro clock pin is $macro_offset ns from the mean"
             }
-            if {[dict size $leads] != 7} {
-                lappend faults "$clock $corner: [dict size $leads] early macros found, wanted 7"
+            if {[dict size $leads] != $::store_banks + 1} {
+                lappend faults "$clock $corner: [dict size $leads] early macros found, wanted [expr {$::store_banks + 1}]"
             }
         }
     }

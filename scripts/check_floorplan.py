@@ -65,6 +65,8 @@ CAPTURE_FLOPS = 60         # per bank
 CAPTURE_LEVELS = 6         # cells from a bank output to its capture flop, the flop included
 CAPTURE_DEPTH = MACRO_HALO + 3 * ROW   # capture flop from its pin edge: halo, a row of grid, its two rows, um
 SPARE_EAST_REACH = 90.0    # nearest spare cluster cell from the label pins' centre, um
+BUS_REGISTERS = re.compile(r"u_bus\.(u_ahb_regs\.|u_config_cdc\.holding|u_status_cdc\.snapshot)")
+BUS_REACH = (20.0, 250.0)  # hclk side registers beyond the bus pins' span and above the south edge, um
 
 
 # ----------------------------------------------------------------------------
@@ -113,7 +115,8 @@ STORE1024_UNITS = [
     ("u_range_input", "range"), ("u_range_line", "range"), ("u_edge_unit", "edge"),
     ("u_label_store.g_bank[0]", "store_west"), ("u_label_store.g_bank[1]", "store_west"),
     ("u_label_store.g_bank[2]", "store_east"),
-    ("u_label_store", "edge"), ("u_label_core", "core"), ("u_pass_two", "pass"),
+    ("u_label_store", "edge"), ("u_label_core", "core"),
+    ("u_pass_two.lbl_", "label"), ("u_pass_two.frame_sent", "label"), ("u_pass_two", "pass"),
     ("u_bus", "bus"), ("u_frame_control", "bus"), ("u_reset_sync", "reset"),
 ]
 LAYOUTS = {
@@ -126,7 +129,8 @@ LAYOUTS = {
                      {"store": [bank(n) for n in range(6)]},
                      SQUARE_UNITS, "build/square/synth/ccl.v", "signoff/ccl_square.limits.toml"),
     "store1024": Layout("store1024",
-                        ("range", "edge", "store_west", "store_east", "core", "pass", "bus", "reset", "spare"),
+                        ("range", "edge", "store_west", "store_east", "core", "pass", "label", "bus", "reset",
+                         "spare"),
                         {"store_west": [bank(0), bank(1)], "store_east": [bank(2)]},
                         STORE1024_UNITS, "build/store1024/synth/ccl.v", "signoff/ccl_store1024.limits.toml",
                         WIDE_STORE, 3, STORE1024_UTILIZATION),
@@ -447,6 +451,8 @@ def main():
     elif layout.name == "store1024":
         faults += check_capture_flops(design, lef, wiring, layout, macros, report)
         faults += check_east_spares(design, sides, report)
+        faults += check_east_label_registers(design, sides, report)
+        faults += check_bus_registers(design, sides, report)
 
     # ------------------------------------------------------------------------
     # Layers
@@ -1106,6 +1112,47 @@ def check_east_spares(design, sides, report):
         return [f"anchors: the nearest spare cell lies {gap:.1f} um from the label pins' centre, "
                 f"limit {SPARE_EAST_REACH:.0f}"]
     return []
+
+
+def check_east_label_registers(design, sides, report):
+    """Store1024: the label port registers beside the label pins on the east edge."""
+    ys = [y for name, (side, _, y, _) in sides.items() if side == "east" and name.startswith("lbl_")]
+    if not ys:
+        return ["anchors: no label pin on the east edge"]
+    centre = (max(x for _, x, _, _ in sides.values()), (min(ys) + max(ys)) / 2)
+    ports = {name: location for name, (master, location) in design.components.items()
+             if re.fullmatch(r"u_pass_two\.(lbl_|frame_sent).*", name) and re.match(r"sg13g2_s?df", master)}
+    if len(ports) != LABEL_REGISTERS or None in ports.values():
+        return [f"anchors: {len(ports)} placed label port registers, wanted {LABEL_REGISTERS}"]
+    gap, name = max((distance(location, centre), name) for name, location in ports.items())
+    report.append(f"anchors: {len(ports)} label port registers, the farthest {gap:.1f} um "
+                  f"from the label pins' centre ({name})")
+    if gap > LABEL_REACH:
+        return [f"anchors: {name} lies {gap:.1f} um from the label pins' centre, limit {LABEL_REACH:.0f}"]
+    return []
+
+
+def check_bus_registers(design, sides, report):
+    """Store1024: the bus interface's hclk side above the bus pins."""
+    xs = [x for name, (side, x, _, _) in sides.items()
+          if side == "south" and re.match(r"h(sel|addr|trans|write|size|wdata|ready|rdata|resp)", name)]
+    if not xs:
+        return ["anchors: no bus pin on the south edge"]
+    south = min(y for _, _, y, _ in sides.values())
+    registers = {name: location for name, (master, location) in design.components.items()
+                 if BUS_REGISTERS.match(name) and re.match(r"sg13g2_s?df", master)}
+    if not registers or None in registers.values():
+        return [f"anchors: {len(registers)} placed bus registers of the hclk side"]
+    faults = []
+    west, east = min(xs) - BUS_REACH[0], max(xs) + BUS_REACH[0]
+    for name, (x, y, _) in sorted(registers.items()):
+        if not west <= x <= east or y - south > BUS_REACH[1]:
+            faults.append(f"anchors: {name} at ({x:.1f}, {y:.1f}) lies outside {west:.1f} to {east:.1f} um "
+                          f"and {BUS_REACH[1]:.0f} um above the bus pins")
+    highest = max(y for _, y, _ in registers.values()) - south
+    report.append(f"anchors: {len(registers)} bus registers of the hclk side above the bus pins, "
+                  f"the highest {highest:.1f} um above the south edge")
+    return faults[:5] + ([f"anchors: {len(faults) - 5} more bus registers outside"] if len(faults) > 5 else [])
 
 
 def check_spares(design, lef, report):

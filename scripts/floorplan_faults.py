@@ -83,6 +83,10 @@ STORE1024_FAULTS = {
                "of region store_east is on scanen_branch_store_west"),
     "x": Fault("capture_flop_cut", "capture flop of bank 0 taken off its bank output", {"anchors"},
                "59 captured outputs"),
+    "y": Fault("label_register_moved", "label port register moved 500 um", {"anchors"}, "label pins' centre"),
+    "z": Fault("bus_register_moved", "bus register of the hclk side moved 500 um", {"anchors"},
+               "above the bus pins"),
+    "A": Fault("region_root_moved", "label region root moved 500 um", {"T2"}, "clkbuf_region_label", "label", True),
 }
 LAYOUT_FAULTS = {"base": FAULTS, "square": SQUARE_FAULTS, "store1024": STORE1024_FAULTS}
 MOVE = 500.0         # um
@@ -558,6 +562,19 @@ def label_register_moved(layout, copy):
             copy.place(name, *place, layout.design.dbu)
             return f"{name} moved from ({x:.1f}, {y:.1f}) to ({place[0]:.1f}, {place[1]:.1f})"
     raise CannotMake("no label port register with a free place 500 um away")
+
+
+def bus_register_moved(layout, copy):
+    components = layout.design.components
+    registers = sorted(name for name, (master, location) in components.items()
+                       if floorplan.BUS_REGISTERS.match(name) and master.startswith("sg13g2_sdf") and location)
+    for name in registers:
+        place = moved_place(layout, name)
+        if place:
+            x, y, _ = components[name][1]
+            copy.place(name, *place, layout.design.dbu)
+            return f"{name} moved from ({x:.1f}, {y:.1f}) to ({place[0]:.1f}, {place[1]:.1f})"
+    raise CannotMake("no bus register with a free place 500 um away")
 
 
 def label_spares_moved(layout, copy):
