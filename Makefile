@@ -260,8 +260,9 @@ OWN_CHECKS := check-layout floorplan-faults check-clock-slew scan-shift reset-x 
               check-metal-eco check-revb-metal-eco equivalence-metal-eco equivalence-revb-metal-eco \
               check-layout-square floorplan-faults-square check-clock-slew-square scan-shift-square \
               reset-x-square equivalence-square \
-              check-layout-store1024 check-clock-slew-store1024 scan-shift-store1024 reset-x-store1024 \
-              equivalence-store1024
+              check-layout-store1024 floorplan-faults-store1024 check-clock-slew-store1024 scan-shift-store1024 \
+              reset-x-store1024 equivalence-store1024 bench-srams-store1024 bench-store-store1024 \
+              bench-faults-store1024
 
 # The whole sign-off applies the release bars, under which nothing may be
 # open. SIGNOFF_FLAGS= gives a working run instead, which on IHP also keeps
@@ -309,7 +310,8 @@ power-summary:
 # Continuous integration
 # ----------------------------------------------------------------------------
 # Each step runs on its own, so that one failure leaves the rest to report.
-CI_STEPS := bench bench-allones bench-srams bench-store $(FLOW_STEPS) $(SQUARE_FLOW_STEPS)
+CI_STEPS := bench bench-allones bench-srams bench-store bench-srams-store1024 bench-store-store1024 \
+            $(FLOW_STEPS) $(SQUARE_FLOW_STEPS) $(STORE1024_FLOW_STEPS)
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

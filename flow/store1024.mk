@@ -12,7 +12,7 @@ STORE1024_MAKE := $(MAKE) --no-print-directory BUILD=$(STORE1024) LAYOUT=store10
 
 .PHONY: store1024-sources store1024 store1024-synth store1024-place check-layout-store1024 check-clock-slew-store1024 \
         scan-shift-store1024 reset-x-store1024 equivalence-store1024-placed equivalence-store1024 \
-        early-store1024 early-store1024-125mhz
+        early-store1024 early-store1024-125mhz store1024-ci-flow
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -44,8 +44,9 @@ STORE1024_FINAL   := $(STORE1024)/final
 STORE1024_ENV     := FLOW_BUILD=$(STORE1024) FLOW_NETLIST=$(STORE1024_NETLIST) FLOW_LAYOUT=store1024 \
                      FLOW_CONSTRAINTS=$(STORE1024_SDC) THREADS=$(THREADS)
 
-# GDS and clock tree of the final layout
+# Floorplan, GDS and clock tree of the final layout
 check-layout-store1024: store1024
+	python3 scripts/check_floorplan.py --layout store1024 --def $(STORE1024_FINAL)/ccl.def --netlist $(STORE1024_NETLIST)
 	klayout -zz -r scripts/check_gds.py -rd gds=$(STORE1024_FINAL)/ccl.gds -rd top=ccl
 	$(STORE1024_ENV) STAGE=8_eco $(LAYOUT_TOOL) -exit scripts/check_clock.tcl > $(STORE1024)/logs/check_clock.log 2>&1 \
 	    || { grep -E "^FAIL" $(STORE1024)/logs/check_clock.log; tail -5 $(STORE1024)/logs/check_clock.log; exit 1; }
@@ -94,5 +95,12 @@ early-store1024-125mhz: store1024-place
 	signoff run signoff/ccl_store1024_125mhz.toml --early $(STORE1024)/5_place.def --out $(STORE1024)/early_125mhz \
 	    > $(STORE1024)/logs/early_125mhz.log 2>&1 || { tail -40 $(STORE1024)/logs/early_125mhz.log; exit 1; }
 	@tail -3 $(STORE1024)/logs/early_125mhz.log
+
+# The derivative's flow through global placement, for continuous integration
+STORE1024_FLOW_STEPS := check-floorplan-store1024 equivalence-store1024-placed early-store1024 early-store1024-125mhz
+store1024-ci-flow: $(STORE1024_FLOW_STEPS)
+
+include flow/store1024_checks.mk
+include tests/store1024/store1024_bench.mk
 
 .DEFAULT_GOAL := $(STORE1024_GOAL)

@@ -2,9 +2,6 @@
 # store1024_checks.mk : floorplan checks of the 1024-word store derivative
 # ============================================================================
 
-STORE1024_NETLIST := $(STORE1024)/synth/ccl.v
-STORE1024_FINAL   := $(STORE1024)/final
-
 .PHONY: check-floorplan-store1024 floorplan-faults-store1024
 
 # Floorplan of the placed design, without the clock trunk
