@@ -153,3 +153,35 @@ ccl_square_125mhz,setup_slack_ns,0.459069
 ccl_square_125mhz,synth_cells,28171
 ccl_square_125mhz,timed_endpoints,17806
 ccl_square_125mhz,wire_length_um,2.32209e+06
+ccl_store1024,bench_drain_cycles,17363
+ccl_store1024,bench_frame_cycles,33863
+ccl_store1024,cell_area_um2,455716
+ccl_store1024,core_area_um2,2.96576e+06
+ccl_store1024,die_area_um2,3.18202e+06
+ccl_store1024,excepted_endpoints,1137
+ccl_store1024,exceptions,19
+ccl_store1024,hold_slack_ns,0.095489
+ccl_store1024,max_delays_ns,70
+ccl_store1024,multicycles,3
+ccl_store1024,period_ns,10
+ccl_store1024,power_mw,12.3841
+ccl_store1024,setup_slack_ns,2.55176
+ccl_store1024,synth_cells,27293
+ccl_store1024,timed_endpoints,16442
+ccl_store1024,wire_length_um,1.81219e+06
+ccl_store1024_125mhz,bench_drain_cycles,17363
+ccl_store1024_125mhz,bench_frame_cycles,33863
+ccl_store1024_125mhz,cell_area_um2,455716
+ccl_store1024_125mhz,core_area_um2,2.96576e+06
+ccl_store1024_125mhz,die_area_um2,3.18202e+06
+ccl_store1024_125mhz,excepted_endpoints,1137
+ccl_store1024_125mhz,exceptions,19
+ccl_store1024_125mhz,hold_slack_ns,0.095489
+ccl_store1024_125mhz,max_delays_ns,68
+ccl_store1024_125mhz,multicycles,3
+ccl_store1024_125mhz,period_ns,8
+ccl_store1024_125mhz,power_mw,15.4127
+ccl_store1024_125mhz,setup_slack_ns,0.551761
+ccl_store1024_125mhz,synth_cells,27293
+ccl_store1024_125mhz,timed_endpoints,16442
+ccl_store1024_125mhz,wire_length_um,1.81219e+06
