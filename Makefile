@@ -148,11 +148,13 @@ picture:
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/5_place.def PNG=$(BUILD)/5_place.png \
 	    openroad -no_init -exit scripts/picture.tcl > $(LOGS)/picture.log 2>&1
 
-# README pictures of both revisions and the square, and their placement by unit
+# README pictures of both revisions and the two derivatives, and their
+# placement by unit
 FLOORPLAN_DEF      ?= $(BUILD)/final/ccl.def
 FLOORPLAN_REVB_DEF ?= $(REVB)/ccl.def
 FLOORPLAN_SQUARE_DEF ?= $(SQUARE)/final/ccl.def
-FLOORPLAN_INPUTS   ?= $(BUILD)/final/ccl.gds $(REVB)/ccl.gds square
+FLOORPLAN_STORE1024_DEF ?= $(STORE1024)/final/ccl.def
+FLOORPLAN_INPUTS   ?= $(BUILD)/final/ccl.gds $(REVB)/ccl.gds square store1024
 PYTHON_EXE         ?= python3
 floorplan-picture: $(FLOORPLAN_INPUTS)
 	$(PYTHON_EXE) scripts/floorplan_picture.py --def $(FLOORPLAN_DEF) --png doc/ccl_layout.png \
@@ -161,9 +163,12 @@ floorplan-picture: $(FLOORPLAN_INPUTS)
 	    --title "revision B, label pins north"
 	$(PYTHON_EXE) scripts/floorplan_picture.py --def $(FLOORPLAN_SQUARE_DEF) --png doc/ccl_square_layout.png \
 	    --title "square derivative, label pins north"
+	$(PYTHON_EXE) scripts/floorplan_picture.py --def $(FLOORPLAN_STORE1024_DEF) --png doc/ccl_store1024_layout.png \
+	    --title "1024-word store derivative, label pins east"
 	python3 scripts/placement_by_unit.py --def $(FLOORPLAN_DEF) > $(BUILD)/placement_by_unit.txt
 	python3 scripts/placement_by_unit.py --def $(FLOORPLAN_SQUARE_DEF) > $(SQUARE)/placement_by_unit.txt
-	@cat $(BUILD)/placement_by_unit.txt $(SQUARE)/placement_by_unit.txt
+	python3 scripts/placement_by_unit.py --def $(FLOORPLAN_STORE1024_DEF) > $(STORE1024)/placement_by_unit.txt
+	@cat $(BUILD)/placement_by_unit.txt $(SQUARE)/placement_by_unit.txt $(STORE1024)/placement_by_unit.txt
 
 # Spare-cell map of the integration notes, with the gates that the metal
 # ECO of revision A uses
