@@ -636,3 +636,83 @@ findings are given in the following table.
      - The release run: ten SIGNOFF PASS lines, exit status 0, no
        out-of-memory line, the peak of each level recorded.
      - runs 026 and 027
+
+8 Release 1.6 plan review
+=========================
+
+The plan of release 1.6 (a derivative layout with the label store on three
+1024-word single-port macros, in the 3:2 outline at 53 % utilization,
+signed off as two new levels beside the ten of release 1.5) was reviewed
+once against the requirements, the release 1.5 layouts and the macros'
+views. Its findings are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 20 9
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Run name
+   * - M1
+     - high
+     - The 1024x64 read is 0.87 ns slower than the 512x64's at slow (0.91
+       ns with the derate), so +0.30 ns at 125 MHz needs a bank lead of
+       about 1.0 to 1.2 ns, which no tap of the present bank clock
+       structure gives, and the banks' gate enable loses the lead one for
+       one.
+     - The bank read takes two cycles in the derivative's RTL: a read is
+       captured on the second clk edge after it and no bank is enabled in
+       between, and the derivative's constraints give the read a multicycle
+       path of two (implementation plan, section 16.4). The bank clock
+       keeps the base's early tap, within the clock check's bound.
+     - The label store read class and the banks' gate enable after routing
+       at every corner; the leads by corner from the clock check; the
+       two-cycle read check of the derivative's SRAM monitors
+       (``make bench-srams-store1024``), seen failing on two faulty copies
+       (``make bench-faults-store1024``).
+     - runs 030 and 031
+   * - M2
+     - medium
+     - Range pins centred on the west edge would put the range capture
+       registers and a spare cluster in the pair's west gap (the pair ends
+       at core y 675, its gap blockage starts at y 663, the pins would span
+       y 643 to 767).
+     - The range pins are centred below the label store on the west edge
+       (implementation plan, section 16.2).
+     - The floorplan check's pin, anchor and gap rules on the derivative and
+       their faults (``make check-layout-store1024``,
+       ``make floorplan-faults-store1024``); global route overflow at the
+       gap.
+     - runs 029 and 031
+   * - M3
+     - medium
+     - A power estimate from the Liberty access energies has no common
+       basis with sign-off's total: the same method gives 2.5 times the
+       SRAM share that sign-off measures on the base.
+     - The derivative's power delta is taken from sign-off's power analysis
+       against the base's, by group and with the SRAM share by macro type.
+     - Power by group and SRAM share by macro type against the base in the
+       run record.
+     - run 030
+   * - M4
+     - medium
+     - The subtree sizing of run 020 breaks the 2.2 ns insertion and moves
+       every trunk-tapped lead.
+     - No sizing is applied beyond the base's; the derivative's power stays
+       under its goal without it.
+     - Insertion, skew and leads by corner beside power by group in the run
+       record.
+     - run 030
+   * - M5
+     - medium
+     - The SRAM port monitors fail on the derivative's RTL: they bind to the
+       512x64 macro only and expect 12 monitors, six on the label store.
+     - The derivative's bench copy binds the monitors to the 1024x64 macro
+       too and takes its counts from the design's bank count; the change is
+       limited to the monitors.
+     - ``make bench-srams-store1024`` on the derivative at both clk periods,
+       and once on a faulty copy with the new bind removed.
+     - runs 030 and 031

@@ -575,3 +575,114 @@ the top's TopMetal2 straps with its TopMetal1 straps
 base's mix (section 11), one beside the range pins and one beside the
 label pins, and no logic cell lies farther than 113.8 um from one. It
 carries no metal ECO; the all-ones change is in its RTL.
+
+16 Derivative with a 1024-word label store
+==========================================
+
+Release 1.6 adds a cost-down derivative that keeps revision A's place for
+the block and has its label store on three of the kit's 1024-word
+single-port macros (``RM_IHPSG13_1P_1024x64_c2_bm_bist``) in place of six
+512-word ones, which departs from the specification's memory list by design.
+It is a new full-mask layout of the release 1.1 RTL with that store and a
+two-cycle bank read, built by the same flow (implementation plan, section
+16), and signed off as ``ccl_store1024`` at 100 MHz and
+``ccl_store1024_125mhz`` at 125 MHz. The cell, module, ports, clocks and
+modes are those of the other levels, with revision A's sides and budgets,
+and the hand-off of each is built by ``make handoff`` (section 6), in
+build/handoff/ccl_store1024/ and build/handoff/ccl_store1024_125mhz/.
+
+The outline and the macros are given in the following table.
+
+========================================  ==========================================
+Item                                      1024-word store derivative
+========================================  ==========================================
+die                                       2,169.60 x 1,466.64 um (3,182,022 um2)
+core                                      2,109.12 x 1,406.16 um, ring between
+label store                               banks 0 and 1 as a pair at the north-west
+                                          corner, bank 2 at the north edge east of it
+equivalence table                         south-east corner
+range and label line buffers              south edge west of the table
+supply pins                               TopMetal1 straps every 75.6 um from the
+                                          core's west edge, as in section 5
+========================================  ==========================================
+
+The pins are placed as in the following table (die coordinates). Each group
+runs at a fixed pitch, south from west to east, west and east from south to
+north, in the order of the table.
+
+====================================================  =======  ======================  =======
+Pins, in order                                        Edge     Span (um)               Layer
+====================================================  =======  ======================  =======
+``clk``                                               south    x 39.84                 Metal4
+``rst_n``, ``hclk``, ``hresetn``, AHB-Lite,           south    x 60.00 to 467.04,      Metal4
+``scan_en``, ``test_mode``, ``scan_in``,                       3.84 pitch
+``scan_out``, as on the base
+``rng_valid``, ``rng_ready``, ``rng_data[0..31]``     west     y 294.00 to 418.74,     Metal3
+                                                               3.78 pitch
+``lbl_ready``, ``lbl_data[0..15]``, ``lbl_row_end``,  east     y 1,354.92 to           Metal3
+``lbl_frame_start``, ``lbl_valid``                             1,426.74, 3.78 pitch
+====================================================  =======  ======================  =======
+
+The layout's pin order is written by its pin stage and by ``make handoff``
+(ccl_store1024_pins.txt). The port budgets are revision A's at each grade
+(section 3): range 4.0, label 4.0 and AHB-Lite 9.0 ns each way at 100 MHz,
+and 3.2, 3.2 and 9.0 ns at 125 MHz.
+
+The label store's read takes two ``clk`` cycles on this derivative, which
+the hand-off constraints carry as a multicycle path through the banks'
+data outputs. The hand-off timing views leave that exception out, as they
+leave out every exception with ``-through`` (the layout tool warns when it
+writes them); the read runs between the block's own registers and macros,
+so no arc of the views depends on it. The ports see the labels of the release 1.1 RTL for every
+input; a frame of the workload takes one cycle more (33,863 cycles).
+
+The clock tree and timing figures are given in the following table
+(sign-off, run 030, with the own checks' figures where stated).
+
+========================================  ==================================
+Figure                                    1024-word store derivative
+========================================  ==================================
+``clk`` mean insertion at slow            2.150 ns (2.036 ns own check)
+``clk`` skew at slow                      0.263 ns (0.280 ns own check)
+registers from the mean                   0.144 ns, every register
+clock pin slew, largest at typ            97 ps
+slew at a tree pin, largest at slow       0.236 ns (own check)
+equivalence table's clock lead            1.154 / 0.734 / 0.491 ns over the
+                                          register mean at slow / typ / fast
+label store banks' clock lead             0.757 to 0.795 / 0.481 to 0.506 /
+                                          0.319 to 0.336 ns
+``hclk`` mean insertion at slow           1.115 ns
+setup at slow, 100 / 125 MHz              +2.552 / +0.552 ns
+hold at fast                              +0.095 ns
+scan shift setup at slow                  +7.364 ns
+========================================  ==================================
+
+The scan enable's tree has 19 delay cells above its branch roots (four on
+the bus branch, whose ``hclk`` registers stand beside the pin), and none
+below them. As on the other layouts, the top must drive ``scan_en`` in
+shift mode within 0 and 10 ns of the ``clk`` edge at the block's mean
+insertion, as the shift constraints of the hand-off give; the block then
+keeps +7.364 ns of setup at slow and its hold at fast.
+
+The top should budget the derivative's power at the workload from the
+following table (sign-off, typical corner, run 030).
+
+========================================  ===========  ===========
+Group                                     100 MHz      125 MHz
+========================================  ===========  ===========
+whole block                               12.38 mW     15.41 mW
+clock tree                                3.46 mW      4.30 mW
+flops                                     4.84 mW      6.01 mW
+SRAM macros                               2.78 mW      3.47 mW
+of them the label store banks             0.12 mW      0.15 mW
+other logic                               1.31 mW      1.63 mW
+energy of the workload                    24,832 nJ    24,731 nJ
+static drop, each rail                    0.047 %      0.059 %
+========================================  ===========  ===========
+
+The derivative's feed points for the drop analysis are the crossings of
+the top's TopMetal2 straps with its TopMetal1 straps
+(signoff/ccl_store1024.power.toml). It has 55 spare-cell clusters with the
+base's mix (section 11), two beside the range pins and one beside the
+label pins, and no logic cell lies farther than 147.5 um from one. It
+carries no metal ECO.

@@ -1228,3 +1228,216 @@ beside the range pins and one beside the label pins, and the rest lie on a
 grid of 220 um by 157.4 um, whose row pitch divides the channels' pitch of
 472.2 um so that a row runs along each channel; 66 of the 88 grid points
 hold a cluster.
+
+16 Derivative with a 1024-word label store
+==========================================
+
+16.1 Sources and outline
+------------------------
+
+A cost-down derivative of the chip keeps revision A's place for the block
+and takes the kit's 1024-word single-port macro for the label store: three
+``RM_IHPSG13_1P_1024x64_c2_bm_bist`` banks (784.48 x 336.46 um, 791,838 um2
+together) in place of the six 512-word banks of section 3 (900,601 um2).
+This departs from the memory list of the specification by design. The
+derivative is a new full-mask layout of the same block, built by the same
+flow scripts under the layout setting ``store1024``
+(flow/layouts/store1024.tcl) in build/store1024/, and signed off as
+``ccl_store1024`` at 100 MHz and ``ccl_store1024_125mhz`` at 125 MHz on one
+layout built and repaired at 8.0 ns. It keeps revision A's sides and port
+budgets (constraints/ccl_store1024_func.sdc and
+constraints/ccl_store1024_func_125mhz.sdc, which add the read exception of
+section 16.4 to those of section 9).
+
+Its RTL is the release 1.1 RTL (the frozen RTL with the all-ones patch),
+with the label store on three banks: word ``w`` lies in bank ``w[11:10]``,
+2,731 of the 3,072 words are used, and the new macro stands behind a wrapper
+like the other SRAMs (``ccl_sram_1p_1024x64``). make builds these sources
+from eco/allones and eco/store1024 into build/store1024/src; rtl/ stays as it
+is. The only other change is the two-cycle bank read of section 16.4.
+
+The floorplan stage sizes the core from the derivative's own synthesis,
+3:2 wide, for 53 % utilization at the scan swap by the definition of
+section 5. The figures of the following table are those of its first
+synthesis (run 029).
+
+==========================================  =======================
+Item                                        Value
+==========================================  =======================
+standard cells after synthesis              360,651 um2
+scan swap                                   39,903 um2
+macros                                      1,171,047 um2
+cells and macros at the scan swap           1,571,601 um2
+core for 53 %, 3:2                          2,965,285 um2
+core, whole rows and sites                  2,109.12 x 1,406.16 um (372 rows)
+width against 1.5 times the height          -0.12 um
+utilization at the scan swap                52.99 %
+margin from die to core                     30.24 um each side
+die                                         2,169.60 x 1,466.64 um
+die area                                    3,182,022 um2, 7.8 % under the base
+==========================================  =======================
+
+The die area, rounded up to 3,183,000 um2, is the ``die_area_um2`` goal of
+both derivative limits files.
+
+16.2 Floorplan
+--------------
+
+The label store stands in the north of the core as in the base. Banks 0
+and 1 form a pair in a column at the north-west corner, bank 0 at the top
+facing south and bank 1 below it facing north, and the two share one
+capture channel. The channel is sized as in section 6.2: 423 cells and 148
+delay cells on 12,191 um2 over one macro width at half density give less
+than the 40 um minimum, so it is 65.58 um with the halos. The pair stands
+80 um off the west edge and bank 2 stands 120 um east of it, at the north
+edge with its pins south to the logic, because the channel's wires leave
+through these gaps (run 001). Both gaps take no cells, from the pair's lower
+edge less its halo to the core's top. The line buffers and the table stand
+on the south edge with their pins north, as in the base, and the 40 um gap
+between the line buffers takes no cells either, since a cell there lay 153
+um from the nearest spare cluster.
+
+The macros and pins are placed as in the following table (die
+coordinates).
+
+===========================  ============================================  ========================
+Item                         Place                                         Pins face
+===========================  ============================================  ========================
+label store banks 0 and 1    x 110.24, y 1,099.94 and 697.90               into their channel
+label store bank 2           x 1,014.72, y 1,099.94, at the north edge     south
+equivalence table            south-east corner, x 1,453.87, y 30.24        north
+range line buffer            south edge, x 493.97                          north
+label line buffer            south edge, x 953.92, 40 um east of the       north
+                             range line
+``clk``                      south edge, x 39.84                           --
+bus, resets, test, scan      south edge, x 60.00 to 467.04, 3.84 um        --
+                             pitch
+range stream                 west edge, y 294.00 to 418.74, centred        --
+                             below the label store
+label stream                 east edge, y 1,354.92 to 1,426.74, from its   --
+                             north end
+===========================  ============================================  ========================
+
+Centred on the west edge, the range pins would span y 643 to 767, beside
+the pair's west gap, which starts at y 686; the range capture registers and
+their spare cluster would then fall in the gap (design review, section 8,
+M2). The pins are therefore centred between the core's south edge and the
+pair's lower edge less its halo.
+
+Registers are held by their pins as in the base (section 6.1), and on the
+derivative two more groups are:
+
+- the 21 label port registers (``u_pass_two.lbl_*``,
+  ``u_pass_two.frame_sent``), packed beside the label pins at the east edge;
+- the bus interface's ``hclk`` side, 355 registers (the AHB-Lite registers,
+  the configuration's holding register and the status snapshot), packed on
+  every second row above the bus pins. Placement had left the whole bus
+  interface 0.7 to 0.9 mm east of its pins, beside the configuration that
+  it feeds. The handshakes' ``clk`` side stays with that logic, and the
+  paths between the two sides are the crossings of section 7.4.
+
+The placement by unit of the derivative's final DEF is given in the
+following table, measured as in section 6.1 (run 029, coordinates in um from
+the core's south-west corner; the column of the base's plan regions is
+left out).
+
+=============================  ======  ==========  ==============  ============  =============
+Unit                           Cells   Area (um2)  Box x (um)      Box y (um)    Centroid (um)
+=============================  ======  ==========  ==============  ============  =============
+``u_range_input``              960     20,122      67 to 1,310     183 to 323    510, 254
+``u_range_line``               140     3,487       574 to 704      157 to 232    638, 184
+``u_edge_unit``                15,903  177,797     568 to 1,235    285 to 716    901, 490
+``u_label_core.u_labeler``     4,056   63,130      1,312 to 1,602  455 to 799    1,468, 618
+``u_label_core.u_label_line``  11      644         1,293 to 1,371  357 to 663    1,327, 554
+``u_label_core.u_table``       109     2,232       1,486 to 1,844  403 to 550    1,644, 472
+``u_label_core.u_resolve``     378     11,935      1,426 to 1,754  410 to 527    1,626, 458
+``u_label_store``              1,621   36,912      214 to 1,486    932 to 1,053  1,008, 995
+``u_pass_two``                 458     10,625      1,494 to 2,058  962 to 1,348  1,684, 1,022
+``u_frame_control``            210     5,278       1,161 to 1,347  244 to 444    1,283, 320
+``u_bus``                      2,491   63,181      133 to 1,250    36 to 297     503, 156
+spare clusters                 1,210   13,372      --              --            --
+clock trees                    846     11,449      --              --            --
+repair and hold buffers        3,675   30,037      --              --            --
+=============================  ======  ==========  ==============  ============  =============
+
+The boxes hold the middle 90 % of each unit's cells. The pixel path runs
+from the range input beside its line buffer through the edge unit in the
+middle to the labeler, the table logic and resolve above the table. The
+label store's logic lines the pair's channel and bank 2's pin edge, and pass
+two stands between bank 2 and the label port registers in the north-east
+corner. The bus interface's box reaches east because its ``clk`` side feeds
+the edge unit's thresholds.
+
+16.3 Clock
+----------
+
+The tree of section 7.2 is built on the derivative by query. Its regions
+are range, edge, store_west (the capture gates of banks 0 and 1),
+store_east (bank 2's), core, pass, label, bus, reset and spare. Three
+settings differ from the base's, each for a cause seen in run 030:
+
+- The label port registers form a region of their own, as on the square.
+  In the pass region they drew its root 1.3 mm from the spine, into the
+  north-east corner.
+- The hub stands at the register-weighted centre of the spine's region
+  roots rather than at their plain centre. The small store, pass and label
+  regions drew the plain centre north-east, the spine then ran 2,170 um,
+  and the edge and core regions, 1,371 of the 2,299 registers, hung 250 to
+  520 um off it.
+- The trunk's repeaters stand up to 1,000 um apart, so the spine of 1,919
+  um to the hub has two. A buf_16 drives that length with at most 0.24 ns
+  of slew at slow at any tree pin (own check, within 0.25 ns), and the mean
+  insertion fell by 0.12 ns against 650 um.
+
+Both store regions' roots and the first buffer of each bank clock line are
+kept out of the channel's fence. Every sink of the store_west region and
+of its bank line faces the channel, and the fence update had drawn them in:
+the region root then lay 375 um from its sinks, and the banks' gate could
+not drive the wire to the line's first buffer (0.49 ns of slew at slow).
+The ECO stage reads the constraints again after each extraction, as on the
+square, since the registers by their pins left the final hold 0.017 ns
+short of the ECO's own figure otherwise.
+
+The early macro clocks of section 7.5 are planned as in the base. The
+table's clock buffer taps the spine and leads the register mean by 1.15 ns
+at slow; the banks' gate taps the store_west branch and leads by 0.76 to
+0.80 ns at slow, each within the clock check's 1.5 ns bound.
+
+16.4 Label store read
+---------------------
+
+The 1024x64 macro's read is 0.87 ns slower than the 512x64's at slow, 0.91
+ns with the 5 % derate, and the derivative's bank read missed a one-cycle
+budget at 125 MHz. With the base's tap, a bank lead of 0.64 ns at slow,
+the flow's timer gave -0.059 ns for the worst read into ``bank_capture``
+(run 030), so +0.30 ns would need a lead of about 1.0 ns, and 1.15 to 1.20
+ns by the estimate of the review (section 8, M1). Below the store branch,
+the banks' gate, its lines and the macro clock buffers take about 0.77 ns
+at slow, so no tap of the bank clock structure gives that lead, and the
+gate's enable would lose it one for one.
+
+The derivative's bank read therefore takes two cycles. A read issued on
+clk edge N is captured into its bank's capture register on edge N+2, and
+no bank is enabled on edge N+1: a ``read_wait`` stage sits between
+``memory_read`` and ``capture_pending``, and a fetch waits while it is set.
+The constraints give every path through a bank's data outputs a multicycle
+of two for setup and keep its hold on the launching edge. The derivative's
+SRAM monitors assert, in every run with the monitors on, that no bank is
+enabled on the edge after a read and that the read bank's capture register
+loads on the second edge (doc/verification.rst, section 10). The frame of
+the release 1.1 bench's workload takes 33,863 cycles against 33,862 on the
+one-cycle read, since only the first word of pass two waits one cycle more;
+the labels at the ports are those of the release 1.1 RTL for every input.
+
+16.5 Power grid, ties and spares
+--------------------------------
+
+The grid of section 11 is derived by query as for the square. The
+derivative's feed points for sign-off, in signoff/ccl_store1024.power.toml,
+are the crossings of the top's TopMetal2 straps with the block's TopMetal1
+straps (450 for VDD and 420 for VSS). The SRAM ties are shared as in section
+3.4, 170 ties with 31 on each bank, none across the channel, and the logic
+ties as in the base (260 ties on 1,383 pins). The spare clusters have the
+base's mix. Two stand beside the range pins and one beside the label pins,
+and the rest lie on the base's grid of 220 um by 190 um; 55 clusters in
+all hold the 150 um cover.

@@ -599,3 +599,135 @@ equivalence                         the placed and the final netlists proven equ
 The base's floorplan check gives the same output on the release 1.4 DEFs
 as before the layout settings were added, and its eight faults are caught
 as before.
+
+10 Release 1.6 derivative with a 1024-word label store
+======================================================
+
+10.1 Sources and bench
+----------------------
+
+The derivative's RTL and bench are copies in build/store1024/src/, made by
+``make store1024-sources`` from the frozen files with the patches of
+eco/allones and then eco/store1024. Its sign-off bench is the release 1.1
+bench, unchanged but for the SRAM port monitors (eco/store1024/bench.patch),
+which the sign-off bench leaves out as before. In the derivative's copy:
+
+- the monitor of section 4 binds to the 1024x64 macro as well, and the
+  bench expects ``6 + STORE_BANKS`` monitors, ``STORE_BANKS`` of them on
+  the label store, from the design's package (9 and 3 on the derivative);
+- a read monitor (tb/ccl_read_watch.sv, created by the patch) binds into
+  the label store and checks the two-cycle read of the implementation plan,
+  section 16.4: after a read of a bank on clk edge N, no bank of the label
+  store is enabled on edge N+1, and the read bank's capture register loads
+  on edge N+2 and at no other edge without a read two edges before. A fault
+  is reported through the bench's own failure path. It samples the macros'
+  ``A_MEN`` and ``A_REN`` and each bank's capture enable on the falling
+  clk edge, and a reset clears the reads in flight.
+
+tests/store1024/run.sh runs the derivative's RTL and bench copy with the
+monitors on, the twelve runs of the description and the frame counter's
+wrap run, at 10 ns and at 8 ns (``make bench-srams-store1024``).
+tests/store/run.sh and its watch take the bank count and the words per bank
+from the design's package and the kit models from the description's macro
+list, so ``make bench-store-store1024`` runs the label store check on the
+derivative with three banks; the base's ``make bench-store`` and its mutant
+34 give the same lines as before.
+
+The results of the release 1.6 working runs (commit 90f9e65) are given in
+the following table.
+
+==============================  ==============================================================
+Check                           Result
+==============================  ==============================================================
+``make bench-srams-store1024``  13 of 13 runs passed at 10 ns and at 8 ns, each with 9 monitors,
+                                3 on the label store; the workload checked 16,386 reads
+``make bench-store-store1024``  3 of 3 runs passed; in the workload, banks 0, 1 and 2 had
+                                12,288, 12,288 and 8,196 accesses
+workload frame and drain        33,863 and 17,363 cycles at both periods (33,862 and 17,362 on
+                                the release 1.1 RTL)
+==============================  ==============================================================
+
+10.2 Faults
+-----------
+
+Each new check was seen to fail on a faulty copy of the derivative's
+sources, made by eco_sources.py with one more patch folder from
+tests/store1024/faults/ (``make bench-faults-store1024``). A target passes
+only if a run fails and its log holds the line given beside the patch.
+
+====================  ===========================================  ============================================
+Fault                 Change                                       Line seen
+====================  ===========================================  ============================================
+``idle_write``        memory clock gate held open, bank 2 written  bank 2's port monitor enabled with no frame
+                      while idle                                   in the block, at 1,230 ns (0 of 13 passed)
+``early_capture``     ``capture_pending <= memory_read``           label store bank 0 captured with no read two
+                                                                   cycles before (0 of 13)
+``back_to_back``      ``!memory_read`` dropped from ``fetch``      label store bank 0 enabled one cycle after a
+                                                                   read (0 of 13)
+``unbound_banks``     the 1024x64 monitor bind removed             6 SRAM port monitors, expected 9 (0 of 13)
+``banks_swapped``     words of banks 1 and 2 trade places          STORE FAIL, bank 1 with 8,196 accesses
+                                                                   against 12,288 (0 of 3)
+====================  ===========================================  ============================================
+
+A copy with ``!read_wait`` dropped from the fetch condition issues the next
+read on edge N+2, which the multicycle path allows, and the read check does
+not fire on it. The bench catches it only as a stall: 6 of 13 runs fail
+with no stream progress for 400,000 cycles, and the workload passes. It is
+not a fault of the check and is not among the fault targets.
+
+10.3 Sign-off bench, coverage and mutants
+-----------------------------------------
+
+The derivative's draw of mutants differs from the base's, since its label
+store's RTL differs. On the derivative's working sign-off (run 030) the
+bench, coverage and mutants met the project's bars: 100 % of lines, 99.1 %
+of branches, 26 of 30 mutants (all) and 17 of 20 (control). The survivors
+are 2, 13, 24 and 35 of all modules and 91, 105 and 106 of control logic.
+Survivors 2, 13, 24, 91, 105 and 106 make the changes of sections 6 and 7
+at the same places, and are handled as there. Survivor 35 takes the
+labeler's queue entry 2 out of its clock gate's enable while it waits for
+a line buffer read (``LOOKUP_LINE1``) and puts it in while the entry is
+free. A copy with that term taken out of the enable for every entry passed
+all 13 runs of tests/store1024/run.sh with the monitors, with the same frame
+and drain figures as the derivative, so another term of the enable always
+holds the gate open in that state (a line buffer read in flight); the
+mutant only opens the gate in more cycles, which no test sees. It stays a
+survivor.
+
+10.4 Own checks
+---------------
+
+The project's own checks run on the derivative in ``make signoff``, as the
+following table gives.
+
+======================================  ==============================================================
+Check                                   On the 1024-word store derivative
+======================================  ==============================================================
+scripts/check_floorplan.py              ``--layout store1024``: a 3:2 core within one site and one row;
+                                        52.5 to 53.5 % at the scan swap; die area at most the goal of
+                                        signoff/ccl_store1024.limits.toml; three 1024x64 banks, the
+                                        pair 80 um off the west edge around one channel, bank 2 at the
+                                        north edge 120 um east of it, each facing as planned; no cell
+                                        in either gap; one fence box in the pair's channel; range pins
+                                        below the pair's lower edge less its halo; 60 capture flops a
+                                        bank under their pins; the label port registers within 100 um
+                                        of the label pins' centre and a spare cell within 90 um; the
+                                        bus interface's hclk side above the bus pins; the regions of T2
+                                        with the label region and two store regions
+``make floorplan-faults-store1024``     each of 27 edited copies of the final DEF, or of its netlist
+                                        for the outline, fails its rule, and the unedited DEF passes
+scripts/check_clock.tcl,                as in section 8, on the derivative's routed database, with the
+scripts/check_clock_slew.tcl            early macro count from the layout's bank count (four; the
+                                        base's seven was seen to fail on the derivative)
+scripts/check_scan_shift.sh             every chain of the final netlist traced and flushed
+scripts/check_reset_x.sh                the final netlist and the derivative's RTL known after reset
+equivalence                             the placed and the final netlists proven equal to the
+                                        derivative's RTL, scan held off
+``make bench-srams-store1024``,         as in sections 10.1 and 10.2
+``make bench-store-store1024``,
+``make bench-faults-store1024``
+======================================  ==============================================================
+
+The floorplan check gives the same output on the base's and the square's
+final and placed DEFs of release 1.5 as before the store1024 layout was
+added, and their faults are caught as before.

@@ -74,6 +74,12 @@ No.   Record                              Result
                                           recorded; peak memory of every level measured
 027   ``027_release_1_5.rst``             release 1.5: five layouts rebuilt from a fresh clone, whole
                                           sign-off of the ten levels in a memory-sized pool
+028   ``028_linked_build_folder.rst``     release 1.5's square scan shift and reset checks failed with
+                                          build/ a link outside the checkout; absolute links
+029   ``029_store1024_outline.rst``       1024-word store derivative: outline from its first synthesis,
+                                          the pair and single bank floorplan, registers by their pins
+030   ``030_store1024_closure.rst``       derivative's two-cycle bank read, clock trials to 2.150 ns,
+                                          power against the base, sign-off of both levels recorded
 101   ``101_revb_eco.rst``                revision B ECO: label pins moved to the north edge and 20
                                           port buffers under them; ccl_revb signed off
 102   ``102_revb_signoff.rst``            whole sign-off of revision B fed at the strap crossings
@@ -137,17 +143,26 @@ Run    Stage reached        WNS (ns)     TNS (ns)  Hold (ns)   Overflow    DRC  
 025    square r6, 125 MHz   +0.459       0         +0.093      0           0 (router)   --
 026    square, 125 MHz      +0.459       0         +0.093      0           0            488,910
 026    square, 100 MHz      +1.449       0         +0.093      0           0            488,910
+029    store1024 t2, 125    +0.534       0         +0.093      0           0            460,264
+029    store1024 t8, 8 ns   +0.560       0         +0.093      0           0 (router)   --
+030    store1024 t10, 125   +0.564       0         +0.106      0           0 (router)   --
+030    store1024, 125 MHz   +0.552       0         +0.095      0           0            455,716
+030    store1024, 100 MHz   +2.552       0         +0.095      0           0            455,716
 =====  ===================  ===========  ========  ==========  ==========  ===========  ============
 
 The slacks of runs 014 and 020 are the flow's own at 8 ns, and run 019's
 the metal ECO's own report at 125 MHz; runs 015, 016 and 021 to 023 give
-sign-off's worst over the levels of each grade, and runs 024 to 026
-sign-off's on the square derivative alone. From run 009 on, the
+sign-off's worst over the levels of each grade, runs 024 to 026
+sign-off's on the square derivative alone, and runs 029 and 030 sign-off's
+on the 1024-word store derivative alone but for trial 8 (the flow's own). From run 009 on, the
 overflow column gives the global router's last overflow report before
 detailed routing, with no gcell edge short of tracks but in runs 022 and
 023, where one edge was one track short; the detailed router then left no
 violation. The square's global routing after the tree ended with no
-overflow in every trial. Global-route overflow
+overflow in every trial. From run 029 on the column gives the final
+congestion report, after the last extra iteration; in runs 022 and 023 that
+report shows no overflow either, since the iteration after the one-track
+line cleared it. Global-route overflow
 before the fix of run 001 reached 1,970 to 3,032 edges at the label store;
 run 001's record gives those attempts.
 
