@@ -684,7 +684,15 @@ bench, coverage and mutants met the project's bars: 100 % of lines, 99.1 %
 of branches, 26 of 30 mutants (all) and 17 of 20 (control). The survivors
 are 2, 13, 24 and 35 of all modules and 91, 105 and 106 of control logic.
 Survivors 2, 13, 24, 91, 105 and 106 make the changes of sections 6 and 7
-at the same places, and are handled as there. Survivor 35 takes the
+at the same places, and are handled as there. The SRAM checks see 91, 105
+and 106 on the derivative too: copies of its RTL with each change made in
+the source (tests/store1024/faults/survivor_91, survivor_105 and
+survivor_106, run by ``make bench-faults-store1024``) failed all 13 runs,
+with the banks clocked with no frame in the block (91), the table's port A
+enabled with no frame in the block (105) and 16,384 range line reads
+against 16,128 (106). The copy of 105 also drops the table's port A label
+assertion, which fires first and which the mutated netlist does not
+carry. Survivor 35 takes the
 labeler's queue entry 2 out of its clock gate's enable while it waits for
 a line buffer read (``LOOKUP_LINE1``) and puts it in while the entry is
 free. A copy with that term taken out of the enable for every entry passed

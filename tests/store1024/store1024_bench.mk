@@ -58,7 +58,10 @@ endif
 # Faults
 # ----------------------------------------------------------------------------
 # Each fault copy must be caught by the check that it is written for
-STORE1024_SRAM_FAULTS  := idle_write early_capture back_to_back unbound_banks
+# The survivor_N copies make the change of sign-off's surviving mutant N in
+# the RTL; survivor_105 also drops the table's port A label assertion, which
+# the mutated netlist does not carry.
+STORE1024_SRAM_FAULTS  := idle_write early_capture back_to_back unbound_banks survivor_91 survivor_105 survivor_106
 STORE1024_STORE_FAULTS := banks_swapped
 bench-faults-store1024: store1024-sources
 	@for fault in $(STORE1024_SRAM_FAULTS); do \
