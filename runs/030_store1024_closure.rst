@@ -204,7 +204,13 @@ periods, the store check and the five bench faults.
 7 Continuous integration
 ========================
 
-RESULTCI
+.ci/run on a fresh clone of commit 0b46695, with an empty HOME and build/
+linked to an empty folder outside the clone, ran ``make ci`` to ``18
+passed, 0 failed`` in 13 min 29 s, against 12 steps in 8 min 47 s for
+release 1.5. The derivative's six steps (its monitors at both periods and
+its store check, then synthesis through global placement with its
+floorplan check, equivalence of its placed netlist and the early sign-off
+at both grades) take the rest, near the 20-minute aim.
 
 8 Not checked
 =============
