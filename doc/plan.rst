@@ -1318,7 +1318,7 @@ label stream                 east edge, y 1,354.92 to 1,426.74, from its   --
                              north end
 ===========================  ============================================  ========================
 
-Centred on the west edge, the range pins would span y 643 to 767, beside
+Centred on the west edge, the range pins would span y 669 to 794, beside
 the pair's west gap, which starts at y 686; the range capture registers and
 their spare cluster would then fall in the gap (design review, section 8,
 M2). The pins are therefore centred between the core's south edge and the
@@ -1381,13 +1381,13 @@ settings differ from the base's, each for a cause seen in run 030:
   north-east corner.
 - The hub stands at the register-weighted centre of the spine's region
   roots rather than at their plain centre. The small store, pass and label
-  regions drew the plain centre north-east, the spine then ran 2,170 um,
-  and the edge and core regions, 1,371 of the 2,299 registers, hung 250 to
-  520 um off it.
+  regions drew the plain centre north-east, the spine then ran 2,173 um,
+  and the edge and core regions, 1,371 of the 2,299 registers, hung 268
+  and 518 um off it.
 - The trunk's repeaters stand up to 1,000 um apart, so the spine of 1,919
-  um to the hub has two. A buf_16 drives that length with at most 0.24 ns
-  of slew at slow at any tree pin (own check, within 0.25 ns), and the mean
-  insertion fell by 0.12 ns against 650 um.
+  um to the hub has two. The largest slew at any clock tree pin is then
+  0.236 ns at slow (own check, within 0.25 ns), and the mean insertion fell
+  by 0.12 ns against 650 um.
 
 Both store regions' roots and the first buffer of each bank clock line are
 kept out of the channel's fence. Every sink of the store_west region and
