@@ -80,6 +80,8 @@ No.   Record                              Result
                                           the pair and single bank floorplan, registers by their pins
 030   ``030_store1024_closure.rst``       derivative's two-cycle bank read, clock trials to 2.150 ns,
                                           power against the base, sign-off of both levels recorded
+031   ``031_release_1_6.rst``             release 1.6: six layouts rebuilt from a fresh clone, whole
+                                          sign-off of the twelve levels with their lock checks
 101   ``101_revb_eco.rst``                revision B ECO: label pins moved to the north edge and 20
                                           port buffers under them; ccl_revb signed off
 102   ``102_revb_signoff.rst``            whole sign-off of revision B fed at the strap crossings
@@ -148,13 +150,18 @@ Run    Stage reached        WNS (ns)     TNS (ns)  Hold (ns)   Overflow    DRC  
 030    store1024 t10, 125   +0.564       0         +0.106      0           0 (router)   --
 030    store1024, 125 MHz   +0.552       0         +0.095      0           0            455,716
 030    store1024, 100 MHz   +2.552       0         +0.095      0           0            455,716
+031    release, 125 MHz     +0.459       0         +0.091      0           0            455,716 to
+                                                                                        488,910
+031    release, 100 MHz     +1.449       0         +0.091      0           0            455,716 to
+                                                                                        488,910
 =====  ===================  ===========  ========  ==========  ==========  ===========  ============
 
 The slacks of runs 014 and 020 are the flow's own at 8 ns, and run 019's
 the metal ECO's own report at 125 MHz; runs 015, 016 and 021 to 023 give
 sign-off's worst over the levels of each grade, runs 024 to 026
-sign-off's on the square derivative alone, and runs 029 and 030 sign-off's
-on the 1024-word store derivative alone but for trial 8 (the flow's own). From run 009 on, the
+sign-off's on the square derivative alone, runs 029 and 030 sign-off's
+on the 1024-word store derivative alone but for trial 8 (the flow's own),
+and run 031 sign-off's worst over the twelve levels of each grade. From run 009 on, the
 overflow column gives the global router's last overflow report before
 detailed routing, with no gcell edge short of tracks but in runs 022 and
 023, where one edge was one track short; the detailed router then left no
