@@ -23,6 +23,7 @@ include tools/tools.mk
 include eco/revb.mk
 include eco/allones.mk
 include eco/metal_eco.mk
+include eco/irq.mk
 include handoff/handoff.mk
 include flow/square.mk
 include flow/store1024.mk
