@@ -269,6 +269,10 @@ def main():
                                          "(default: the layout's)")
     parser.add_argument("--stage", choices=("placed", "final"), default="final",
                         help="placed skips the clock trunk, which the tree stage builds")
+    parser.add_argument("--irq", action="store_true",
+                        help="hold the irq pin beside the bus pins on the south edge, on their layer and pitch")
+    parser.add_argument("--start", metavar="DEF",
+                        help="start layout of an all-layer ECO, whose spare clusters must stand unchanged")
     arguments = parser.parse_args()
     layout = LAYOUTS[arguments.layout]
     netlist = arguments.netlist or layout.netlist
@@ -402,7 +406,7 @@ def main():
             wanted = label_side
         else:
             wanted = "south"
-        if side != wanted:
+        if side != wanted and not (arguments.irq and name == "irq"):
             faults.append(f"pins: {name} is on the {side} side, wanted {wanted}")
         if layer not in SIGNAL_LAYERS:
             faults.append(f"pins: {name} is on {layer}")
@@ -441,6 +445,9 @@ def main():
         if "rng_valid" in sides and not (0.3 * die_height <= sides["rng_valid"][2] <= 0.7 * die_height):
             faults.append("pins: the range pins are not in the middle of the west edge")
 
+    if arguments.irq:
+        faults += check_irq_pin(sides, report)
+
     # ------------------------------------------------------------------------
     # Registers placed by their pins
     # ------------------------------------------------------------------------
@@ -478,7 +485,11 @@ def main():
     # ------------------------------------------------------------------------
     # Spare cells
     # ------------------------------------------------------------------------
-    faults += check_spares(design, lef, report)
+    if arguments.start:
+        faults += check_start_spares(design, Def(arguments.start), arguments.start, report)
+        faults += check_spares(design, lef, report, cover_only=True)
+    else:
+        faults += check_spares(design, lef, report)
 
     # ------------------------------------------------------------------------
     # Clock trunk
@@ -1155,8 +1166,49 @@ def check_bus_registers(design, sides, report):
     return faults[:5] + ([f"anchors: {len(faults) - 5} more bus registers outside"] if len(faults) > 5 else [])
 
 
-def check_spares(design, lef, report):
-    """Mix, ties, open outputs, flop hook-up and the 150 um cover."""
+def bus_pins(sides):
+    """South pins other than clk and irq, from the west, and their pitch
+    as the commonest gap, or None."""
+    row = sorted((x, name, layer) for name, (side, x, _, layer) in sides.items()
+                 if side == "south" and name not in ("clk", "irq"))
+    gaps = [round(right[0] - left[0], 3) for left, right in zip(row, row[1:])]
+    pitch = max(set(gaps), key=gaps.count) if gaps else None
+    return row, gaps, pitch
+
+
+def check_irq_pin(sides, report):
+    """Irq beside the bus pins on the south edge, on their layer and at
+    their pitch."""
+    if "irq" not in sides:
+        return ["irq: no placed irq pin"]
+    row, gaps, pitch = bus_pins(sides)
+    if len(row) < 2:
+        return [f"irq: {len(row)} bus pins on the south edge, so irq has no row to join"]
+    faults = []
+    layers = sorted({layer for _, _, layer in row})
+    if len(layers) != 1:
+        faults.append(f"irq: the bus pins lie on {', '.join(map(str, layers))}, so irq has no layer to match")
+    if set(gaps) != {pitch}:
+        odd = [f"{left[1]} to {right[1]} {gap:.2f}" for left, right, gap in zip(row, row[1:], gaps) if gap != pitch]
+        faults.append(f"irq: the bus pins are not at one pitch of {pitch:.2f} um, {', '.join(odd[:3])} um")
+    side, x, y, layer = sides["irq"]
+    west, east = row[0][0] - pitch, row[-1][0] + pitch
+    report.append(f"irq: {side} edge at x {x:.2f} um on {layer}; bus pins {row[0][0]:.2f} to {row[-1][0]:.2f} um "
+                  f"on {', '.join(map(str, layers))} at {pitch:.2f} um, so irq belongs at {west:.2f} or {east:.2f}")
+    if side != "south":
+        faults.append(f"irq: on the {side} edge at ({x:.2f}, {y:.2f}), wanted the south edge beside the bus pins")
+        return faults
+    if layer not in layers:
+        faults.append(f"irq: on {layer}, the bus pins are on {', '.join(map(str, layers))}")
+    if min(abs(x - west), abs(x - east)) > 0.005:
+        faults.append(f"irq: at x {x:.2f}, wanted {west:.2f} or {east:.2f}, one pitch of {pitch:.2f} um beside "
+                      f"{row[0][1]} or {row[-1][1]}")
+    return faults
+
+
+def check_spares(design, lef, report, cover_only=False):
+    """Mix, ties, open outputs, flop hook-up and the 150 um cover, or the
+    cover alone."""
     faults = []
     clusters = {}
     for name, (master, location) in design.components.items():
@@ -1180,7 +1232,7 @@ def check_spares(design, lef, report):
     for cluster, names in sorted(clusters.items()):
         masters = [design.components[name][0] for name in names]
         spare_count += len(names)
-        for label, pattern, count in SPARE_MIX:
+        for label, pattern, count in [] if cover_only else SPARE_MIX:
             found = sum(1 for master in masters if re.search(r"sg13g2_" + pattern, master))
             if found < count:
                 faults.append(f"spares: cluster {cluster} has {found} {label}, wanted {count}")
@@ -1193,6 +1245,8 @@ def check_spares(design, lef, report):
             width, height = lef.size[master]
             xs += [location[0], location[0] + width]
             ys += [location[1], location[1] + height]
+            if cover_only:
+                continue
 
             # outputs open, inputs on the cluster's own ties
             for pin, net in instance_pins.get(name, []):
@@ -1232,6 +1286,56 @@ def check_spares(design, lef, report):
     if worst > SPARE_COVER:
         faults.append(f"spares: {worst_cell} lies {worst:.1f} um from the nearest cluster, limit {SPARE_COVER:.0f}")
     return faults
+
+
+def check_start_spares(design, start, path, report):
+    """ECO: every spare cell as in the start layout, in master, place and
+    nets, no spare cell added and no other cell on their nets."""
+    def spares(layout):
+        cells = {}
+        for name, (master, location) in layout.components.items():
+            if re.match(r"spare_\d+_", name):
+                cells[name] = [master, location, []]
+        for net, pins in layout.nets.items():
+            for instance, pin in pins:
+                if instance in cells:
+                    cells[instance][2].append((pin, net))
+        return cells
+
+    before, after = spares(start), spares(design)
+    if not before:
+        return [f"spares: no spare cell in the start layout {path}"]
+    changes = []
+    for name, (master, location, pins) in sorted(before.items()):
+        if name not in after:
+            changes.append(f"{name} of the start layout is gone")
+            continue
+        now_master, now_location, now_pins = after[name]
+        if now_master != master:
+            changes.append(f"{name} is {now_master}, was {master}")
+        if now_location != location:
+            changes.append(f"{name} stands at {place_text(now_location)}, was at {place_text(location)}")
+        for pin, net in sorted(set(now_pins) ^ set(pins)):
+            state = "now on" if (pin, net) in now_pins else "no longer on"
+            changes.append(f"{name}/{pin} is {state} {net}")
+    changes += [f"{name} is not in the start layout" for name in sorted(set(after) - set(before))]
+
+    # Nets among spare cells alone, such as their ties, which no other cell
+    # may join. Clock, scan and ECO nets also reach logic and are left out.
+    nets = {net for _, _, pins in before.values() for _, net in pins}
+    for net in sorted(net for net in nets if all(instance in before for instance, _ in start.nets[net])):
+        joined = set(design.nets.get(net, [])) - set(start.nets[net])
+        changes += [f"{instance}/{pin} has joined {net} of the spare cells" for instance, pin in sorted(joined)]
+    clusters = {re.match(r"spare_(\d+)_", name)[1] for name in before}
+    report.append(f"spares: {len(before)} cells of {len(clusters)} clusters compared with {path}, "
+                  f"{len(changes)} changes")
+    faults = []
+    capped(faults, "spares", changes)
+    return faults
+
+
+def place_text(location):
+    return "no place" if location is None else f"({location[0]:.2f}, {location[1]:.2f}) {location[2]}"
 
 
 def check_spare_flop(name, cluster, pin_net, net_pins, drivers):

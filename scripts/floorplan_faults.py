@@ -89,6 +89,18 @@ STORE1024_FAULTS = {
     "A": Fault("region_root_moved", "label region root moved 500 um", {"T2"}, "clkbuf_region_label", "label", True),
 }
 LAYOUT_FAULTS = {"base": FAULTS, "square": SQUARE_FAULTS, "store1024": STORE1024_FAULTS}
+# An interrupt ECO has faults of its own for the irq pin and for the spare
+# clusters, which must stand as in its start layout.
+IRQ_FAULTS = {
+    "a": Fault("irq_other_edge", "irq moved to the north edge", {"irq"}, "on the north edge"),
+    "b": Fault("irq_other_layer", "irq moved to Metal3", {"irq"}, "on Metal3"),
+    "c": Fault("irq_off_pitch", "irq moved half a pitch outward", {"irq"}, "one pitch of"),
+    "d": Fault("irq_missing", "irq pin taken out", {"irq"}, "no placed irq pin"),
+    "e": Fault("spare_moved", "spare cell moved two rows north", {"spares"}, "was at"),
+    "f": Fault("spare_taken", "spare gate input moved onto a logic net", {"spares"}, "now on"),
+    "g": Fault("spare_tie_joined", "logic gate input moved onto a spare cluster's tie net", {"spares"},
+               "has joined"),
+}
 MOVE = 500.0         # um
 SPARE_NEAR = 100.0   # um, so that a moved cell keeps the spare cover
 SPARE_DROP = 200.0   # um
@@ -180,6 +192,21 @@ class Copy:
                                            rf"+ \1 ( {round(x * dbu)} {round(y * dbu)} )", line, count=1)
                 return
         raise CannotMake(f"{port} has no place")
+
+    def port_layer(self, port, layer):
+        start, end = self.text.pins[port]
+        for index in range(start, end + 1):
+            line = self.line(index)
+            if "+ LAYER " in line:
+                self.edits[index] = re.sub(r"\+ LAYER \S+", f"+ LAYER {layer}", line, count=1)
+                return
+        raise CannotMake(f"{port} has no layer")
+
+    def drop_port(self, port, net):
+        start, end = self.text.pins[port]
+        for index in range(start, end + 1):
+            self.edits[index] = ""
+        self.remove(net, "PIN", port)
 
     def die(self, width, height, dbu):
         line = self.line(self.text.die)
@@ -927,6 +954,99 @@ def bank_enable_crossed(layout, copy):
 
 
 # ----------------------------------------------------------------------------
+# Interrupt ECO
+# ----------------------------------------------------------------------------
+def irq_place(layout):
+    pin = layout.design.pins.get("irq")
+    if pin is None or pin[1] is None or "irq" not in layout.text.pins:
+        raise CannotMake("no placed irq pin")
+    return pin[1]
+
+
+def irq_other_edge(layout, copy):
+    x, y = irq_place(layout)
+    top = layout.design.die[3]
+    copy.place_port("irq", x, top - 0.5, layout.design.dbu)
+    return f"irq moved from ({x:.2f}, {y:.2f}) to ({x:.2f}, {top - 0.5:.2f})"
+
+
+def irq_other_layer(layout, copy):
+    irq_place(layout)
+    layer = layout.design.pins["irq"][0]
+    if layer == "Metal3":
+        raise CannotMake("irq is on Metal3 already")
+    copy.port_layer("irq", "Metal3")
+    return f"irq moved from {layer} to Metal3"
+
+
+def irq_off_pitch(layout, copy):
+    x, y = irq_place(layout)
+    sides = {name: ("south" if place[1] <= layout.design.die[1] + 1 else "other", place[0], place[1], layer)
+             for name, (layer, place, special) in layout.design.pins.items() if place and not special}
+    row, _, pitch = floorplan.bus_pins(sides)
+    if not row or pitch is None:
+        raise CannotMake("no bus pins on the south edge")
+    step = pitch / 2 if x > row[-1][0] else -pitch / 2
+    copy.place_port("irq", x + step, y, layout.design.dbu)
+    return f"irq moved from x {x:.2f} to {x + step:.2f}, half of the {pitch:.2f} um pitch outward"
+
+
+def irq_missing(layout, copy):
+    irq_place(layout)
+    net = layout.wiring.ports.get("irq")
+    if net is None:
+        raise CannotMake("the irq pin is on no net")
+    copy.drop_port("irq", net)
+    return f"irq taken out of PINS and off net {net}"
+
+
+def spare_moved(layout, copy):
+    components = layout.design.components
+    spares = sorted(name for name, (master, location) in components.items()
+                    if re.match(r"spare_\d+_", name) and location and not re.search(r"tie|fill|decap", master))
+    if not spares:
+        raise CannotMake("no placed spare gate")
+    name = spares[0]
+    x, y, _ = components[name][1]
+    copy.place(name, x, y + 2 * floorplan.ROW, layout.design.dbu)
+    return f"{name} moved from ({x:.2f}, {y:.2f}) to ({x:.2f}, {y + 2 * floorplan.ROW:.2f})"
+
+
+def spare_taken(layout, copy):
+    components, wiring = layout.design.components, layout.wiring
+    for name in sorted(components):
+        cluster = re.match(r"(spare_\d+)_nand2", name)
+        net = wiring.pin_net.get((name, "A"))
+        if not cluster or not (wiring.source(net) or "").startswith(cluster[1] + "_tie"):
+            continue
+        near = components[name][1]
+        logic = min((other for other, (_, location) in components.items()
+                     if location and not other.startswith("spare_") and wiring.kind(other) == "logic"
+                     and wiring.output(other)),
+                    key=lambda other: floorplan.distance(components[other][1], near))
+        copy.move_pin(name, "A", net, wiring.output(logic))
+        return f"{name}/A moved from its tie net {net} to {wiring.output(logic)}, the output of {logic}"
+    raise CannotMake("no spare NAND2 with its A input on a tie of its cluster")
+
+
+def spare_tie_joined(layout, copy):
+    components, wiring = layout.design.components, layout.wiring
+    ties = sorted(name for name, (master, location) in components.items()
+                  if re.match(r"spare_\d+_tielo", name) and location and wiring.pin_net.get((name, "L_LO")))
+    if not ties:
+        raise CannotMake("no spare tie-low cell with a net")
+    tie = ties[0]
+    near = components[tie][1]
+    logic = min((name for name, (_, location) in components.items()
+                 if location and not name.startswith("spare_") and wiring.kind(name) == "logic"
+                 and wiring.pin_net.get((name, "A"))),
+                key=lambda name: floorplan.distance(components[name][1], near))
+    net = wiring.pin_net[(tie, "L_LO")]
+    copy.move_pin(logic, "A", wiring.pin_net[(logic, "A")], net)
+    return f"{logic}/A moved from {wiring.pin_net[(logic, 'A')]} onto {net} of {tie}"
+
+
+# ----------------------------------------------------------------------------
 # Check runs
 # ----------------------------------------------------------------------------
 def failing_rules(def_file, netlist, arguments):
@@ -934,6 +1054,10 @@ def failing_rules(def_file, netlist, arguments):
                "--def", def_file, "--netlist", netlist, "--layout", arguments.layout, "--stage", arguments.stage]
     if arguments.limits:
         command += ["--limits", arguments.limits]
+    if arguments.label_side:
+        command += ["--label-side", arguments.label_side]
+    if arguments.irq:
+        command += ["--irq", "--start", arguments.start]
     result = subprocess.run(command, capture_output=True, text=True)
     lines = [line for line in result.stdout.splitlines() if line.startswith("FAIL ")]
     if result.returncode not in (0, 1) or (result.returncode == 1) != bool(lines):
@@ -955,10 +1079,14 @@ def main():
                         help="placed leaves out the faults of the clock trunk")
     parser.add_argument("--limits", help="sign-off limits for the check, with the die area goal of the square "
                                          "or store1024")
+    parser.add_argument("--label-side", choices=("east", "north"), help="label pin side for the check")
+    parser.add_argument("--irq", metavar="START_DEF", dest="start",
+                        help="make the faults of an interrupt ECO, whose spare clusters must stand as in START_DEF")
     parser.add_argument("--faults", help="letters of the faults to make, all of the layout's by default")
     parser.add_argument("--check", action="store_true", help="run the check on the DEF and on each copy")
     arguments = parser.parse_args()
-    faults = LAYOUT_FAULTS[arguments.layout]
+    arguments.irq = arguments.start is not None
+    faults = IRQ_FAULTS if arguments.irq else LAYOUT_FAULTS[arguments.layout]
     letters = arguments.faults if arguments.faults is not None else "".join(faults)
     if not letters or set(letters) - set(faults):
         parser.error(f"--faults takes letters of {''.join(faults)}")
