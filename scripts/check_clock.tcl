@@ -22,7 +22,7 @@ set max_insertion   2.7
 set max_mean        2.2
 set max_skew        0.40
 set max_port_offset 0.20
-set port_patterns   {rng_* lbl_* h*}
+set port_patterns   {rng_* lbl_* h* irq}
 
 # The flow schedules two macro clocks early, for reads that take most of
 # the 125 MHz cycle (plan section 7.5): the equivalence table and the label
@@ -36,8 +36,9 @@ set max_macro_lead  1.5
 # Registers on port paths
 # ----------------------------------------------------------------------------
 set port_pins {}
+# irq exists only on the interrupt ECO layouts.
 foreach pattern $port_patterns {
-    foreach port [get_ports $pattern] {
+    foreach port [get_ports -quiet $pattern] {
         if {[get_name $port] in {hclk}} continue
         if {[get_property $port direction] eq "input"} {
             foreach pin [get_fanout -from $port -endpoints_only -flat] { lappend port_pins $pin }
