@@ -8,7 +8,8 @@ NETLIST="$(realpath -ms "${1:-$ROOT/build/flow/final/ccl.v}")"
 cd "$ROOT"
 NAME="$(basename "$NETLIST" .v)"
 OUT="build/checks/reset"
-BENCH=tests/reset/ccl_reset_x_tb.sv
+BENCH="${RESET_BENCH:-tests/reset/ccl_reset_x_tb.sv}"
+BENCH_TOP="$(basename "$BENCH" .sv)"
 START=$(date +%s.%N)
 
 fail() {
@@ -54,7 +55,7 @@ run() {
   rm -rf "$folder"
   mkdir -p "$folder"
   { printf '%s\n' "${MODELS[@]}" "$@" "$BENCH"; } > "$folder/files.f"
-  "$hook" "$folder/files.f" ccl_reset_x_tb > "$folder/reset.log" 2>&1
+  "$hook" "$folder/files.f" "$BENCH_TOP" > "$folder/reset.log" 2>&1
   local status=$?
   echo "--- $label ($folder/reset.log)"
   grep -m 10 '^ERROR' "$folder/reset.log"
@@ -74,6 +75,32 @@ run() {
 run "netlist $NETLIST" "$NETLIST_HOOK" "$OUT/$NAME" "$NETLIST"
 # shellcheck disable=SC2086
 run "RTL" "$RTL_HOOK" "$OUT/rtl" $RTL
+
+# ----------------------------------------------------------------------------
+# Outputs watched
+# ----------------------------------------------------------------------------
+# The port list comes from the netlist, so that an output which the bench
+# leaves open, such as a port that an ECO adds, fails instead of passing
+# unseen. scan_out needs no known value in functional mode.
+OUTPUTS=$(sed -n '/^module ccl\b/,/^endmodule/p' "$NETLIST" \
+  | sed -nE 's/^\s*output\s+(\[[^]]*\]\s*)?([^;]+);.*/\2/p' | tr ',' '\n' | tr -d ' \\')
+if [ -z "$OUTPUTS" ]; then
+  failed=1
+  summary+=("outputs: none read from $NETLIST")
+fi
+unwatched=()
+for port in $OUTPUTS; do
+  [ "$port" = scan_out ] && continue
+  for folder in "$OUT/$NAME" "$OUT/rtl"; do
+    grep -Eq "^$port +[0-9]+ +[0-9]+ +[0-9]+$" "$folder/reset.log" || unwatched+=("$port in $folder/reset.log")
+  done
+done
+if [ ${#unwatched[@]} -ne 0 ]; then
+  failed=1
+  summary+=("outputs: not watched by $BENCH_TOP, ${unwatched[*]}")
+else
+  summary+=("outputs: $(echo $OUTPUTS | wc -w) of the netlist, each watched but scan_out")
+fi
 
 SECONDS_TAKEN=$(printf '%.1f' "$(echo "$(date +%s.%N) - $START" | bc)")
 printf '%s\n' "${summary[@]}"

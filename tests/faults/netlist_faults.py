@@ -93,6 +93,13 @@ def faults(text, chains, instances):
         yield label, f"RESET_B of {name} tied high", \
             add_cells(connect(text, name, "RESET_B", "fault_high"), TIE_HIGH)
 
+    # the interrupt ECO's output flop without reset, where the netlist has one
+    irq = [instance.name for instance in instances
+           if scan_chains.plain(instance.name).startswith("u_bus.u_ahb_regs.irq$")]
+    if irq:
+        yield "reset_irq", f"RESET_B of {irq[0]} tied high", \
+            add_cells(connect(text, irq[0], "RESET_B", "fault_high"), TIE_HIGH)
+
 
 def main():
     parser = argparse.ArgumentParser(description="write faulty copies of a routed netlist")
