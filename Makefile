@@ -24,6 +24,7 @@ include eco/revb.mk
 include eco/allones.mk
 include eco/metal_eco.mk
 include eco/irq.mk
+include eco/irq_checks.mk
 include handoff/handoff.mk
 include flow/square.mk
 include flow/store1024.mk
@@ -268,7 +269,11 @@ OWN_CHECKS := check-layout floorplan-faults check-clock-slew scan-shift reset-x 
               reset-x-square equivalence-square \
               check-layout-store1024 floorplan-faults-store1024 check-clock-slew-store1024 scan-shift-store1024 \
               reset-x-store1024 equivalence-store1024 bench-srams-store1024 bench-store-store1024 \
-              bench-faults-store1024
+              bench-faults-store1024 \
+              check-layout-irq-eco floorplan-faults-irq-eco check-clock-slew-irq-eco scan-shift-irq-eco \
+              reset-x-irq-eco equivalence-irq-eco \
+              check-layout-revb-irq-eco floorplan-faults-revb-irq-eco check-clock-slew-revb-irq-eco \
+              scan-shift-revb-irq-eco reset-x-revb-irq-eco equivalence-revb-irq-eco
 
 # The whole sign-off applies the release bars, under which nothing may be
 # open. SIGNOFF_FLAGS= gives a working run instead, which on IHP also keeps
