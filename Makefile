@@ -25,6 +25,7 @@ include eco/allones.mk
 include eco/metal_eco.mk
 include eco/irq.mk
 include eco/irq_checks.mk
+include tests/irq/irq_bench.mk
 include handoff/handoff.mk
 include flow/square.mk
 include flow/store1024.mk
@@ -322,7 +323,7 @@ power-summary:
 # ----------------------------------------------------------------------------
 # Each step runs on its own, so that one failure leaves the rest to report.
 CI_STEPS := bench bench-allones bench-srams bench-store bench-srams-store1024 bench-store-store1024 \
-            $(FLOW_STEPS) $(SQUARE_FLOW_STEPS) $(STORE1024_FLOW_STEPS)
+            bench-irq bench-faults-irq $(FLOW_STEPS) $(SQUARE_FLOW_STEPS) $(STORE1024_FLOW_STEPS)
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
