@@ -58,6 +58,9 @@ Port                    Dir    Width  Clock   Function
 ``hreadyout``           out    1      hclk    AHB-Lite slave ready, always 1
 ``hrdata``              out    32     hclk    AHB-Lite read data
 ``hresp``               out    1      hclk    AHB-Lite response, always 0 (OKAY)
+``irq``                 out    1      hclk    frame interrupt, active high, from release
+                                              1.7 in the interrupt ECO layouts only
+                                              (section 5.4)
 ``scan_en``             in     1      --      scan shift enable, 0 in functional use
 ``test_mode``           in     1      --      test mode, 0 in functional use
 ``scan_in``             in     8      --      scan chain inputs
@@ -306,9 +309,10 @@ size as in the following table; ``hsize`` above 2 is taken as a word.
 
 Reads return the whole word whatever the size. Only the word offsets of the
 register map in section 5.2 are mapped, with ``haddr[11:6]`` at 0; every other
-address, offsets 0x24 to 0x3C included, is unmapped. An unmapped read
-returns 0, an unmapped write and a write to a read-only field are ignored, and
-both complete with OKAY.
+address, offsets 0x24 to 0x3C included, is unmapped. In the interrupt ECO
+layouts of release 1.7, offset 0x24 is mapped as IRQ_ENABLE and the unmapped
+offsets start at 0x28. An unmapped read returns 0, an unmapped write and a
+write to a read-only field are ignored, and both complete with OKAY.
 
 5.2 Register map
 ----------------
@@ -330,6 +334,9 @@ Offset   Name           Access  Reset            Content
                                                  31 overflow of the last frame
 0x20     ERRORS         R       0                7:0 start errors, 15:8 row end
                                                  errors of the last frame
+0x24     IRQ_ENABLE     RW      0                bit 0 FRAME_DONE, bit 1 OVERFLOW
+                                                 (byte lane 0), release 1.7
+                                                 interrupt ECO layouts only
 =======  =============  ======  ===============  ================================
 
 SIN and COS fields are Q0.16 fractions of the beam spacing's sine and cosine,
@@ -355,11 +362,15 @@ Bit    Name             Access  Meaning
                                 (synchronized level)
 2      APPLY_PENDING    R       an applied set has not yet been taken by the core
 8      OVERFLOW         R/W1C   a status snapshot with overflow has arrived
+9      FRAME_DONE       R/W1C   a status snapshot has arrived (release 1.7
+                                interrupt ECO layouts only)
 =====  ===============  ======  ==================================================
 
 OVERFLOW is set by every status snapshot whose overflow bit is 1 and cleared by
 writing 1 to bit 8. When both happen in one cycle it stays set. OVERFLOW rises
 one ``hclk`` cycle after LABELS shows the snapshot. All other bits read as 0.
+FRAME_DONE is set by every status snapshot and cleared by writing 1 to bit 9,
+in the same way (section 5.4). Layouts without the interrupt read bit 9 as 0.
 
 APPLY_PENDING is set by every apply and cleared when the core acknowledges a
 transfer that started after the last apply. A transfer that only resends the
@@ -368,6 +379,60 @@ applied set, because CONFIGURED fell, does not set it. BUSY and CONFIGURED read
 synchronizers fill. After ``hresetn`` the bus side reloads the holding register
 only when the acknowledge is low and at least four ``hclk`` cycles have passed
 since the request fell or the reset was released.
+
+5.4 Frame interrupt
+-------------------
+
+Release 1.7 adds a frame interrupt to the two metal ECO layouts of release
+1.1, by an all-layer ECO of each. In these interrupt ECO layouts the port
+``irq``, the register IRQ_ENABLE and STATUS.FRAME_DONE are added, and every
+other behaviour is that of release 1.1. The other layouts have none of the
+three.
+
+``irq`` is driven by a flop on ``hclk`` that ``hresetn`` clears
+asynchronously, so it is low while ``hresetn`` is asserted. At every rising
+edge of ``hclk`` it takes the value
+
+   ``(FRAME_DONE and IRQ_ENABLE[0]) or (OVERFLOW and IRQ_ENABLE[1])``
+
+of the flags and the enable as they stood before that edge. FRAME_DONE,
+OVERFLOW and IRQ_ENABLE change only at rising edges of ``hclk``. A read of
+STATUS or IRQ_ENABLE returns the value that the register takes at the edge
+that ends the read's address phase, so a read whose address phase is the
+data phase of a write already returns what that write leaves behind.
+
+Edges are counted as follows. A snapshot arrives at edge A, the rising edge
+of ``hclk`` at which FRAME_COUNT, LABELS and ERRORS take its values. The
+first read that returns them is one whose address phase ends at edge A+1,
+and a read of STATUS at that edge already returns FRAME_DONE (and OVERFLOW
+for a snapshot with overflow) at 1. A write takes effect at edge D, the
+edge that ends its data phase. The edges at which ``irq`` changes are given
+in the following table.
+
+================================  ==============================  ====================================
+Event                             Flag or enable                  ``irq``
+================================  ==============================  ====================================
+snapshot arrives at edge A        FRAME_DONE, and OVERFLOW for a  rises at edge A+2, if the flag's
+                                  snapshot with overflow, set at  enable bit is 1 and ``irq`` was low
+                                  edge A+1
+write of 1 to STATUS bit 9 or 8,  the flag cleared at edge D      falls at edge D+1, unless the other
+data phase ended by edge D                                        flag and its enable hold it high
+write of IRQ_ENABLE, data phase   IRQ_ENABLE changes at edge D    rises or falls at edge D+1 as the
+ended by edge D                                                   new enable and the flags give
+================================  ==============================  ====================================
+
+A clearing write whose data phase ends at edge A+1, the edge at which the
+snapshot sets the flag, leaves the flag set, and ``irq`` then rises at A+2
+as without the write. A write that clears FRAME_DONE at edge A+2 makes
+``irq`` a pulse of exactly one cycle, unless OVERFLOW holds it high. An
+event that arrives while its enable bit is 0 keeps its flag set, and
+``irq`` rises one edge after the data phase of the write that sets the
+enable bit.
+
+Software is expected to clear FRAME_DONE before it reads FRAME_COUNT, LABELS
+and ERRORS, so that a snapshot that arrives during the reads sets the flag
+again. Section 6.5 gives the cases in which FRAME_DONE and the frames that
+the core completes differ.
 
 6 Configuration and status crossings
 ====================================
@@ -475,6 +540,56 @@ status      hresetn  (a), (d): the status registers read their reset values unti
                      next frame's snapshot. (b), (c): the snapshot in flight is copied
                      again after the release, so the registers show the last frame.
 ==========  =======  ==================================================================
+
+In the interrupt ECO layouts, a reset during a status transfer leaves
+FRAME_DONE, IRQ_ENABLE and ``irq`` as the following table gives. Both
+resets together means that each is asserted while the other is, in either
+order. The rule of the adjacent phases applies here too.
+
+=========  ===========  ======================================================================
+Reset      Phase        FRAME_DONE, IRQ_ENABLE and ``irq``
+=========  ===========  ======================================================================
+hresetn    (a) to (d)   All three read 0 from the assertion, and IRQ_ENABLE stays 0 until it
+                        is written.
+hresetn    (a), (d)     FRAME_DONE stays 0 until the next snapshot arrives, which in (a) can
+                        be that of a frame whose status was waiting in the core.
+hresetn    (b), (c)     The snapshot in flight arrives after the release and sets FRAME_DONE.
+                        In (c) it had set FRAME_DONE before the reset, so the same snapshot
+                        sets it a second time.
+rst_n      (a) to (d)   None of the three is cleared, since they lie in the bus domain.
+rst_n      (a), (b)     A snapshot not yet copied by the bus side is lost, and FRAME_DONE is
+                        not set for its frame.
+rst_n      (c), (d)     The snapshot has arrived and set FRAME_DONE, which the reset leaves
+                        set. Nothing arrives again.
+both       (a) to (d)   All three read 0 from the assertion of hresetn. No snapshot arrives
+                        after the releases, and FRAME_DONE stays 0 until the first snapshot
+                        of a frame completed after ``rst_n`` is released.
+=========  ===========  ======================================================================
+
+``irq`` follows the flags and the enable by the rules of section 5.4 after
+every release, and a transfer in the first ``hclk`` cycle after ``hresetn``
+may read or write STATUS and IRQ_ENABLE.
+
+6.5 What FRAME_DONE reports
+---------------------------
+
+FRAME_DONE reports that a status snapshot has arrived, not that a frame has
+been completed. The two differ in two cases. When ``hresetn`` is released
+while the handshake of a snapshot is in phase (b) or (c), that snapshot
+arrives after the release, and in (c) it is the second copy of a snapshot
+that has already set FRAME_DONE. When ``rst_n`` is asserted in the drain of
+a frame, the frame is dropped and gives no snapshot, and when it is asserted
+after the frame's last label but before the bus side has copied the
+snapshot, the snapshot is lost. In both cases FRAME_DONE is not set for that
+frame.
+
+Software tells a repeated snapshot by FRAME_COUNT. It keeps the FRAME_COUNT
+that it read with the last FRAME_DONE. A repeat can only follow ``hresetn``,
+and it carries the same FRAME_COUNT as the copy before the reset, whereas
+the next new snapshot carries a count one higher. The count also steps by
+more than one when a newer snapshot replaced one not yet sent, and it
+restarts at 1 with the first frame after ``rst_n``, so software that
+asserts ``rst_n`` takes the next snapshot as new whatever its count.
 
 7 Test
 ======
