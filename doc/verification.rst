@@ -739,3 +739,147 @@ equivalence                             the placed and the final netlists proven
 The floorplan check gives the same output on the base's and the square's
 final and placed DEFs of release 1.5 as before the store1024 layout was
 added, and their faults are caught as before.
+
+11 Release 1.7 frame interrupt
+==============================
+
+11.1 Sources and bench
+----------------------
+
+The interrupt's RTL, model and bench are copies in build/irq/src/, made by
+``make irq-sources`` from the frozen files with the patches of eco/allones
+and then eco/irq (bench, model and RTL, in that order). The bench and model
+patches follow the interface specification, sections 5.4 and 6.4. The
+model gains the interrupt's step from one ``hclk`` edge to the next and the
+decoding of a write into clears and enables. The bench connects ``irq``
+and checks it at every ``hclk`` edge in all twelve runs.
+
+The snapshot's arrival edge cannot be seen at the ports, so the bench keeps
+every state of the bus side that ``irq``, STATUS, IRQ_ENABLE and FRAME_COUNT
+have allowed so far. At each edge a state may take the next snapshot that
+the core has sent, and each observation drops the states that disagree with
+it. A read of FRAME_COUNT pins the arrival to the edges before it, so the
+rise of ``irq`` two edges after the arrival is checked exactly wherever
+FRAME_COUNT is read around it. After ``rst_n`` a snapshot not yet copied
+arrives within four ``hclk`` edges of the assertion or never, and after
+``hresetn`` the last snapshot may arrive again if it had arrived at most
+eight edges before the assertion. At most 12 states were open at once in
+any run. The checks and the runs that hold them are given in the following
+table.
+
+================================  =====================================================  ================
+Check                             What it covers                                         Runs
+================================  =====================================================  ================
+``irq`` at every edge             rise two edges after the arrival, fall one edge after  all twelve
+                                  the clearing or enabling write, low while ``hresetn``
+                                  is asserted, never unknown
+STATUS and IRQ_ENABLE reads       FRAME_DONE, OVERFLOW and IRQ_ENABLE as the edge that   all twelve
+                                  ends the read's address phase leaves them
+enable turn                       before each frame's status is checked, FRAME_DONE is   all but sweep
+                                  cleared and IRQ_ENABLE written 01, 11, 00 and 10 in
+                                  turn, so that the snapshots meet each enable
+access after a reset              a read and a write of IRQ_ENABLE and of STATUS from    all twelve
+                                  the first ``hclk`` cycle after every release of
+                                  ``hresetn`` and of ``rst_n``, in four orders
+set and clear in one cycle        FRAME_DONE cleared by a write in each of 40 cycles     merges
+                                  around the arrival, ``irq`` high for exactly one
+polled arrival                    FRAME_COUNT read in each of 40 cycles, ``irq`` rising  merges
+                                  one edge after the first read of the snapshot
+pending enable                    a waiting FRAME_DONE raised and lowered by enable      merges
+                                  writes, byte and word writes that must not clear it
+overflow enable                   OVERFLOW reaches ``irq`` through bit 1 alone           stress
+resets in the status transfer     each reset alone in phases (a) to (d), at its          sweep
+                                  minimum length
+resets elsewhere                  each reset alone mid-traffic and in the resolve step,  resets, config,
+                                  both together, and both at the start of every run      all twelve
+================================  =====================================================  ================
+
+The sweep run hits the status transfer in every phase with each reset. A
+scratch copy of the RTL that printed the handshake at each assertion gave
+the counts of the following table for the sweep run. Phases (b) to (d) are
+judged at the core side's request and the bus side's acknowledge.
+
+=========  ========  ========  ========  ========
+Reset      (a)       (b)       (c)       (d)
+=========  ========  ========  ========  ========
+hresetn    15        3         2         4
+rst_n      15        4         2         3
+=========  ========  ========  ========  ========
+
+The resets and config runs assert each reset at its minimum length in
+phase (a) and mid-traffic, and every run starts with both resets asserted
+together from the simulator's start state.
+
+11.2 Faults
+-----------
+
+Each check was seen to fail on a faulty copy of the patched RTL, made by
+eco_sources.py with one more patch folder from tests/irq/faults/ (``make
+bench-faults-irq``). The unchanged copy runs first and must pass all
+twelve runs. A fault passes its target only if a run fails and a run log
+holds the line in the folder's file ``expected``. The runs are those of the
+design description, in the simulator of tools/README.rst. The results of
+``make bench-faults-irq`` on commit c65c999 are given in the following
+table.
+
+==========================  ==========================================  ====================================================  ======
+Fault                       Change                                      Line seen                                             Failed
+==========================  ==========================================  ====================================================  ======
+``clear_wins``              a clear wins over the snapshot's set in     set and clear in one cycle: irq high for 0 hclk       2 of 12
+                            the same cycle                              cycles, expected 1
+``enable_ignored``          IRQ_ENABLE bit 1 ignored, so OVERFLOW       irq 1 at the end of the data phase of IRQ_ENABLE 01   3 of 12
+                            always raises ``irq``                       with OVERFLOW set, expected 0
+``irq_unregistered``        ``irq`` driven from the flags without its   irq 1 at the end of the data phase of IRQ_ENABLE 01   12 of 12
+                            flop                                        with FRAME_DONE pending, expected 0
+``unsynchronized_request``  FRAME_DONE set from the core side's         polled arrival: irq rose -2 hclk edges after the      10 of 12
+                            request instead of the synchronized         first read of the snapshot, expected 1
+                            arrival
+==========================  ==========================================  ====================================================  ======
+
+Eight more changes of the interrupt's RTL were tried on scratch copies in
+the same way, and each failed at least one run: ``irq``, IRQ_ENABLE or
+FRAME_DONE without reset (12, 1 and 12 of 12 runs, the first and last from
+the unknown start), IRQ_ENABLE written through lane 1 (2), STATUS and
+IRQ_ENABLE read from the flops instead of the values the edge leaves (2
+and 12), FRAME_DONE cleared by bit 8 (4) and ``irq`` taken from the next
+flags (12).
+
+11.3 Coverage and mutants
+-------------------------
+
+``signoff run`` with ``--only lock,design,bench,coverage,mutants -j 4``
+passed all five checks on commit c65c999 (run irq_mutants). Its
+configuration was a copy of signoff/ccl_metal_eco.toml that names
+build/irq/design.json and the interrupt's synthesized netlist. The figures
+are given in the following table.
+
+=========================  ============  ==========
+Figure                     Release 1.7   Bar
+=========================  ============  ==========
+lines covered              100 %         90 %
+branches covered           99.1 %        90 %
+mutants caught, all        26 of 30      26 of 30
+mutants caught, control    17 of 20      14 of 20
+=========================  ============  ==========
+
+Two mutants of the draw lie in the interrupt's own logic (90, IRQ_ENABLE's
+write select inverted, and 101, FRAME_DONE's clear stuck at 1), and two in
+OVERFLOW, which feeds ``irq`` (26 and 100). The bench caught all four. No
+survivor lies in the interrupt. The survivors are 2, 13, 24 and 34 of all
+modules and 92, 108 and 109 of control logic, the changes of the survivors
+of sections 2, 7.1 and 10.3 at the same places under new numbers. Mutant 92
+leaves the label store's last word unmarked, 108 reads the table's port A
+in every cycle and 109 reads the range line buffer in row 0, which only the
+SRAM checks see. No port shows 2, 13, 24 and 34, for the reasons given
+there.
+
+11.4 Times
+----------
+
+In one session on commit c65c999, the twelve runs of ``make bench-irq``
+took 28.4 s together (``rtl_simulation_s``), against 22.5 s for ``make
+bench-allones`` just before, under the limit of 40 s. With
+``BENCH_THREADS=4`` ``make bench-irq`` took 31 s and ``make
+bench-faults-irq`` 3 min 7 s, of which each of the five copies took about
+36 s. The gate-level runs of the interrupt levels and the sign-off of their
+ECO netlists were not run here.
