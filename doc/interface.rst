@@ -396,7 +396,8 @@ edge of ``hclk`` it takes the value
    ``(FRAME_DONE and IRQ_ENABLE[0]) or (OVERFLOW and IRQ_ENABLE[1])``
 
 of the flags and the enable as they stood before that edge. FRAME_DONE,
-OVERFLOW and IRQ_ENABLE change only at rising edges of ``hclk``. A read of
+OVERFLOW and IRQ_ENABLE change only at rising edges of ``hclk`` and when
+``hresetn`` is asserted. IRQ_ENABLE bits 31:2 read as 0. A read of
 STATUS or IRQ_ENABLE returns the value that the register takes at the edge
 that ends the read's address phase, so a read whose address phase is the
 data phase of a write already returns what that write leaves behind.
