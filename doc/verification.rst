@@ -819,7 +819,7 @@ bench-faults-irq``). The unchanged copy runs first and must pass all
 twelve runs. A fault passes its target only if a run fails and a run log
 holds the line in the folder's file ``expected``. The runs are those of the
 design description, in the simulator of tools/README.rst. The results of
-``make bench-faults-irq`` on commit c65c999 are given in the following
+``make bench-faults-irq`` on commit bd32639 are given in the following
 table.
 
 ==========================  ==========================================  ====================================================  ======
@@ -848,7 +848,7 @@ flags (12).
 -------------------------
 
 ``signoff run`` with ``--only lock,design,bench,coverage,mutants -j 4``
-passed all five checks on commit c65c999 (run irq_mutants). Its
+passed all five checks on commit bd32639 (run irq_mutants). Its
 configuration was a copy of signoff/ccl_metal_eco.toml that names
 build/irq/design.json and the interrupt's synthesized netlist. The figures
 are given in the following table.
@@ -876,10 +876,11 @@ there.
 11.4 Times
 ----------
 
-In one session on commit c65c999, the twelve runs of ``make bench-irq``
-took 28.4 s together (``rtl_simulation_s``), against 22.5 s for ``make
-bench-allones`` just before, under the limit of 40 s. With
-``BENCH_THREADS=4`` ``make bench-irq`` took 31 s and ``make
-bench-faults-irq`` 3 min 7 s, of which each of the five copies took about
-36 s. The gate-level runs of the interrupt levels and the sign-off of their
-ECO netlists were not run here.
+The twelve runs of ``make bench-irq`` took 30.8 s together
+(``rtl_simulation_s``) on commit bd32639, against 30.3 s for ``make
+bench-allones`` just before, under the limit of 40 s. Other work shared the
+machine, and an earlier pair of the same bench files gave 28.4 s against
+22.5 s. With ``BENCH_THREADS=4`` ``make bench-irq`` took 34 s and ``make
+bench-faults-irq`` 3 min 29 s, about 40 s for each of its five copies. The
+gate-level runs of the interrupt levels and the sign-off of their ECO
+netlists were not run here.
