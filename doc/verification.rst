@@ -836,6 +836,12 @@ Fault                       Change                                      Line see
                             arrival
 ==========================  ==========================================  ====================================================  ======
 
+The target itself was seen to fail on three scratch fault folders: one
+whose patch only reorders the OR of FRAME_DONE's next value passed all
+twelve runs and was reported as not caught, one with the patch of
+``clear_wins`` and a line that no run prints was reported as not caught,
+and one whose patch applied with an offset was refused by eco_sources.py.
+
 Eight more changes of the interrupt's RTL were tried on scratch copies in
 the same way, and each failed at least one run: ``irq``, IRQ_ENABLE or
 FRAME_DONE without reset (12, 1 and 12 of 12 runs, the first and last from
