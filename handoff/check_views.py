@@ -140,6 +140,12 @@ def clock_to_output(pins, templates, load):
     return delays
 
 
+def has_arc(pin, clock):
+    """Whether a pin has a clock-to-output arc from the rising edge of clock."""
+    return any(timing.attrs.get("related_pin") == clock and timing.attrs.get("timing_type") == "rising_edge"
+               for timing in pin.find("timing"))
+
+
 def table_templates(library):
     templates = {}
     for template in library.find("lu_table_template"):
@@ -255,7 +261,15 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--folder", required=True)
     parser.add_argument("--layout", required=True, help="folder with ccl.def, ccl.v and ccl.gds")
+    parser.add_argument("--output-port", action="append", default=[], metavar="NAME:CLOCK:EDGE",
+                        help="an output that the level must have, on this die edge, timed from this clock")
     args = parser.parse_args()
+    added = []
+    for text in args.output_port:
+        fields = text.split(":")
+        if len(fields) != 3 or fields[2] not in ("south", "east", "north", "west"):
+            sys.exit(f"check_views.py: --output-port {text} is not NAME:CLOCK:EDGE")
+        added.append(tuple(fields))
 
     level = args.level
     view = lambda suffix: os.path.join(args.folder, level + suffix)  # noqa: E731
@@ -327,6 +341,11 @@ def main():
     report.check(TOP_LAYER in obstructions and "TopMetal2" not in lef_layers,
                  "LEF obstructions reach TopMetal1 and nothing is on TopMetal2", ", ".join(sorted(obstructions)))
     rows = signal_pins(units, die, pins)
+    for name, clock, edge in added:
+        row = next((row for row in rows if row[1] == name), None)
+        report.check(row is not None and row[0] == edge and directions[name] == "output",
+                     f"DEF has the output {name} on the {edge} edge",
+                     f"{row[0]} edge, {row[3]} at x {row[4]:.2f} y {row[5]:.2f} um" if row else "no such pin")
     with open(view("_pins.txt")) as handle:
         listed = [line.split()[2] for line in handle if line.split() and line.split()[0] in
                   ("south", "east", "north", "west")]
@@ -340,6 +359,11 @@ def main():
         clocks = set(re.findall(r"create_clock\s+-name\s+(\S+)", text))
         report.check(clocks == set(CLOCKS) and not re.search(r"^\s*source\s+constraints/", text, re.M),
                      f"{mode} constraints define clk and hclk and source no project file")
+        for name, _, _ in added:
+            bounds = re.findall(r"^\s*set_output_delay\s.*(-max|-min).*\[get_ports\s+\{?" + re.escape(name) + r"\}?\]",
+                                text, re.M)
+            report.check(sorted(set(bounds)) == ["-max", "-min"], f"{mode} constraints bound {name} both ways",
+                         ", ".join(sorted(set(bounds))) or "no output delay")
 
     # Parasitics
     summaries = {corner: spef_summary(view(f"_{corner}.spef")) for corner in CORNERS}
@@ -383,6 +407,9 @@ def main():
             if pin is not None and minimum_period(pin) is not None:
                 periods[(corner, clock)] = minimum_period(pin)
         delays[corner] = clock_to_output(lib_pins, table_templates(library), OUTPUT_LOAD)
+        for name, clock, _ in added:
+            direction, pin = lib_pins.get(name, (None, None))
+            report.check(direction == "output" and has_arc(pin, clock), f"Liberty {corner} times {name} from {clock}")
         outputs = [name for name, direction in directions.items() if direction == "output"]
         report.check(len(delays[corner]) > 0, f"Liberty {corner} has clock-to-output arcs",
                      f"{len(delays[corner])} of {len(outputs)} outputs")
@@ -410,7 +437,7 @@ def main():
     report.note()
     report.note(f"Clock-to-output into {OUTPUT_LOAD * 1000:.0f} fF for a sharp clock edge, early / late (ns):")
     report.note(f"{'output':<18} " + " ".join(f"{corner:>16}" for corner in CORNERS))
-    shown = ["rng_ready", "lbl_valid", "lbl_data[0]", "hrdata[0]", "scan_out[0]"]
+    shown = ["rng_ready", "lbl_valid", "lbl_data[0]", "hrdata[0]", "scan_out[0]"] + [name for name, _, _ in added]
     latest = max(slow, key=lambda name: slow[name][1]) if slow else None
     if latest and latest not in shown:
         shown.append(latest)

@@ -61,15 +61,22 @@ def flatten(path, drop, depth=0):
 
 def main():
     parser = argparse.ArgumentParser(description="Copy an SDC with the project files it sources read in.")
-    parser.add_argument("sdc")
+    parser.add_argument("sdc", nargs="+", help="a mode's files, in the order that they are read")
     parser.add_argument("out")
     parser.add_argument("--drop", action="append", default=[], help="leave out every command of this name")
     args = parser.parse_args()
 
-    lines = flatten(args.sdc, set(args.drop))
+    # Files after the first are read in as if the first sourced them
+    lines = flatten(args.sdc[0], set(args.drop))
+    for path in args.sdc[1:]:
+        if lines and lines[-1].strip():
+            lines.append("\n")
+        lines.append(f"# {path}, read after the files above\n")
+        lines.extend(flatten(path, set(args.drop), 1))
+        lines.append(f"# end of {path}\n")
     for name in args.drop:
         if any(line.split()[:1] == [name] for line in lines):
-            sys.exit(f"flatten_sdc.py: {name} is still in the copy of {args.sdc}")
+            sys.exit(f"flatten_sdc.py: {name} is still in the copy of {' '.join(args.sdc)}")
     with open(args.out, "w") as handle:
         handle.writelines(lines)
 

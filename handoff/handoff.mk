@@ -14,23 +14,28 @@ HANDOFF_WORK := $(HANDOFF)/work
 # ----------------------------------------------------------------------------
 HANDOFF_LEVELS  := ccl ccl_revb ccl_metal_eco ccl_revb_metal_eco \
                    ccl_125mhz ccl_revb_125mhz ccl_metal_eco_125mhz ccl_revb_metal_eco_125mhz \
-                   ccl_square ccl_square_125mhz ccl_store1024 ccl_store1024_125mhz
+                   ccl_square ccl_square_125mhz ccl_store1024 ccl_store1024_125mhz \
+                   ccl_irq_eco ccl_revb_irq_eco ccl_irq_eco_125mhz ccl_revb_irq_eco_125mhz
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
-# The 125 MHz levels hand off the same five layouts with the constraints
-# and timing views of their grade.
+# The 125 MHz levels hand off the same layouts with the constraints and
+# timing views of their grade.
 layout_ccl                := $(BUILD)/final
 layout_ccl_revb           := $(REVB)
 layout_ccl_metal_eco      := build/metal_eco
 layout_ccl_revb_metal_eco := build/revb_metal_eco
 layout_ccl_square         := build/square/final
 layout_ccl_store1024      := build/store1024/final
+layout_ccl_irq_eco        := build/irq_eco
+layout_ccl_revb_irq_eco   := build/revb_irq_eco
 layout_ccl_125mhz                := $(layout_ccl)
 layout_ccl_revb_125mhz           := $(layout_ccl_revb)
 layout_ccl_metal_eco_125mhz      := $(layout_ccl_metal_eco)
 layout_ccl_revb_metal_eco_125mhz := $(layout_ccl_revb_metal_eco)
 layout_ccl_square_125mhz         := $(layout_ccl_square)
 layout_ccl_store1024_125mhz      := $(layout_ccl_store1024)
+layout_ccl_irq_eco_125mhz        := $(layout_ccl_irq_eco)
+layout_ccl_revb_irq_eco_125mhz   := $(layout_ccl_revb_irq_eco)
 func_sdc_ccl                := constraints/ccl_func.sdc
 func_sdc_ccl_revb           := constraints/ccl_revb_func.sdc
 func_sdc_ccl_metal_eco      := constraints/ccl_func.sdc
@@ -44,6 +49,17 @@ func_sdc_ccl_revb_metal_eco_125mhz := constraints/ccl_revb_func_125mhz.sdc
 func_sdc_ccl_square_125mhz         := constraints/ccl_revb_func_125mhz.sdc
 func_sdc_ccl_store1024_125mhz      := constraints/ccl_store1024_func_125mhz.sdc
 $(foreach level,$(HANDOFF_LEVELS),$(eval shift_sdc_$(level) := constraints/ccl_shift.sdc))
+
+# The interrupt ECO levels read irq's own constraints after those of their
+# revision and grade, and their checks ask for irq on the south edge with
+# an arc from hclk.
+IRQ_LEVELS := ccl_irq_eco ccl_revb_irq_eco ccl_irq_eco_125mhz ccl_revb_irq_eco_125mhz
+func_sdc_ccl_irq_eco               := constraints/ccl_func.sdc constraints/ccl_irq_func.sdc
+func_sdc_ccl_revb_irq_eco          := constraints/ccl_revb_func.sdc constraints/ccl_irq_func.sdc
+func_sdc_ccl_irq_eco_125mhz        := constraints/ccl_func_125mhz.sdc constraints/ccl_irq_func.sdc
+func_sdc_ccl_revb_irq_eco_125mhz   := constraints/ccl_revb_func_125mhz.sdc constraints/ccl_irq_func.sdc
+$(foreach level,$(IRQ_LEVELS),$(eval shift_sdc_$(level) := constraints/ccl_shift.sdc constraints/ccl_irq_shift.sdc))
+$(foreach level,$(IRQ_LEVELS),$(eval view_checks_$(level) := --output-port irq:hclk:south))
 
 # The derivative's layout settings name its macro set.
 flow_layout_ccl_store1024        := store1024
@@ -111,7 +127,7 @@ $$($(1)_folder)/$(1)_%.lib: $$($(1)_folder)/$(1)_%.spef $$($(1)_work)/view.sdc h
 # Checks of the views against the DEF
 $(HANDOFF)/$(1)_checks.txt: $$($(1)_views) handoff/check_views.py handoff/pin_order.py
 	python3 handoff/check_views.py --level $(1) --folder $$($(1)_folder) \
-	    --layout $$($(1)_layout) > $$@ || { cat $$@; exit 1; }
+	    --layout $$($(1)_layout) $(view_checks_$(1)) > $$@ || { cat $$@; exit 1; }
 	@cat $$@
 endef
 
