@@ -289,12 +289,13 @@ OWN_CHECKS := check-layout floorplan-faults check-clock-slew scan-shift reset-x 
 # own checks beside them. The first line of a status file is the exit code.
 # Nothing is built once the levels have started.
 SIGNOFF_FLAGS      ?= --release
-SIGNOFF_LEVELS     ?= ccl ccl_revb ccl_metal_eco ccl_revb_metal_eco ccl_square ccl_store1024 \
+SIGNOFF_LEVELS     ?= ccl ccl_revb ccl_metal_eco ccl_revb_metal_eco ccl_square ccl_store1024 ccl_irq_eco ccl_revb_irq_eco \
                       ccl_125mhz ccl_revb_125mhz ccl_metal_eco_125mhz ccl_revb_metal_eco_125mhz ccl_square_125mhz \
-                      ccl_store1024_125mhz
+                      ccl_store1024_125mhz ccl_irq_eco_125mhz ccl_revb_irq_eco_125mhz
 SIGNOFF_CORES      ?= 2
 SIGNOFF_RESERVE_GB ?= 8
-signoff: final revb metal-eco revb-metal-eco allones-sources allones-synth square store1024
+signoff: final revb metal-eco revb-metal-eco allones-sources allones-synth square store1024 \
+         irq-sources irq-synth irq-eco revb-irq-eco
 	@failed=0; \
 	mkdir -p build/signoff; \
 	python3 scripts/signoff_pool.py --table signoff/memory.csv --reserve-gb $(SIGNOFF_RESERVE_GB) $(SIGNOFF_LEVELS) \
