@@ -278,10 +278,11 @@ OWN_CHECKS := check-layout floorplan-faults check-clock-slew scan-shift reset-x 
 
 # The whole sign-off applies the release bars, under which nothing may be
 # open. SIGNOFF_FLAGS= gives a working run instead, which on IHP also keeps
-# the kit's extra DRC rules. The four release 1.4 layouts and the two
-# derivatives (square, 1024-word store) are judged as twelve levels, each
-# layout at 100 MHz and at 125 MHz, with their logs and status files
-# beside their report folders.
+# the kit's extra DRC rules. The four release 1.4 layouts, the two
+# derivatives (square, 1024-word store) and the two interrupt ECO layouts
+# are judged as sixteen levels, each layout at 100 MHz and at 125 MHz, with
+# their logs and status files beside their report folders. An interrupt
+# ECO level also holds its cells touched to 200 in all.
 # In the release 1.4 run the kernel stopped one of eight levels that ran
 # side by side for want of memory, so the levels now run as a pool. A level
 # starts only while the peaks in signoff/memory.csv of the running levels
@@ -310,6 +311,7 @@ signoff: final revb metal-eco revb-metal-eco allones-sources allones-synth squar
 	    tail -1 build/signoff/$$level.log; \
 	    test "$$(head -n 1 build/signoff/$$level.status)" = 0 || { failed=1; echo "FAILED: sign-off of $$level"; }; \
 	    python3 scripts/check_ir_share.py build/signoff/$$level/report.json || failed=1; \
+	    case $$level in *irq_eco*) python3 scripts/check_eco_total.py build/signoff/$$level/report.json || failed=1;; esac; \
 	done; \
 	test $$failed -eq 0
 
