@@ -198,16 +198,26 @@ proc reference_net {reference} {
     }
 }
 
+# The revision B ECO left its clock nets dont_touch, which bars every
+# connection. The flag is lifted for the edit and put back after it.
 proc connect_pin {inst pin net} {
     global touched_nets
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} { error "[$inst getName] has no pin $pin" }
     set old [$iterm getNet]
+    set held {}
+    foreach object [list $old $net] {
+        if {$object ne "NULL" && [$object isDoNotTouch]} {
+            $object setDoNotTouch 0
+            lappend held $object
+        }
+    }
     if {$old ne "NULL"} {
         dict set touched_nets [$old getName] $old
         $iterm disconnect
     }
     $iterm connect $net
+    foreach object $held { $object setDoNotTouch 1 }
     dict set touched_nets [$net getName] $net
     return $old
 }
