@@ -5,6 +5,7 @@
 import argparse
 import os
 import sys
+from collections import namedtuple
 
 import klayout.db as db
 import klayout.lay as lay
@@ -83,6 +84,72 @@ def signal_pins_at_bottom(path, master):
                 height = float(words[3])
     return lowest is not None and lowest < height - highest
 
+# ----------------------------------------------------------------------------
+# Drawing
+# ----------------------------------------------------------------------------
+Style = namedtuple("Style", "fill frame width hollow dashed", defaults=(1, False, False))
+
+
+class Drawing:
+    def __init__(self, dbu, name):
+        self.layout = db.Layout()
+        self.layout.dbu = dbu
+        self.top = self.layout.create_cell(name)
+        self.layers = {}
+        self.generator = db.TextGenerator.default_generator()
+
+    def layer(self, name):
+        if name not in self.layers:
+            self.layers[name] = self.layout.layer(len(self.layers) + 1, 0, name)
+        return self.layers[name]
+
+    def rectangle(self, name, x0, y0, x1, y1):
+        self.top.shapes(self.layer(name)).insert(db.DBox(min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
+
+    def text_width(self, string, height):
+        return self.generator.text(string, self.layout.dbu, height).bbox().width() * self.layout.dbu
+
+    def text(self, string, x, y, height=TEXT, anchor="center", name="ink"):
+        dbu = self.layout.dbu
+        lines = string.split("\n")
+        regions = [self.generator.text(line, dbu, height) for line in lines]
+        spacing = height * 1.25
+        block_height = spacing * (len(lines) - 1) + regions[0].bbox().height() * dbu
+        for index, region in enumerate(regions):
+            width = region.bbox().width() * dbu
+            dx = {"center": -width / 2, "left": 0.0, "right": -width}[anchor]
+            dy = block_height / 2 - spacing * index - region.bbox().height() * dbu
+            shift = db.DCplxTrans(1.0, 0, False, x + dx, y + dy).to_itrans(dbu)
+            self.top.shapes(self.layer(name)).insert(region.transformed(shift))
+
+    def save(self, png, width, area, styles, order):
+        view = lay.LayoutView()
+        view.set_config("background-color", BACKGROUND)
+        view.set_config("grid-visible", "false")
+        view.set_config("text-visible", "false")
+        index = view.show_layout(self.layout, False)
+        view.active_cellview().cell = self.top
+
+        view.clear_layers()
+        for name in order:
+            if name not in self.layers:
+                continue
+            style = styles[name]
+            properties = lay.LayerProperties()
+            properties.source = f"{self.layout.get_info(self.layers[name]).layer}/0@{index + 1}"
+            properties.fill_color = int(style.fill[1:], 16)
+            properties.frame_color = int(style.frame[1:], 16)
+            properties.dither_pattern = 1 if style.hollow else 0
+            properties.line_style = 2 if style.dashed else 0
+            properties.width = style.width
+            view.insert_layer(view.end_layers(), properties)
+
+        view.max_hier()
+        view.zoom_box(area)
+        height = round(width * area.height() / area.width())
+        view.save_image_with_options(png, width, height, 0, 3, 0, area, False)
+        return height
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -95,40 +162,14 @@ def main():
     size, outputs = units.read_lef([units.CELL_LEF] + units.MACRO_LEFS)
     design = units.read_def(arguments.def_file)
     unit, _ = units.assign_units(design, outputs)
-
-    layout = db.Layout()
-    layout.dbu = 1.0 / design["dbu"]
-    top = layout.create_cell("floorplan")
-    layers = {}
-
-    def layer(name):
-        if name not in layers:
-            layers[name] = layout.layer(len(layers) + 1, 0, name)
-        return layers[name]
-
-    def box(x0, y0, x1, y1):
-        return db.DBox(min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1))
-
-    generator = db.TextGenerator.default_generator()
-
-    def text(string, x, y, height=TEXT, anchor="center", name="ink"):
-        lines = string.split("\n")
-        regions = [generator.text(line, layout.dbu, height) for line in lines]
-        spacing = height * 1.25
-        block_height = spacing * (len(lines) - 1) + regions[0].bbox().height() * layout.dbu
-        for index, region in enumerate(regions):
-            width = region.bbox().width() * layout.dbu
-            dx = {"center": -width / 2, "left": 0.0, "right": -width}[anchor]
-            dy = block_height / 2 - spacing * index - region.bbox().height() * layout.dbu
-            shift = db.DCplxTrans(1.0, 0, False, x + dx, y + dy).to_itrans(layout.dbu)
-            top.shapes(layer(name)).insert(region.transformed(shift))
+    drawing = Drawing(1.0 / design["dbu"], "floorplan")
 
     # ------------------------------------------------------------------------
     # Die
     # ------------------------------------------------------------------------
     die_width = max(design["die"][0::2]) / design["dbu"]
     die_height = max(design["die"][1::2]) / design["dbu"]
-    top.shapes(layer("die")).insert(box(0, 0, die_width, die_height))
+    drawing.rectangle("die", 0, 0, die_width, die_height)
 
     # ------------------------------------------------------------------------
     # Standard cells by unit
@@ -149,18 +190,19 @@ def main():
             macros.append((name, master, x, y, width, height, orient))
             continue
         key = units.cell_class(name, master) or unit.get(name, "unassigned")
-        top.shapes(layer(group_of[key])).insert(box(x, y, x + width, y + height))
+        drawing.rectangle(group_of[key], x, y, x + width, y + height)
 
     # ------------------------------------------------------------------------
     # Macros, pin edges and functions
     # ------------------------------------------------------------------------
     for name, master, x, y, width, height, orient in macros:
-        top.shapes(layer("macro")).insert(box(x, y, x + width, y + height))
+        drawing.rectangle("macro", x, y, x + width, y + height)
         path = next(p for p in units.MACRO_LEFS if os.path.basename(p) == master + ".lef")
         bottom = signal_pins_at_bottom(path, master) != (orient in ("S", "FS"))
         edge = y if bottom else y + height
-        top.shapes(layer("macro pins")).insert(box(x, edge, x + width, edge + (8 if bottom else -8)))
-        text(macro_function(name), x + width / 2, y + height / 2, min(TEXT * 0.9, height * 0.3), name="macro text")
+        drawing.rectangle("macro pins", x, edge, x + width, edge + (8 if bottom else -8))
+        drawing.text(macro_function(name), x + width / 2, y + height / 2, min(TEXT * 0.9, height * 0.3),
+                     name="macro text")
 
     # ------------------------------------------------------------------------
     # Pins
@@ -168,26 +210,26 @@ def main():
     placed = {}
     for name, (x, y) in design["pins"].items():
         if x <= 1:
-            side, marker = "west", box(-PIN_DEPTH, y - PIN_WIDTH, 0, y + PIN_WIDTH)
+            side, marker = "west", (-PIN_DEPTH, y - PIN_WIDTH, 0, y + PIN_WIDTH)
         elif x >= die_width - 1:
-            side, marker = "east", box(die_width, y - PIN_WIDTH, die_width + PIN_DEPTH, y + PIN_WIDTH)
+            side, marker = "east", (die_width, y - PIN_WIDTH, die_width + PIN_DEPTH, y + PIN_WIDTH)
         elif y <= 1:
-            side, marker = "south", box(x - PIN_WIDTH, -PIN_DEPTH, x + PIN_WIDTH, 0)
+            side, marker = "south", (x - PIN_WIDTH, -PIN_DEPTH, x + PIN_WIDTH, 0)
         else:
-            side, marker = "north", box(x - PIN_WIDTH, die_height, x + PIN_WIDTH, die_height + PIN_DEPTH)
-        top.shapes(layer("pins")).insert(marker)
+            side, marker = "north", (x - PIN_WIDTH, die_height, x + PIN_WIDTH, die_height + PIN_DEPTH)
+        drawing.rectangle("pins", *marker)
         placed.setdefault((pin_group(name), side), []).append((x, y))
     for (group, side), points in placed.items():
         xs = [p[0] for p in points]
         ys = [p[1] for p in points]
         if side == "west":
-            text(group, -PIN_DEPTH - 20, (min(ys) + max(ys)) / 2, anchor="right")
+            drawing.text(group, -PIN_DEPTH - 20, (min(ys) + max(ys)) / 2, anchor="right")
         elif side == "east":
-            text(group, die_width + PIN_DEPTH + 20, (min(ys) + max(ys)) / 2, anchor="left")
+            drawing.text(group, die_width + PIN_DEPTH + 20, (min(ys) + max(ys)) / 2, anchor="left")
         elif side == "south":
-            text(group, (min(xs) + max(xs)) / 2, -PIN_DEPTH - 20 - TEXT / 2)
+            drawing.text(group, (min(xs) + max(xs)) / 2, -PIN_DEPTH - 20 - TEXT / 2)
         else:
-            text(group, (min(xs) + max(xs)) / 2, die_height + PIN_DEPTH + 20 + TEXT / 2)
+            drawing.text(group, (min(xs) + max(xs)) / 2, die_height + PIN_DEPTH + 20 + TEXT / 2)
 
     # ------------------------------------------------------------------------
     # Legend and title
@@ -197,7 +239,7 @@ def main():
     swatch = TEXT
     widths = [0.0] * columns
     for index, (label, _) in enumerate(entries):
-        length = generator.text(label, layout.dbu, TEXT * 0.8).bbox().width() * layout.dbu
+        length = drawing.text_width(label, TEXT * 0.8)
         widths[index % columns] = max(widths[index % columns], swatch + 25 + length)
     gap = (die_width + 2 * MARGIN - sum(widths)) / columns
     legend_top = -PIN_DEPTH - 2 * TEXT - 60
@@ -205,45 +247,22 @@ def main():
         column = index % columns
         x = -MARGIN + gap / 2 + sum(widths[:column]) + gap * column
         y = legend_top - (index // columns) * LEGEND_ROW
-        top.shapes(layer(name)).insert(box(x, y - swatch / 2, x + swatch, y + swatch / 2))
-        text(label, x + swatch + 25, y, TEXT * 0.8, anchor="left")
+        drawing.rectangle(name, x, y - swatch / 2, x + swatch, y + swatch / 2)
+        drawing.text(label, x + swatch + 25, y, TEXT * 0.8, anchor="left")
     legend_bottom = legend_top - (len(entries) + columns - 1) // columns * LEGEND_ROW
     if arguments.title:
-        text(arguments.title, die_width / 2, die_height + PIN_DEPTH + 2.4 * TEXT, TEXT * 1.1)
+        drawing.text(arguments.title, die_width / 2, die_height + PIN_DEPTH + 2.4 * TEXT, TEXT * 1.1)
 
     # ------------------------------------------------------------------------
     # View
     # ------------------------------------------------------------------------
-    view = lay.LayoutView()
-    view.set_config("background-color", BACKGROUND)
-    view.set_config("grid-visible", "false")
-    view.set_config("text-visible", "false")
-    index = view.show_layout(layout, False)
-    view.active_cellview().cell = top
-
-    styles = {"die": (DIE, "#999999"), "macro": (MACRO, MACRO), "macro pins": (MACRO_PINS, MACRO_PINS),
-              "macro text": (MACRO_TEXT, MACRO_TEXT), "pins": (INK, INK), "ink": (INK, INK)}
-    styles.update({label: (colour, colour) for label, colour, _ in GROUPS})
+    styles = {"die": Style(DIE, "#999999"), "macro": Style(MACRO, MACRO), "macro pins": Style(MACRO_PINS, MACRO_PINS),
+              "macro text": Style(MACRO_TEXT, MACRO_TEXT), "pins": Style(INK, INK), "ink": Style(INK, INK)}
+    styles.update({label: Style(colour, colour) for label, colour, _ in GROUPS})
     order = ["die"] + [g[0] for g in GROUPS] + ["macro", "macro pins", "macro text", "pins", "ink"]
-    view.clear_layers()
-    for name in order:
-        if name not in layers:
-            continue
-        fill, frame = styles[name]
-        properties = lay.LayerProperties()
-        properties.source = f"{layout.get_info(layers[name]).layer}/0@{index + 1}"
-        properties.fill_color = int(fill[1:], 16)
-        properties.frame_color = int(frame[1:], 16)
-        properties.dither_pattern = 0
-        properties.width = 1
-        view.insert_layer(view.end_layers(), properties)
-
     title_room = 3.2 * TEXT if arguments.title else 1.6 * TEXT
     area = db.DBox(-MARGIN, legend_bottom - 10, die_width + MARGIN, die_height + PIN_DEPTH + title_room)
-    view.max_hier()
-    view.zoom_box(area)
-    height = round(arguments.width * area.height() / area.width())
-    view.save_image_with_options(arguments.png, arguments.width, height, 0, 3, 0, area, False)
+    height = drawing.save(arguments.png, arguments.width, area, styles, order)
     print(f"floorplan_picture: {arguments.png}, {arguments.width} x {height}")
     return 0
 
