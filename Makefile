@@ -31,7 +31,7 @@ include flow/square.mk
 include flow/store1024.mk
 
 .PHONY: all synth floorplan place cts route eco final ci-flow ci check-floorplan check-layout floorplan-faults \
-        equivalence early early-125mhz signoff check-clock-slew power-summary picture floorplan-picture spare-map bench bench-allones bench-srams bench-store mult6 density scan-shift reset-x FORCE
+        equivalence early early-125mhz signoff check-clock-slew power-summary picture floorplan-picture eco-picture spare-map bench bench-allones bench-srams bench-store mult6 density scan-shift reset-x FORCE
 all: final
 
 # ----------------------------------------------------------------------------
@@ -172,6 +172,13 @@ floorplan-picture: $(FLOORPLAN_INPUTS)
 	python3 scripts/placement_by_unit.py --def $(FLOORPLAN_SQUARE_DEF) > $(SQUARE)/placement_by_unit.txt
 	python3 scripts/placement_by_unit.py --def $(FLOORPLAN_STORE1024_DEF) > $(STORE1024)/placement_by_unit.txt
 	@cat $(BUILD)/placement_by_unit.txt $(SQUARE)/placement_by_unit.txt $(STORE1024)/placement_by_unit.txt
+
+# Area of the interrupt ECO of revision A, its cells marked on the start layout
+eco-picture: $(IRQ_ECO)/ccl.gds
+	$(PYTHON_EXE) scripts/eco_picture.py --def $(IRQ_ECO)/ccl.def --start $(METAL_ECO)/ccl.def \
+	    --cells $(IRQ_ECO)/reports/eco_cells.txt --leaves $(IRQ_ECO)/reports/irq_eco_leaves.txt \
+	    --cones $(IRQ_ECO)/cones/cones.txt --png doc/ccl_irq_eco_layout.png \
+	    --title "revision A interrupt ECO ($(IRQ_ECO), start $(METAL_ECO))"
 
 # Spare-cell map of the integration notes, with the gates that the metal
 # ECO of revision A uses
