@@ -21,6 +21,7 @@ INTERFACES = {
     "range": re.compile(r"^rng_"),
     "label": re.compile(r"^lbl_"),
     "bus": re.compile(r"^h(?!clk$)"),
+    "interrupt": re.compile(r"^irq$"),
 }
 SETUP_CHECKS = {"setup", "output setup", "recovery"}
 HOLD_CHECKS = {"hold", "output hold", "removal"}
