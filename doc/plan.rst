@@ -1441,3 +1441,253 @@ ties as in the base (260 ties on 1,383 pins). The spare clusters have the
 base's mix. Two stand beside the range pins and one beside the label pins,
 and the rest lie on the base's grid of 220 um by 190 um; 55 clusters in
 all hold the 150 um cover.
+
+17 Interrupt ECO
+================
+
+17.1 Change and start layouts
+-----------------------------
+
+Release 1.7 adds a frame interrupt to the metal ECO layouts of both
+revisions: the output ``irq``, the register IRQ_ENABLE at offset 0x24 and
+STATUS.FRAME_DONE (interface specification, section 5.4). The RTL change
+is a patch over the release 1.1 RTL (eco/irq/rtl.patch) and lies in the bus
+interface alone. It adds four ``hclk`` registers reset by ``hresetn``
+(``frame_done``, ``irq_enable[1:0]`` and ``irq``) and changes the read data
+of ``hrdata[0]``, ``hrdata[1]`` and ``hrdata[9]``.
+
+The change is made by one ECO stage (eco/irq_eco.tcl) on the routed metal
+ECO database of each revision, build/metal_eco/ and build/revb_metal_eco/,
+into build/irq_eco/ and build/revb_irq_eco/ (``make irq-eco`` and ``make
+revb-irq-eco``). The interrupt levels keep what their start layouts were
+signed off with, the all-ones change included, and sign-off freezes their
+ports, pins, pin order, outline and clock tree against the start layout,
+with ``irq`` and the four new flops as the only exceptions. The change
+cannot be made in metal alone, for the following reasons.
+
+- The new registers are on ``hclk`` with the bus reset, and every spare
+  flop is on the ungated ``clk`` with its reset tied (section 14.2).
+- The cones need about 40 new gates, many of kinds that the spare mix does
+  not hold (``a22oi``, ``a221oi``, ``nand3``).
+- ``irq`` needs a pin on Metal4 beside the bus pins, above the Metal1 to
+  Metal3 masks of a metal ECO.
+
+New cells are therefore placed in the rows and the respin takes every
+mask. Each revision is changed from its own netlist, because the
+revisions name their nets differently.
+
+The following picture shows the ECO area of revision A, drawn by ``make
+eco-picture`` from the layout of run 032.
+
+.. image:: ccl_irq_eco_layout.png
+   :width: 640
+
+17.2 ECO limits
+---------------
+
+The ECO is held to the following limits. The stage itself stops on a
+changed clock net or clock cell and on more than 200 cells touched, and
+the own checks and sign-off hold the rest.
+
+- No clock buffer is added, moved or resized. No clock net gains or loses a
+  pin, except that the joined ``hclk`` leaves gain the new flops' clock
+  pins.
+- Every cell of the start layout is locked, so none is resized or moved.
+  Only cells of the replaced cones are removed, never a spare cell, a diode
+  or a register.
+- At most 200 cells are added, resized, moved and removed, counted
+  together.
+- Every spare cell keeps its master, place and nets, and no other cell
+  joins a spare tie net.
+- The result is proved equivalent to the interrupt RTL.
+
+The 200-cell bound is set against the cells that the change needs, as the
+following table gives. The counts are those of run 032, equal on both
+revisions. The ECO's endpoints are the 80 data, scan and reset pins of
+the 20 flops whose hold the stage repairs (section 17.8).
+
+=======================================================  ======
+Item                                                     Cells
+=======================================================  ======
+cones of the changed and new points, to registers        140
+the same cones, cut at proven layout nets                40
+new scan flops                                           4
+``irq`` port buffer                                      1
+cells of the replaced cones removed                      15
+expected, before hold and antenna repair                 60
+one delay cell at each of the 80 ECO endpoints           80
+expected with that hold repair                           140
+bound                                                    200
+=======================================================  ======
+
+Cones copied whole to their registers would add 140 cells before any
+hold repair, and copying all 32 read data cones would cost more (design
+review, section 9, F3), so the cones are cut at layout nets of proven
+equal function (section 17.3). Cut, the change leaves room for a delay
+cell at every endpoint of the ECO and 60 cells more.
+
+17.3 Changed registers and cones
+--------------------------------
+
+scripts/eco_cones.py compares the synthesized netlists of the release 1.1
+RTL and of the patched RTL point by point. A point is the next state of a
+register or an output, with both netlists cut at their registers and
+macros. A point whose cone has the same structure in both netlists
+(buffers passed through, drive strengths ignored) is equal without a proof.
+The other points form one miter, SAT sweeping merges every output that it
+proves constant 0, and each output left gets one SAT call of its own. A
+point that neither settles stops the script, and so does a changed point
+that is not a register's data input. The counts are given in the following
+table (run 032, equal on both revisions).
+
+=========================  ==============================================
+Points                     Count
+=========================  ==============================================
+compared                   11,277
+equal by structure         8,600
+proven equal               2,674
+changed                    3, the data inputs of ``hrdata[0]``,
+                           ``hrdata[1]`` and ``hrdata[9]``
+new registers              4
+new ports                  1
+=========================  ==============================================
+
+The cones of the changed and new points are then cut. A net of these
+cones whose values under 256 random patterns equal those of a layout net
+is a candidate, and each candidate pair is proven in a miter of the same
+kind. A cone ends at a register or macro output, an input port, a constant
+or a proven layout net. Nets driven by spare cells or registers are never
+candidates, so the spare clusters stay whole. In run 032, 95 of 102
+candidates were proven, and 40 of the 140 cone cells remain to be copied.
+
+Each new load is connected to the copy of its signal, buffered copies
+included, with the most room under the fanout limit of 8, so no driver of
+the layout is loaded past the limit. An input port is read after its port
+buffer, as the layout's own logic reads it, and its own net is taken only
+where every buffered copy is full. The changed registers take their new
+data nets, and their old data nets are kept for the sweep (section 17.7).
+
+17.4 New registers and clock leaves
+-----------------------------------
+
+The new registers are ``sg13g2_sdfrbpq_1`` scan flops. Each takes its
+reset from the nearest bus register reset net, with room under the fanout
+limit, that traces to ``hresetn`` through buffers only.
+
+No clock buffer may be added, so each new flop joins an existing leaf. The
+stage traces the ``hclk`` tree from its pin through buffers only, and a
+leaf is a net whose loads are all registers. Leaves below a clock gate are
+never taken. 438 of the 498 ``hclk`` flops sit behind the seven gates of
+the bus interface (section 7.3), and a new flop there would miss the writes
+and snapshots that arrive while its gate is closed. The free places on the
+ungated leaves are counted before any edit, and the stage stops if they
+are fewer than the new flops. They are derived in the following table (run
+032, equal on both revisions).
+
+=====================================  =====
+Item                                   Value
+=====================================  =====
+``hclk`` flops                         498
+behind clock gates                     438
+on the ungated root                    60
+ungated leaves                         11
+places at 8 sinks a leaf               88
+full leaves                            4
+leaves with room                       7
+free places                            28
+new flops, at most two on a leaf       4
+=====================================  =====
+
+The 28 free places hold the four flops, so no leaf buffer was needed.
+
+A leaf is taken only where the largest slew at its sinks is under 0.20 ns
+at slow, which keeps 0.05 ns of the 0.25 ns clock limit (section 7.2) for
+the new clock pins and their wire. The leaves nearest the changed
+registers are taken first, and each new flop is placed among its leaf's
+sinks. A flop by the ``irq`` pin would lie 400 to 600 um from every
+``hclk`` leaf (design review, section 9, F1), so the ``irq`` flop stands
+with the other bus registers and its output is carried to the pin (section
+17.6). The joined leaves are given in the following table (run 032, equal
+on both revisions). Slew is the largest at a sink of the leaf at slow, and
+hold and setup are the worst over the data, scan and reset pins of its
+sinks after the ECO.
+
+=====================================  =======  ===========================  ===============  ==========  ==========
+Leaf                                   Sinks    New flops                    Slew (ns)        Hold,       Setup,
+                                                                                              fast        slow
+=====================================  =======  ===========================  ===============  ==========  ==========
+``clknet_leaf_3_clknet_flops_hclk``    5 to 7   ``frame_done``, ``irq``      0.109 to 0.127   +0.315 ns   +8.472 ns
+``clknet_leaf_1_clknet_flops_hclk``    7 to 8   ``irq_enable[0]``            0.115 to 0.131   +0.250 ns   +8.616 ns
+``clknet_leaf_7_clknet_flops_hclk``    1 to 2   ``irq_enable[1]``            0.041 to 0.053   +0.601 ns   +7.983 ns
+=====================================  =======  ===========================  ===============  ==========  ==========
+
+The leaf that took two flops rose by 0.018 ns, well inside the 0.05 ns
+kept for it.
+
+17.5 Scan chain 7
+-----------------
+
+Each chain is traced from its scan input to its scan output through
+buffers, and through inverters too, since repair turned some scan links
+into inverter pairs, twelve cells deep at most. The new flops go into chain
+7, the ``hclk`` chain, between the pair of neighbours nearest them that are
+joined without a buffer, in nearest-neighbour order from the upstream one.
+Each takes its scan enable from the nearest enable net of the chain with
+room under the fanout limit. In run 032 the new flops follow
+``u_bus.u_ahb_regs.beam_h[15]`` and precede ``u_bus.u_ahb_regs.beam_h[0]``
+on both revisions, and chain 7 grows from 498 to 502 flops. The stage
+writes the chain lengths before and after, and the scan shift check takes
+its lengths from that report.
+
+17.6 Interrupt pin and port path
+--------------------------------
+
+``irq`` is placed on the south edge one bus pin pitch east of the last bus
+pin, ``scan_out[7]``, with the bus pins' layer and size. No other pin
+moves, so the pin order only gains ``irq`` after the bus pins. Its port
+path is built like that of ``hrdata[0]``. It has the same buffer masters in
+the same order, spread along the way from the ``irq`` flop to a port
+buffer above the pin at the height of ``hrdata[0]``'s port buffer. In run
+032 that path is one ``sg13g2_buf_1`` on both revisions. The stage reads
+constraints/ccl_irq_func.sdc after the grade's constraints once the pin
+exists, so ``irq`` is timed against ``hclk`` at its 9.0 ns budget from
+then on.
+
+17.7 Sweep
+----------
+
+The sweep starts from the old data nets of the changed registers and walks
+back. A cell is removed only when no load of its output is left, diodes
+aside, and its input nets are then visited in turn. Spare cells, diodes
+and registers are never removed, and a diode on a swept net stays in place.
+A sweep of every cell without loads would also take the spare gates, whose
+outputs are open by design (design review, section 9, F4). In run 032 the
+sweep removed 15 cells on each revision.
+
+17.8 Placement, routing, hold and antennas
+------------------------------------------
+
+New cells start at the centre of the changed registers and are legalized
+with every other cell locked. Fill cells are taken out before and placed
+again after, so the fill changes only where new cells displace it. Every
+net on a new cell's pins and every net that an edit touched loses its wire
+and is routed again, incrementally in global routing and then in detailed
+routing on Metal1 to Metal5.
+
+The stage times revision A with its 125 MHz constraints and revision B
+with its own, the tighter grade of each (section 9). Hold is read at fast
+on extracted wires. The ECO's own endpoints are the data, scan and reset
+pins of the new flops, the changed registers, the chain's next flop and
+every sink of a joined leaf. An endpoint under 0.1 ns of hold slack gets a
+delay cell by its pin (``sg13g2_dlygate4sd1_1`` where more than 0.06 ns is
+missing, ``sg13g2_buf_1`` otherwise). The repairer runs only where a path
+misses hold outright, with every cell of the start layout held, so the
+rest of the layout keeps the hold that it had. Each round is legalized,
+routed and extracted again, three rounds at most. Antennas are then
+checked and repaired with ``sg13g2_antennanp`` diodes, also three rounds at
+most.
+
+In run 032 neither revision needed a hold cell or a diode, and the router
+ended with no violations. Over the whole layout the stage's timer gave a
+worst setup slack of +0.584 ns on both revisions and a worst hold slack of
++0.085 ns on revision A and +0.086 ns on revision B.
