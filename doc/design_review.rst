@@ -716,3 +716,82 @@ views. Its findings are given in the following table.
      - ``make bench-srams-store1024`` on the derivative at both clk periods,
        and once on a faulty copy with the new bind removed.
      - runs 030 and 031
+
+9 Release 1.7 plan review
+=========================
+
+The findings on the plan of release 1.7 (a frame interrupt added to both
+metal ECO layouts by an all-layer functional ECO, signed off as four
+levels beside the twelve of release 1.6) are given in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 20 9
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Run name
+   * - F1
+     - high
+     - An ``irq`` flop placed by its pin would lie 400 to 600 um from
+       every ``hclk`` leaf. With no clock buffer added, the slew of its
+       leaf would reach about 0.26 to 0.31 ns against the 0.25 ns limit,
+       and a full leaf would go to 9 sinks against the fanout limit of 8.
+     - The ``irq`` flop stands with the ungated bus registers and its
+       output is carried to the pin. New flops join only leaves with fewer
+       than 8 sinks and slew under 0.20 ns at slow, and hold is timed at
+       fast on every sink of a joined leaf (implementation plan, sections
+       17.4 and 17.6).
+     - Sign-off's clock and electrical checks, the clock slew check on
+       each ECO layout, and hold on the joined leaves' sinks at fast in
+       the run record.
+     - run 032, ``make check-clock-slew-irq-eco``,
+       ``check-clock-slew-revb-irq-eco``
+   * - F2
+     - high
+     - 438 of the 498 ``hclk`` flops are behind clock gates, so a new flop
+       on a gated leaf would miss the writes made while its gate is
+       closed.
+     - New flops join ungated leaves only, found by a trace from ``hclk``
+       through buffers alone, and the free places on them are counted
+       before any edit (implementation plan, section 17.4).
+     - The leaf trace in the run record, equivalence of each ECO netlist
+       with the interrupt RTL, and the patched bench on the ECO netlist.
+     - run 032, sign-off gatesim, ``make equivalence-irq-eco``,
+       ``equivalence-revb-irq-eco``
+   * - F3
+     - medium
+     - Copying all 32 read data cones costs over 224 cells, beyond the
+       200 cells that the ECO may touch.
+     - The changed registers are found bit by bit, and only their cones
+       are copied, cut at layout nets of proven equal function
+       (implementation plan, section 17.3).
+     - The cells touched by class in the run record against the 200-cell
+       goal of each level.
+     - run 032
+   * - F4
+     - medium
+     - A sweep of every cell without loads would delete the spare
+       clusters, whose gate outputs are open, and sign-off would not see
+       it.
+     - The sweep walks back from the replaced cones only and never
+       removes a spare cell, a diode or a register, and each level has a
+       goal on the cells removed (implementation plan, section 17.7).
+     - The floorplan check's spare rules on each ECO DEF against its start
+       layout, and the ``cells_removed`` goal.
+     - run 032, ``make check-layout-irq-eco``,
+       ``check-layout-revb-irq-eco``, ``floorplan-faults-irq-eco``
+   * - F5
+     - medium
+     - Under resets, FRAME_DONE is not set exactly once for each completed
+       frame. A bus reset in the middle of a status transfer repeats a
+       snapshot, and a core reset in a frame's drain loses one.
+     - FRAME_DONE is defined as the arrival of a status snapshot, with its
+       state after each reset in each phase of the status transfer in the
+       reset table of the interface specification (sections 6.4 and 6.5).
+     - The bench's reset cases in each phase of the status transfer.
+     - ``test=sweep``
