@@ -686,3 +686,121 @@ the top's TopMetal2 straps with its TopMetal1 straps
 base's mix (section 11), two beside the range pins and one beside the
 label pins, and no logic cell lies farther than 147.5 um from one. It
 carries no metal ECO.
+
+17 Frame interrupt
+==================
+
+Release 1.7 adds a frame interrupt to the two metal ECO layouts, by an
+all-layer functional ECO of each (implementation plan, section 17). The
+cell, module, clocks, modes, outline and every other pin are those of the
+metal ECO layouts, and the hand-off of each level is built by ``make
+handoff`` in build/handoff/LEVEL/ (section 6). The chip top instantiates
+one of the layouts of the following table, each signed off at 100 and
+125 MHz.
+
+==========================  ==============================================  =================================  =======
+Layout                      Levels, 100 / 125 MHz                           Patches over the frozen RTL        ``irq``
+==========================  ==============================================  =================================  =======
+revision A, as released     ``ccl``, ``ccl_125mhz``                         none                               no
+revision B, as released     ``ccl_revb``, ``ccl_revb_125mhz``               none                               no
+revision A, metal ECO       ``ccl_metal_eco``, ``ccl_metal_eco_125mhz``     all-ones                           no
+revision B, metal ECO       ``ccl_revb_metal_eco``,                         all-ones                           no
+                            ``ccl_revb_metal_eco_125mhz``
+revision A, interrupt ECO   ``ccl_irq_eco``, ``ccl_irq_eco_125mhz``         all-ones, interrupt                yes
+revision B, interrupt ECO   ``ccl_revb_irq_eco``,                           all-ones, interrupt                yes
+                            ``ccl_revb_irq_eco_125mhz``
+==========================  ==============================================  =================================  =======
+
+``irq`` is an active-high output in the ``hclk`` domain, driven by a flop
+that ``hresetn`` clears. It follows FRAME_DONE (STATUS bit 9) when
+IRQ_ENABLE bit 0 is set and OVERFLOW when bit 1 is set. A status snapshot
+sets FRAME_DONE, and ``irq`` rises two ``hclk`` edges after the snapshot
+arrives. Writing 1 to the flag clears it, and ``irq`` falls one edge after
+that write or after a write that clears the enable, unless the other flag
+and its enable hold it high. IRQ_ENABLE (offset
+0x24) resets to 0, so ``irq`` stays low until software enables it. The
+edges are given in the interface specification, section 5.4 (Frame
+interrupt), the states after each reset in section 6.4 (A reset during a
+transfer), and the cases in which a snapshot and a completed frame differ
+in section 6.5 (What FRAME_DONE reports). The layouts without the
+interrupt have no ``irq`` port, read STATUS bit 9 as 0 and leave offset
+0x24 unmapped.
+
+The ``irq`` pin is placed as the following table gives, equal on both
+revisions (die coordinates).
+
+=====================  ==========================================================
+Item                   Value
+=====================  ==========================================================
+edge                   south
+layer                  Metal4, as the bus pins
+centre                 x 470.88 um
+size                   0.30 um wide, 1.00 um deep
+place in the order     last on the south edge, one pitch (3.84 um) east of
+                       ``scan_out[7]``
+=====================  ==========================================================
+
+The interrupt layouts have 109 signal pins on the south edge, and every
+other pin keeps its place and order. ``irq`` takes the bus outputs'
+budget, an output delay of 9.0 ns against ``hclk`` in the functional mode
+at both grades and 10.0 ns in shift, with a minimum of 0 ns and the same
+20 fF load as the other outputs. It leaves its flop through one
+``sg13g2_buf_1`` port buffer, as ``hrdata[0]`` does.
+
+.. Release 1.7: the setup slack of irq at slow and its hold slack at fast
+   are entered here from the sign-off of the release run.
+
+The sign-off slack of ``irq`` at each grade is given here once the
+release run has been made.
+
+The four new flops are scan flops on ``hclk`` and lengthen chain 7 from
+498 to 502 flops. Chains 0 to 6 keep their lengths. The new flops lie in
+chain 7 as the following table gives, counted from ``scan_in[7]`` in the
+netlists of run 032, equal on both revisions.
+
+==========  ===============================================
+Position    Flop
+==========  ===============================================
+425         ``u_bus.u_ahb_regs.beam_h[15]``, as before
+426         ``u_bus.u_ahb_regs.frame_done``, new
+427         ``u_bus.u_ahb_regs.irq``, new
+428         ``u_bus.u_ahb_regs.irq_enable[0]``, new
+429         ``u_bus.u_ahb_regs.irq_enable[1]``, new
+430         ``u_bus.u_ahb_regs.beam_h[0]``, 426 before
+==========  ===============================================
+
+The cells that the ECO touched on each revision are given by class in the
+following table (run 032). No cell of the metal ECO layout was resized or
+moved, no spare cell was used and no clock cell changed. Sign-off holds the
+total to 200.
+
+=========================  ==========  ==========
+Class                      Revision A  Revision B
+=========================  ==========  ==========
+cone cells added           40          40
+scan flops added           4           4
+port buffer added          1           1
+hold cells added           0           0
+antenna diodes added       0           0
+resized                    0           0
+moved                      0           0
+removed                    15          15
+total                      60          60
+=========================  ==========  ==========
+
+The new flops join three leaves of the ungated ``hclk`` root. The
+``hclk`` tree is given in the following table (clock check, run 032, with
+the metal ECO layouts measured by the same check), with equal figures on
+both revisions.
+
+==========================================  ========================  ========================
+Figure                                      Metal ECO                 Interrupt ECO
+==========================================  ========================  ========================
+``hclk`` registers                          498                       502
+insertion at slow, first to last            1.454 to 1.610 ns         1.458 to 1.620 ns
+mean insertion, slow / typ / fast           1.499 / 0.959 / 0.639 ns  1.505 / 0.962 / 0.641 ns
+skew, slow / typ / fast                     0.157 / 0.096 / 0.063 ns  0.162 / 0.101 / 0.067 ns
+==========================================  ========================  ========================
+
+The ``clk`` tree keeps its cells and pins, and its figures in the same
+check move by 1 ps at most.
