@@ -1,0 +1,133 @@
+.. ============================================================================
+.. 032_irq_eco.rst : frame interrupt ECO on both metal ECO layouts
+.. ============================================================================
+
+=====================================
+032 Interrupt ECO
+=====================================
+
+1 Design
+========
+
+The frame interrupt of release 1.7 (eco/irq/rtl.patch) was added to the
+routed metal ECO database of each revision by the stage eco/irq_eco.tcl,
+with the cones found by scripts/eco_cones.py. Every trial started from the
+release 1.6 databases of build/metal_eco and build/revb_metal_eco, whose
+DEFs are byte for byte those of run 031. Trials 1 and 2 ran by hand with
+four threads on revision A; trials 3 to 5 ran as ``make irq-eco
+revb-irq-eco`` with eight threads. Trial 5 is the layout of both revisions
+at commit 16994f4.
+
+2 Changed registers and cones
+=============================
+
+The patched RTL was synthesized as the base is, and each register's next
+state and each output of the release 1.1 netlist was compared with the
+patched one, 11,277 points in both. The first proof, one SAT call a point
+in the open equivalence checker, had settled 1,909 of 2,822 points after 30
+minutes and stalled in the edge unit's multiplier cones, so the script was
+rewritten: 8,600 points have cones of equal build (buffers passed through,
+drive strengths ignored), SAT sweeping of one miter proves 2,674 of the
+remaining 2,677 in two seconds, and one SAT call for each point left finds
+a difference in ``hrdata[0]``, ``hrdata[1]`` and ``hrdata[9]``, as
+expected. Four registers are new.
+
+Cut at registers and ports, the new cones held 140 cells. Cut at layout
+nets whose build matched, they held 124, since the layout comes from
+another synthesis. Random simulation of both netlists then named 102
+candidate layout nets, of which SAT sweeping proved 95 equal and single SAT
+calls showed the other 7 to differ, and the cones shrank to 40 cells, as
+the following table gives.
+
+=====================================  ===========
+Cone cut at                            Cells
+=====================================  ===========
+registers and ports                    140
+layout nets of equal build             124
+layout nets of proven equal function   40
+=====================================  ===========
+
+3 Trials
+========
+
+Trial 1 stopped at the disturbance bound: 565 cells. Hold repair with a
+margin of 0.1 ns added 505 buffers for two ends, the label store's address
+pin at 0.09 ns among them, which the start layout has by itself (+0.091 ns
+at sign-off in run 031). The ECO's hold is therefore judged on its own
+endpoints only: every data, scan and reset pin of the joined leaves' sinks,
+of the new and the changed registers and of the chain's next flop. An end
+under 0.1 ns gets a delay cell at its pin, and the repairer runs only for a
+real miss anywhere, with every start cell held. No end of the ECO needed a
+cell in trials 2 to 5.
+
+Trial 2 touched 60 cells, but three drivers went to 11 loads against the
+fanout limit of 8 (``_27633_/Y``, ``load_slew1835/X``, ``rebuffer3794/Y``):
+the cones joined nets that were full, and the four flops took one reset
+net. The cones now read each signal from the copy with the most room among
+the nets of equal build (buffered copies included, a port's own net last),
+and each new flop takes the nearest bus reset and scan enable net with
+room. Trial 3 left no slew, load or fanout miss.
+
+Trial 3 stopped on revision B with ODB-0373: the revision B ECO left its
+clock nets dont_touch, which bars the new flops' clock pins. The flag is now
+lifted around each connection and put back.
+
+Trials 3 and 4 on revision A gave the same cells in another order, since
+the cone cells were numbered in the order of a string hash. They are now
+numbered by their output nets, and two runs of the script under different
+hash seeds wrote the same cone file.
+
+4 Results
+=========
+
+Both revisions took the same change, as given in the following table.
+
+=======================================  ===========  ===========
+Figure (trial 5)                         Revision A   Revision B
+=======================================  ===========  ===========
+cone cells added                         40           40
+flops added                              4            4
+port buffers added                       1            1
+hold cells added                         0            0
+cells resized, moved                     0, 0         0, 0
+cells removed (replaced cones)           15           15
+cells touched in all                     60           60
+worst setup, 125 MHz, flow timer         +0.584 ns    +0.584 ns
+worst hold, fast, flow timer             +0.085 ns    +0.086 ns
+irq port, setup at slow                  +9.11 ns     +9.11 ns
+irq port, hold at fast                   +0.29 ns     +0.29 ns
+chain 7                                  498 to 502   498 to 502
+=======================================  ===========  ===========
+
+The worst hold of the whole layout is the start layout's own end at the
+label store's address pin; every end of the ECO keeps at least +0.25 ns.
+The eleven ungated hclk leaves have 28 free places on seven leaves, so no
+leaf buffer was added. The new flops joined three leaves below the hub of
+the ungated bus registers, each traced from hclk through buffers only, as
+given in the following table.
+
+=================================  ============  ============  ===========  ===========
+Leaf                               Sinks before  Sinks after   Slew before  Slew after
+=================================  ============  ============  ===========  ===========
+clknet_leaf_3_clknet_flops_hclk    5             7             0.109 ns     0.127 ns
+clknet_leaf_1_clknet_flops_hclk    7             8             0.115 ns     0.131 ns
+clknet_leaf_7_clknet_flops_hclk    1             2             0.041 ns     0.053 ns
+=================================  ============  ============  ===========  ===========
+
+Hold into the sinks of the joined leaves at fast is +0.315, +0.250 and
++0.601 ns. The hclk insertion and skew of the clock check before (the
+metal ECO database) and after (trial 5), on revision A, are given in the
+following table.
+
+======  ================================  ================================
+Corner  Before: insertion, mean, skew     After: insertion, mean, skew
+======  ================================  ================================
+slow    1.454-1.610, 1.499, 0.157 ns      1.458-1.620, 1.505, 0.162 ns
+typ     0.931-1.027, 0.959, 0.096 ns      0.933-1.034, 0.962, 0.101 ns
+fast    0.619-0.682, 0.639, 0.063 ns      0.620-0.686, 0.641, 0.067 ns
+======  ================================  ================================
+
+The clk tree kept its cells, places and pins. Its insertion read 1.816 to
+2.065 ns (mean 1.960, skew 0.249 ns) before and 1.817 to 2.066 ns (mean
+1.961) after at slow in the same check, the change coming from the
+coupling of the new wires.
