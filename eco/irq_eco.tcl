@@ -20,6 +20,10 @@ proc is_buffer {inst} {
 
 # Names in the database escape their brackets.
 proc db_name {name} { string map {[ \\[ ] \\]} $name }
+# New nets take names of letters, digits and underscores only, since the
+# extraction's SPEF writer does not escape a backslash.
+proc plain_name {name} { regsub -all {[^A-Za-z0-9_]+} $name _ }
+
 proc find_inst {name} {
     set inst [[ord::get_db_block] findInst [db_name $name]]
     if {$inst eq "NULL"} { set inst [[ord::get_db_block] findInst $name] }
@@ -177,7 +181,7 @@ proc reference_net {reference} {
             set inst [find_inst [string range $name 0 [string last / $name]-1]]
             set net [[$inst findITerm $pin] getNet]
             if {$net eq "NULL"} {
-                set net [eco_net "irq_eco_[string map {. _ [ _ ] _ $ _} [$inst getName]]_q"]
+                set net [eco_net "irq_eco_[plain_name [$inst getName]]_q"]
                 [$inst findITerm $pin] connect $net
             }
             return $net
@@ -475,7 +479,7 @@ foreach inst $order {
     connect_pin $inst SCE [nearest_with_room $inst [dict values $scan_enables]]
     set source [[$inst findITerm Q] getNet]
     if {$source eq "NULL"} {
-        set source [odb::dbNet_create $block "irq_eco_q_[llength $eco_nets]_[string map {. _} [$inst getName]]"]
+        set source [odb::dbNet_create $block "irq_eco_[plain_name [$inst getName]]_q"]
         $source setSigType SIGNAL
         [$inst findITerm Q] connect $source
         dict set touched_nets [$source getName] $source
