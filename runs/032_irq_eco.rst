@@ -14,9 +14,9 @@ routed metal ECO database of each revision by the stage eco/irq_eco.tcl,
 with the cones found by scripts/eco_cones.py. Every trial started from the
 release 1.6 databases of build/metal_eco and build/revb_metal_eco, whose
 DEFs are byte for byte those of run 031. Trials 1 and 2 ran by hand with
-four threads on revision A; trials 3 to 5 ran as ``make irq-eco
-revb-irq-eco`` with eight threads. Trial 5 is the layout of both revisions
-at commit 16994f4.
+four threads on revision A; trials 3 to 6 ran as ``make irq-eco
+revb-irq-eco`` with eight threads. Trial 6 is the layout of both revisions
+at commit 93aa384.
 
 2 Changed registers and cones
 =============================
@@ -25,7 +25,10 @@ The patched RTL was synthesized as the base is, and each register's next
 state and each output of the release 1.1 netlist was compared with the
 patched one, 11,277 points in both. The first proof, one SAT call a point
 in the open equivalence checker, had settled 1,909 of 2,822 points after 30
-minutes and stalled in the edge unit's multiplier cones, so the script was
+minutes and stalled in the edge unit's multiplier cones. The equivalence
+checker of the build rejected the two netlists for the new ``irq`` port
+(exit 3), and with ``irq`` made a wire answered inconclusive (exit 2)
+without naming the points that differ. So the script was
 rewritten: 8,600 points have cones of equal build (buffers passed through,
 drive strengths ignored), SAT sweeping of one miter proves 2,674 of the
 remaining 2,677 in two seconds, and one SAT call for each point left finds
@@ -72,10 +75,21 @@ Trial 3 stopped on revision B with ODB-0373: the revision B ECO left its
 clock nets dont_touch, which bars the new flops' clock pins. The flag is now
 lifted around each connection and put back.
 
-Trials 3 and 4 on revision A gave the same cells in another order, since
+Trials 3 and 5 on revision A gave the same cells in another order, since
 the cone cells were numbered in the order of a string hash. They are now
 numbered by their output nets, and two runs of the script under different
 hash seeds wrote the same cone file.
+
+Trial 3 on revision A and trial 4 on revision B were signed off at both
+grades with ``--release`` on saved copies. Lock, design, size, structure,
+frozen, equivalence with the patched RTL, the RTL and gate-level benches,
+coverage, crossings, placement, grid, routing, antenna, DRC and LVS passed,
+but power, IR drop and every timing check stopped: the sign-off timer
+refused its own extraction's SPEF at the name
+``irq_eco_u_bus_u_ahb_regs_irq_enable\_0\___DFFE_PN0P__q``, a new flop's
+output net named after the flop with the brackets replaced and their
+escapes kept. New nets now take letters, digits and underscores only
+(trial 6).
 
 4 Results
 =========
@@ -83,7 +97,7 @@ hash seeds wrote the same cone file.
 Both revisions took the same change, as given in the following table.
 
 =======================================  ===========  ===========
-Figure (trial 5)                         Revision A   Revision B
+Figure (trial 6)                         Revision A   Revision B
 =======================================  ===========  ===========
 cone cells added                         40           40
 flops added                              4            4
@@ -116,7 +130,7 @@ clknet_leaf_7_clknet_flops_hclk    1             2             0.041 ns     0.05
 
 Hold into the sinks of the joined leaves at fast is +0.315, +0.250 and
 +0.601 ns. The hclk insertion and skew of the clock check before (the
-metal ECO database) and after (trial 5), on revision A, are given in the
+metal ECO database) and after (trial 6), on revision A, are given in the
 following table.
 
 ======  ================================  ================================
@@ -131,3 +145,13 @@ The clk tree kept its cells, places and pins. Its insertion read 1.816 to
 2.065 ns (mean 1.960, skew 0.249 ns) before and 1.817 to 2.066 ns (mean
 1.961) after at slow in the same check, the change coming from the
 coupling of the new wires.
+
+5 Continuous integration
+========================
+
+``.ci/run`` on a fresh clone of commit 8a4b642 with an empty HOME and a
+linked build folder gave 20 passed, 0 failed in 1,247 s (20 min 47 s),
+with the interrupt bench (``bench-irq``) and its four faulty copies
+(``bench-faults-irq``) among the steps. Four sign-off runs shared the
+machine throughout, so the time is over the 20-minute aim by 47 s under
+that load; the steps alone are not timed here.

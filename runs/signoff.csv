@@ -185,3 +185,65 @@ ccl_store1024_125mhz,setup_slack_ns,0.551761
 ccl_store1024_125mhz,synth_cells,27293
 ccl_store1024_125mhz,timed_endpoints,16442
 ccl_store1024_125mhz,wire_length_um,1.81219e+06
+ccl_irq_eco,bench_drain_cycles,17362
+ccl_irq_eco,bench_frame_cycles,33862
+ccl_irq_eco,cell_area_um2,481700
+ccl_irq_eco,core_area_um2,3.22637e+06
+ccl_irq_eco,die_area_um2,3.45178e+06
+ccl_irq_eco,excepted_endpoints,779
+ccl_irq_eco,exceptions,17
+ccl_irq_eco,hold_slack_ns,0.091238
+ccl_irq_eco,max_delays_ns,70
+ccl_irq_eco,period_ns,10
+ccl_irq_eco,power_mw,12.7009
+ccl_irq_eco,setup_slack_ns,2.59833
+ccl_irq_eco,synth_cells,28248
+ccl_irq_eco,timed_endpoints,17813
+ccl_irq_eco,wire_length_um,2.11082e+06
+ccl_irq_eco_125mhz,bench_drain_cycles,17362
+ccl_irq_eco_125mhz,bench_frame_cycles,33862
+ccl_irq_eco_125mhz,cell_area_um2,481700
+ccl_irq_eco_125mhz,core_area_um2,3.22637e+06
+ccl_irq_eco_125mhz,die_area_um2,3.45178e+06
+ccl_irq_eco_125mhz,excepted_endpoints,779
+ccl_irq_eco_125mhz,exceptions,17
+ccl_irq_eco_125mhz,hold_slack_ns,0.091238
+ccl_irq_eco_125mhz,max_delays_ns,68
+ccl_irq_eco_125mhz,period_ns,8
+ccl_irq_eco_125mhz,power_mw,15.81
+ccl_irq_eco_125mhz,setup_slack_ns,0.602896
+ccl_irq_eco_125mhz,synth_cells,28248
+ccl_irq_eco_125mhz,timed_endpoints,17813
+ccl_irq_eco_125mhz,wire_length_um,2.11082e+06
+ccl_revb_irq_eco,bench_drain_cycles,17362
+ccl_revb_irq_eco,bench_frame_cycles,33862
+ccl_revb_irq_eco,cell_area_um2,481700
+ccl_revb_irq_eco,core_area_um2,3.22637e+06
+ccl_revb_irq_eco,die_area_um2,3.45178e+06
+ccl_revb_irq_eco,eco_cells_touched,45
+ccl_revb_irq_eco,excepted_endpoints,779
+ccl_revb_irq_eco,exceptions,17
+ccl_revb_irq_eco,hold_slack_ns,0.092254
+ccl_revb_irq_eco,max_delays_ns,70
+ccl_revb_irq_eco,period_ns,10
+ccl_revb_irq_eco,power_mw,12.7001
+ccl_revb_irq_eco,setup_slack_ns,1.56633
+ccl_revb_irq_eco,synth_cells,28248
+ccl_revb_irq_eco,timed_endpoints,17813
+ccl_revb_irq_eco,wire_length_um,2.11084e+06
+ccl_revb_irq_eco_125mhz,bench_drain_cycles,17362
+ccl_revb_irq_eco_125mhz,bench_frame_cycles,33862
+ccl_revb_irq_eco_125mhz,cell_area_um2,481700
+ccl_revb_irq_eco_125mhz,core_area_um2,3.22637e+06
+ccl_revb_irq_eco_125mhz,die_area_um2,3.45178e+06
+ccl_revb_irq_eco_125mhz,eco_cells_touched,45
+ccl_revb_irq_eco_125mhz,excepted_endpoints,779
+ccl_revb_irq_eco_125mhz,exceptions,17
+ccl_revb_irq_eco_125mhz,hold_slack_ns,0.092254
+ccl_revb_irq_eco_125mhz,max_delays_ns,68
+ccl_revb_irq_eco_125mhz,period_ns,8
+ccl_revb_irq_eco_125mhz,power_mw,15.809
+ccl_revb_irq_eco_125mhz,setup_slack_ns,0.598328
+ccl_revb_irq_eco_125mhz,synth_cells,28248
+ccl_revb_irq_eco_125mhz,timed_endpoints,17813
+ccl_revb_irq_eco_125mhz,wire_length_um,2.11084e+06
