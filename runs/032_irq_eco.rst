@@ -113,6 +113,12 @@ irq port, hold at fast                   +0.29 ns     +0.29 ns
 chain 7                                  498 to 502   498 to 502
 =======================================  ===========  ===========
 
+The incremental global route of each round ended without overflow: the
+stage does not allow congestion, so an overflow would have stopped it. The
+global router put layer jumpers on two nets for their antennas, and the
+antenna check then found no violation, so no diode was added. The detailed
+router left no violation.
+
 The worst hold of the whole layout is the start layout's own end at the
 label store's address pin; every end of the ECO keeps at least +0.25 ns.
 The eleven ungated hclk leaves have 28 free places on seven leaves, so no
@@ -155,3 +161,64 @@ with the interrupt bench (``bench-irq``) and its four faulty copies
 (``bench-faults-irq``) among the steps. Four sign-off runs shared the
 machine throughout, so the time is over the 20-minute aim by 47 s under
 that load; the steps alone are not timed here.
+
+6 Sign-off
+==========
+
+Trial 6 was signed off at commit 93aa384 as the four levels, each with
+``signoff run signoff/LEVEL.toml --record -j 3`` from a clone of that
+commit on the trial's layouts, which wrote the levels' rows of
+runs/signoff.csv. Each gave ``SIGNOFF PASS`` (30 checks, and the two
+frozen-table faults of ``ccl_irq_eco`` caught as their check's 31st). The
+figures beside those of the start levels in run 031 are given in the
+following table.
+
+========================================  ==================  ==================  ==================  ==================
+Figure                                    ``ccl_irq_eco``     start (metal ECO)   ``ccl_revb_irq_``   start (metal ECO)
+                                          100 / 125 MHz       100 / 125 MHz       ``eco``, 100 / 125  100 / 125 MHz
+========================================  ==================  ==================  ==================  ==================
+setup at slow                             +2.598 / +0.603 ns  +2.599 / +0.603 ns  +1.566 / +0.598 ns  +1.567 / +0.599 ns
+hold at fast                              +0.091 ns           +0.091 ns           +0.092 ns           +0.092 ns
+``irq`` setup at slow / hold at fast      +9.158 / +0.327 ns  --                  +9.158 / +0.327 ns  --
+``clk`` insertion, skew, port registers   2.053, 0.296,       2.051, 0.296,       2.053, 0.296,       2.051, 0.296,
+                                          0.157 ns            0.157 ns            0.157 ns            0.157 ns
+``hclk`` mean arrival, slow / typ / fast  1.562 / 0.974 /     1.554 / 0.970 /     1.562 / 0.974 /     1.554 / 0.970 /
+                                          0.635 ns            0.632 ns            0.635 ns            0.632 ns
+cells added, resized, moved, removed      45, 0, 0, 15        --                  45, 0, 0, 15        --
+nets rerouted                             171                 --                  171                 --
+placed cells, standard cell area          34,549, 481,700     34,519, 481,204     34,549, 481,700     34,519, 481,204
+                                          um2                 um2                 um2                 um2
+power at the workload                     12.70 / 15.81 mW    12.69 / 15.80 mW    12.70 / 15.81 mW    12.69 / 15.80 mW
+of which clock tree                       3.77 / 4.69 mW      3.77 / 4.69 mW      3.77 / 4.69 mW      3.77 / 4.69 mW
+static IR drop                            0.058 / 0.073 %     0.058 / 0.073 %     0.058 / 0.072 %     0.058 / 0.072 %
+DRC, router, antenna, LVS                 clean               clean               clean               clean
+frame, largest drain (cycles)             33,862, 18,456      33,862, 18,456      33,862, 18,456      33,862, 18,456
+mutants, all and control                  86.7 %, 85 %        --                  86.7 %, 85 %        --
+lines, branches                           100 %, 99.1 %       --                  100 %, 99.1 %       --
+========================================  ==================  ==================  ==================  ==================
+
+Sign-off counts the port buffer and the flops among the 45 cells added, so
+its total of 60 equals the stage's. The ``clk`` tree's cells, places and
+pins are those of the start (frozen ``clock_tree`` passed); its insertion
+at slow reads 2 ps longer, from the coupling of the new wires beside its
+nets. The worst paths of the functional mode by class at both grades, from
+scripts/signoff_excerpts.py, are given in the following table (the same at
+both grades but for the setup row).
+
+===================  ======  =========  ==============================================================
+Class                Corner  Slack      Path
+===================  ======  =========  ==============================================================
+setup, revision A    slow    +2.598 ns  ``rng_data[14]`` to ``u_range_input.capture_return``
+setup, A at 125 MHz  slow    +0.603 ns  label store bank 0 ``A_DOUT[16]`` to ``bank_capture[16]``
+setup, revision B    slow    +1.566 ns  ``lbl_ready`` to ``u_pass_two.lbl_data[1]``
+setup, B at 125 MHz  slow    +0.598 ns  ``rng_data[14]`` to ``u_range_input.capture_return``
+hold                 fast    +0.091 ns  ``memory_address[6]`` to bank 5 ``A_ADDR[6]`` (+0.092 ns on B)
+bus outputs, setup   slow    +8.689 ns  ``hrdata[1]`` flop to ``hrdata[1]``
+bus outputs, hold    fast    +0.289 ns  ``hrdata[11]`` flop to ``hrdata[11]``
+``irq``, setup       slow    +9.158 ns  ``u_bus.u_ahb_regs.irq`` to ``irq``
+``irq``, hold        fast    +0.327 ns  ``u_bus.u_ahb_regs.irq`` to ``irq``
+===================  ======  =========  ==============================================================
+
+Every worst path but ``irq``'s is the start layout's own. Not run here:
+the own checks of ``make signoff`` on trial 6 itself (they passed on trial
+5, whose cells and places trial 6 keeps, and run 033 runs them).
