@@ -134,8 +134,21 @@ clknet_leaf_1_clknet_flops_hclk    7             8             0.115 ns     0.13
 clknet_leaf_7_clknet_flops_hclk    1             2             0.041 ns     0.053 ns
 =================================  ============  ============  ===========  ===========
 
-Hold into the sinks of the joined leaves at fast is +0.315, +0.250 and
-+0.601 ns. The hclk insertion and skew of the clock check before (the
+Each leaf is traced from ``hclk`` through buffers only: ``clkbuf_0_hclk``,
+``clkbuf_1_0_0_hclk``, ``clkbuf_2_0__f_hclk``, ``clkbuf_leaf_1_hclk``,
+``clkbuf_delay_flops_hclk_04464``, ``clkbuf_flops_hclk`` (the hub of the
+ungated bus registers), ``clkbuf_0_clknet_flops_hclk``, then
+``clkbuf_2_0__f_clknet_flops_hclk`` and the leaf buffer for leaves 1 and 3,
+or ``clkbuf_2_2__f_clknet_flops_hclk`` and the leaf buffer for leaf 7. The
+frame done and ``irq`` flops took leaf 3, IRQ_ENABLE bit 0 leaf 1 and bit
+1 leaf 7, the same on both revisions. Hold into the sinks of the joined
+leaves at fast is +0.315, +0.250 and +0.601 ns.
+
+Chain 7 traced from ``scan_in[7]`` has 498 flops before and 502 after. The
+new flops follow ``u_bus.u_ahb_regs.beam_h[15]`` in the order frame done,
+``irq``, IRQ_ENABLE bit 0 and bit 1, and ``beam_h[0]`` follows them, the
+pair of chain neighbours nearest to them with a direct link. Chains 0 to 6
+keep their lengths and ends (reports/chains_start.log and chains.log). The hclk insertion and skew of the clock check before (the
 metal ECO database) and after (trial 6), on revision A, are given in the
 following table.
 

@@ -82,6 +82,10 @@ No.   Record                              Result
                                           power against the base, sign-off of both levels recorded
 031   ``031_release_1_6.rst``             release 1.6: six layouts rebuilt from a fresh clone, whole
                                           sign-off of the twelve levels with their lock checks
+032   ``032_irq_eco.rst``                 interrupt ECO on both metal ECO layouts: 565 cells in the
+                                          first trial, 60 in the last; four levels signed off, recorded
+033   ``033_release_1_7.rst``             release 1.7: eight layouts rebuilt from a fresh clone, whole
+                                          sign-off of the sixteen levels with their lock checks
 101   ``101_revb_eco.rst``                revision B ECO: label pins moved to the north edge and 20
                                           port buffers under them; ccl_revb signed off
 102   ``102_revb_signoff.rst``            whole sign-off of revision B fed at the strap crossings
@@ -154,6 +158,12 @@ Run    Stage reached        WNS (ns)     TNS (ns)  Hold (ns)   Overflow    DRC  
                                                                                         488,910
 031    release, 100 MHz     +1.449       0         +0.091      0           0            455,716 to
                                                                                         488,910
+032    irq t1, 125 flow     --           --        --          0           --           stopped
+032    irq t6 A, 125 flow   +0.584       0         +0.085      0           0 (router)   --
+032    irq A, 125 MHz       +0.603       0         +0.091      0           0            481,700
+032    irq A, 100 MHz       +2.598       0         +0.091      0           0            481,700
+032    irq B, 125 MHz       +0.598       0         +0.092      0           0            481,700
+032    irq B, 100 MHz       +1.566       0         +0.092      0           0            481,700
 =====  ===================  ===========  ========  ==========  ==========  ===========  ============
 
 The slacks of runs 014 and 020 are the flow's own at 8 ns, and run 019's
@@ -161,7 +171,11 @@ the metal ECO's own report at 125 MHz; runs 015, 016 and 021 to 023 give
 sign-off's worst over the levels of each grade, runs 024 to 026
 sign-off's on the square derivative alone, runs 029 and 030 sign-off's
 on the 1024-word store derivative alone but for trial 8 (the flow's own),
-and run 031 sign-off's worst over the twelve levels of each grade. From run 009 on, the
+run 031 sign-off's worst over the twelve levels of each grade, and run
+032 the ECO stage's own at 125 MHz (trials) and sign-off's on each
+interrupt level. Run 032's trial 1 stopped at the bound of 200 cells
+touched, and its overflow column is the incremental route's of the ECO
+rounds. From run 009 on, the
 overflow column gives the global router's last overflow report before
 detailed routing, with no gcell edge short of tracks but in runs 022 and
 023, where one edge was one track short; the detailed router then left no
