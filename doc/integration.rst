@@ -747,11 +747,10 @@ at both grades and 10.0 ns in shift, with a minimum of 0 ns and the same
 20 fF load as the other outputs. It leaves its flop through one
 ``sg13g2_buf_1`` port buffer, as ``hrdata[0]`` does.
 
-.. Release 1.7: the setup slack of irq at slow and its hold slack at fast
-   are entered here from the sign-off of the release run.
-
-The sign-off slack of ``irq`` at each grade is given here once the
-release run has been made.
+At sign-off (run 032, repeated by run 033), ``irq`` keeps +9.158 ns of
+setup at slow and +0.327 ns of hold at fast at both grades and on both
+revisions. Its flop's clock arrives 1.597 ns after the edge at slow and
+0.643 ns at fast.
 
 The four new flops are scan flops on ``hclk`` and lengthen chain 7 from
 498 to 502 flops. Chains 0 to 6 keep their lengths. The new flops lie in

@@ -15,7 +15,7 @@ commit that its release run was made on.
 =======  ========  ===========  ========  ======  ===================================================
 Release  Commit    Release run  Made on   Levels  Content
 =======  ========  ===========  ========  ======  ===================================================
-1.7      --        --           --        16      frame interrupt as an all-layer ECO, in progress
+1.7      --        033          fbe8dc3   16      frame interrupt as an all-layer ECO on both revisions
 1.6      793b0f5   031          a08f739   12      derivative with a 1024-word label store
 1.5      498c19a   027          f0676e4   10      square derivative
 1.4      dadb317   023          753ca5f   8       clock trunk, scan enable tree and shared ties
@@ -29,8 +29,8 @@ The run records and the run table are in runs/. Where a release run is
 said to repeat the layouts of earlier runs, its final DEFs are equal to
 theirs byte for byte and its GDS files apart from their record dates.
 
-1 Release 1.7 (in progress)
-===========================
+1 Release 1.7
+=============
 
 1.1 Changes
 -----------
@@ -56,26 +56,114 @@ Software tells a repeated snapshot by FRAME_COUNT. ``make irq-sources``
 writes the patched sources to build/irq/ and ``make irq-synth``
 synthesizes them.
 
-The ECO will write build/irq_eco/ on revision A's metal ECO and
-build/revb_irq_eco/ on revision B's. Four levels are added:
-``ccl_irq_eco`` and ``ccl_irq_eco_125mhz`` on the first, and
-``ccl_revb_irq_eco`` and ``ccl_revb_irq_eco_125mhz`` on the second.
+The ECO (``make irq-eco``, ``make revb-irq-eco``, eco/irq_eco.tcl with
+scripts/eco_cones.py) writes build/irq_eco/ on revision A's metal ECO and
+build/revb_irq_eco/ on revision B's. It finds the changed registers by
+proving each register's next state of the release 1.1 netlist against the
+patched one (``hrdata[0]``, ``hrdata[1]`` and ``hrdata[9]`` change, four
+registers are new), copies their cones cut at layout nets of proven equal
+function (40 cells), places the four new scan flops with the ungated bus
+registers on three ungated ``hclk`` leaves with room, stitches them into
+chain 7 (498 to 502 flops), puts ``irq`` on the south edge one bus pin
+pitch east of the bus pins on Metal4, sweeps the 15 cells of the replaced
+cones and routes the changed nets incrementally (implementation plan,
+section 17; run 032). No clock buffer was added, moved or resized, and no
+spare cell was used. Four levels are added: ``ccl_irq_eco`` and
+``ccl_irq_eco_125mhz`` on the first, and ``ccl_revb_irq_eco`` and
+``ccl_revb_irq_eco_125mhz`` on the second.
+
+Revision A and revision B are each delivered in three forms, and a chip
+takes one of them. The released layouts carry the frozen RTL, the metal
+ECO layouts the all-ones range code of release 1.1, and the interrupt ECO
+layouts both the all-ones code and the interrupt (integration notes,
+section 17). The README is cut to the design, its levels and the current
+release's targets, and the history of every release moved to these notes.
 
 1.2 Release run
 ---------------
 
-.. Release 1.7: the release commit, the release run, the commit it was made
-   on and its verdicts are entered here once the run has been made.
+Run 033 was a fresh clone of commit fbe8dc3 under the working folder, with
+build/ a link to an empty folder outside the clone. It ran ``make signoff``
+(166 minutes, exit status 0, the sixteen levels in a pool of 39.2 GB that
+peaked at 32.6 GB in use, no level stopped for memory) and then ``make
+handoff`` (5 minutes, 50 checks passed for each release 1.6 level and 56 for each interrupt level, which adds the ``irq`` view checks). The whole sign-off gave ``SIGNOFF PASS`` for
+each of the sixteen levels under the release bars, each with its lock
+check passed in the same run, and every own check of ``make signoff``
+passed, the interrupt levels' cells touched (60 of 200 on each) among
+them.
 
-No release run of 1.7 has been made.
+The six release 1.6 layouts are those of run 031, DEF byte for byte and GDS
+apart from its record dates, and the two interrupt ECO layouts those of
+run 032 in the same way. Every figure below is the same in run 033, and
+the twelve release 1.6 levels repeat the figures of section 2.3. No target
+of the specification or of release 1.7 is missed, so signoff/pending does
+not exist. The release commit is the one that carries these notes and the
+README that describes run 033.
 
 1.3 Figures
 -----------
 
-.. Release 1.7: the target table of the four interrupt ECO levels is
-   entered here with the measured figures of the release run.
+The targets of release 1.7 and the measured results of the two interrupt
+levels are given in the following table, beside their start layouts, the
+metal ECO levels of run 031. The figures are those of run 032 on commit
+93aa384, which run 033 repeated on the same layouts.
 
-No figure of release 1.7 has been measured.
+=======================================  ===========================  ======================  ======================  ======================
+Target                                   Specification, release 1.7   ``ccl_irq_eco``,        ``ccl_revb_irq_eco``,   Metal ECO start,
+                                                                      100 / 125 MHz           100 / 125 MHz           A / B
+=======================================  ===========================  ======================  ======================  ======================
+setup at slow                            +1.0 ns at 100 MHz, +0.30    +2.598 / +0.603 ns      +1.566 / +0.598 ns      +2.599 / +0.603 ns,
+                                         ns at 125 MHz                                                                +1.567 / +0.599 ns
+hold at fast                             +0.08 ns                     +0.091 ns               +0.092 ns               +0.091 / +0.092 ns
+port budgets, ``irq`` at 9.0 ns          every budget of the          met; ``irq`` +9.158     met; ``irq`` +9.158     met
+against ``hclk``                         revision and grade           ns, hold +0.327 ns      ns, hold +0.327 ns
+cells added, resized, moved, removed     at most 200 in all           45, 0, 0, 15 (60)       45, 0, 0, 15 (60)       --
+of which cones, flops, port, hold        --                           40, 4, 1, 0             40, 4, 1, 0             --
+clock buffers added, moved, resized      none but one ``hclk`` leaf   none                    none                    --
+                                         buffer if needed
+``clk`` insertion, skew, port registers  as the start layout's        2.053, 0.296, 0.157 ns  2.053, 0.296, 0.157 ns  2.051, 0.296, 0.157
+                                                                                                                      ns
+``hclk`` mean insertion, slow / typ /    recorded                     1.562 / 0.974 / 0.635   1.562 / 0.974 / 0.635   1.554 / 0.970 / 0.632
+fast                                                                  ns                      ns                      ns
+spare clusters                           unchanged                    unchanged (own check)   unchanged (own check)   --
+global route of the changed nets         no overflow                  none                    none                    --
+router, antenna, DRC, LVS                clean                        clean                   clean                   clean
+power at the workload (typical)          at most 16.0 mW              12.70 / 15.81 mW        12.70 / 15.81 mW        12.69 / 15.80 mW
+static IR drop, each rail                3 % (block share 1.5 %)      0.058 / 0.073 %         0.058 / 0.072 %         0.058 / 0.073 %,
+                                                                                                                      0.058 / 0.072 %
+frame time (workload)                    at most 36,000 cycles        33,862 cycles           33,862 cycles           33,862 cycles
+drain after the last pixel, largest      at most 100,000 cycles       18,456 cycles           18,456 cycles           18,456 cycles
+chain 7                                  grows by the new flops       502 flops               502 flops               498 flops
+equivalence with the release 1.7 RTL     proven                       proven (own check and   proven (own check and   --
+                                                                      sign-off)               sign-off)
+mutants caught, all and control          85 %, 70 %                   86.7 %, 85 %            86.7 %, 85 %            --
+lines and branches covered               90 %                         100 %, 99.1 %           100 %, 99.1 %           --
+=======================================  ===========================  ======================  ======================  ======================
+
+The ``clk`` tree keeps its cells, places and pins; its insertion reads 2 ps
+longer than the start's, from the coupling of the new wires. The
+interrupt bench passed on the release 1.7 RTL and, in sign-off's gate-level
+check, on each interrupt ECO's final netlist. Its four faulty copies of
+the release 1.7 RTL each fail it (verification status, section 11).
+
+1.4 Defects and weak points
+---------------------------
+
+No defect of an earlier release was found in release 1.7's work. The
+following points are weak.
+
+- The changed registers are found by SAT sweeping in the open synthesis
+  suite, since the build's equivalence checker rejected the old and the
+  patched netlists (a new port) and then left them inconclusive (new
+  registers without partner) without naming the points that differ.
+- Hold at fast on the interrupt levels is the start layouts' own end,
+  11 and 12 ps over the bar; no end of the ECO is under +0.25 ns at fast
+  in the stage's own timer.
+- The interrupt bench's bounds for a repeated snapshot after ``hresetn``
+  (8 ``hclk`` edges) and a late one after ``rst_n`` (4 edges) come from
+  the status crossing's RTL, not from the interface specification.
+- The CI run took 20 min 47 s beside four sign-off runs, over the
+  20-minute aim.
 
 2 Release 1.6
 =============
