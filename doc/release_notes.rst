@@ -162,8 +162,9 @@ following points are weak.
 - The interrupt bench's bounds for a repeated snapshot after ``hresetn``
   (8 ``hclk`` edges) and a late one after ``rst_n`` (4 edges) come from
   the status crossing's RTL, not from the interface specification.
-- The CI run took 20 min 47 s beside four sign-off runs, over the
-  20-minute aim.
+- ``make ci`` took 20 min 47 s on an idle machine (run 033), 47 s over the
+  20-minute aim, of which the interrupt bench's faulty copies take 3 min
+  26 s.
 
 2 Release 1.6
 =============

@@ -80,3 +80,16 @@ stopped for memory, and no out-of-memory line appears in the logs. Nine
 levels exceeded their table entry, by 0.07 to 1.06 GB (the interrupt
 levels' entries were estimates from their metal ECO levels), and
 signoff/memory.csv now holds the peaks of this run.
+
+4 Continuous integration
+========================
+
+After the release run, ``.ci/run`` on a fresh clone of commit da6bb78 (the
+code of fbe8dc3 with run 032's record) with an empty HOME and a linked
+build folder, on an otherwise idle machine, gave 20 passed, 0 failed in
+1,247 s (20 min 47 s), 47 s over the 20-minute aim. By the times of the
+steps' logs, the packages and the sign-off bench with coverage and mutants
+took the first 5 min 33 s, ``bench-irq`` 31 s and ``bench-faults-irq``
+3 min 7 s, whose unchanged copy and four faulty copies each run the
+twelve bench runs.
+
