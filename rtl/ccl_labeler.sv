@@ -506,12 +506,15 @@ module ccl_labeler #(
   // --------------------------------------------------------------------------
   // Upper roots of accepted pixels
   // --------------------------------------------------------------------------
-  function automatic upper_t forward_upper(upper_t upper, logic is_run, logic is_upper);
+  // Every signal that the function reads is an argument, so that a
+  // continuous assignment of its result is evaluated again when one changes.
+  function automatic upper_t forward_upper(upper_t upper, write_t update, logic on_run,
+                                           logic is_run, logic is_upper);
     upper_t result;
     result = upper;
-    if (table_update.valid && upper.valid && (update_on_run ? is_run : is_upper)) begin
-      result.root   = table_update.parent;
-      result.seeded = table_update.seeded;
+    if (update.valid && upper.valid && (on_run ? is_run : is_upper)) begin
+      result.root   = update.parent;
+      result.seeded = update.seeded;
     end
     return result;
   endfunction
@@ -525,7 +528,8 @@ module ccl_labeler #(
 
   // Root of the pixel in stage 0, after this cycle's write
   assign entering_upper = s0_new ? head_upper
-                        : forward_upper(upper0, run_valid && upper0.root == run_label,
+                        : forward_upper(upper0, table_update, update_on_run,
+                                        run_valid && upper0.root == run_label,
                                         upper0.root == upper4.root);
 
   // --------------------------------------------------------------------------
@@ -679,14 +683,21 @@ module ccl_labeler #(
         stage3 <= stage2;
         stage4 <= stage3;
         upper1 <= entering_upper;
-        upper2 <= forward_upper(upper1, run_valid && upper1.root == run_label, upper1.root == upper4.root);
-        upper3 <= forward_upper(upper2, run_valid && upper2.root == run_label, upper2.root == upper4.root);
-        upper4 <= forward_upper(upper3, run_valid && upper3.root == run_label, upper3.root == upper4.root);
+        upper2 <= forward_upper(upper1, table_update, update_on_run,
+                                run_valid && upper1.root == run_label, upper1.root == upper4.root);
+        upper3 <= forward_upper(upper2, table_update, update_on_run,
+                                run_valid && upper2.root == run_label, upper2.root == upper4.root);
+        upper4 <= forward_upper(upper3, table_update, update_on_run,
+                                run_valid && upper3.root == run_label, upper3.root == upper4.root);
       end else begin
-        upper1 <= forward_upper(upper1, run_valid && upper1.root == run_label, upper1.root == upper4.root);
-        upper2 <= forward_upper(upper2, run_valid && upper2.root == run_label, upper2.root == upper4.root);
-        upper3 <= forward_upper(upper3, run_valid && upper3.root == run_label, upper3.root == upper4.root);
-        upper4 <= forward_upper(upper4, run_valid && upper4.root == run_label, 1'b1);
+        upper1 <= forward_upper(upper1, table_update, update_on_run,
+                                run_valid && upper1.root == run_label, upper1.root == upper4.root);
+        upper2 <= forward_upper(upper2, table_update, update_on_run,
+                                run_valid && upper2.root == run_label, upper2.root == upper4.root);
+        upper3 <= forward_upper(upper3, table_update, update_on_run,
+                                run_valid && upper3.root == run_label, upper3.root == upper4.root);
+        upper4 <= forward_upper(upper4, table_update, update_on_run,
+                                run_valid && upper4.root == run_label, 1'b1);
       end
       store_valid <= decide;
       if (decide) begin
