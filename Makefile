@@ -237,6 +237,25 @@ endif
 BENCH_THREADS ?= 8
 $(shell mkdir -p $(LOGS))
 
+# Synthesis of a copy whose forward_upper reads the merge decision's write
+# from the module again, as the labeler did up to release 1.7. Synthesis
+# must refuse it and leave no netlist.
+SYNTH_FAULTS := build/synth_faults
+.PHONY: synth-faults
+$(SYNTH_FAULTS)/design.json: $(DESIGN) $(RTL_FILES) $(wildcard tests/synth/module_read/*.patch) scripts/eco_sources.py
+	python3 scripts/eco_sources.py --design $(DESIGN) --patches tests/synth/module_read --out $(SYNTH_FAULTS)
+synth-faults: private RTL_FILES = $(shell python3 scripts/design_files.py $(SYNTH_FAULTS)/design.json files)
+synth-faults: $(SYNTH_FAULTS)/design.json
+	@mkdir -p $(SYNTH_FAULTS)/synth
+	@rm -f $(SYNTH_FAULTS)/synth/ccl.v
+	@if ( $(call synthesize,$(SYNTH_FAULTS)/synth/ccl.v,$(SYNTH_FAULTS)/synth/reports,$(SYNTH_FAULTS)/synth/stages,$(FLOW_SDC),$(SYNTH_FAULTS)/synth.log) ) \
+	        > $(SYNTH_FAULTS)/make.log 2>&1; then \
+	    echo "FAIL synth-faults: synthesis accepted forward_upper reading module signals"; exit 1; fi
+	@grep -q "^synthesis refused" $(SYNTH_FAULTS)/make.log \
+	    || { cat $(SYNTH_FAULTS)/make.log; echo "FAIL synth-faults: synthesis failed for another reason"; exit 1; }
+	@test ! -e $(SYNTH_FAULTS)/synth/ccl.v || { echo "FAIL synth-faults: a netlist was left"; exit 1; }
+	@grep "^synthesis refused" $(SYNTH_FAULTS)/make.log
+
 # Synthesis and three bench runs with the edge unit at 6 multipliers, outside CI
 MULT6 := build/mult6
 mult6:
@@ -332,7 +351,7 @@ power-summary:
 # Continuous integration
 # ----------------------------------------------------------------------------
 # Each step runs on its own, so that one failure leaves the rest to report.
-CI_STEPS := bench bench-allones bench-srams bench-store bench-srams-store1024 bench-store-store1024 \
+CI_STEPS := synth-faults bench bench-allones bench-srams bench-store bench-srams-store1024 bench-store-store1024 \
             bench-irq bench-faults-irq $(FLOW_STEPS) $(SQUARE_FLOW_STEPS) $(STORE1024_FLOW_STEPS)
 ci:
 	@passed=0; failed=0; \
