@@ -117,6 +117,32 @@ check-layout: $(BUILD)/final/ccl.gds
 	STAGE=8_eco $(call layout,scripts/check_clock.tcl,$(LOGS)/check_clock.log)
 	@grep -E "^(clk|hclk|FAIL|check_clock)" $(LOGS)/check_clock.log
 
+# The clock check on the layouts that keep revision A's tree: revision B and
+# both metal ECOs, each with its own SPEF and functional SDC
+# $(call clock_check,FOLDER,SDC)
+define clock_check
+	@test -f $(1)/ccl.spef || { echo "FAIL no $(1)/ccl.spef for the clock check"; exit 1; }
+	@mkdir -p $(1)/logs
+	FLOW_BUILD=$(1) FLOW_CONSTRAINTS=$(2) STAGE=ccl THREADS=$(THREADS) \
+	    $(LAYOUT_TOOL) -exit scripts/check_clock.tcl > $(1)/logs/check_clock.log 2>&1 \
+	    || { grep -E "^FAIL" $(1)/logs/check_clock.log; tail -5 $(1)/logs/check_clock.log; exit 1; }
+	@grep -E "^(clk|hclk|FAIL|check_clock)" $(1)/logs/check_clock.log
+endef
+
+.PHONY: check-clock-revisions
+check-clock-revisions: $(REVB)/ccl.gds build/metal_eco/ccl.gds build/revb_metal_eco/ccl.gds
+	@failed=0; \
+	$(MAKE) --no-print-directory check-clock-revb || failed=1; \
+	$(MAKE) --no-print-directory check-clock-metal-eco || failed=1; \
+	$(MAKE) --no-print-directory check-clock-revb-metal-eco || failed=1; \
+	test $$failed -eq 0
+check-clock-revb:
+	$(call clock_check,$(REVB),constraints/ccl_revb_func_125mhz.sdc)
+check-clock-metal-eco:
+	$(call clock_check,build/metal_eco,constraints/ccl_func_125mhz.sdc)
+check-clock-revb-metal-eco:
+	$(call clock_check,build/revb_metal_eco,constraints/ccl_revb_func_125mhz.sdc)
+
 # Slew at every clock tree pin of the four final layouts, at every corner in
 # both modes
 SLEW_LEVELS := $(BUILD):8_eco:constraints/ccl_func.sdc $(REVB):ccl:constraints/ccl_revb_func.sdc \
@@ -291,6 +317,7 @@ check-revb: $(REVB)/ccl.gds
 	klayout -zz -r scripts/check_gds.py -rd gds=$(REVB)/ccl.gds -rd top=ccl
 
 OWN_CHECKS := check-layout floorplan-faults check-clock-slew scan-shift reset-x check-revb equivalence-revb \
+              check-clock-revisions \
               check-metal-eco check-revb-metal-eco equivalence-metal-eco equivalence-revb-metal-eco \
               check-layout-square floorplan-faults-square check-clock-slew-square scan-shift-square \
               reset-x-square equivalence-square \
@@ -339,6 +366,7 @@ signoff: final revb metal-eco revb-metal-eco allones-sources allones-synth squar
 	    python3 scripts/check_ir_share.py build/signoff/$$level/report.json || failed=1; \
 	    case $$level in *irq_eco*) python3 scripts/check_eco_total.py build/signoff/$$level/report.json || failed=1;; esac; \
 	done; \
+	test ! -s signoff/pending || { echo "Listed misses (signoff/pending):"; cat signoff/pending; }; \
 	test $$failed -eq 0
 
 # Sign-off power of one level by unit and cell class, for the run records

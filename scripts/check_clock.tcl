@@ -21,16 +21,16 @@ if {[file exists $build/$stage_input.spef]} {
 set max_insertion   2.7
 set max_mean        2.2
 set max_skew        0.40
+set max_tree_skew   0.6
 set max_port_offset 0.20
 set port_patterns   {rng_* lbl_* h* irq}
 
-# The flow schedules two macro clocks early, for reads that take most of
-# the 125 MHz cycle (plan section 7.5): the equivalence table and the label
-# store banks. Their clock pins must lead the register mean, by at most
-# max_macro_lead; every other macro clock pin stays within max_skew of it.
-# The layout's settings give the bank count.
+# The skew of the specification's clock tree counts every sink of clk at
+# slow: register, macro and clock gate clock pins (max_tree_skew). The
+# registers alone are held to max_skew. The equivalence table and the label
+# store banks are clocked early (plan section 7.5), so their leads are
+# reported by name; the layout's settings give the bank count.
 set early_macros    {u_label_core.u_table.u_sram.u_macro u_label_store.g_bank*}
-set max_macro_lead  1.5
 
 # ----------------------------------------------------------------------------
 # Registers on port paths
@@ -79,6 +79,22 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 if {![llength $macro_pins]} {
     puts "FAIL no macro clock pin found"
+    exit 1
+}
+
+# ----------------------------------------------------------------------------
+# Clock gate clock pins
+# ----------------------------------------------------------------------------
+set gate_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} continue
+    set iterm [$inst findITerm CLK]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend gate_pins [get_pins "[$inst getName]/CLK"]
+    }
+}
+if {![llength $gate_pins]} {
+    puts "FAIL no clock gate found"
     exit 1
 }
 
@@ -133,6 +149,9 @@ foreach clock {clk hclk} {
             lappend faults "$clock $corner: no port register found"
         }
         if {$clock eq "clk"} {
+            # every sink of the tree, by class
+            set earliest [list $low register [get_full_name [lindex [dict keys $pins] [lsearch -exact $times $low]]]]
+            set latest   [list $high register [get_full_name [lindex [dict keys $pins] [lsearch -exact $times $high]]]]
             set macro_offset 0.0
             set balanced 0
             set leads {}
@@ -143,32 +162,55 @@ foreach clock {clk hclk} {
                     lappend faults "$clock $corner: no latency at $name"
                     continue
                 }
+                if {$time < [lindex $earliest 0]} { set earliest [list $time macro $name] }
+                if {$time > [lindex $latest 0]}   { set latest   [list $time macro $name] }
                 set early 0
                 foreach pattern $early_macros {
                     if {[string match $pattern/* $name]} { set early 1 }
                 }
                 if {$early} {
-                    set lead [expr {$mean - $time}]
-                    dict set leads [regsub {/[AB]_CLK$} $name ""] $lead
-                    if {$lead < 0.0 || $lead > $max_macro_lead} {
-                        lappend faults [format "%s %s: %s leads the mean by %.3f ns, wanted 0 to %.1f" \
-                                            $clock $corner $name $lead $max_macro_lead]
-                    }
+                    dict set leads [regsub {/[AB]_CLK$} $name ""] [expr {$mean - $time}]
                 } else {
                     incr balanced
                     set macro_offset [expr {max($macro_offset, abs($time - $mean))}]
                 }
+            }
+            set gates 0
+            set gate_low ""
+            foreach pin $gate_pins {
+                set time [pin_latency $pin $corner $clock]
+                if {$time eq ""} continue
+                incr gates
+                set name [get_full_name $pin]
+                if {$gate_low eq "" || $time < $gate_low} { set gate_low $time }
+                if {$time < [lindex $earliest 0]} { set earliest [list $time "clock gate" $name] }
+                if {$time > [lindex $latest 0]}   { set latest   [list $time "clock gate" $name] }
             }
             puts [format "%-5s %-5s macro clock pins %d, the %d balanced ones at most %.3f ns from the register mean" \
                       $clock $corner [llength $macro_pins] $balanced $macro_offset]
             dict for {macro lead} $leads {
                 puts [format "%-5s %-5s early macro %s leads the register mean by %.3f ns" $clock $corner $macro $lead]
             }
+            puts [format "%-5s %-5s clock gates %d, the earliest %.3f ns ahead of the register mean" \
+                      $clock $corner $gates [expr {$mean - $gate_low}]]
+            set tree_skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
+            puts [format "%-5s %-5s tree sinks %d, skew %.3f ns, earliest %.3f ns (%s %s), latest %.3f ns (%s %s)" \
+                      $clock $corner [expr {[llength $times] + [llength $macro_pins] + $gates}] $tree_skew \
+                      [lindex $earliest 0] [lindex $earliest 1] [lindex $earliest 2] \
+                      [lindex $latest 0] [lindex $latest 1] [lindex $latest 2]]
+            if {$corner eq "slow" && $tree_skew > $max_tree_skew} {
+                lappend faults [format "%s %s: skew over every sink %.3f ns over %.1f, from %s %s to %s %s" \
+                                    $clock $corner $tree_skew $max_tree_skew [lindex $earliest 1] [lindex $earliest 2] \
+                                    [lindex $latest 1] [lindex $latest 2]]
+            }
             if {$macro_offset > $max_skew} {
                 lappend faults "$clock $corner: a balanced macro clock pin is $macro_offset ns from the mean"
             }
             if {[dict size $leads] != $::store_banks + 1} {
                 lappend faults "$clock $corner: [dict size $leads] early macros found, wanted [expr {$::store_banks + 1}]"
+            }
+            if {$gates == 0} {
+                lappend faults "$clock $corner: no clock gate on the tree"
             }
         }
     }
