@@ -159,19 +159,23 @@ Every frame gives exactly 16,384 labels in pixel order. ``lbl_frame_start`` is
 ------------------
 
 A frame passes through pass one (range stream accepted), the resolve step and
-pass two (labels sent). ``rng_ready`` is low in the following cases:
+pass two (labels sent). ``rng_ready`` is low in the following cases, and
+high in every other cycle:
 
 - while ``rst_n`` is asserted, and until the core holds a configuration
   snapshot (section 6);
-- in any cycle in which the core copies a configuration snapshot;
+- in the cycle in which the core copies a configuration snapshot and in the
+  cycle after it;
+- in the cycle after pixel 0 of a frame is accepted, when a configuration
+  request reaches the core in the cycle of that acceptance;
 - during the stall cycles of pass one (section 4.4);
 - with ``EDGE_MULTIPLIERS`` at 6, in every second cycle, since a pixel then
   takes two cycles;
 - for up to a few cycles before pixel 16,383 is accepted, until every pixel
   ahead of it has its upper root, so that the drain that follows has a fixed
   length;
-- from the acceptance of pixel 16,383 of a frame until its last label has been
-  transferred on the label stream.
+- from the acceptance of pixel 16,383 of a frame until three cycles after its
+  last label has been transferred on the label stream.
 
 The labels of a frame are sent only after its last pixel has been accepted, so
 a frame's label stream never overlaps its own range stream, and the next frame
@@ -184,6 +188,12 @@ label, with ``lbl_ready`` always high and a pixel offered in every cycle.
 the last label, with ``lbl_ready`` always high. The design must keep
 ``frame_cycles`` at or below 52,000 for the workload and ``drain_cycles`` at or
 below 100,000 for every frame.
+
+The workload is the testbench's run of that name: six street scenes sent back
+to back at the registers' reset values, each a ground plane below a horizon
+at row 14 to 21 with 6 to 14 objects in front of it. Its frames use 123 to 476
+labels, follow parent chains of at most 3 steps (339 to 644 steps a frame) and
+take 16,425 to 16,500 cycles in pass one at 12 multipliers.
 
 4 Labelling
 ===========
@@ -279,9 +289,11 @@ Pass two sends the final label of every pixel in raster order. Pass one may
 stall the range stream while it follows parent chains. A pixel's upper label
 is followed to its root before the pixel is accepted, so stalls delay only the
 acceptance of pixels. From the acceptance of pixel 16,383 the frame takes a
-fixed pipeline delay, the resolve step (two cycles per label used, plus a few)
-and pass two, so ``drain_cycles`` depend only on ``labels_used`` and on
-``lbl_ready``.
+fixed pipeline delay, the resolve step and pass two, so ``drain_cycles``
+depend only on ``labels_used`` and on ``lbl_ready``. With ``lbl_ready`` high,
+``drain_cycles`` is 16,410 plus two for each label used, and 16,405 when no
+label is used. The 1024-word store derivative takes one cycle more, and
+``EDGE_MULTIPLIERS`` at 6 five more.
 
 5 Registers
 ===========
@@ -366,6 +378,11 @@ Bit    Name             Access  Meaning
                                 interrupt ECO layouts only)
 =====  ===============  ======  ==================================================
 
+A read of STATUS returns the value that the register takes at the edge that
+ends the read's address phase (BUSY and CONFIGURED as they stood before that
+edge), so a read whose address phase is the data phase of a write already
+returns what that write leaves behind.
+
 OVERFLOW is set by every status snapshot whose overflow bit is 1 and cleared by
 writing 1 to bit 8. When both happen in one cycle it stays set. OVERFLOW rises
 one ``hclk`` cycle after LABELS shows the snapshot. All other bits read as 0.
@@ -375,10 +392,11 @@ in the same way (section 5.4). Layouts without the interrupt read bit 9 as 0.
 APPLY_PENDING is set by every apply and cleared when the core acknowledges a
 transfer that started after the last apply. A transfer that only resends the
 applied set, because CONFIGURED fell, does not set it. BUSY and CONFIGURED read
-0 for the first two ``hclk`` cycles after ``hresetn``, while their
-synchronizers fill. After ``hresetn`` the bus side reloads the holding register
-only when the acknowledge is low and at least four ``hclk`` cycles have passed
-since the request fell or the reset was released.
+0 in a read whose address phase ends at the first or second ``hclk`` edge
+after ``hresetn`` is released, while their synchronizers fill. After
+``hresetn`` the bus side reloads the holding register only when the
+acknowledge is low and at least four ``hclk`` cycles have passed since the
+request fell or the reset was released.
 
 5.4 Frame interrupt
 -------------------
@@ -398,12 +416,11 @@ edge of ``hclk`` it takes the value
 of the flags and the enable as they stood before that edge. FRAME_DONE,
 OVERFLOW and IRQ_ENABLE change only at rising edges of ``hclk`` and when
 ``hresetn`` is asserted. IRQ_ENABLE bits 31:2 read as 0. A read of
-STATUS or IRQ_ENABLE returns the value that the register takes at the edge
-that ends the read's address phase, so a read whose address phase is the
-data phase of a write already returns what that write leaves behind.
+IRQ_ENABLE, like one of STATUS (section 5.3), returns the value that the
+register takes at the edge that ends the read's address phase (BUSY and
+CONFIGURED as they stood before that edge).
 
-Edges are counted as follows. A snapshot arrives at edge A, the rising edge
-of ``hclk`` at which FRAME_COUNT, LABELS and ERRORS take its values. The
+Edges are counted as follows. A snapshot arrives at edge A (section 6.3). The
 first read that returns them is one whose address phase ends at edge A+1,
 and a read of STATUS at that edge already returns FRAME_DONE (and OVERFLOW
 for a snapshot with overflow) at 1. A write takes effect at edge D, the
@@ -462,9 +479,16 @@ the last one therefore reaches the core, whole.
 
 The core copies the holding register only between frames, from when the last
 label of a frame has been transferred (or from reset) until the first pixel of
-the next frame is accepted. The copy takes one cycle in which ``rng_ready`` is
-low, and the snapshot that the core holds when a frame's pixel 0 is accepted is
-used for the whole frame.
+the next frame is accepted. ``rng_ready`` is low in the cycle of the copy and
+in the cycle after it. The snapshot that the core holds when a frame's pixel 0
+is accepted is used for the whole frame. A request that reaches the core
+before the cycle in which a frame's pixel 0 is accepted is copied before that
+pixel, and one that reaches it in that cycle after that frame.
+
+With the handshake idle and no frame in the core, the core copies the applied
+set at most 2 ``hclk`` cycles and 6 ``clk`` cycles after the edge that ends the
+apply's data phase, and APPLY_PENDING falls at most 4 ``hclk`` cycles after the
+copy.
 
 6.2 Resets
 ----------
@@ -510,7 +534,10 @@ row end errors) and sends it to the bus side by a handshake of the same form.
 If an earlier status transfer is still in progress, the newest status waits and
 replaces any older one not yet sent. The bus side copies the snapshot into
 FRAME_COUNT, LABELS and ERRORS, and sets STATUS.OVERFLOW when its overflow bit
-is 1.
+is 1. The snapshot arrives at edge A, the rising edge of ``hclk`` at which
+FRAME_COUNT, LABELS and ERRORS take its values. With no earlier status transfer
+under way, the snapshot arrives at most 4 ``clk`` cycles and 4 ``hclk`` cycles
+after the frame's last label has been transferred.
 
 6.4 A reset during a transfer
 -----------------------------
