@@ -469,7 +469,8 @@ whose port A read takes most of the 8 ns cycle, and the six label store
 banks, through a clock gate of their own. Their clock pins lead the mean
 register arrival by the following amounts on the final layout
 (scripts/check_clock.tcl). Insertion and skew at the top count the
-registers; these leads are inside the block and need nothing from the top.
+registers, and these leads are inside the block, so they need nothing from
+the top.
 
 ==========================  ==========  ==========  ==========
 Macro clock, lead over the  slow        typical     fast
@@ -479,6 +480,32 @@ equivalence table           1.210 ns    0.772 ns    0.517 ns
 label store banks           0.467 to    0.273 to    0.165 to
                             0.572 ns    0.369 ns    0.251 ns
 ==========================  ==========  ==========  ==========
+
+The specification's skew of 0.6 ns counts every sink of the ``clk`` tree:
+the registers, the macros' clock pins and the clock gates' clock pins. No
+layout meets it, and it stands as a miss in signoff/pending (implementation
+plan, section 7.2). The following table gives it at slow for each layout
+(scripts/check_clock.tcl, each sink at the midpoint of its early and late
+arrival, run 034), beside the skew over the registers alone.
+
+============================================  ==============  ===============  ==============================
+Layout                                        Registers       Every sink       Earliest and latest sink
+============================================  ==============  ===============  ==============================
+base, revision B, both metal ECOs             0.249 ns        1.382 ns         banks' gate 0.683 ns, register
+                                                                               2.065 ns
+both interrupt ECOs                           0.249 ns        1.382 ns         banks' gate 0.684 ns, register
+                                                                               2.066 ns
+square derivative                             0.335 ns        1.382 ns         banks' gate 0.776 ns, register
+                                                                               2.158 ns
+1024-word store derivative                    0.280 ns        1.576 ns         banks' gate 0.605 ns, register
+                                                                               2.182 ns
+============================================  ==============  ===============  ==============================
+
+The earliest sink is the clock pin of the label store banks' gate, which
+stands ahead of the early bank clocks. The other gates of ``clk`` arrive
+0.52 to 1.02 ns ahead of the register mean on the base, above the subtrees of
+their registers. A clock gate's enable is timed to its own clock pin, so
+these leads cost the enable paths of the block and nothing at the top.
 
 15 Square derivative
 ====================

@@ -219,9 +219,11 @@ time at 125 MHz                              0.28 ms         0.41 ms
 ===========================================  ==============  ==============
 
 Chain steps in pass one add to these figures. The goal is 52,000 cycles for
-the workload, so at 6 multipliers the chain steps must use the idle second
-cycle of each pixel. The drain after the last pixel is about 18,500 cycles,
-against the 100,000 cycles (1 ms) that the chip allows.
+the workload of the interface specification (section 3.4), six street scenes
+at the registers' reset values with parent chains of at most 3 steps, so at 6
+multipliers the chain steps must use the idle second cycle of each pixel. The
+drain after the last pixel is about 18,500 cycles, against the 100,000 cycles
+(1 ms) that the chip allows.
 
 5 Outline
 =========
@@ -438,21 +440,24 @@ Clock     Functional   Shift       Uncertainty setup  Uncertainty hold
 7.2 Clock tree
 --------------
 
-The ``clk`` tree has one root at the south-west corner and balances flops,
-clock gate inputs and macro clock pins. Its limits are given in the
-following table, with the tighter targets that release 1.4 holds. Insertion
-delay and skew are taken at the slow corner.
+The ``clk`` tree has one root at the south-west corner. It balances the
+registers and the macro clock pins, but for the two early macro clocks of
+section 7.5. Its limits are given in the following table, with the tighter
+targets that release 1.4 holds. Insertion delay and skew are taken at the
+slow corner, each sink at the midpoint of its early and late arrival.
 
 ============================================  ============================  ==========================
 Quantity                                      Limit                         Release 1.4 target
 ============================================  ============================  ==========================
 insertion delay, largest                      at most 2.7 ns                --
 insertion delay, register mean                --                            at most 2.2 ns
-skew                                          at most 0.6 ns                at most 0.40 ns
+skew over every sink (register, macro and     at most 0.6 ns                --
+clock gate clock pins)
+skew over the registers                       --                            at most 0.40 ns
 registers on port paths, every corner         within 0.3 ns of the mean     within 0.20 ns
-macro clock pins                              within 0.6 ns of the          --
-                                              register mean, buffered
-                                              beside the pins
+macro clock pins but the early ones           --                            within 0.40 ns of the
+                                                                            register mean, buffered
+                                                                            beside the pins
 clock pin slew at sinks                       at most 150 ps at typical     --
 slew at every pin of the tree, slow corner    --                            at most 0.25 ns
 fanout of a clock buffer                      at most 8                     --
@@ -460,6 +465,21 @@ fanout of a clock buffer                      at most 8                     --
 
 The 0.25 ns limit stands in both SDC files as a clock path transition
 limit, so that sign-off holds it in every mode and corner.
+
+The skew over every sink is not met on any layout. At slow it is 1.382 ns on
+the base and on every layout built from it and on the square, and 1.576 ns on
+the 1024-word store derivative, so it stands as a miss in signoff/pending. Two
+causes add up, and neither is a fault of the tree builder. A clock gate stands
+above the subtree of its registers, so its clock pin arrives earlier than they
+do by the gate and the subtree: on the base the 22 gates of ``clk`` lie 0.52
+to 1.28 ns ahead of the register mean, the edge unit's gate, above half the
+logic, 1.02 ns. The equivalence table's read (section 7.5), 7.82 ns from clock
+to output at slow on the base's final layout, needs its clock pin 0.38 ns
+ahead of its capture registers for zero slack at 125 MHz and 0.68 ns for the
++0.30 ns target, more than a 0.6 ns window over all sinks leaves, so the
+target cannot be met on a layout that serves both grades. Meeting it at 100
+MHz alone would take gates copied down to the leaves of their subtrees and a
+table clock without its lead.
 
 From release 1.4 the top of the tree is a trunk placed by query
 (flow/trunk.tcl), and the tree builder only builds the subtrees below it.
@@ -690,17 +710,18 @@ skew that the flow schedules after the tree (flow/clock.tcl,
   column's buffers. A built subtree below the gate zigzagged over both
   columns in four levels and left the banks no lead (run 020).
 
-A tap high in the tree lies far from the macro: the first such tap, a wire
-of 1.4 mm from a buffer of the second level, loaded half the tree, raised
-its insertion by 0.5 ns and put 0.30 ns of slew at typical on the banks'
-gate (run 014). The wire from a tap's driver to the moved pin is therefore
-repeated by ``sg13g2_buf_8`` cells every 350 um at most, on the straight
-line between them, and at least one buffer stands there. After the early
-clocks, a clock gate more than 300 um from its driver gets a buffer beside
-its clock input, and a clock net whose gates read more than 0.12 ns of
-slew at typical, or any of whose pins reads more than 0.22 ns at slow,
-with the placement's wires gets a ``sg13g2_buf_16`` driver. The 0.22 ns
-leaves a margin to the tree's 0.25 ns limit for routing.
+A tap high in the tree lies far from the macro: the first such tap, a wire of
+1.4 mm from a buffer of the second level, loaded half the tree, raised its
+insertion by 0.5 ns and put 0.30 ns of slew at typical on the banks' gate (run
+014). The wire from a tap's driver to the moved pin is therefore repeated by
+``sg13g2_buf_16`` cells every 600 um at most, on the straight line between
+them, and at least one buffer stands there. With ``sg13g2_buf_8`` every 350 um
+the table's early clock lost 0.45 ns of its lead to routing (run 020). After
+the early clocks, a clock gate more than 300 um from its driver gets a buffer
+beside its clock input, and a clock net whose gates read more than 0.12 ns of
+slew at typical, or any of whose pins reads more than 0.22 ns at slow, with
+the placement's wires gets a ``sg13g2_buf_16`` driver. The 0.22 ns leaves a
+margin to the tree's 0.25 ns limit for routing.
 
 An early macro clock takes from the macro's inputs what it gives the read:
 the table's port A address and enables and its port B writes, and the
@@ -708,8 +729,10 @@ banks' addresses, data and enables, whose setup at slow is up to 0.97 ns
 (``A_MEN``, ``A_WEN``). Repair after the tree times them against the early
 clock, and the early clock eases their hold. The macro clock arrivals by
 corner are in the run records and the integration notes.
-scripts/check_clock.tcl holds each early macro ahead of the register mean by
-at most 1.5 ns at every corner, and every other macro within 0.6 ns of it.
+scripts/check_clock.tcl reports each early macro's lead over the register
+mean at every corner, holds every other macro within 0.40 ns of it, and holds
+every sink of the tree, the early macros and the clock gates included,
+within 0.6 ns at slow, which no layout meets (section 7.2).
 
 8 Modes and corners
 ===================

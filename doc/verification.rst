@@ -890,3 +890,22 @@ machine, and an earlier pair of the same bench files gave 28.4 s against
 bench-faults-irq`` 3 min 29 s, about 40 s for each of its five copies. The
 gate-level runs of the interrupt levels and the sign-off of their ECO
 netlists were not run here.
+
+12 Subroutines that read module signals
+=======================================
+
+Every simulator that the project runs (Verilator for the sign-off bench,
+the four-state simulator of tools/README.rst for the other benches and the
+netlist checks) evaluates a function's body at every call. None of them can
+therefore show a function that reads a module signal other than through its
+arguments and is called in a continuous assignment. IEEE 1800-2017 (10.3.2)
+evaluates such an assignment again only when one of its operands changes, so
+an event-driven simulator can keep a stale value where the netlist follows
+the signal. Synthesis refuses such a subroutine, and every synthesis of the
+build stops on it with the line ``synthesis refused`` and no netlist.
+
+``make synth-faults`` synthesizes a copy of the RTL whose ``forward_upper``
+reads the merge decision's write from the module, as up to release 1.7
+(tests/synth/module_read), and passes only when synthesis refuses it and
+leaves no netlist. It runs first in ``make ci`` and takes about 8 s. With
+the refusal switched off it fails (run 034).

@@ -86,6 +86,8 @@ No.   Record                              Result
                                           first trial, 60 in the last; four levels signed off, recorded
 033   ``033_release_1_7.rst``             release 1.7: eight layouts rebuilt from a fresh clone, whole
                                           sign-off of the sixteen levels with their lock checks
+034   ``034_sinks_and_subroutines.rst``   forward_upper's arguments (same netlists, same eight DEFs);
+                                          skew over every sink 1.382 / 1.576 ns, a listed miss
 101   ``101_revb_eco.rst``                revision B ECO: label pins moved to the north edge and 20
                                           port buffers under them; ccl_revb signed off
 102   ``102_revb_signoff.rst``            whole sign-off of revision B fed at the strap crossings
