@@ -383,11 +383,12 @@ and sign-off, runs 020 and 022).
 ========================================  ==================================
 Figure                                    ``clk`` (``hclk``)
 ========================================  ==================================
-sinks                                     2,478 registers (498), and 12
-                                          macro clock pins
+sinks                                     2,478 registers (498), 12 macro
+                                          clock pins and 22 clock gates
 insertion at slow, first to last          1.82 to 2.07 ns (1.45 to 1.61 ns)
-skew at slow / typ / fast                 0.249 / 0.180 / 0.137 ns
-                                          (0.157 / 0.096 / 0.063 ns)
+skew over the registers, slow / typ /     0.249 / 0.180 / 0.137 ns
+fast                                      (0.157 / 0.096 / 0.063 ns)
+skew over every sink at slow              1.382 ns, over 0.6 ns (section 14)
 registers from the mean, slow             0.157 ns, every register (sign-off)
 clock pin slew, largest at typ            94 ps (sign-off)
 slew at a tree pin, largest at slow       0.207 ns (own check)
@@ -564,7 +565,8 @@ The clock tree and timing figures are given in the following table
 Figure                                    Square derivative
 ========================================  ==================================
 ``clk`` mean insertion at slow            2.102 ns (1.985 ns own check)
-``clk`` skew at slow                      0.335 ns (0.335 ns own check)
+``clk`` skew over the registers at slow   0.335 ns (0.335 ns own check)
+``clk`` skew over every sink at slow      1.382 ns, own check (section 14)
 registers from the mean                   0.170 ns, every register
 clock pin slew, largest at typ            96 ps
 slew at a tree pin, largest at slow       0.203 ns (own check)
@@ -670,7 +672,8 @@ The clock tree and timing figures are given in the following table
 Figure                                    1024-word store derivative
 ========================================  ==================================
 ``clk`` mean insertion at slow            2.150 ns (2.036 ns own check)
-``clk`` skew at slow                      0.263 ns (0.280 ns own check)
+``clk`` skew over the registers at slow   0.263 ns (0.280 ns own check)
+``clk`` skew over every sink at slow      1.576 ns, own check (section 14)
 registers from the mean                   0.144 ns, every register
 clock pin slew, largest at typ            97 ps
 slew at a tree pin, largest at slow       0.236 ns (own check)
