@@ -15,7 +15,9 @@ commit that its release run was made on.
 =======  ========  ===========  ========  ======  ===================================================
 Release  Commit    Release run  Made on   Levels  Content
 =======  ========  ===========  ========  ======  ===================================================
-1.7      --        033          fbe8dc3   16      frame interrupt as an all-layer ECO on both revisions
+1.8      --        035          e5d60df   16      forward_upper's arguments, skew over every sink, interface
+                                                  specification completed
+1.7      ae9ea2a   033          fbe8dc3   16      frame interrupt as an all-layer ECO on both revisions
 1.6      793b0f5   031          a08f739   12      derivative with a 1024-word label store
 1.5      498c19a   027          f0676e4   10      square derivative
 1.4      dadb317   023          753ca5f   8       clock trunk, scan enable tree and shared ties
@@ -29,10 +31,108 @@ The run records and the run table are in runs/. Where a release run is
 said to repeat the layouts of earlier runs, its final DEFs are equal to
 theirs byte for byte and its GDS files apart from their record dates.
 
-1 Release 1.7
+1 Release 1.8
 =============
 
 1.1 Changes
+-----------
+
+Release 1.8 mends one RTL defect, holds the clock tree to the
+specification's skew over every sink, and completes the interface
+specification. It changes no layout: the eight final DEFs of release 1.8
+are byte for byte those of a build of release 1.7's commit (run 034).
+
+- The labeler's ``forward_upper`` read the merge decision's write from the
+  module and was called in the continuous assignment of
+  ``entering_upper``. IEEE 1800-2017 (10.3.2) evaluates such an assignment
+  again only when an operand changes, so an event-driven simulator could
+  keep a pixel's upper root from before a same-cycle merge where the
+  netlist follows the write. The write and its run flag are now arguments
+  of the function. The netlists of all four RTL forms are byte for byte
+  those of release 1.7, so the layouts and the silicon they describe are
+  unchanged, and the defect was one of RTL simulation in other simulators
+  alone.
+- Every synthesis of the build now refuses a subroutine that reads a
+  module signal other than through its arguments, and ``make
+  synth-faults``, the first step of ``make ci``, shows the refusal on a
+  copy with the old function (verification status, section 12).
+- scripts/check_clock.tcl holds every sink of ``clk`` at slow within the
+  specification's 0.6 ns: registers, macro clock pins and clock gate clock
+  pins. Up to release 1.7 it counted the registers alone and let the
+  equivalence table and the label store banks lead the register mean by up
+  to 1.5 ns. No layout meets the restored check (1.382 ns, 1.576 ns on the
+  1024-word store derivative), and the miss stands in signoff/pending
+  (implementation plan, section 7.2; integration notes, section 14). The
+  check also runs on revision B and both metal ECO layouts now (``make
+  check-clock-revisions``).
+- The interface specification gives every cycle in which ``rng_ready`` is
+  low, the two low cycles of a configuration copy, when an applied set
+  reaches a frame, the latencies of both crossings, the drain length by
+  labels used, the timing of a STATUS read and the workload of the frame
+  time bound (sections 3.4, 4.4, 5.3, 6.1 and 6.3).
+
+1.2 Release run
+---------------
+
+Run 035 was a fresh clone of commit e5d60df under the working folder, with
+build/ a link to an empty folder outside the clone. ``make signoff`` ran for
+131 minutes, with the sixteen levels in a pool of 39.2 GB whose machine
+peak was 31.1 GB in use, and no level stopped for memory. Each of the
+sixteen levels gave ``SIGNOFF PASS`` under the release bars, with its lock
+and record checks passed in the same run. Every own check passed but the
+clock check's skew over every sink, which failed on all eight layouts
+(``check-layout``, ``check-clock-revisions`` and ``check-layout-`` of the
+square, the 1024-word store and both interrupt ECOs), so ``make signoff``
+ended with status 1 after printing the row of signoff/pending. ``make
+handoff`` then passed in 3 minutes (50 checks for each release 1.6 level
+and 56 for each interrupt level).
+
+The eight final DEFs are byte for byte those of run 034, which equal a
+build of release 1.7's commit ae9ea2a. The figures of every level equal
+release 1.7's (sections 2.3, 3.3, 4.3 and 5.3), and the record check of
+each level passed against the rows of runs/signoff.csv.
+
+1.3 Figures
+-----------
+
+The figures of every level are given in the README's target table and, by
+level, in sections 2.3 to 5.3, all unchanged. The skew over every sink,
+which release 1.8 counts for the first time, is given in the following table
+at slow (scripts/check_clock.tcl, run 034, repeated by run 035).
+
+============================================  ==========  ===========  ==================
+Layout                                        Registers   Every sink   Specification
+============================================  ==========  ===========  ==================
+base, revision B, both metal ECOs             0.249 ns    1.382 ns     at most 0.6 ns
+both interrupt ECOs                           0.249 ns    1.382 ns     at most 0.6 ns
+square derivative                             0.335 ns    1.382 ns     at most 0.6 ns
+1024-word store derivative                    0.280 ns    1.576 ns     at most 0.6 ns
+============================================  ==========  ===========  ==================
+
+1.4 Defects and weak points
+---------------------------
+
+Releases 1.0 to 1.7 carry the ``forward_upper`` defect of section 1.1 in
+their RTL, in every form. Their netlists and layouts are those of release
+1.8. The following points are weak.
+
+- The specification's skew over every sink of the ``clk`` tree is missed
+  on every layout, by 0.78 ns (0.98 ns on the 1024-word store derivative).
+  The clock gates stand above the subtrees of their registers, and the
+  equivalence table's 7.82 ns read needs its clock 0.68 ns ahead of its
+  capture registers for the +0.30 ns setup target at 125 MHz. ``make
+  signoff`` therefore ends with status 1 on the clock check of every
+  layout.
+- Synthesis also warns that an unknown value of the label store's read
+  data may reach a clock or an asynchronous control of the bus registers,
+  and one of pass two's FIFO a decision of the frame control, where a
+  four-state simulator and the netlist may differ (tools/README.rst). The
+  paths have not been traced.
+
+2 Release 1.7
+=============
+
+2.1 Changes
 -----------
 
 Release 1.7 adds a frame interrupt to both metal ECO layouts as an
@@ -79,7 +179,7 @@ layouts both the all-ones code and the interrupt (integration notes,
 section 17). The README is cut to the design, its levels and the current
 release's targets, and the history of every release moved to these notes.
 
-1.2 Release run
+2.2 Release run
 ---------------
 
 Run 033 was a fresh clone of commit fbe8dc3 under the working folder, with
@@ -95,12 +195,12 @@ them.
 The six release 1.6 layouts are those of run 031, DEF byte for byte and GDS
 apart from its record dates, and the two interrupt ECO layouts those of
 run 032 in the same way. Every figure below is the same in run 033, and
-the twelve release 1.6 levels repeat the figures of section 2.3. No target
+the twelve release 1.6 levels repeat the figures of section 3.3. No target
 of the specification or of release 1.7 is missed, so signoff/pending does
 not exist. The release commit is the one that carries these notes and the
 README that describes run 033.
 
-1.3 Figures
+2.3 Figures
 -----------
 
 The targets of release 1.7 and the measured results of the two interrupt
@@ -146,7 +246,7 @@ interrupt bench passed on the release 1.7 RTL and, in sign-off's gate-level
 check, on each interrupt ECO's final netlist. Its four faulty copies of
 the release 1.7 RTL each fail it (verification status, section 11).
 
-1.4 Defects and weak points
+2.4 Defects and weak points
 ---------------------------
 
 No defect of an earlier release was found in release 1.7's work. The
@@ -166,10 +266,10 @@ following points are weak.
   20-minute aim, of which the interrupt bench's faulty copies take 3 min
   26 s.
 
-2 Release 1.6
+3 Release 1.6
 =============
 
-2.1 Changes
+3.1 Changes
 -----------
 
 Release 1.6 adds a cost-down derivative that keeps revision A's place for
@@ -229,7 +329,7 @@ Target                                  Result
                                         faulty copy of its final DEF
 ======================================  ==================================================================
 
-2.2 Release run
+3.2 Release run
 ---------------
 
 Run 031 was a fresh clone of commit a08f739 under the working folder, with
@@ -247,7 +347,7 @@ same in run 031. No target of the specification or of
 release 1.6 is missed, so signoff/pending does not exist. The README of
 commit 793b0f5 describes commit a08f739 and the documents that follow it.
 
-2.3 Figures
+3.3 Figures
 -----------
 
 The targets of release 1.6 and the measured results are given in the
@@ -308,7 +408,7 @@ Sign-off's power analysis needs routed nets, so the derivative's power
 against the base was taken on its first routed layout rather than at
 placement (run 030).
 
-2.4 Defects and weak points
+3.4 Defects and weak points
 ---------------------------
 
 No defect of release 1.6 has been recorded. Its weak points are the
@@ -341,10 +441,10 @@ following:
   machine at most at 30.1 GB of 47.2 GB. signoff/memory.csv now holds run
   031's peaks, the derivative's among them.
 
-3 Release 1.5
+4 Release 1.5
 =============
 
-3.1 Changes
+4.1 Changes
 -----------
 
 Release 1.5 adds the square derivative for a chip that places the block in
@@ -377,7 +477,7 @@ unchanged. ``make square`` builds the derivative from the release 1.1 RTL
 to GDS in build/square/, under flow/layouts/square.tcl, and its own checks
 are the targets ending in ``-square`` in flow/square.mk.
 
-3.2 Release run
+4.2 Release run
 ---------------
 
 Run 027 was a fresh clone of commit f0676e4 with an empty build folder
@@ -392,13 +492,13 @@ check as not applicable. The lock check was then run for each level from a
 fresh clone of the same commit in the working folder, and passed. The five
 layouts are those of the recorded runs 023 and 026.
 
-3.3 Figures
+4.3 Figures
 -----------
 
 The targets of release 1.5 and the measured results are given in the
 following table for the square derivative at each grade, beside the base
 (``ccl``, ``ccl_125mhz``), as run 027 measured them. The drain row is given
-as corrected in release 1.6 (section 3.4).
+as corrected in release 1.6 (section 4.4).
 
 =======================================  ============================  =====================  =====================  =====================
 Target                                   Specification, release 1.5    Square, 100 MHz        Square, 125 MHz        Base, 100 / 125 MHz
@@ -446,7 +546,7 @@ run alone drains in 17,362 cycles on every level. The earlier targets of
 release 1.4 for the eight base levels (metal ECO attempts, cells touched,
 masks) hold as in run 023.
 
-3.4 Defects
+4.4 Defects
 -----------
 
 A fresh clone of 498c19a whose build/ was a link to an empty folder
@@ -493,10 +593,10 @@ The weak points of release 1.5 that remain are the following:
   registers' centroid, and their enable paths were repaired afterwards. The
   base's gates stand where placement put them.
 
-4 Release 1.4
+5 Release 1.4
 =============
 
-4.1 Changes
+5.1 Changes
 -----------
 
 Release 1.4 changes the shared base of both grades only. The RTL, the
@@ -525,7 +625,7 @@ trunk's buffers, the padding and the delays of the balancing. Sizing the
 upper levels of the subtrees down as well saved 0.5 mW more but put
 sign-off's clock latency at 2.280 ns, over the 2.2 ns target (run 020).
 
-4.2 Release run
+5.2 Release run
 ---------------
 
 Run 023 was a fresh clone of commit 753ca5f with an empty build folder. It
@@ -538,7 +638,7 @@ alone in the same clone, by ``make signoff SIGNOFF_LEVELS=ccl_metal_eco``,
 on the unchanged layouts, and passed. The layouts are those of the recorded
 run 022. No target of the specification or of release 1.4 is missed.
 
-4.3 Figures
+5.3 Figures
 -----------
 
 The targets of release 1.4 are given in the following table against
@@ -567,7 +667,7 @@ Power at 100 MHz is 12.69 mW, the revision B ECO moved 20 cells, and each
 metal ECO added, resized and moved no cell. The static drop is 0.058 % at
 100 MHz (run 023).
 
-4.4 Defects and weak points
+5.4 Defects and weak points
 ---------------------------
 
 No defect of release 1.4 has been recorded. The weak points of its base
@@ -589,10 +689,10 @@ that remain are the following:
   and the table's by 1.21 ns. The table's lead is more than its read needs,
   since the trunk's taps are 0.2 ns apart.
 
-5 Release 1.3
+6 Release 1.3
 =============
 
-5.1 Changes
+6.1 Changes
 -----------
 
 Release 1.3 adds a 125 MHz grade for a chip grade that runs its core clock
@@ -616,7 +716,7 @@ The register map, the ports and every cycle count are unchanged, and the
 testbench is that of release 1.1 byte for byte. Revision B and both metal
 ECOs were run again on the new base.
 
-5.2 Release run
+6.2 Release run
 ---------------
 
 Run 016 was a fresh clone of commit e678c9e with an empty build folder. It
@@ -626,7 +726,7 @@ PASS`` for each of the eight levels under the release bars, and every own
 check of ``make signoff`` passed. The layouts are those of the working run
 015, DEF byte for byte.
 
-5.3 Figures
+6.3 Figures
 -----------
 
 The main results of run 016 are given in the following table at each
@@ -658,7 +758,7 @@ power at the workload (typical)          at most 16.0 mW              11.84 mW  
 of which clock tree and sequential       --                           2.90 mW and 4.86 mW         3.59 mW and 6.04 mW
 =======================================  ===========================  ==========================  ==========================
 
-5.4 Defects
+6.4 Defects
 -----------
 
 No defect of release 1.3 has been recorded. Its weak points were the
@@ -667,10 +767,10 @@ revision, the 452 hold delay cells, 291 of them at scan enable pins, and
 revision B's metal ECO at +0.083 ns at 125 MHz. Release 1.4 answers all
 three.
 
-6 Release 1.2
+7 Release 1.2
 =============
 
-6.1 Changes
+7.1 Changes
 -----------
 
 Release 1.2 halves the power at the workload, from 23.79 mW to 11.61 mW,
@@ -690,7 +790,7 @@ Run 013 built releases 1.1 and 1.0 again from fresh clones of their
 commits with the tools of release 1.2, and every layout came out equal to
 its release run's. Sign-off was not run again on them.
 
-6.2 Release run
+7.2 Release run
 ---------------
 
 Run 012 was a fresh clone of commit 207607a with an empty build folder. It
@@ -700,7 +800,7 @@ checks passed for each level) and nothing else. The whole sign-off gave
 every own check of ``make signoff`` passed. The layouts are those of the
 working run 011 after its fix.
 
-6.3 Figures
+7.3 Figures
 -----------
 
 The main results of run 012 are given in the following table.
@@ -731,15 +831,15 @@ of which clock tree and sequential       --                         2.71 mW and 
 energy of the workload                   --                         23,273 nJ
 =======================================  =========================  =========================
 
-6.4 Defects
+7.4 Defects
 -----------
 
 No defect of release 1.2 has been recorded.
 
-7 Release 1.1
+8 Release 1.1
 =============
 
-7.1 Changes
+8.1 Changes
 -----------
 
 Release 1.1 adds 58 spare-cell clusters of 22 cells to the base layout of
@@ -754,7 +854,7 @@ most of it in the 58 spare flops' clock leaves. Each cluster has one
 tie-high and four tie-low cells rather than one of each, because the kit's
 fanout limit of 8 holds on tie outputs.
 
-7.2 Release run
+8.2 Release run
 ---------------
 
 Run 008 was a fresh clone of commit af639c7 with an empty build folder. It
@@ -763,7 +863,7 @@ else. The whole sign-off gave ``SIGNOFF PASS`` for each of the four levels
 under the release bars, and every own check of ``make signoff`` passed. Its
 layouts are byte for byte those of runs 006 and 007.
 
-7.3 Figures
+8.3 Figures
 -----------
 
 The main results of run 008 are given in the following table.
@@ -792,15 +892,15 @@ mutants caught, all and control          85 %, 70 %                 90 %, 80 %
 power at the workload (typical)          --                         23.79 mW
 =======================================  =========================  =========================
 
-7.4 Defects
+8.4 Defects
 -----------
 
 No defect of release 1.1 has been recorded.
 
-8 Release 1.0
+9 Release 1.0
 =============
 
-8.1 Changes
+9.1 Changes
 -----------
 
 Release 1.0 is the block at RTL freeze. Revision A has the label stream on
@@ -811,7 +911,7 @@ below.
 .. image:: ccl_revb_layout.png
    :width: 640
 
-8.2 Release run
+9.2 Release run
 ---------------
 
 Run 005 was a fresh clone of commit 803c54d with an empty build folder. It
@@ -821,7 +921,7 @@ else. The whole sign-off gave ``SIGNOFF PASS`` for ``ccl`` and
 layouts are those of the RTL freeze at commit 0597d3a (runs 004 and 102),
 rebuilt byte for byte.
 
-8.3 Figures
+9.3 Figures
 -----------
 
 The main results of run 005 are given in the following table.
@@ -846,7 +946,7 @@ cells touched by the revision B ECO      at most 400                20 moved
 mutants caught, all and control          85 %, 70 %                 90 %, 80 %
 =======================================  =========================  =======================
 
-8.4 Defects
+9.4 Defects
 -----------
 
 No defect of release 1.0 has been recorded. The locked copy of the bench

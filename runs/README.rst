@@ -88,6 +88,8 @@ No.   Record                              Result
                                           sign-off of the sixteen levels with their lock checks
 034   ``034_sinks_and_subroutines.rst``   forward_upper's arguments (same netlists, same eight DEFs);
                                           skew over every sink 1.382 / 1.576 ns, a listed miss
+035   ``035_release_1_8.rst``             release 1.8: eight layouts rebuilt from a fresh clone, sixteen
+                                          levels SIGNOFF PASS, clock check failed on the listed miss
 101   ``101_revb_eco.rst``                revision B ECO: label pins moved to the north edge and 20
                                           port buffers under them; ccl_revb signed off
 102   ``102_revb_signoff.rst``            whole sign-off of revision B fed at the strap crossings
@@ -166,28 +168,34 @@ Run    Stage reached        WNS (ns)     TNS (ns)  Hold (ns)   Overflow    DRC  
 032    irq A, 100 MHz       +2.598       0         +0.091      0           0            481,700
 032    irq B, 125 MHz       +0.598       0         +0.092      0           0            481,700
 032    irq B, 100 MHz       +1.566       0         +0.092      0           0            481,700
+034    own clock check      --           --        --          0           --           455,716 to
+                                                                                        488,910
+035    release, 125 MHz     +0.459       0         +0.091      0           0            455,716 to
+                                                                                        488,910
+035    release, 100 MHz     +1.449       0         +0.091      0           0            455,716 to
+                                                                                        488,910
 =====  ===================  ===========  ========  ==========  ==========  ===========  ============
 
-The slacks of runs 014 and 020 are the flow's own at 8 ns, and run 019's
-the metal ECO's own report at 125 MHz; runs 015, 016 and 021 to 023 give
-sign-off's worst over the levels of each grade, runs 024 to 026
-sign-off's on the square derivative alone, runs 029 and 030 sign-off's
-on the 1024-word store derivative alone but for trial 8 (the flow's own),
-run 031 sign-off's worst over the twelve levels of each grade, and run
-032 the ECO stage's own at 125 MHz (trials) and sign-off's on each
-interrupt level. Run 032's trial 1 stopped at the bound of 200 cells
-touched, and its overflow column is the incremental route's of the ECO
-rounds. From run 009 on, the
-overflow column gives the global router's last overflow report before
-detailed routing, with no gcell edge short of tracks but in runs 022 and
-023, where one edge was one track short; the detailed router then left no
-violation. The square's global routing after the tree ended with no
-overflow in every trial. From run 029 on the column gives the final
-congestion report, after the last extra iteration; in runs 022 and 023 that
-report shows no overflow either, since the iteration after the one-track
-line cleared it. Global-route overflow
-before the fix of run 001 reached 1,970 to 3,032 edges at the label store;
-run 001's record gives those attempts.
+The slacks of runs 014 and 020 are the flow's own at 8 ns, and run 019's the
+metal ECO's own report at 125 MHz; runs 015, 016 and 021 to 023 give
+sign-off's worst over the levels of each grade, runs 024 to 026 sign-off's on
+the square derivative alone, runs 029 and 030 sign-off's on the 1024-word
+store derivative alone but for trial 8 (the flow's own), run 031 sign-off's
+worst over the twelve levels of each grade, and run 032 the ECO stage's own at
+125 MHz (trials) and sign-off's on each interrupt level. Run 034 ran the own
+clock check on the eight layouts of release 1.7's DEFs, and run 035 gives
+sign-off's worst over the sixteen levels of each grade. Run 032's trial 1
+stopped at the bound of 200 cells touched, and its overflow column is the
+incremental route's of the ECO rounds. From run 009 on, the overflow column
+gives the global router's last overflow report before detailed routing, with
+no gcell edge short of tracks but in runs 022 and 023, where one edge was one
+track short; the detailed router then left no violation. The square's global
+routing after the tree ended with no overflow in every trial. From run 029 on
+the column gives the final congestion report, after the last extra iteration;
+in runs 022 and 023 that report shows no overflow either, since the iteration
+after the one-track line cleared it. Global-route overflow before the fix of
+run 001 reached 1,970 to 3,032 edges at the label store; run 001's record
+gives those attempts.
 
 3 Reproducing a run
 ===================
