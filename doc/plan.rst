@@ -1225,8 +1225,9 @@ The differences from the base are the following.
 The early macro clocks of section 7.5 are planned on the trunk in the same
 way. The table's clock buffer taps the spine and leads the register mean
 by 1.16 ns at slow, and the banks' gate taps the store branch and leads by
-0.46 to 0.53 ns, each within the clock check's 1.5 ns bound and each judged
-against its own capture registers.
+0.46 to 0.53 ns, each judged against its own capture registers. With the
+gates, these leads put the square's skew over every sink at 1.382 ns
+(section 7.2).
 
 The ECO stage of the derivative reads the constraints again after it
 delays early branches and after each extraction, so that the port delays
@@ -1423,8 +1424,9 @@ short of the ECO's own figure otherwise.
 
 The early macro clocks of section 7.5 are planned as in the base. The
 table's clock buffer taps the spine and leads the register mean by 1.15 ns
-at slow; the banks' gate taps the store_west branch and leads by 0.76 to
-0.80 ns at slow, each within the clock check's 1.5 ns bound.
+at slow, and the banks' gate taps the store_west branch and leads by 0.76
+to 0.80 ns at slow. With the gates, these leads put the derivative's skew
+over every sink at 1.576 ns (section 7.2).
 
 16.4 Label store read
 ---------------------
