@@ -166,6 +166,9 @@ high in every other cycle:
   snapshot (section 6);
 - in the cycle in which the core copies a configuration snapshot and in the
   cycle after it;
+- in one or two cycles in which the core sees a configuration request that
+  ``hresetn`` withdraws before it is copied (section 6.4, phase (b)), with no
+  copy;
 - in the cycle after pixel 0 of a frame is accepted, when a configuration
   request reaches the core in the cycle of that acceptance;
 - during the stall cycles of pass one (section 4.4);

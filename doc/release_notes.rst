@@ -15,7 +15,7 @@ commit that its release run was made on.
 =======  ========  ===========  ========  ======  ===================================================
 Release  Commit    Release run  Made on   Levels  Content
 =======  ========  ===========  ========  ======  ===================================================
-1.8      --        035          e5d60df   16      forward_upper's arguments, skew over every sink, interface
+1.8      884f08b   035          e5d60df   16      forward_upper's arguments, skew over every sink, interface
                                                   specification completed
 1.7      ae9ea2a   033          fbe8dc3   16      frame interrupt as an all-layer ECO on both revisions
 1.6      793b0f5   031          a08f739   12      derivative with a 1024-word label store
@@ -30,6 +30,11 @@ Release  Commit    Release run  Made on   Levels  Content
 The run records and the run table are in runs/. Where a release run is
 said to repeat the layouts of earlier runs, its final DEFs are equal to
 theirs byte for byte and its GDS files apart from their record dates.
+
+The commits after release 1.8 change documents only, so its design, bench,
+layouts and figures stand. The interface specification (section 3.4) now
+lists the one or two cycles in which ``rng_ready`` is low, with no copy,
+when ``hresetn`` withdraws a configuration request as it reaches the core.
 
 1 Release 1.8
 =============
